@@ -1,0 +1,83 @@
+{
+  "top": "xbar_group",
+  "files": [
+    "rtl/xbar_sram_128x64.sv",
+    "rtl/xbar_sram_64x64.sv",
+    "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_arbiter.sv",
+    "rtl/xbar_ingress.sv",
+    "rtl/xbar_buffer_slice.sv",
+    "rtl/xbar_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "xbar_core_tb",
+    "files": [
+      "rtl/xbar_sync.sv",
+      "rtl/xbar_reset_sync.sv",
+      "rtl/xbar_reset_flop.sv",
+      "rtl/xbar_clock_mux.sv",
+      "rtl/xbar_clock_delay.sv",
+      "rtl/xbar_clock_reset.sv",
+      "rtl/xbar_regfile.sv",
+      "rtl/xbar_scheduler.sv",
+      "rtl/xbar_spine.sv",
+      "rtl/xbar_core.sv",
+      "tb/xbar_core_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=permutation",
+      "+test=near_burst",
+      "+test=hotspot",
+      "+test=egress_backpressure",
+      "+test=port_enable",
+      "+test=axi_registers",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=joint_reset",
+      "+test=workload +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xbar_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/xbar_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "OBIG: the Architecture of an Output Buffered Switch with Input Groups for Large Switches"
+    ]
+  }
+}

@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+"""Run make targets one after another, log each, and print a pass/fail tally."""
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+
+def main():
+    steps = sys.argv[1:]
+    if not steps:
+        print("no steps given")
+        return 2
+    log_dir = Path("build/ci")
+    log_dir.mkdir(parents=True, exist_ok=True)
+    passed = []
+    failed = []
+    for step in steps:
+        log_path = log_dir / f"{step}.log"
+        start = time.monotonic()
+        with open(log_path, "w") as log:
+            result = subprocess.run(["make", "--no-print-directory", step],
+                                    stdout=log, stderr=subprocess.STDOUT)
+        seconds = time.monotonic() - start
+        if result.returncode == 0:
+            passed.append(step)
+            print(f"PASS {step} ({seconds:.0f} s)", flush=True)
+        else:
+            failed.append(step)
+            print(f"FAIL {step} ({seconds:.0f} s, exit {result.returncode}), last lines of {log_path}:", flush=True)
+            tail = log_path.read_text(errors="replace").splitlines()[-25:]
+            for line in tail:
+                print(f"    {line}")
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
