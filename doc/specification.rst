@@ -1,0 +1,717 @@
+==========================
+Kassel-XBAR specification
+==========================
+
+Overview
+========
+
+Kassel-XBAR is the switch core of our cluster-interconnect switch chip. It
+connects 16 ports, and each port is a 64 Gb/s link that carries one 64-bit
+cell word per cycle at 1.0 GHz. The SerDes and the link layers sit outside
+the block. The core is built in ASAP7.
+
+The architecture follows "OBIG: the Architecture of an Output Buffered
+Switch with Input Groups for Large Switches" (Section III). We split the 16
+ports into four groups of four. Each group has an arbiter, a 4-to-16
+crossbar and an output buffer for each of the 16 outputs, so the groups do
+not compete in arbitration. A central spine holds one scheduler per output,
+which drains the four groups' buffers for that output in round-robin order.
+
+At full load, with each cell's destination drawn uniformly at random, each
+port carries at least 0.95 cells per cycle. A cell that meets no contention
+reaches the egress pins at most 16 cycles after it was at the ingress pins.
+
+Each input group is one instance of the hardened partition ``xbar_group``.
+The top level, ``xbar_core``, contains the four instances and the spine.
+These two level names are used unchanged for design files, sign-off
+configurations and make targets.
+
+.. table:: Levels and instances
+
+   ============== ============================================ ===================== ==========================
+   Level          Instances                                    Cells (estimate)      SRAMs
+   ============== ============================================ ===================== ==========================
+   ``xbar_group`` ``u_group0`` (ports 0-3, north-west),        21,000 per instance   4 of 128x64 and 16 of
+                  ``u_group1`` (4-7, south-west),                                    64x64 per instance
+                  ``u_group2`` (8-11, north-east, mirrored),
+                  ``u_group3`` (12-15, south-east, mirrored)
+   ``xbar_core``  one                                          15,000 of its own     none
+   ============== ============================================ ===================== ==========================
+
+Group g carries ingress ports 4g to 4g+3, and its local port K is global
+port 4g+K. The ports, registers and protocols are specified in the
+*Kassel-XBAR interface* document.
+
+Cell path
+=========
+
+A cell is one 64-bit word with a 4-bit destination. Cycle 0 is the cycle in
+which the word sits valid on the ingress pins. The table follows one cell
+through an idle core at ``ARB_SLOTS`` = 3, and each row names what loads at
+the end of its cycle.
+
+.. table:: Cell path at ARB_SLOTS = 3
+
+   ===== ================ ======================================================================
+   Cycle Where            Loads at the end of the cycle
+   ===== ================ ======================================================================
+   0     ingress          input register (``ingN_valid``, ``ingN_dest``, ``ingN_data``)
+   1     ingress          VOQ SRAM written at {dest, tail}, with the tail pointer and VOQ counts
+   2-4   arbiter          the slot passes the three stages, then the grant register and the
+                          credit output register load at the end of cycle 4
+   5     ingress          VOQ SRAM read at {dest, head} (the credit is on the pins now)
+   6     crossbar         write register next to the target buffer, through its 4:1 mux, and
+                          the ``buf_wr`` register
+   7     partition, spine output buffer SRAM written, and the spine registers ``buf_wr``
+   8     spine            scheduler picks a group and loads the far group's ``rd_en`` register
+                          or the near group's delay register
+   9     partition        the partition registers ``rd_en``
+   10    partition        output buffer SRAM read
+   11    partition        read word registered at the spine edge
+   12    spine            first mux level loads the midline register from the far pair (a
+                          near group's word lands in its spine-edge register now)
+   13    spine            second mux level loads the egress register
+   14    pins             ``egrN_valid`` and ``egrN_data`` on the pins
+   ===== ================ ======================================================================
+
+The arbiter takes S = ``ARB_SLOTS`` cycles (cycles 2 to S+1), and the later
+steps move with it, so a cell that enters the youngest stage leaves in cycle
+S+11. A lone cell can also be picked up by an older slot whose window
+already holds its diagonal, which brings the grant forward by up to S-1
+cycles. The latency without contention therefore ranges from 12 to S+11
+cycles, depending on the cell's diagonal and the rotation phase.
+
+.. table:: Latency and credit loop against ARB_SLOTS
+
+   === ========================= ============== ================ ==========================
+   S   Stage windows (diagonals) Arbiter cycles Latency (cycles) Credit loop (cycles, max 8)
+   === ========================= ============== ================ ==========================
+   2   8, 8                      2-3            12-13            6
+   3   6, 6, 4                   2-4            12-14            7
+   4   4, 4, 4, 4                2-5            12-15            8
+   === ========================= ============== ================ ==========================
+
+We return the credit at grant time, not at the VOQ read. The credit output
+register loads at the end of cycle S+1, the credit is at the pins in cycle
+S+2, and the link layer can send the next cell on it in cycle S+4. One flow
+therefore sees a credit loop of S+4 cycles, which 8 credits cover up to S =
+4. Returning the credit before the read is safe because the freed entry is
+read at the end of cycle S+2, while a cell sent on that credit is written at
+the end of cycle S+5 at the earliest.
+
+For each egress port, two groups are near and two are far. Egress ports 0-7
+leave on the north edge, so groups 0 and 2 are near and groups 1 and 3 are
+far. For ports 8-15 it is the other way round. A far group's word goes
+through the midline register in cycle 12, and a near group's word goes
+straight to the second mux level. We therefore send a near group's ``rd_en``
+through one extra register, so that words from both pairs reach the second
+level from registers in cycle 13. Without it, back-to-back picks of one near
+group would lose a word, because the second word would overwrite the first
+in the read-data register before the egress register took it.
+
+A register may be taken out of this path where timing allows it. A register
+must not be added without first changing this table and the latency figures.
+
+Units
+=====
+
+Ingress
+-------
+
+Each partition has four ingress units. A unit contains the input register,
+the VOQ manager, the credit return and the ``ingN_ready`` register. The
+input data register is clock-gated by ``ingN_valid`` and ``ingN_ready``.
+
+The port's 16 VOQs of 8 cells each share one 128x64 two-port SRAM at address
+{dest, slot}. Each VOQ has a 3-bit head pointer and a 3-bit tail pointer and
+two counts. The stored count covers cells written and not yet read, and it
+guards against overflow. The ungranted count covers cells written and not
+yet granted, and it drives the requests. A write raises both counts, a grant
+lowers the ungranted count and a read lowers the stored count.
+
+A port returns at most one credit per cycle, in the cycle after the grant.
+``ingN_ready`` is a register. It is low during reset and goes high in the
+first cycle in which the port is able to take a cell. A cell for a VOQ that
+is already full means the link layer broke the protocol. The cell is dropped
+without overwriting an older one, and an assertion fires.
+
+Arbiter
+-------
+
+Each group matches its 4 inputs to the 16 outputs with a wrapped-wavefront
+arbiter, pipelined over S stages. In the 4x16 request matrix, row i is local
+input i and column j is output j. Diagonal k holds the cells (i, (i+k) mod
+16) for i = 0 to 3, and its four cells lie in different rows and columns. A
+slot stands for one future cycle in which the crossbar writes. S slots are
+in flight, and one finished slot leaves each cycle.
+
+The exact rule, which the reference model follows cycle by cycle, is:
+
+#. The window width is W = ceil(16/S). Stage s (s = 1 is the youngest)
+   processes the offsets (s-1)W to min(sW, 16)-1 of its slot.
+#. A slot entering stage 1 in cycle c begins at diagonal c mod 16, taken
+   from a free-running 4-bit rotation counter that core reset clears. Offset d
+   of that slot is diagonal (start + d) mod 16.
+#. A slot visits its diagonals in increasing offset. Cell (i, j) wins if
+   it has a request and neither row i nor column j is matched in this slot
+   yet.
+#. Cell (i, j) requests at stage s in cycle c when ``port_enable`` bit i is
+   set, column j is open, free(j) >= S, and ungranted(i, j) is greater than
+   the number of older stages (larger s) that cover diagonal (j-i) mod 16
+   in cycle c.
+#. All stages read the registered counts. The ungranted count falls by
+   the number of grants that (i, j) receives in the cycle.
+#. After the last stage the grant (valid and destination) goes into the
+   port's grant register and its credit output register. The VOQ is then
+   read at {dest, head} and the head pointer advances.
+
+Because slots start one diagonal apart, the windows of neighbouring stages
+overlap. In cycle c at S = 3 they are placed as follows (diagonals mod 16).
+
+.. table:: Stage windows in cycle c at S = 3
+
+   ============ ==================== ======= =========================
+   Stage        Slot entered stage 1 Offsets Diagonals held in cycle c
+   ============ ==================== ======= =========================
+   1 (youngest) c                    0-5     c to c+5
+   2            c-1                  6-11    c+5 to c+10
+   3 (oldest)   c-2                  12-15   c+10 to c+13
+   ============ ==================== ======= =========================
+
+Diagonals c+5 and c+10 are held by two stages, and in general S-1 diagonals
+are held twice in each cycle. The last condition of rule 4 handles this. As
+an example, take cycle 0 and the VOQ of input 1 for output 6, which lies on
+diagonal 5. Stages 1 and 2 both hold diagonal 5. With one ungranted cell
+only stage 2 may request it, and stage 1 requests it only with two or more.
+Without this rule the lone cell would be granted twice, the second slot
+would read a stale entry and a ninth credit would go upstream. The rule
+reads registered counts, so the younger stage can pass over a VOQ that the
+older stage then fails to match. That costs a little throughput, and the
+model includes it.
+
+The room check is the occupancy loop, which must close in one cycle. For
+each column j we keep free(j) and column_open(j):
+
+* free(j) is 64 after reset. It falls by the number of grants to column j
+  in the cycle (all stages together) and rises by one for each registered
+  ``rd_en[j]``.
+* column_open(j) is a register that is set after reset. It clears when
+  free(j) drops below S and sets again only when free(j) reaches 32.
+* Column j can be requested only while column_open(j) is set and free(j)
+  is at least S.
+
+Up to S stages can grant column j in one cycle from the same registered
+count, which is why a stage needs free(j) >= S. That reserves S-1 of the 64
+entries and keeps the check local to the column. The hysteresis is there for
+hot spots. If a column reopened as soon as free(j) reached S, a sustained
+hot spot would reopen it for one entry at a time, at rotation phases that
+repeat, and some inputs would never be served. With the column closed until
+32 entries are free, it reopens for a burst that spans many rotation phases.
+
+RTL assertions check that no ungranted count underflows, that free(j) stays
+within 0 to 64, and that no VOQ overflows.
+
+Crossbar
+--------
+
+The words read from the four VOQ SRAMs travel on a 256-bit trunk laid along
+the output buffer array. Next to each buffer is a slice with a 4:1 mux, a
+64-bit write register, the write pointer and the ``buf_wr`` register. The
+mux takes the word of the input that won the buffer, and the write
+register's clock is gated by the write.
+
+Output buffers
+--------------
+
+Each partition has sixteen 64x64 two-port SRAMs, one per output. Buffer j is
+a FIFO of this group's cells for output j. Each read is requested by the
+spine on ``rd_en[j]``, and the word read out is held in a register at the
+spine edge whose clock is gated by the read. Buffers 0-7 sit in the north
+half of the partition and buffers 8-15 in the south half.
+
+Spine
+-----
+
+The spine contains sixteen output schedulers, one per egress port. A
+scheduler keeps an occupancy mirror for each of the four groups, which
+counts up on the registered ``buf_wr`` bit and down on its picks. It picks
+round-robin among the groups whose mirror is non-zero, starting after the
+group it picked last. It picks only while its bit of PORT_ENABLE (registered
+in the ``clk`` domain) is set and its egress credit counter is non-zero. The
+credit counter starts at 16, falls at each pick and rises at each registered
+``egrN_credit`` pulse.
+
+The 4:1 read mux is built in two levels. The far pair is muxed next to the
+midline into a midline register, which is then muxed with the near pair's
+read data into the egress register. The midline and egress data registers
+are clock-gated by their valid bits.
+
+Besides the schedulers, the spine holds the cell counters, the clock
+divider, the test-mode muxes, the reset synchronizers and the AXI4-Lite
+register file. ING_CELLS[p] counts ``ing_accept`` pulses and EGR_CELLS[p]
+counts ``egrN_valid`` pulses. Both are 32 bits wide, wrap, and live in the
+``clk`` domain.
+
+Register file
+-------------
+
+The register file runs on ``axi_clk``. It holds PORT_ENABLE and reads the
+cell counters across the ``clk`` to ``axi_clk`` boundary. That boundary
+needs no synchronizer because ``axi_clk`` is divided from ``clk`` and each
+``axi_clk`` edge is a ``clk`` edge, so both directions are timed as ordinary
+paths. The schedulers and partitions use a ``clk``-domain copy of
+PORT_ENABLE, which is held at its reset value while the AXI reset is
+asserted. The datapath therefore sees the reset value during an AXI reset,
+even while the AXI clock is stopped and the register itself has not been
+reset yet. The registers and the AXI4-Lite behaviour are listed in the
+*Kassel-XBAR interface* document.
+
+Memories
+========
+
+The two memory types are two-port register files from the kit. We use them
+through our wrappers and behavioural models.
+
+.. table:: Memories
+
+   ============= ======================= ============ ============= =====
+   Use           Kit macro               Size (um)    Per partition Total
+   ============= ======================= ============ ============= =====
+   VOQ store     ``fakeregfile_128x64``  8.36 x 33.60 4             16
+   output buffer ``fakeregfile_64x64``   8.36 x 28.00 16            64
+   ============= ======================= ============ ============= =====
+
+The wrappers expose one write port and one read port on a single clock. Read
+data appears in the cycle after the read address is presented. If a read and
+a write hit one address at the same edge, the read returns the old word, a
+case the design avoids. ``wmask_in`` is tied to all ones inside the wrapper,
+and ``rclk`` and ``wclk`` both take the core clock. The pins sit on M4 along
+one long side. The macros block M1 to M4, and M5 and M6 route across them.
+
+The kit provides only a typical Liberty view of these macros and no usable
+model. Any timing figure that involves them is therefore an estimate and
+carries a 10% derate. The view gives 50 ps setup, 50 ps hold and 218 ps
+clock to read data, and it applies the same hold at FF.
+
+That hold is the main hazard inside a partition. At FF a flop launches its
+data about 40 ps after its clock. With the derate the SRAM asks for 55 ps
+plus 10 ps of hold uncertainty, so an SRAM clock pin level with the flops
+leaves about -25 ps of slack on each of the 1,568 flop-driven SRAM inputs of
+a partition (16 x 78 plus 4 x 80). We clock the SRAM pins about 40 ps ahead
+of the flops instead, which turns that into about +15 ps. Their input setup
+paths lose 40 ps of a 1,000 ps cycle, and their outputs lose nothing, since
+read data comes 218 ps after the clock. These figures rest on the typical
+view and are estimates until the clock-tree run of ``xbar_group`` measures
+them.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. table:: Clocks
+
+   =============== ===================================== ============= ======================================
+   Clock           Source                                Period (func) Drives
+   =============== ===================================== ============= ======================================
+   ``clk``         port ``clk``                          1.0 ns        partition registers, the spine's core
+                                                                       logic
+   ``axi_clk``     divide-by-2 in the spine, defined at  2.0 ns        register file and AXI interface
+                   the output of the test clock mux
+   ``axi_clk_out`` forwarded copy of ``axi_clk``         2.0 ns        the AXI master
+   =============== ===================================== ============= ======================================
+
+The divider is a toggle register in the ``clk`` domain. The test clock mux
+(select = ``test_mode``) passes the divider output in ``func`` and ``clk``
+through a matched delay in ``shift``, and ``axi_clk_out`` is driven from the
+mux output. There are no asynchronous clocks.
+
+Modes
+-----
+
+.. table:: Modes
+
+   ========= ================================== ================================================
+   Mode      Pins                               Behaviour
+   ========= ================================== ================================================
+   ``func``  ``test_mode`` = 0, ``scan_en`` = 0 ``clk`` at 1.0 GHz, ``axi_clk`` divided from it,
+                                                reset synchronizers in use
+   ``shift`` ``test_mode`` = 1, ``scan_en`` = 1 ``clk`` at 100 MHz, the AXI domain on ``clk``
+                                                through the matched delay, resets from the
+                                                pins, clock gates forced open
+   ========= ================================== ================================================
+
+The design has full scan with 20 chains. Each partition has four and the
+spine four, and each chain runs straight to one ``scan_in`` and one
+``scan_out`` bit at the top.
+
+Resets
+------
+
+Two asynchronous, active-low pins reset the design. ``rst_n`` clears the
+core domain (the partitions, the schedulers, and the credit and cell
+counters), and the link layers at both ends are reset along with it.
+``axi_rst_n`` clears the AXI domain, which is the register file and the AXI
+handshakes. The kit's scan flops have no asynchronous reset, so all logic
+outside the synchronizers uses a synchronous reset. Only control state is
+reset (valids, pointers, counts and state machines), and wide data registers
+are not.
+
+The core, hold and AXI chains are clocked by ``clk``, and in ``test_mode``
+each chain's output is taken straight from its pin.
+
+.. table:: Reset chains
+
+   =============== ============================ ============================ ==================================
+   Chain           Input                        Stages                       Drives
+   =============== ============================ ============================ ==================================
+   core            ``rst_n``                    2 synchronizer stages, then  ``core_rst_n`` of the partitions
+                                                2 plain flops                and the spine's core logic
+   hold            low only while both pins     2 synchronizer stages, then  the divider's run enable
+                   are low                      2 plain flops
+   AXI             ``axi_rst_n``                2 synchronizer stages, then  the AXI domain's synchronous
+                                                6 plain flops                reset, sampled on ``axi_clk``
+   AXI output gate ``axi_rst_n`` clears it,     one flop on ``axi_clk``      AND gate on each AXI ready and
+                   AXI reset is its data                                     valid output
+   =============== ============================ ============================ ==================================
+
+The synchronizer stages clear asynchronously with the pin and release on
+``clk``. Their output therefore falls at an arbitrary time, and a
+synchronous reset fed from it would change flop inputs in a running domain
+at that time. For example, ``axi_rst_n`` falling alone while PORT_ENABLE
+bits are 0 would move the PORT_ENABLE flops' inputs at an arbitrary moment,
+and the core, which samples those flops, could go metastable. Simulation and
+timing analysis both miss this. The two plain flops after each synchronizer
+make the assertion synchronous as well as the release.
+
+The divider stops while both resets are asserted, and its toggle register is
+cleared while it is stopped, so ``axi_clk`` and ``axi_clk_out`` stay low. It
+keeps running when only one domain is in reset. The hold ends when either
+pin rises. The AXI chain is four flops longer than the hold chain, so
+whatever the order of the pins, the AXI reset ends at least 4 ``clk`` cycles
+after the hold, which is two ``axi_clk`` edges. The AXI registers thus get
+at least two clock edges under reset, even when both pins rise together.
+
+While the divider is stopped the AXI registers get no clock, so their
+synchronous reset cannot clear them, and at power-up they hold arbitrary
+values. The AXI output gate covers this. Its flop clears as soon as
+``axi_rst_n`` falls and sets on the first ``axi_clk`` edge after the AXI
+reset is released. Each AXI ready and valid output passes through an AND
+with it. The handshakes inside the register file use the gated signals, so
+the register file sees the same transfers as the master. We clock the gate
+on ``axi_clk`` so that the AXI outputs keep the timing of the other AXI
+registers.
+
+What each port does during each reset, and when it first takes a transfer
+afterwards, is given in the *Kassel-XBAR interface* document, section
+Resets.
+
+Floorplan
+=========
+
+The four partitions sit in two pairs on either side of a vertical spine.
+``u_group0`` is in the north-west corner and ``u_group1`` in the south-west.
+The east pair are the west pair flipped about the vertical axis (MY), which
+puts their outer edge on the east side. A partition's ingress pins are on
+its outer edge, and everything that goes to the spine leaves from the
+opposite side, the spine edge. A plain channel between two partitions is
+10 um wide at most.
+
+Partition size
+--------------
+
+Until synthesis has run we start from an estimate of 3,400 um\ :sup:`2` of
+standard cells, which counts scan, taps, the clock tree and hold cells.
+Utilization counts cells, taps and macros over the core, as sign-off does.
+The outline will be derived again from the first synthesis.
+
+.. table:: Partition outline
+
+   ============================= ===================================== =====================
+   Item                          Arithmetic                            Result
+   ============================= ===================================== =====================
+   VOQ SRAMs                     4 x 8.36 x 33.60 um                   1,124 um\ :sup:`2`
+   output buffer SRAMs           16 x 8.36 x 28.00 um                  3,745 um\ :sup:`2`
+   standard cells                first estimate                        3,400 um\ :sup:`2`
+   core at 47% utilization       (1,124 + 3,745 + 3,400) / 0.47        17,594 um\ :sup:`2`
+   outline at 1.2 tall to 1 wide w = sqrt(17,594 / 1.2), h = 1.2 w     121 x 145 um
+   ============================= ===================================== =====================
+
+The SRAMs take 28% of the core, so the logic is spread at about 27% over the
+area between them. That is low on purpose, because the crossbar trunk and
+the sixteen write ports need the wiring. The four VOQ SRAMs stacked are
+134.4 um tall, which fits the 145 um height beside the ingress pins. The
+output buffer array is 4 x 28.00 = 112 um tall and 4 x 8.36 = 33.4 um wide
+plus its channels.
+
+Spine and die
+-------------
+
+At the midline, the far pairs' words leave the midline registers, 512 bits
+northward for egress ports 0-7 and 512 southward for ports 8-15. These 1,024
+wires cross the midline on the vertical layers M5 and M7. A 60 um spine
+offers 60 / 0.048 = 1,250 tracks on M5 and 60 / 0.064 = 937 on M7, 2,187 in
+all, so the crossing takes 47% of them and leaves the rest for the spine's
+local wiring and power. The same tracks serve the 680 pins of the south edge
+(31%). The die is then 121 + 60 + 121 = 302 um wide and 145 + 4 + 145 =
+294 um tall, with a 4 um channel between the north and south partitions.
+
+Pins
+----
+
+.. table:: Top-level pins by edge
+
+   ================== ================================= ===== ===========================
+   Group              Per port                          Pins  Edge
+   ================== ================================= ===== ===========================
+   ingress 0-7        1+4+64 in, 1+4+1 out = 75         600   west
+   ingress 8-15       75                                600   east
+   egress 0-7         1+64 out, 1 in = 66               528   north, within the spine
+   egress 8-15        66                                528   south, within the spine
+   AXI4-Lite          65 in, 41 out, ``axi_clk_out``    107   south, centre
+   clock and resets   ``clk``, ``rst_n``, ``axi_rst_n`` 3     south, centre
+   scan and test      1+1+20 in, 20 out                 42    south, beside the AXI pins
+   total                                                2,408
+   ================== ================================= ===== ===========================
+
+The south edge carries 528 + 107 + 3 + 42 = 680 pins. The ingress pins of
+ports 0 and 8 are at the north end of their edges, and each port's credit
+and ready outputs sit beside its inputs.
+
+.. table:: Partition pins by edge
+
+   ===== =============================================== ===== ================
+   Edge  Pins                                            Count Tracks used
+   ===== =============================================== ===== ================
+   outer 4 ports x 75, local port 0 at the north         300   10% of M4
+   spine ``rd_data`` 1,024, ``rd_en`` 16, ``buf_wr`` 16, 1,076 20% of M4 and M6
+         ``ing_accept`` 4, ``port_enable`` 4, ``clk``,
+         ``core_rst_n``, ``scan_en``, ``test_mode``,
+         ``scan_in`` 4, ``scan_out`` 4
+   ===== =============================================== ===== ================
+
+On the 145 um edge M4 offers 3,021 tracks and M6 offers 2,265. The outer
+edge's 300 pins come to one pin per 0.48 um. On the spine edge ``rd_data``
+for buffers 0-7 is in the north half and for buffers 8-15 in the south half,
+the control pins and scan pins are in a middle band, and ``clk`` is at
+mid-height.
+
+Inside a partition
+------------------
+
+Take a west partition, whose spine edge is on the east. Cells move from west
+to east through it. The VOQ SRAMs form a column close to the outer edge,
+each next to the pins of its port, and their pins point inwards. The arbiter
+and the VOQ control logic fill the middle. Against the spine edge the
+sixteen output buffers stand in four rows of four, buffers 0-7 in the two
+upper rows. Neighbouring columns are flipped so that their pin sides face
+each other across a channel, and the crossbar write registers and read-data
+registers are placed in those two channels. The scripts find macros, pins
+and blockages by query, so one set of scripts serves both orientations.
+
+Power grid
+==========
+
+The partition grid is made of M1 and M2 rails, M5 straps running across the
+M4 supply stripes of the SRAMs, and M6 straps, which form the partition's
+supply pins. At the top, the spine gets rails and straps of its own, M7
+straps run over the whole block and connect down to the M6 pins of the
+partitions, and M8 and M9 straps complete the grid. The block's supply pins
+are its M9 straps. The chip must connect to each of them, and the IR
+analysis feeds each strap along its length, as the chip's bump grid above
+the block will.
+
+Each rail may drop 3% statically. The drops in the two levels add up, so we
+give the partition grid 1.0% and the top grid 2.0% (7 mV and 14 mV at the
+nominal 0.70 V). The top gets the larger share because its straps are longer
+and carry the current of four partitions and the spine. The IR analysis
+counts 1.0 mW for each 64x64 SRAM and 1.5 mW for each 128x64 SRAM, which
+makes 16 x 1.0 + 4 x 1.5 = 22 mW of SRAM per partition and 88 mW for the
+block. The logic's share comes from the activity of the sustained workload.
+The SRAM figures are fixed allowances rather than values from a power model,
+so their share of the drop is an estimate.
+
+Clock distribution
+==================
+
+The tree aims at 545 ps of insertion at SS for each ``clk`` sink, flop or
+SRAM clock pin. No sink may be later than 595 ps and the port registers have
+to fall between 495 and 595 ps, since the clocks of the link layers are
+balanced to 550 ps. By port registers we mean the ingress input registers
+and credit output registers of the partitions, together with the spine's
+egress and AXI registers. Skew may reach 80 ps inside a partition and 100 ps
+over the whole block.
+
+The ``clk`` pin is in the middle of the south edge. From there one trunk,
+shared by all sinks, climbs the spine to the centre of the block. We put
+most of the delay into this trunk, because common path pessimism removal
+cancels it in hold checks. At the centre the tree divides into matched
+branches, one to each partition clock pin (half-way up each spine edge) and
+others to the clusters of the spine.
+
+.. table:: Clock latency budget at SS
+
+   ================================================ ==========================
+   Segment                                          Insertion (ps)
+   ================================================ ==========================
+   ``clk`` pin to the centre split (shared trunk)   about 245
+   split to a partition clock pin                   about 80, at 325 in total
+   partition clock pin to its flops                 about 220, at 545 in total
+   partition clock pin to its SRAM clock pins       about 180, at 505 in total
+   split to the spine's flops                       about 300, at 545 in total
+   window for port registers                        495 to 595
+   ================================================ ==========================
+
+Each partition balances its internal tree to about 220 ps. At the top, a
+partition clock pin counts as one sink whose insertion comes from the
+partition's timing view. The SRAM clock pins are taken from the register
+tree at points about 40 ps before the flops (see Memories), and the sinks of
+a partition then occupy about 60 ps of the 80 ps skew limit.
+
+The divider is clocked at the centre split. Its clock to output is about
+80 ps at SS, and the AXI tree behind the mux brings the AXI port registers
+into the same 495 to 595 ps window. No AXI sink may exceed 714 ps.
+``axi_clk_out`` is taken from the root of the AXI tree. In ``shift`` the mux
+passes ``clk`` around the divider, and the AXI registers would arrive about
+80 ps early, at 452 to 486 ps and out of the window. The ``clk`` input of
+the mux therefore passes through a delay that matches the divider's clock to
+output at SS. AXI arrivals are reported for both modes.
+
+The partition-to-spine interfaces are where hold is decided. ``rd_data``,
+``buf_wr`` and ``ing_accept`` run from partition registers to spine
+registers, and ``rd_en`` and ``port_enable`` run the other way. On each side
+of such a pair about 300 ps of clock path lies after the centre split and is
+not shared. The global limits would allow the two ends of a pair to sit
+90 ps apart, and about 1,000 bits per partition would then fail hold. We
+therefore budget skew per interface. The boundary registers of a partition
+stay within 10 ps of that partition's mean arrival, and the spine registers
+they talk to stay within 10 ps of 545 ps, so a pair is at most 20 ps apart.
+The clock report shows each pair per instance.
+
+Timing budgets
+==============
+
+Setup is checked at SS (0.63 V, 100 C) and hold at both SS and FF, with 5%
+OCV on cells and nets. The clock uncertainty is 30 ps for setup and 10 ps
+for hold. Hold buffers must stay under 10% of the cell area, and SLVT cells
+may make up at most 35% of the cells. Port budgets count from the mean clock
+arrival at the port registers.
+
+.. table:: Block port budgets (func)
+
+   ===================================================== ===============================
+   Interface                                             Budget outside the block
+   ===================================================== ===============================
+   ingress inputs, credit and ready outputs              400 ps
+   egress outputs                                        450 ps
+   egress credit inputs                                  400 ps
+   AXI4-Lite inputs and outputs                          1.0 ns on ``axi_clk_out``
+   scan, test and reset ports, and all ports in shift    30% of their clock's period
+   ===================================================== ===============================
+
+We derive the partition budgets from the top's. One set has to work for all
+four placements, and it counts from the partition's mean boundary-register
+arrival. The ingress pins of a partition are the block's ingress pins, so
+they keep the block budgets. The spine interfaces are registered on both
+sides, and we split the cycle so that the partition keeps 300 ps from its
+clock to an output pin, or from an input pin to its capture register.
+
+Hold on those interfaces is budgeted as follows. The worst case at the
+capture end is OCV on the unshared clock path (5% of about 300 ps on each
+side, 30 ps), the hold uncertainty (10 ps) and the pair skew (20 ps).
+
+.. table:: Partition port budgets (func)
+
+   ======================================= =============== ==============================================
+   Ports                                   Setup (outside) Hold
+   ======================================= =============== ==============================================
+   ``ingK_*``                              400 ps          0 ps outside
+   ``rd_data``, ``buf_wr``, ``ing_accept`` 700 ps          output must not change until 30 + 20 = 50 ps
+                                                           after the clock, plus 10 ps uncertainty
+   ``rd_en``, ``port_enable``              700 ps          input can change 10 ps before the clock (40 ps
+                                                           spine clock to output at FF, less 50 ps), plus
+                                                           10 ps uncertainty
+   ======================================= =============== ==============================================
+
+The hold figures are derived at FF, where clock to output is shortest, and
+used at both corners, since 5% of the shorter FF insertion is smaller. A
+boundary output therefore needs about 60 ps from its clock to the pin,
+against about 40 ps of clock to output at FF, and the partition adds the
+rest next to the registers. The flat run then closes without buffers in the
+spine's channels. These margins are estimates until the clock-tree run and
+flat timing measure them.
+
+Sizing parameter
+================
+
+The parameter ``ARB_SLOTS`` of ``xbar_group`` defaults to 3, and the top
+leaves it at that. Values from 2 to 4 are acceptable. We fix the value at
+the first synthesis, taking whichever brings a partition closest to 21,000
+cells. With 2 slots the required throughput drops to 0.90 cells per port per
+cycle. At 4 the latency reaches 15 cycles and the credit loop uses all 8
+credits (see Cell path).
+
+Verification
+============
+
+We write a Python reference model of the cell path before the RTL. It gives
+the expected order, latency and throughput, implements the arbiter rule
+above cycle by cycle, and runs at ``ARB_SLOTS`` 2, 3 and 4. Its tests
+include the overlap rule switched off (a double grant must appear) and the
+column hysteresis switched off (the hot spot must starve an input).
+
+The top-level testbench checks itself. It is written from this specification
+and the interface document, independently of the RTL, and it compares each
+word at egress with a scoreboard per (ingress, egress) pair, because order
+is promised only within a pair.
+
+.. table:: Testbench runs
+
+   ======================= ======================================== ====================================
+   Run                     Traffic                                  Result
+   ======================= ======================================== ====================================
+   ``workload``            uniform random destinations, each source ``FIGURE throughput`` in cells per
+                           offering a cell each cycle from          port per cycle, at least 0.95, and
+                           per-destination queues while it holds    the activity for power
+                           credit
+   ``latency``             lone cells on each diagonal at each      ``FIGURE latency_cycles``, the
+                           rotation phase                           largest, at most 16
+   ``permutation``         each ingress port to one egress port     1.0 cells per port per cycle
+   ``near_burst``          back-to-back cells from one near group   no word lost
+                           to one egress port
+   ``hotspot``             all 16 inputs to one output for at       served count per input during the
+                           least 2,000 cycles                       hot window, each above 0
+   ``port_enable``         PORT_ENABLE bits cleared and set under   nothing lost, no grant or pick while
+                           traffic                                  paused
+   ``egress_backpressure`` egress credits held back and returned    at most 16 cells outstanding per
+                           late                                     egress port
+   ``core_reset``          ``rst_n`` alone in mid-traffic           a cell in the first cycle of
+                                                                    ``ingN_ready`` is delivered, one
+                                                                    offered while it is low is ignored
+   ``axi_reset``           ``axi_rst_n`` alone in mid-traffic and   traffic continues, an access in the
+                           mid-access                               first ready cycle completes
+   ``joint_reset``         both resets, released together and in    AXI outputs low from time 0,
+                           both orders                              registers at their reset values
+   ``axi_registers``       register accesses, SLVERR cases, a read  responses and values as in the
+                           and a write of one register together     interface document
+   ======================= ======================================== ====================================
+
+Beside the bench, the arbiter is replayed against the model's grants cycle
+by cycle, a unit test covers the reset chains, a four-state simulation
+checks that no control output is unknown after reset, and a scan shift
+simulation passes a pattern through each chain. The sign-off command runs
+the bench on RTL and netlists, coverage, mutants, equivalence, clock-domain
+crossings, timing in both modes at both corners and the layout checks. Flat
+timing across both levels with extracted parasitics and the clock report of
+each flop and SRAM clock pin per instance are project scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen once the bench passes on RTL and on a routed netlist and
+the partition outline has been derived from synthesis. At freeze the outline
+joins the locked limits and coverage joins the checks run on each landing.
+After freeze a change is made as an ECO, a script on the frozen database
+with any RTL change kept as a patch, and it is signed off with the same
+limits. The RTL has not been frozen yet.
