@@ -111,6 +111,6 @@ module xbar_buffer_slice #(
     end
 
     // One writer per slot
-    a_single_writer: assert property (@(posedge clk) disable iff (!core_rst_n) (select_q & (select_q - 4'd1)) == 4'd0);
+    a_single_writer: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (select_q & (select_q - 4'd1)) == 4'd0);
 
 endmodule

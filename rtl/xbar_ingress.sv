@@ -138,7 +138,7 @@ module xbar_ingress (
     end
 
     // Queue checks
-    a_voq_overflow: assert property (@(posedge clk) disable iff (!core_rst_n) !overflow);
-    a_voq_underflow: assert property (@(posedge clk) disable iff (!core_rst_n) request_valid_q |-> count_q[request_dest_q] != 4'd0);
+    a_voq_overflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !overflow);
+    a_voq_underflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) request_valid_q |-> count_q[request_dest_q] != 4'd0);
 
 endmodule

@@ -1,0 +1,27 @@
+# Unit benches of the spine, the register file and the reset chains
+
+SPINE_BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/INVx1_ASAP7_75t_R.sv \
+	tb/cells/AO22x2_ASAP7_75t_R.sv tb/cells/HB1xp67_ASAP7_75t_R.sv
+
+SPINE_BENCH_FILES_xbar_regfile_tb := tests/spine/xbar_regfile_tb.sv rtl/xbar_regfile.sv
+
+SPINE_BENCH_FILES_xbar_clock_reset_tb := tests/spine/xbar_clock_reset_tb.sv rtl/xbar_clock_reset.sv \
+	rtl/xbar_regfile.sv rtl/xbar_reset_sync.sv rtl/xbar_reset_flop.sv rtl/xbar_clock_mux.sv \
+	rtl/xbar_clock_delay.sv $(SPINE_BENCH_CELLS)
+
+SPINE_BENCH_FILES_xbar_spine_tb := tests/spine/xbar_spine_tb.sv rtl/xbar_spine.sv rtl/xbar_scheduler.sv \
+	rtl/xbar_clock_gate.sv $(SPINE_BENCH_CELLS)
+
+SPINE_BENCHES := xbar_regfile_tb xbar_clock_reset_tb xbar_spine_tb
+
+# Each bench in the simulator, then in Verilator from a random start
+.PHONY: test-spine
+test-spine:
+	$(foreach bench,$(SPINE_BENCHES),$(MAKE) sim SIM_TOP=$(bench) SIM_FILES="$(SPINE_BENCH_FILES_$(bench))" &&) true
+	mkdir -p build/spine/verilator
+	$(foreach bench,$(SPINE_BENCHES), \
+		verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+			--top-module $(bench) --Mdir build/spine/verilator/$(bench) -o sim \
+			$(SPINE_BENCH_FILES_$(bench)) >/dev/null && \
+		build/spine/verilator/$(bench)/sim +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) \
+			| tee build/spine/verilator/$(bench).log | grep -q '^BENCH PASS' &&) true
