@@ -66,7 +66,8 @@
   "model": "model/xbar_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "xbar_group"
   ],
   "platform": "asap7",
   "flow": {

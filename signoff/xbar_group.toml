@@ -28,3 +28,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets of the partition, derived from the top's in the specification's timing budgets.
+
+# ingress links: the top's 400 ps plus its port buffer and channel wire
+[[timing.port]]
+name = ["ing*"]
+modes = ["func"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# spine interface, register to register across the boundary; the minimum budgets carry the
+# hold margin of the clock distribution plan (OCV, pair skew, the spine flop's hold)
+[[timing.port]]
+name = ["rd_data*", "buf_wr*", "ing_accept*", "rd_en*", "port_enable*"]
+modes = ["func"]
+input_ns = [0.015, 0.65]
+output_ns = [-0.04, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# reset, scan and test ports, and every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,169 @@
+# Stage reports
+
+# Cells, taps and macros over the core, as sign-off counts utilization
+proc report_floorplan {file} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set core_area [expr {[$core dx] / $unit * [$core dy] / $unit}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cell_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] / $unit * [$master getHeight] / $unit}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cell_count
+        }
+    }
+    set channel [open $file w]
+    puts $channel [format "die            %.3f x %.3f um" [expr {[$die dx] / $unit}] [expr {[$die dy] / $unit}]]
+    puts $channel [format "core           %.3f x %.3f um, %.1f um2" [expr {[$core dx] / $unit}] \
+        [expr {[$core dy] / $unit}] $core_area]
+    puts $channel [format "cells          %d, %.1f um2 with taps" $cell_count $cell_area]
+    puts $channel [format "macros         %.1f um2" $macro_area]
+    puts $channel [format "utilization    %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    close $channel
+    puts [read_file $file]
+}
+
+proc read_file {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# Setup at one corner: totals, then the worst paths with their logic depth and how their
+# delay splits between cells (the launch flop's clock-to-output included) and wires, then
+# the worst few in full
+proc report_setup {file path_count} {
+    set channel [open $file w]
+    puts $channel [format "worst setup slack  %.1f ps" [worst_slack -max]]
+    puts $channel [format "total negative     %.1f ps" [total_negative_slack -max]]
+    puts $channel [format "worst hold slack   %.1f ps" [worst_slack -min]]
+    puts $channel ""
+    puts $channel [format "%8s %6s %6s %8s %8s  %s" slack levels bufs cell wire "startpoint -> endpoint"]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count \
+                          -endpoint_path_count 1 -sort_by_slack] {
+        set points [get_property $path_end points]
+        set start_pin [get_property [lindex $points 0] pin]
+        set previous [get_property [lindex $points 0] arrival]
+        set levels 0
+        set buffers 0
+        set cell_delay [expr {[$start_pin is_top_level_port] ? 0.0 : $previous}]
+        set wire_delay 0.0
+        foreach point [lrange $points 1 end] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set step [expr {$arrival - $previous}]
+            set previous $arrival
+            if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                set cell_delay [expr {$cell_delay + $step}]
+                incr levels
+                if {[regexp {^(BUF|INV|HB)} [get_property [$pin instance] ref_name]]} {
+                    incr buffers
+                }
+            } else {
+                set wire_delay [expr {$wire_delay + $step}]
+            }
+        }
+        puts $channel [format "%8.1f %6d %6d %8.1f %8.1f  %s -> %s" \
+            [get_property $path_end slack] $levels $buffers $cell_delay $wire_delay \
+            [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]]]
+    }
+    close $channel
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+        -digits 1 >> $file
+    puts [read_file $file]
+}
+
+# Stage checks that stop the flow: macros off the die or on each other, supply pins left
+# off their nets, and endpoints that no constraint reaches
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {![$inst isFixed] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+            || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "macro [$inst getName] is not fixed inside the die"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+    }
+}
+
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "supply pin [[$iterm getMTerm] getName] of [$inst getName] is on no net"
+            }
+        }
+    }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+}
+
+proc check_constrained {file} {
+    check_setup -verbose -unconstrained_endpoints -no_clock > $file
+    set text [string trim [read_file $file]]
+    if {$text ne ""} {
+        error "unclocked or unconstrained endpoints, see $file"
+    }
+}
+
+# Buffer tree behind an input port: depth, buffers, largest fanout and the pins it reaches
+proc report_fanout_tree {port file} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set depth 0
+    set buffers 0
+    set widest 0
+    set leaves 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    incr buffers
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } else {
+                    incr leaves
+                }
+            }
+            set widest [expr {max($widest, $loads)}]
+        }
+        set nets $next
+        incr depth
+    }
+    set channel [open $file w]
+    puts $channel "$port: $leaves pins behind $buffers buffers in $depth levels, largest fanout $widest"
+    close $channel
+    puts [read_file $file]
+}

@@ -1,0 +1,74 @@
+# Kit views, parasitics and constraints, shared by every level
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+}
+
+# LEF of the kit and of the macros that a level instantiates
+proc read_kit_lefs {macros} {
+    global platform
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavor {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+# Liberty of one corner (SS, TT or FF), every threshold flavor
+proc read_kit_liberty {corner macros} {
+    global platform
+    set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+    foreach flavor {RVT LVT SLVT} {
+        foreach {group release} $groups {
+            set base $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
+            read_liberty [lindex [glob $base.lib*] 0]
+        }
+    }
+    # The SRAMs have a typical view only, which the SDC derates at every corner.
+    foreach macro $macros {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# Wire parasitics before extraction
+proc set_kit_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# Constraints as sign-off reads them, with ideal clocks until the tree is built. The SDC
+# takes the boundary hold budgets of the corner's role, and leaves out the port drivers
+# when it is read for a timing view.
+proc read_constraints {sdc tree_built {timing_view 0}} {
+    global corner
+    set ::clock_tree_built $tree_built
+    set ::timing_view $timing_view
+    set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
+
+    # The timer only warns about a name that matches nothing. While the SDC is read, each
+    # finder without -quiet stops the stage instead.
+    set finders {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach finder $finders {
+        rename ::$finder ::lenient_$finder
+        proc ::$finder {args} [string map [list FINDER $finder] {
+            set found [::lenient_FINDER {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "FINDER $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach finder $finders {
+        rename ::$finder ""
+        rename ::lenient_$finder ::$finder
+    }
+    if {$failed} {
+        error $message
+    }
+}

@@ -1,0 +1,53 @@
+# xbar_group placement: global placement, scan chains, repair, detailed placement, placed timing at SS
+
+source [file join [file dirname [info script]] setup.tcl]
+set out [stage_dir place]
+
+read_db $build_dir/floorplan/$design.odb
+read_kit_liberty $corner $macro_masters
+read_constraints $sdc 0
+set_kit_parasitics
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The functional SDC holds scan_en and test_mode at 0. They are freed while the netlist is
+# repaired, so that both get port buffers and scan_en gets its buffer tree.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+
+# First placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width]"
+
+# Port buffers, then placement again with the chains in
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+global_placement -incremental -timing_driven -density $place_density
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Checks and reports, with the test controls held as sign-off reads them
+set_case_analysis 0 $test_controls
+estimate_parasitics -placement
+check_supplies
+check_constrained $out/check_setup.rpt
+report_floorplan $out/utilization.rpt
+report_setup $out/setup_ss.rpt 20
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_fanout_tree $scan_enable_port $out/scan_enable.rpt
+
+write_db $out/$design.odb
+write_def $out/$design.def
+# Taps carry no logic and have no timing view, so the netlist for equivalence leaves them out.
+write_verilog -remove_cells $tap_master $out/$design.v
+
+# Congestion estimate from a global route, which is not kept
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt

@@ -1,0 +1,66 @@
+# xbar_group layout settings, by stage
+
+set design xbar_group
+set voq_master fakeregfile_128x64
+set buffer_master fakeregfile_64x64
+set macro_masters [list $voq_master $buffer_master]
+
+# Floorplan: outline
+# Width is a multiple of 0.432 um (sites and M5 tracks), height a multiple of 0.54 um (two rows).
+set die_width 120.096
+set die_height 144.180
+set core_margin 1.080
+set site asap7sc7p5t
+set outer_side left
+
+# Floorplan: macros
+set voq_index_pattern {^u_ingress(\d+)\.}
+set buffer_index_pattern {^gen_slice\\?\[(\d+)\\?\]\.}
+set voq_outer_gap 2.160
+set buffer_spine_gap 2.160
+set buffer_columns 4
+set buffer_back_gap 0.0
+set buffer_row_gap 6.0
+set buffer_middle_gap 12.0
+set macro_halo_x 1.512
+set macro_halo_y 1.080
+# A row piece under 14 um beside a macro gets no tap, so each channel keeps 15.1 um of
+# rows between the halos of its two columns.
+set buffer_channel 18.144
+
+# Floorplan: pins
+set pin_layer M4
+set pin_layer_vertical M5
+set middle_band 14.0
+set spine_pins_middle {rd_en* buf_wr* ing_accept* port_enable* scan_en test_mode core_rst_n}
+
+# Floorplan: taps and routing layers
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+
+# Power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# Placement
+# SLVT is kept out of placement repair, since the specification caps it at 35% of cells
+# and the clock tree and hold stages may still need it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set place_density 0.58
+set port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Scan
+set scan_enable_port scan_en
+set scan_chain_count 4
+set scan_stripe_width 4.0
