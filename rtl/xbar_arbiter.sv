@@ -4,7 +4,7 @@
 // free counts and column-open flags indexed relative to the rotation counter and move them by one place each
 // cycle, so every stage reaches them through fixed wiring and no rotation mux sits in the grant loops.
 module xbar_arbiter #(
-    parameter int ARB_SLOTS = 3
+    parameter int ARB_SLOTS = 4
 ) (
     input  logic            clk,
     input  logic            rst_n,

@@ -3,7 +3,7 @@
 // wavefront arbiter, and carried over a 256-bit trunk of VOQ read words into the buffer slice of their
 // destination. The spine drains each buffer with rd_en and takes the words from rd_data.
 module xbar_group #(
-    parameter int ARB_SLOTS = 3
+    parameter int ARB_SLOTS = 4
 ) (
     input  logic          clk,
     input  logic          core_rst_n,

@@ -33,7 +33,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # ingress links: the top's 400 ps plus its port buffer and channel wire
 [[timing.port]]
-name = ["ing*"]
+name = ["ing0_*", "ing1_*", "ing2_*", "ing3_*"]
 modes = ["func"]
 input_ns = [0.0, 0.42]
 output_ns = [0.0, 0.43]

@@ -1,0 +1,76 @@
+# Input group partition, functional mode (ps, fF)
+
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so their arcs get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# test controls
+# Functional mode holds both test controls low, so every clock gate follows its enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+# The partition's timing views are written with timing_view set to 1, because a driving cell
+# on the ports would be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# budgets against the mean clock arrival, alike in all four placed copies
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ingress links
+# The top's port buffer and up to 10 um of channel wire add 20 ps to the block's 400 ps at
+# inputs, and 30 ps at outputs, whose buffer also drives the block's 10 fF load.
+set ingress_inputs [get_ports -filter "direction == input" ing?_*]
+set ingress_outputs [get_ports -filter "direction == output" ing?_*]
+set_input_delay {*}$outside -max 420 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 430 $ingress_outputs
+set_output_delay {*}$outside -min 0 $ingress_outputs
+
+# spine interface, setup
+# Register to register across the boundary. Of the 1000 ps the partition keeps 350, the wire
+# across the spine takes 450 and the spine's register 200 (its clock-to-output or setup).
+set spine_outputs [get_ports {rd_data* buf_wr* ing_accept*}]
+set spine_inputs [get_ports {rd_en* port_enable*}]
+set_output_delay {*}$outside -max 650 $spine_outputs
+set_input_delay {*}$outside -max 650 $spine_inputs
+
+# spine interface, hold
+#                                          SS     FF
+#   2 x 5% OCV on 300 ps unshared clock    30     15
+#   pair skew (10 ps each side)            20     20
+#   spine flop hold                         5      5
+#   spine flop clock-to-output, early      65     32
+#   output -min = -(OCV + skew + hold)    -55    -40
+#   input -min = clk-to-Q - OCV - skew     15     -3
+# The 10 ps hold uncertainty is added by set_clock_uncertainty. A session that times one corner
+# takes its own column, and one that times both takes the tighter value of each row.
+set boundary_hold {slow {-55 15} fast {-40 -3}}
+set output_min -55
+set input_min -3
+if {[info exists ::SIGNOFF_ROLE] && [dict exists $boundary_hold $::SIGNOFF_ROLE]} {
+    lassign [dict get $boundary_hold $::SIGNOFF_ROLE] output_min input_min
+}
+set_output_delay {*}$outside -min $output_min $spine_outputs
+set_input_delay {*}$outside -min $input_min $spine_inputs
+
+# core reset, scan and test ports
+set_input_delay {*}$outside -max 300 [get_ports {core_rst_n scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en test_mode scan_in*}]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

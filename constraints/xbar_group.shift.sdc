@@ -1,0 +1,48 @@
+# Input group partition, scan shift mode (ps, fF)
+
+# scan clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so their arcs get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# test controls
+# Shift holds both test controls high: the clock gates pass the clock and the flops take scan data.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+# The partition's timing views are written with timing_view set to 1, because a driving cell
+# on the ports would be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# budgets against the mean clock arrival, alike in all four placed copies
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# every port
+# In shift every port gets 30% of the scan period outside the partition.
+set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# spine interface, hold
+# Hold does not follow the period, so the boundary keeps the functional minimum budgets in place
+# of the 0 above, at the tighter corner of each (derived in the functional constraints).
+set spine_outputs [get_ports {rd_data* buf_wr* ing_accept*}]
+set spine_inputs [get_ports {rd_en* port_enable*}]
+set_output_delay {*}$outside -min -55 $spine_outputs
+set_input_delay {*}$outside -min -3 $spine_inputs
