@@ -1,0 +1,52 @@
+# Kassel-XBAR switch core
+
+THREADS ?= 4
+LEVELS := xbar_group xbar_core
+SIGNOFF ?= signoff
+PYTHON ?= python3
+export THREADS
+
+.PHONY: all
+all: place-xbar_group place-xbar_core
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+-include flow/xbar_core.mk
+include tests/spine/spine.mk
+
+# Reference model
+.PHONY: model test-model
+model:
+	$(PYTHON) -m model.run --slots 3 --workload all
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Testbench, equivalence of inputs and mutants through the sign-off command
+.PHONY: lock $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS))
+lock:
+	$(SIGNOFF) lock
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$*.mutants
+
+# Constraints and taps before routing
+.PHONY: early-xbar_group early-xbar_core
+early-xbar_group: place-xbar_group
+	$(SIGNOFF) run signoff/xbar_group.toml --early build/xbar_group/place/xbar_group.def --out build/signoff/xbar_group.early
+
+early-xbar_core: synth-xbar_core
+	$(SIGNOFF) run signoff/xbar_core.toml --early build/xbar_core/synth/xbar_core.v --out build/signoff/xbar_core.early
+
+# Continuous integration
+CI_STEPS := test-model arbiter-replay test-spine mutants-xbar_core bench-xbar_group \
+	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-xbar_group early-xbar_group \
+	synth-xbar_core early-xbar_core
+
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/run_steps.py $(CI_STEPS)
