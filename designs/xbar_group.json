@@ -29,7 +29,7 @@
       "rtl/xbar_sync.sv",
       "rtl/xbar_reset_sync.sv",
       "rtl/xbar_reset_flop.sv",
-      "rtl/xbar_clock_mux.sv",
+      "rtl/xbar_test_mux.sv",
       "rtl/xbar_clock_delay.sv",
       "rtl/xbar_clock_reset.sv",
       "rtl/xbar_regfile.sv",

@@ -38,7 +38,13 @@ module xbar_clock_reset (
         core_stage2_q <= core_stage1_q;
     end
 
-    assign core_rst_n = test_mode ? rst_n : core_stage2_q;
+    // The bypass is a kit-cell mux, so case analysis on test_mode cuts the pin's path in func.
+    xbar_test_mux u_core_reset_bypass (
+        .when_low  (core_stage2_q),
+        .when_high (rst_n),
+        .select    (test_mode),
+        .selected  (core_rst_n)
+    );
 
     // divider hold chain
     // The hold ends as soon as either pin rises, so the AXI clock keeps
@@ -73,11 +79,11 @@ module xbar_clock_reset (
         .clock_out (shift_clk)
     );
 
-    xbar_clock_mux u_test_clock_mux (
-        .clock_a   (divider_q),
-        .clock_b   (shift_clk),
+    xbar_test_mux u_test_clock_mux (
+        .when_low  (divider_q),
+        .when_high (shift_clk),
         .select    (test_mode),
-        .clock_out (axi_clk)
+        .selected  (axi_clk)
     );
 
     // AXI reset chain
@@ -91,7 +97,12 @@ module xbar_clock_reset (
         axi_stage_q <= {axi_stage_q[4:0], axi_chain_sync_rst_n};
     end
 
-    assign axi_sync_rst_n = test_mode ? axi_rst_n : axi_stage_q[5];
+    xbar_test_mux u_axi_reset_bypass (
+        .when_low  (axi_stage_q[5]),
+        .when_high (axi_rst_n),
+        .select    (test_mode),
+        .selected  (axi_sync_rst_n)
+    );
 
     // AXI output gate
     // The pin clears this flop at once, even while the divider is held, and

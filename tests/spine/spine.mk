@@ -6,7 +6,7 @@ SPINE_BENCH_CELLS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/INVx1_ASAP7_75t_R.sv
 SPINE_BENCH_FILES_xbar_regfile_tb := tests/spine/xbar_regfile_tb.sv rtl/xbar_regfile.sv
 
 SPINE_BENCH_FILES_xbar_clock_reset_tb := tests/spine/xbar_clock_reset_tb.sv rtl/xbar_clock_reset.sv \
-	rtl/xbar_regfile.sv rtl/xbar_reset_sync.sv rtl/xbar_reset_flop.sv rtl/xbar_clock_mux.sv \
+	rtl/xbar_regfile.sv rtl/xbar_reset_sync.sv rtl/xbar_reset_flop.sv rtl/xbar_test_mux.sv \
 	rtl/xbar_clock_delay.sv $(SPINE_BENCH_CELLS)
 
 SPINE_BENCH_FILES_xbar_spine_tb := tests/spine/xbar_spine_tb.sv rtl/xbar_spine.sv rtl/xbar_scheduler.sv \
