@@ -1,0 +1,98 @@
+# xbar_core layout settings, by stage
+
+set design xbar_core
+set partition_master xbar_group
+
+# Floorplan: outline
+# The die follows from the partition's LEF size and these values. Partition corners go on
+# a 2.16 um grid (8 rows, 45 M4 tracks), so that the partitions' M4 pins stand on the top's
+# tracks, and the middle channel grows from its least width to the next grid line.
+set edge_gap 2.160
+set least_channel 2.160
+set partition_grid 2.160
+set spine_width 60.048
+set site asap7sc7p5t
+
+# Floorplan: partitions
+# Group g takes one corner of the die, the east pair mirrored about the vertical axis.
+set partition_index_pattern {^u_group(\d+)$}
+set partition_corners {
+    0 {west north}
+    1 {west south}
+    2 {east north}
+    3 {east south}
+}
+set partition_halo_x 1.080
+
+# Floorplan: pins
+# Ingress pins are placed level with the partition pins they feed. The north and south
+# groups are laid along the spine's span from west to east, each over a share of the span
+# that follows its pin count.
+set ingress_pin_layer M4
+set egress_pin_layers {M5 M7}
+set north_pin_groups {egr0_* egr1_* egr2_* egr3_* egr4_* egr5_* egr6_* egr7_*}
+set south_pin_groups {
+    egr8_* egr9_* egr10_* egr11_*
+    {scan_en test_mode scan_in*}
+    {axi_* clk rst_n axi_rst_n}
+    scan_out*
+    egr12_* egr13_* egr14_* egr15_*
+}
+
+# Floorplan: midline band for the first read mux level, 1,024 registers and their gates
+set midline_band 20.0
+set midline_cells {u_spine.gen_egress*.midline_data_q* u_spine.gen_egress*.u_midline_gate.*}
+
+# Floorplan: taps and routing layers
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 10.8
+set m5_strap_offset 2.0
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m6_strap_offset 2.0
+set m7_strap_width 0.544
+set m7_strap_spacing 0.352
+set m7_strap_pitch 10.8
+set m7_strap_offset 4.0
+set m8_strap_width 1.6
+set m8_strap_spacing 1.0
+set m8_strap_pitch 21.6
+set m8_strap_offset 6.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+set m9_strap_pitch 21.6
+set m9_strap_offset 6.0
+# Default via arrays break the kit's V6 cut spacing (34 nm against 45), and on V8 they
+# fail sign-off's wire check of the GDS.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+# The kit gives M8 and M9 no resistance, which stops the grid analysis.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Placement
+# SLVT is kept out of placement repair, since the specification caps it at 35% of cells
+# and the clock tree and hold stages may still need it.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set place_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set midline_registers {u_spine.gen_egress*.midline_data_q*}
+set egress_registers {u_spine.gen_egress*.egress_data_q*}
+
+# Scan
+# The spine's chains are 16 to 19. The clock and reset block keeps its plain flops.
+set scan_enable_port scan_en
+set scan_chain_count 4
+set scan_first_port 16
+set scan_stripe_width 4.0
+set scan_keep_patterns {u_clock_reset.*}

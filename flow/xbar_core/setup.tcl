@@ -1,0 +1,23 @@
+# Paths and shared files for the xbar_core stages
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/xbar_core/settings.tcl
+source $flow_dir/common/setup.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report.tcl
+
+set build_dir $::env(BUILD_DIR)
+set netlist $build_dir/synth/$design.v
+set sdc $::env(SDC_FILE)
+set partition_lef $::env(PARTITION_VIEWS)/$partition_master.lef
+set partition_lib $::env(PARTITION_VIEWS)/${partition_master}_$corner.lib
+
+proc stage_dir {stage} {
+    global build_dir
+    file mkdir $build_dir/$stage
+    return $build_dir/$stage
+}
+
+proc micron {dbu} {
+    expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
