@@ -318,6 +318,11 @@ The first transfer after a reset in ``func`` is as follows:
   least 4 ``clk`` cycles after the clock restarts. Each domain then behaves
   as above, whether the pins rise together or in either order.
 
+Each reset pin must stay low for at least 8 ``clk`` cycles, and at
+power-up until ``clk`` has run for 8 cycles. The plain flops at the end of
+each reset chain have no reset of their own and start at random, so a
+shorter pulse can leave a domain with part of its state unreset.
+
 In ``test_mode`` both resets come straight from their pins.
 
 Where requests meet

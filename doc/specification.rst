@@ -645,12 +645,28 @@ flat timing measure them.
 Sizing parameter
 ================
 
-The parameter ``ARB_SLOTS`` of ``xbar_group`` defaults to 3, and the top
-leaves it at that. Values from 2 to 4 are acceptable. We fix the value at
-the first synthesis, taking whichever brings a partition closest to 21,000
-cells. With 2 slots the required throughput drops to 0.90 cells per port per
-cycle. At 4 the latency reaches 15 cycles and the credit loop uses all 8
-credits (see Cell path).
+The parameter ``ARB_SLOTS`` of ``xbar_group`` is 4, and the top leaves it
+at that. Values from 2 to 4 are acceptable. The value was fixed at the first
+synthesis, taking whichever brings a partition closest to 21,000 cells. With
+2 slots the required throughput drops to 0.90 cells per port per cycle. At 4
+the latency reaches 15 cycles and the credit loop uses all 8 credits (see
+Cell path). The cell path above is drawn at 3 slots because the plan was
+made there; at 4 every row from the grant on moves one cycle later.
+
+.. table:: Partition cells at first synthesis (SS, before scan and layout)
+
+   ========== ====== =====
+   ARB_SLOTS  cells  flops
+   ========== ====== =====
+   2          16,200 3,990
+   3          16,559 4,016
+   4          16,779 4,042
+   ========== ====== =====
+
+All three stay below the 21,000 of the estimate, because the estimate
+included the scan, clock-tree and hold cells that layout adds, so 4 comes
+nearest. The top's own logic synthesized to 17,089 cells against its
+estimate of 15,000. The run records in ``runs/`` give the figures' sources.
 
 Verification
 ============
