@@ -81,3 +81,23 @@ eq-$(1): build/$(1)/synth/$(1).v
 	    tail -5 eq.log; echo "eqcheck exit $$$$status"; exit $$$$status
 endef
 $(foreach level,xbar_group xbar_core,$(eval $(call eq_recipe,$(level))))
+
+# Equivalence of the placed partition, scan chains included, to the RTL. The scan outputs are
+# tied low in the RTL and driven by the chains in layout, so both sides drop them, and scan_en
+# is held at 0 by the job.
+.PHONY: eq-place-xbar_group
+eq-place-xbar_group: build/xbar_group/place/xbar_group.odb
+	rm -rf build/eq/place_xbar_group
+	mkdir -p build/eq/place_xbar_group/in
+	python3 scripts/strip_ports.py build/xbar_group/place/xbar_group.v \
+	    build/eq/place_xbar_group/in/xbar_group.v --port scan_out
+	cp -r build/xbar_group/synth/stages build/eq/place_xbar_group/in/
+	$(GATESYN) ref --top xbar_group $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings build/eq/place_xbar_group/in/ref.findings -o build/eq/place_xbar_group/in/ref.v \
+	    $(call rtl_files,xbar_group) > build/eq/place_xbar_group/ref.log 2>&1 \
+	    || { tail -20 build/eq/place_xbar_group/ref.log; exit 1; }
+	sed -e 's|@TOP@|xbar_group|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CLOCKS@|'clk'|" \
+	    -e 's|@CONTROL_RULE@|on|' -e 's|@WALL@|$(EQ_WALL_SECONDS)|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eq/job.yaml > build/eq/place_xbar_group/job.yaml
+	cd "$$(cd build/eq/place_xbar_group && pwd -P)" && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
+	    tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
