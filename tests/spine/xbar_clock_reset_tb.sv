@@ -294,6 +294,10 @@ module xbar_clock_reset_tb;
         @(posedge clk);
         #2;
         rst_n = 1'b0;
+        #1;
+        if (core_rst_n !== 1'b1) begin
+            fail("core reset asserted between clock edges");
+        end
         edges_before = axi_clk_edges;
         core_release_cycle = -1;
         expect_port_enable(32'h0000_1234, "during a core reset");
@@ -317,6 +321,10 @@ module xbar_clock_reset_tb;
         @(posedge clk);
         #4;
         axi_rst_n = 1'b0;
+        #1;
+        if (axi_sync_rst_n !== 1'b1) begin
+            fail("AXI synchronous reset asserted between clock edges");
+        end
         axi_release_cycle = -1;
         edges_before = axi_clk_edges;
         repeat (10) @(posedge clk);
