@@ -42,6 +42,7 @@
   "bench": {
     "top": "xbar_core_tb",
     "files": [
+      "tb/xbar_axi_master.sv",
       "tb/xbar_core_tb.sv"
     ],
     "inc": [],
@@ -59,8 +60,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=joint_reset",
-      "+test=workload +seed=2"
-    ]
+      "+test=mixed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/xbar_model.py",

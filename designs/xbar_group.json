@@ -36,6 +36,7 @@
       "rtl/xbar_scheduler.sv",
       "rtl/xbar_spine.sv",
       "rtl/xbar_core.sv",
+      "tb/xbar_axi_master.sv",
       "tb/xbar_core_tb.sv"
     ],
     "inc": [],
@@ -54,8 +55,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=joint_reset",
-      "+test=workload +seed=2"
-    ]
+      "+test=mixed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/xbar_model.py",
