@@ -1,0 +1,95 @@
+# Simulator checks outside sign-off: scan shift through the laid-out netlists, and the
+# four-state reset run of the RTL top. Include after tools.mk, which gives rtl_files.
+
+THREADS ?= 4
+PYTHON ?= python3
+POPPY ?= poppy
+
+KIT_CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS = $(wildcard $(KIT_CELL_MODEL_DIR)/asap7sc7p5t_*.v)
+SRAM_MODELS := tb/models/fakeregfile_128x64.sv tb/models/fakeregfile_64x64.sv
+
+# scan shift
+# Each level is checked on the newest stage that wrote a netlist, unless a stage or a
+# netlist is given on the command line. The top runs with the partition's netlist in
+# all four instances, so its check covers all twenty chains.
+SCAN_STAGES := final eco route cts place
+newest_netlist_stage = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).v),$(stage))))
+SCAN_STAGE_xbar_group ?= $(call newest_netlist_stage,xbar_group)
+SCAN_STAGE_xbar_core ?= $(call newest_netlist_stage,xbar_core)
+SCAN_NETLIST_xbar_group ?= build/xbar_group/$(SCAN_STAGE_xbar_group)/xbar_group.v
+SCAN_NETLIST_xbar_core ?= build/xbar_core/$(SCAN_STAGE_xbar_core)/xbar_core.v
+SCAN_OUT ?= build/scan
+
+# Chains are stitched during placement, and that stage's log keeps their lengths.
+SCAN_STITCH_LOG_xbar_group ?= build/xbar_group/place/place.log
+SCAN_STITCH_LOG_xbar_core ?= build/xbar_core/place/place.log
+
+scan_group_dir := $(SCAN_OUT)/xbar_group
+scan_core_dir := $(SCAN_OUT)/xbar_core
+SCAN_NETLISTS_xbar_group = $(scan_group_dir)/xbar_group.v
+SCAN_NETLISTS_xbar_core = $(scan_core_dir)/xbar_core.v $(scan_core_dir)/xbar_group.v
+SCAN_TRACE_xbar_group = --stitched 0:$(scan_group_dir)/stitched_xbar_group.txt
+SCAN_TRACE_xbar_core = --stitched 16:$(scan_core_dir)/stitched_xbar_core.txt \
+	$(foreach first,0 4 8 12,--stitched $(first):$(scan_core_dir)/stitched_xbar_group.txt) \
+	--through u_group0:0 --through u_group1:4 --through u_group2:8 --through u_group3:12
+
+# $(call scan_shift,LEVEL,FOLDER): trace the chains, then shift through them
+define scan_shift
+	$(PYTHON) scripts/kit_cell_aliases.py --models $(KIT_CELL_MODEL_DIR) \
+	    --output $(2)/kit_cell_aliases.v $(SCAN_NETLISTS_$(1))
+	@status=0; \
+	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLISTS_$(1)) --top $(1) $(SCAN_TRACE_$(1)) \
+	    --list $(2)/chains.txt --plusargs $(2)/expected.args > $(2)/trace.txt || status=1; \
+	cat $(2)/trace.txt; \
+	$(POPPY) sim --threads $(THREADS) --top $(1)_scan_tb -nospecify $(KIT_CELL_MODELS) \
+	    $(2)/kit_cell_aliases.v $(SRAM_MODELS) $(SCAN_NETLISTS_$(1)) \
+	    tests/scan/xbar_scan_checker.sv tests/scan/$(1)_scan_tb.sv -f $(2)/expected.args \
+	    > $(2)/shift.log 2>&1 || status=1; \
+	grep -E '^(chain|SCAN|ERROR)|cycles shifted' $(2)/shift.log; \
+	tail -n 1 $(2)/shift.log | grep -q '^SCAN PASS' || status=1; \
+	exit $$status
+endef
+
+.PHONY: scan-shift-xbar_group scan-shift-xbar_core
+scan-shift-xbar_group:
+	@test -f "$(SCAN_NETLIST_xbar_group)" || { echo "no laid-out netlist of xbar_group"; exit 1; }
+	rm -rf $(scan_group_dir)
+	mkdir -p $(scan_group_dir)
+	cp $(SCAN_NETLIST_xbar_group) $(scan_group_dir)/xbar_group.v
+	grep '^scan chain lengths:' $(SCAN_STITCH_LOG_xbar_group) > $(scan_group_dir)/stitched_xbar_group.txt
+	$(call scan_shift,xbar_group,$(scan_group_dir))
+
+scan-shift-xbar_core:
+	@test -f "$(SCAN_NETLIST_xbar_core)" || { echo "no laid-out netlist of xbar_core"; exit 1; }
+	@test -f "$(SCAN_NETLIST_xbar_group)" || { echo "no laid-out netlist of xbar_group"; exit 1; }
+	rm -rf $(scan_core_dir)
+	mkdir -p $(scan_core_dir)
+	cp $(SCAN_NETLIST_xbar_core) $(scan_core_dir)/xbar_core.v
+	cp $(SCAN_NETLIST_xbar_group) $(scan_core_dir)/xbar_group.v
+	grep '^scan chain lengths:' $(SCAN_STITCH_LOG_xbar_core) > $(scan_core_dir)/stitched_xbar_core.txt
+	grep '^scan chain lengths:' $(SCAN_STITCH_LOG_xbar_group) > $(scan_core_dir)/stitched_xbar_group.txt
+	$(call scan_shift,xbar_core,$(scan_core_dir))
+
+# four-state reset run
+# Registers start unknown, which is the simulator's default. XSTATE_RTL_DIR can point at
+# a patched copy of rtl/.
+XSTATE_RTL_DIR ?= rtl
+XSTATE_OUT ?= build/xstate
+XSTATE_RELEASES := together core_first axi_first
+XSTATE_FILES = $(patsubst rtl/%,$(XSTATE_RTL_DIR)/%,$(call rtl_files,xbar_core)) $(SRAM_MODELS) \
+	$(wildcard tb/cells/*.sv) tb/xbar_axi_master.sv tests/xstate/xbar_xstate_tb.sv
+
+.PHONY: xstate
+xstate:
+	mkdir -p $(XSTATE_OUT)
+	@status=0; \
+	for release in $(XSTATE_RELEASES); do \
+	    log=$(XSTATE_OUT)/$$release.log; \
+	    $(POPPY) sim --threads $(THREADS) --top xbar_xstate_tb $(XSTATE_FILES) +release=$$release \
+	        > $$log 2>&1 || status=1; \
+	    grep -E '^(FINDING|ERROR)' $$log; \
+	    echo "$$release: $$(tail -n 1 $$log)"; \
+	    tail -n 1 $$log | grep -q '^XSTATE PASS' || status=1; \
+	done; \
+	exit $$status
