@@ -11,6 +11,7 @@ all: place-xbar_group place-xbar_core
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 include flow/flow.mk
 -include flow/xbar_core.mk
 include tests/spine/spine.mk
