@@ -5,7 +5,8 @@ Kassel-XBAR design review
 The plan was reviewed twice before design work began, against the
 requirements alone. Each row is a fault shown with a concrete case, and the
 specification carries each fix. R1 to R9 come from the first review, and R10
-to R12 from the second, which covered the plan after those fixes. S is
+to R12 from the second, which covered the plan after those fixes. R13 and
+R14 were found later by a layout run and by the reference model. S is
 ``ARB_SLOTS``.
 
 .. table:: Findings
@@ -60,9 +61,11 @@ to R12 from the second, which covered the plan after those fixes. S is
        each buffer read every 4 cycles, inputs 0 and 2                                                    with the hysteresis off
        are never served. A finite hot-spot test drains
        and passes.
-   R11 A synchronizer's asynchronous assertion reaches    serious  Two plain flops after each             reset-chain unit test,
-       synchronous-reset flops that feed a running                 synchronizer, before any synchronous   clock-domain crossing check of
-       domain. ``axi_rst_n`` falling alone while                   reset or the divider hold uses it.     the sign-off command
+   R11 A synchronizer's asynchronous assertion reaches    serious  Two plain flops after each             reset-chain bench in
+       synchronous-reset flops that feed a running                 synchronizer, before any synchronous   tests/spine (no synchronous
+       domain. ``axi_rst_n`` falling alone while                   reset or the divider hold uses it.     reset asserts between clock
+                                                                                                          edges), crossing check of the
+                                                                                                          sign-off command
        PORT_ENABLE bits are 0 changes those flops' inputs
        at an arbitrary time, and the core can sample them
        metastable. Simulation and timing analysis miss
@@ -72,7 +75,17 @@ to R12 from the second, which covered the plan after those fixes. S is
        master can see a random ``axi_rvalid`` on the               clears asynchronously and that sets    four-state simulation
        first ``axi_clk_out`` edge.                                 only after the AXI registers have been
                                                                    reset.
+   R13 Found at the first placement of the top:           serious  Both reset bypasses use the kit-cell   run record
+       synthesis folded the behavioural reset bypass into          test-mode mux of the clock mux, so the ``top_place_reset_bypass``
+       one complex gate with a redundant term, so case             constant propagates. No false path.
+       analysis on ``test_mode`` no longer cut ``rst_n``
+       from the partitions' ``core_rst_n`` (-179 ps).
+   R14 Found by the model: under a sustained hot spot     minor    None. The specification asks only that bench run ``hotspot``, model
+       the four VOQs of one column lie on consecutive              no input starves, and every input is   hot-spot figures
+       diagonals, so the last local port wins most                 served in every window.
+       grants (32 to 402 cells per input in 2,000
+       cycles against a fair 125).
    === ================================================== ======== ====================================== ================================
 
-Each finding has a fix. The figures in R5 and R6 rest on the typical-only
+Each finding has a fix, except R14, which asks for none. The figures in R5 and R6 rest on the typical-only
 SRAM view and are estimates until the clock-tree run measures them.
