@@ -4,6 +4,7 @@
     "rtl/xbar_sram_128x64.sv",
     "rtl/xbar_sram_64x64.sv",
     "rtl/xbar_clock_gate.sv",
+    "rtl/xbar_assertion_guard.sv",
     "rtl/xbar_arbiter.sv",
     "rtl/xbar_ingress.sv",
     "rtl/xbar_buffer_slice.sv",

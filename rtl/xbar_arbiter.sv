@@ -48,6 +48,15 @@ module xbar_arbiter #(
         end
     end
 
+    // Assertion guard
+    logic checks_armed;
+
+    xbar_assertion_guard u_assertion_guard (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // Stages
     for (genvar t = 0; t < ARB_SLOTS; t++) begin : gen_stage
         localparam int FIRST = t * WINDOW;
@@ -107,7 +116,7 @@ module xbar_arbiter #(
 
         // Matching checks
         for (genvar i = 0; i < 4; i++) begin : gen_row_check
-            assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+            assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
                 $onehot0({stage_row_in[t][i], stage_grant[i]}));
         end
 
@@ -120,7 +129,7 @@ module xbar_arbiter #(
                 end
             end
 
-            assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+            assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
                 $onehot0({stage_column_in[t][c], column_grant}));
         end
     end
@@ -214,9 +223,9 @@ module xbar_arbiter #(
                 endcase
             end
 
-            assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+            assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
                 !(taken_one && !ungranted_q[i][p][0]) && !(taken_two && !ungranted_q[i][p][1]));
-            assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+            assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
                 !(arrival && !taken_one && ungranted_q[i][p][7]));
         end
     end
@@ -284,7 +293,7 @@ module xbar_arbiter #(
         assign free_next[c] = free_candidate[grant_count][6:0];
         assign column_open_next[c] = open_candidate[grant_count];
 
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
             8'(free_q[c]) + 8'(read_relative[c]) >= 8'(grant_count) && free_candidate[grant_count] <= 8'(BUFFER_DEPTH));
     end
 

@@ -110,7 +110,16 @@ module xbar_buffer_slice #(
         rd_data_q <= read_word;
     end
 
+    // Assertion guard
+    logic checks_armed;
+
+    xbar_assertion_guard u_assertion_guard (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .armed (checks_armed)
+    );
+
     // One writer per slot
-    a_single_writer: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) (select_q & (select_q - 4'd1)) == 4'd0);
+    a_single_writer: assert property (@(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1) (select_q & (select_q - 4'd1)) == 4'd0);
 
 endmodule

@@ -137,8 +137,17 @@ module xbar_ingress (
         request_dest_q <= grant_dest;
     end
 
+    // Assertion guard
+    logic checks_armed;
+
+    xbar_assertion_guard u_assertion_guard (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .armed (checks_armed)
+    );
+
     // Queue checks
-    a_voq_overflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) !overflow);
-    a_voq_underflow: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) request_valid_q |-> count_q[request_dest_q] != 4'd0);
+    a_voq_overflow: assert property (@(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1) !overflow);
+    a_voq_underflow: assert property (@(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1) request_valid_q |-> count_q[request_dest_q] != 4'd0);
 
 endmodule

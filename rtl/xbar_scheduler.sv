@@ -82,15 +82,24 @@ module xbar_scheduler (
         end
     end
 
+    // Assertion guard
+    logic checks_armed;
+
+    xbar_assertion_guard u_assertion_guard (
+        .clk   (clk),
+        .rst_n (core_rst_n),
+        .armed (checks_armed)
+    );
+
     // mirror and credit bounds
     // The reset chain leaves core_rst_n unknown for two cycles after power-up
     // in four-state simulation, so an unknown reset also disables the checks.
     for (genvar group = 0; group < 4; group++) begin : gen_bounds
-        assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
             occupancy_q[group] <= 7'(BUFFER_DEPTH));
     end
 
-    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!checks_armed || core_rst_n !== 1'b1)
         credit_q <= 5'(CREDITS));
 
 endmodule

@@ -9,7 +9,7 @@ SPINE_BENCH_FILES_xbar_clock_reset_tb := tests/spine/xbar_clock_reset_tb.sv rtl/
 	rtl/xbar_regfile.sv rtl/xbar_reset_sync.sv rtl/xbar_reset_flop.sv rtl/xbar_test_mux.sv \
 	rtl/xbar_clock_delay.sv $(SPINE_BENCH_CELLS)
 
-SPINE_BENCH_FILES_xbar_spine_tb := tests/spine/xbar_spine_tb.sv rtl/xbar_spine.sv rtl/xbar_scheduler.sv \
+SPINE_BENCH_FILES_xbar_spine_tb := tests/spine/xbar_spine_tb.sv rtl/xbar_spine.sv rtl/xbar_scheduler.sv rtl/xbar_assertion_guard.sv \
 	rtl/xbar_clock_gate.sv $(SPINE_BENCH_CELLS)
 
 SPINE_BENCHES := xbar_regfile_tb xbar_clock_reset_tb xbar_spine_tb
