@@ -22,7 +22,7 @@ arbiter-replay:
 	    cycles=$$(wc -l < $$stim); \
 	    log=build/arbiter/replay/$$name.log; \
 	    poppy sim --threads 1 --top xbar_arbiter_replay_tb -G ARB_SLOTS=$$slots \
-	        rtl/xbar_arbiter.sv tests/arbiter/xbar_arbiter_replay_tb.sv \
+	        rtl/xbar_arbiter.sv rtl/xbar_assertion_guard.sv tests/arbiter/xbar_arbiter_replay_tb.sv \
 	        +stim=$$stim +grants=tests/cases/arbiter/$$name.grants +cycles=$$cycles > $$log 2>&1; \
 	    code=$$?; \
 	    if [ $$code -eq 0 ] && tail -n 1 $$log | grep -q '^REPLAY PASS'; then \
