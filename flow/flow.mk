@@ -14,6 +14,7 @@ export FLOW_HOME
 
 flow_common = $(addprefix flow/common/,setup.tcl scan.tcl report.tcl) flow/$(1)/setup.tcl flow/$(1)/settings.tcl
 stage_env = BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc
+modes_env = $(call stage_env,$(1)) SHIFT_SDC_FILE=constraints/$(1).shift.sdc
 
 define layout_rules
 .PHONY: floorplan-$(1) place-$(1) image-$(1) check-floorplan-$(1)
@@ -45,12 +46,65 @@ views-$(1): build/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),build/$(1
 # The abstract is written in the slow corner's session.
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_SS.lib
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/place/$(1).odb flow/$(1)/views.tcl $(call flow_common,$(1))
+build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1).odb flow/$(1)/views.tcl $(call flow_common,$(1))
 	mkdir -p $$(@D)
 	CORNER=$$* $(call stage_env,$(1)) $$(call pnr_stage,flow/$(1)/views.tcl,$$(@D)/views_$$*.log)
 endef
 
+# Clock tree, routing, fill and GDS of a hardened partition. Every stage from the tree on
+# times both modes at SS and FF.
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+KIT_GDS = $(foreach flavor,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+define partition_rules
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
+cts-$(1): build/$(1)/cts/$(1).odb
+route-$(1): build/$(1)/route/$(1).odb
+eco-$(1): build/$(1)/eco/$(1).odb
+final-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).png
+
+build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb constraints/$(1).shift.sdc flow/$(1)/cts.tcl \
+		$(call flow_common,$(1))
+	mkdir -p $$(@D)
+	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/cts.tcl,$$(@D)/cts.log)
+
+build/$(1)/route/$(1).odb: build/$(1)/cts/$(1).odb constraints/$(1).shift.sdc flow/$(1)/route.tcl \
+		$(call flow_common,$(1))
+	mkdir -p $$(@D)
+	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/route.tcl,$$(@D)/route.log)
+
+build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb constraints/$(1).shift.sdc flow/$(1)/eco.tcl \
+		$(call flow_common,$(1))
+	mkdir -p $$(@D)
+	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/eco.tcl,$$(@D)/eco.log)
+
+# The final database and netlist are written with the DEF.
+build/$(1)/final/$(1).odb: build/$(1)/final/$(1).def
+
+build/$(1)/final/$(1).def: build/$(1)/eco/$(1).odb constraints/$(1).shift.sdc flow/$(1)/finish.tcl \
+		$(call flow_common,$(1))
+	mkdir -p $$(@D)
+	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/finish.tcl,$$(@D)/final.log)
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $$< --tech $$(ASAP7)/KLayout/asap7.lyt \
+		$$(addprefix --lef ,$$(KIT_LEFS) $(foreach macro,$(LAYOUT_MACROS_$(1)),$$(ASAP7)/lef/$(macro).lef)) \
+		$$(addprefix --gds ,$$(KIT_GDS)) --allow-empty '$(GDS_ALLOW_EMPTY_$(1))' --out $$@ \
+		> $$(@D)/gds.log 2>&1 || { cat $$(@D)/gds.log; exit 1; }
+	cat $$(@D)/gds.log
+
+build/$(1)/final/$(1).png: build/$(1)/final/$(1).def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
+		MACRO_LEFS="$(foreach macro,$(LAYOUT_MACROS_$(1)),$$(ASAP7)/lef/$(macro).lef)" \
+		$(OPENROAD) -no_splash -exit flow/common/image.tcl > $$(@D)/image.log 2>&1
+endef
+
 LAYOUT_MACROS_xbar_group := fakeregfile_128x64 fakeregfile_64x64
+# The kit's register files have no layout, so they stay empty cells in the GDS.
+GDS_ALLOW_EMPTY_xbar_group := fakeregfile_.*
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(PARTITION_LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(PARTITION_LEVELS),$(eval $(call partition_rules,$(level))))

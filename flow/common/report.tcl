@@ -40,16 +40,18 @@ proc read_file {file} {
 
 # Setup at one corner: totals, then the worst paths with their logic depth and how their
 # delay splits between cells (the launch flop's clock-to-output included) and wires, then
-# the worst few in full
-proc report_setup {file path_count} {
+# the worst few in full. In a session with several scenes, one of them can be named.
+proc report_setup {file path_count {scene ""}} {
+    set scene_option [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    set slack_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
     set channel [open $file w]
-    puts $channel [format "worst setup slack  %.1f ps" [worst_slack -max]]
-    puts $channel [format "total negative     %.1f ps" [total_negative_slack -max]]
-    puts $channel [format "worst hold slack   %.1f ps" [worst_slack -min]]
+    puts $channel [format "worst setup slack  %.1f ps" [worst_slack -max {*}$slack_option]]
+    puts $channel [format "total negative     %.1f ps" [total_negative_slack -max {*}$slack_option]]
+    puts $channel [format "worst hold slack   %.1f ps" [worst_slack -min {*}$slack_option]]
     puts $channel ""
     puts $channel [format "%8s %6s %6s %8s %8s  %s" slack levels bufs cell wire "startpoint -> endpoint"]
     foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count \
-                          -endpoint_path_count 1 -sort_by_slack] {
+                          -endpoint_path_count 1 -sort_by_slack {*}$scene_option] {
         set points [get_property $path_end points]
         set start_pin [get_property [lindex $points 0] pin]
         set previous [get_property [lindex $points 0] arrival]
@@ -79,7 +81,7 @@ proc report_setup {file path_count} {
     }
     close $channel
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} \
-        -digits 1 >> $file
+        -digits 1 {*}$scene_option >> $file
     puts [read_file $file]
 }
 
@@ -164,6 +166,114 @@ proc report_fanout_tree {port file} {
     }
     set channel [open $file w]
     puts $channel "$port: $leaves pins behind $buffers buffers in $depth levels, largest fanout $widest"
+    close $channel
+    puts [read_file $file]
+}
+
+# Clock arrival at a pin in one scene, midway between its early and late arrival, as
+# sign-off measures the latency of a register
+proc clock_arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Clock arrivals of named groups of clock pins in each scene, as their range and as their
+# offset from the mean of the first group
+proc report_clock_arrivals {file scenes groups} {
+    set channel [open $file w]
+    puts $channel [format "%-10s %-22s %6s %8s %8s %8s %8s" scene group pins min max \
+        "min-mean" "max-mean"]
+    foreach scene $scenes {
+        set mean ""
+        foreach {label pins} $groups {
+            set times [lmap pin $pins {clock_arrival $pin $scene}]
+            if {$mean eq ""} {
+                set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+                puts $channel [format "%-10s %-22s %6s %8.1f" $scene "mean of $label" "" $mean]
+            }
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts $channel [format "%-10s %-22s %6d %8.1f %8.1f %8.1f %8.1f" $scene $label \
+                [llength $times] $low $high [expr {$low - $mean}] [expr {$high - $mean}]]
+        }
+    }
+    close $channel
+    puts [read_file $file]
+}
+
+# Clock pins in groups for report_clock_arrivals: the flops, the memories, and then for each
+# label the flops that drive the output ports or take the input ports of a pattern
+proc clock_pin_groups {port_groups} {
+    set registers [get_cells -of_objects [all_registers -edge_triggered -clock_pins]]
+    set flops {}
+    foreach cell [get_cells $registers -filter "is_memory == false"] {
+        dict set flops [get_full_name $cell] $cell
+    }
+    set groups [list flops [get_pins -of_objects [dict values $flops] -filter "is_register_clock == true"]]
+    set memories [get_cells -quiet $registers -filter "is_memory == true"]
+    if {[llength $memories]} {
+        lappend groups "memory clock pins" [get_pins -of_objects $memories -filter "is_register_clock == true"]
+    }
+    foreach {label patterns} $port_groups {
+        set ports [get_ports $patterns]
+        set inputs [get_ports -quiet $ports -filter "direction == input"]
+        set outputs [get_ports -quiet $ports -filter "direction == output"]
+        set pins {}
+        if {[llength $outputs]} {
+            lappend pins {*}[get_fanin -to $outputs -startpoints_only]
+        }
+        if {[llength $inputs]} {
+            lappend pins {*}[get_fanout -from $inputs -endpoints_only]
+        }
+        set cells {}
+        foreach cell [get_cells -quiet -of_objects $pins] {
+            if {[dict exists $flops [get_full_name $cell]]} {
+                lappend cells $cell
+            }
+        }
+        lappend groups $label [get_pins -of_objects $cells -filter "is_register_clock == true"]
+    }
+    return $groups
+}
+
+# Worst and total negative slack of each scene, setup and hold
+proc report_scene_slack {file scenes} {
+    set channel [open $file w]
+    foreach scene $scenes {
+        puts $channel [format "%-10s setup %8.1f ps  TNS %8.1f ps  hold %8.1f ps  TNS %9.1f ps" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    close $channel
+    puts [read_file $file]
+}
+
+# Hold cells (the delay cells that only hold repair may use, and the buffers it names hold*),
+# their count and their share of the standard cell area without taps and fillers
+proc report_hold_cells {file hold_masters other_masters} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set count 0
+    set hold_area 0.0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in $other_masters} continue
+        set area [expr {[$master getWidth] / $unit * [$master getHeight] / $unit}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[$master getName] in $hold_masters || [regexp {^hold\d+$} [$inst getName]]} {
+            incr count
+            set hold_area [expr {$hold_area + $area}]
+        }
+    }
+    set channel [open $file w]
+    puts $channel [format "hold cells       %d" $count]
+    puts $channel [format "hold cell area   %.1f um2" $hold_area]
+    puts $channel [format "cell area        %.1f um2 without taps and fillers" $cell_area]
+    puts $channel [format "hold share       %.2f %%" [expr {100.0 * $hold_area / $cell_area}]]
     close $channel
     puts [read_file $file]
 }

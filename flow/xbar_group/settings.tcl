@@ -64,3 +64,39 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set scan_enable_port scan_en
 set scan_chain_count 4
 set scan_stripe_width 4.0
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set sram_clock_pins {wclk rclk}
+set sram_clock_tap BUFx12f_ASAP7_75t_L
+set sram_tap_gap 3.0
+# The lead cell sets how early the SRAM clock pins are: about 50 ps at SS and 27 ps at FF.
+# The LVT lead cell gave 35 ps at SS and left 1,200 more SRAM inputs for hold repair.
+set sram_clock_lead HB1xp67_ASAP7_75t_R
+set boundary_port_groups {
+    "spine output registers" {rd_data* buf_wr* ing_accept*}
+    "spine input registers" {rd_en* port_enable*}
+    "ingress registers" {ing?_*}
+}
+
+# Timing repair after the tree
+set repair_corners {SS FF}
+set setup_margin 0
+set hold_margin 5
+# Hold repair leaves this much setup slack for what routing takes.
+set hold_setup_margin 50
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO on the routed database
+set eco_hold_margin 1
+
+# Final layout
+set filler_cells {}
+foreach flavor {R L} {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$flavor
+    }
+}

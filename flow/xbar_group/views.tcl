@@ -3,13 +3,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir views]
 
-read_db $build_dir/place/$design.odb
+read_db $build_dir/final/$design.odb
 read_kit_liberty $corner $macro_masters
-read_constraints $sdc 0 1
+read_constraints $sdc 1 1
 set_kit_parasitics
-estimate_parasitics -placement
+read_spef $build_dir/final/$design.spef
 
-# Clocks are still ideal here, so the model gives no insertion delay until the tree is built.
+# The model carries the clock tree's insertion delay to every register and SRAM clock pin.
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 if {$corner eq "SS"} {
