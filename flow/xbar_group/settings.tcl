@@ -46,7 +46,9 @@ set supply_pin_layer M6
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# Each SRAM draws its current at one place, so the M5 straps cross its M4 supply stripes every
+# 2.7 um; at 5.4 um the buffer SRAMs at the spine edge dropped 1.5% against the partition's 1.0%.
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
