@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/flow.mk
 -include flow/xbar_core.mk
+include flow/checks.mk
 include tests/spine/spine.mk
 
 # Reference model
@@ -51,3 +52,9 @@ CI_STEPS := test-model arbiter-replay test-spine mutants-xbar_core bench-xbar_gr
 .PHONY: ci
 ci:
 	$(PYTHON) scripts/run_steps.py $(CI_STEPS)
+
+# Small copy of a stage's picture for a run record, e.g.
+# make record-picture LEVEL=xbar_group STAGE=final NAME=xbar_group_final
+.PHONY: record-picture
+record-picture:
+	convert build/$(LEVEL)/$(STAGE)/$(LEVEL).png -resize 480x480 -colors 64 PNG8:runs/images/$(NAME).png

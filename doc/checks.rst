@@ -1,0 +1,157 @@
+=====================================
+Kassel-XBAR checks beside sign-off
+=====================================
+
+The sign-off command times and measures each level on its own, with the
+partition standing in the top as its abstract and timing view. It does not
+time the block flat, report insertion delay at the partitions' registers,
+count hold cells or SLVT cells, judge the partition's outline and the
+channels between the copies, or add up the IR drop of the two levels. Five
+short checks of our own cover these targets of the specification.
+
+Running them
+============
+
+``make own-checks`` runs all five, each to the end whatever the others
+gave, and closes with a line of passed and failed checks. Each check also
+has its own target. Every check prints its figures, then one ``FAIL`` line
+for each miss and a last line that ends in ``PASS`` or ``FAIL``, and exits
+non-zero on a miss or when an input is missing.
+
+A check never reads the build folders that the flow is writing. It first
+copies what it needs into ``build/checks/inputs/`` and records where each
+file came from in ``manifest.json`` there. The partition is taken from its
+``final`` stage. The top is taken from its furthest stage whose DEF is not
+older than the stage before it, so that a stage left over from an earlier
+run of the flow is not mixed with a newer one. ``CHECK_CORE_STAGE`` and
+``CHECK_GROUP_STAGE`` name a stage instead, and ``CHECK_SIGNOFF_xbar_group``
+and ``CHECK_SIGNOFF_xbar_core`` name the output folder of a sign-off run
+when it is not ``build/signoff/LEVEL``.
+
+.. table:: The checks
+
+   ================= =========================================== ===========================================
+   Target            Reads                                       Holds to
+   ================= =========================================== ===========================================
+   ``flat-timing``   both netlists and SPEF files, the top's     no negative setup or hold slack in
+                     SDC of each mode                            ``func`` and ``shift``, at SS and FF
+   ``clock-report``  the same, at SS                             insertion cap, port-register window,
+                                                                 skew, interface pair skew
+   ``shares``        both DEF files                              hold cells, SLVT cells
+   ``outline-check`` both DEF files, the partition's LEF         outline, utilization, channels
+   ``ir-split``      sign-off's ``report.json`` or ``ir/``       drop per level and per rail
+                     results of both levels
+   ================= =========================================== ===========================================
+
+Flat timing
+===========
+
+The top's netlist is linked with the partition's netlist in all four
+instances. Each instance reads the partition's SPEF by its path
+(``read_spef -path u_group0`` and so on), and the top reads its own. The
+partition's SPEF is sign-off's own extraction when sign-off was run on the
+same DEF, and the flow's otherwise. Each mode and corner is timed in a
+session of its own: SS with the slow libraries and FF with the fast ones,
+the top's SDC of that mode (5% OCV, 30 ps setup and 10 ps hold uncertainty),
+and every clock propagated. The top's SDC holds no SRAM, so the flat run adds
+the partition's 10% derate on the SRAMs' typical-only view.
+
+The worst setup and hold path is reported for each class of path: inside
+each partition, from each partition to the spine, from the spine to each
+partition, between partitions, inside the spine, from the input ports and to
+the output ports. Any negative slack fails the check.
+
+Until the top is routed, its netlist is written from the placed database and
+its wires are estimated from the placement, and the check says so in its
+first lines. The estimate is taken from the flow's own database, because the
+same placement read from the DEF gives clock nets about 20% more wire
+capacitance. Before the top has a clock tree its port budgets stay on the
+ideal clock, so its figures are not meaningful.
+
+Note that the SDC sets each port budget against the mean clock arrival of
+every register it sees. In the flat run that mean includes the partitions'
+16,000 flops, whereas sign-off's run of the top counts only the spine's, so
+the flat budgets sit earlier by the difference between the two means. The flat run
+also carries 5% OCV over the whole clock path from the block's pin, where
+the partition's own run sees only its internal tree. Both make the ingress
+inputs harder to close for hold here than in either sign-off run.
+
+Clock report
+============
+
+The insertion delay of each sink is its clock arrival at SS, midway between
+the early and the late arrival, counted from the ``clk`` pin, as sign-off
+measures the latency of a register. The sinks are the clock pins of every
+edge-triggered register and both clock pins (``rclk``, ``wclk``) of every
+SRAM, in both modes. The report gives a table for each instance
+(``u_group0`` to ``u_group3`` and the spine) and writes every sink to
+``build/checks/clock_sinks.csv``.
+
+.. table:: Limits of the clock report
+
+   ============================================== ===========================
+   Figure                                         Limit
+   ============================================== ===========================
+   insertion delay, clocked by ``clk``            at most 595 ps
+   insertion delay, clocked by ``axi_clk``        at most 714 ps
+   port registers                                 495 to 595 ps
+   skew within each partition                     at most 80 ps
+   skew across the block, on ``clk``              at most 100 ps
+   interface pair skew                            at most 20 ps
+   ============================================== ===========================
+
+The port registers are found by tracing from the ports: in the partitions,
+every register behind an ingress input and in front of a credit or ready
+output, and in the spine, every register on an egress or AXI4-Lite port. An
+interface pair is the partition's register on one bit of ``rd_data``,
+``buf_wr``, ``ing_accept``, ``rd_en`` or ``port_enable`` and the spine
+register on the other side of it. Its skew is the spine register's arrival
+less the partition register's, and the worst pair of each instance is
+reported.
+
+The clock divider is a clock source, not a sink of the tree, because its
+output reaches the source of ``axi_clk``. It is listed with its arrival and
+held to the cap, but left out of skew and windows. The AXI registers have
+their own cap, so the block's skew is taken on ``clk`` alone.
+
+Hold cells and SLVT
+===================
+
+The cell area leaves out the SRAMs, the partitions, taps, fillers and decap
+cells, as sign-off's cell area does. Hold cells are the delay cells
+HB1xp67 to HB4xp67, which only hold repair may use, and the buffers it names
+``hold`` with a number. Delay cells that the RTL instantiates (the shift
+clock delay) and those on a clock net (the divider's balancing cells) are
+not counted. Hold cells must stay
+under 10% of the cell area. SLVT cells are counted by number and may be at
+most 35% of the cells. Both shares are given for each level and for the
+whole block, which counts the partition four times and the top once.
+
+Outline and channels
+====================
+
+The partition's outline must be a rectangle between 1.15 and 1.25 times as
+tall as it is wide. Its utilization is the area of its cells with taps and
+of its SRAMs over the extent of its rows, because that is how sign-off's
+placement figure counts the core, and it must lie between 45 and 49%. Note
+that this core is narrower than the die less its margin, since the strips
+beside the VOQ SRAMs and along the spine edge carry no rows. For example,
+the partition of 120.096 x 144.180 um has rows over 106.974 x 142.020 um.
+
+In the top, the partitions are found by their master and sized from the
+partition's LEF. For each pair that faces the other across a gap, a gap
+without rows is a plain channel and must be at most 10 um. Where the top's
+rows stand in the gap (the spine), the channels are the strips between each
+partition and the rows, and they are held to the same 10 um.
+
+IR split
+========
+
+The drop of each rail is read from the items ``drop/VDD`` and ``drop/VSS``
+of sign-off's ``ir`` check, or else from the pin voltages in its
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``. Each level is held to its
+own limit in ``signoff/LEVEL.limits.toml`` (1.0% in the partition and 2.0%
+in the top), and the sum of both levels to 3% per rail. A level without a
+result fails the check. When the sign-off run was made on another DEF than
+the one in the copied inputs, the check says so but still judges its
+figures.

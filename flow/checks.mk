@@ -1,0 +1,85 @@
+# Own checks of the laid-out block beside sign-off
+
+checks_makefile := $(lastword $(MAKEFILE_LIST))
+
+ifndef pnr_stage
+include tools/pnr.mk
+endif
+
+THREADS ?= 4
+PYTHON ?= python3
+export FLOW_HOME
+
+# Each check reads a copy of the layouts in CHECK_INPUTS, taken when it starts. The top is
+# taken from its furthest stage that is not older than the one before it, unless
+# CHECK_CORE_STAGE names one.
+CHECK_DIR ?= build/checks
+CHECK_INPUTS ?= $(CHECK_DIR)/inputs
+CHECK_GROUP_STAGE ?= final
+CHECK_CORE_STAGE ?= current
+CHECK_SDC_DIR ?= constraints
+CHECK_SIGNOFF_xbar_group ?= build/signoff/xbar_group
+CHECK_SIGNOFF_xbar_core ?= build/signoff/xbar_core
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+OWN_CHECKS := flat-timing clock-report shares outline-check ir-split
+
+.PHONY: check-inputs check-top-netlist own-checks $(OWN_CHECKS)
+
+check-inputs:
+	$(PYTHON) scripts/check_inputs.py --out $(CHECK_INPUTS) --group-stage $(CHECK_GROUP_STAGE) \
+	    --core-stage $(CHECK_CORE_STAGE) $(foreach level,xbar_group xbar_core,--signoff-run $(level)=$(CHECK_SIGNOFF_$(level)))
+
+check-top-netlist: check-inputs
+	@test -f $(CHECK_INPUTS)/xbar_core.def || { echo "no DEF of xbar_core"; exit 1; }
+	CHECK_INPUTS=$(CHECK_INPUTS) $(call pnr_stage,flow/checks/top_parasitics.tcl,$(CHECK_INPUTS)/top.log) \
+	    > /dev/null || { tail -5 $(CHECK_INPUTS)/top.log; exit 1; }
+
+# $(call flat_sessions,SCRIPT,FOLDER,CORNERS): one session of SCRIPT for each mode and corner
+define flat_sessions
+	rm -rf $(2)
+	mkdir -p $(2)
+	@for mode in $(CHECK_MODES); do \
+	    for corner in $(3); do \
+	        echo "$(1) $$mode $$corner"; \
+	        CHECK_INPUTS=$(CHECK_INPUTS) CHECK_OUT=$(2) MODE=$$mode CORNER=$$corner \
+	            SDC_FILE=$(CHECK_SDC_DIR)/xbar_core.$$mode.sdc \
+	            $(call pnr_stage,$(1),$(2)/$${mode}_$$corner.log) > /dev/null \
+	            || tail -5 $(2)/$${mode}_$$corner.log; \
+	    done; \
+	done
+endef
+
+flat-timing: check-top-netlist
+	$(call flat_sessions,flow/checks/flat_timing.tcl,$(CHECK_DIR)/flat_timing,$(CHECK_CORNERS))
+	$(PYTHON) scripts/flat_timing.py --dir $(CHECK_DIR)/flat_timing --manifest $(CHECK_INPUTS)/manifest.json
+
+# The insertion delay limits are set at SS.
+clock-report: check-top-netlist
+	$(call flat_sessions,flow/checks/clock_sinks.tcl,$(CHECK_DIR)/clock,SS)
+	$(PYTHON) scripts/clock_report.py --dir $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json \
+	    --csv $(CHECK_DIR)/clock_sinks.csv
+
+shares: check-inputs
+	$(PYTHON) scripts/shares.py --partition $(CHECK_INPUTS)/xbar_group.def --top $(CHECK_INPUTS)/xbar_core.def \
+	    --partition-lef $(CHECK_INPUTS)/xbar_group.lef
+
+outline-check: check-inputs
+	$(PYTHON) scripts/outline_check.py --partition $(CHECK_INPUTS)/xbar_group.def \
+	    --top $(CHECK_INPUTS)/xbar_core.def --partition-lef $(CHECK_INPUTS)/xbar_group.lef
+
+ir-split: check-inputs
+	$(PYTHON) scripts/ir_split.py --dir $(CHECK_INPUTS)/signoff --layouts $(CHECK_INPUTS) --limits signoff
+
+# Every check runs, whatever the one before it gave.
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory -f $(checks_makefile) $$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
