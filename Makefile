@@ -58,3 +58,21 @@ ci:
 .PHONY: record-picture
 record-picture:
 	convert build/$(LEVEL)/$(STAGE)/$(LEVEL).png -resize 480x480 -colors 64 PNG8:runs/images/$(NAME).png
+
+# Whole sign-off of every level from its sources, then the project's own checks. The verdict
+# of each step is printed; failures are the next work.
+.PHONY: $(addprefix signoff-run-,$(LEVELS)) signoff
+$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
+	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate
+
+signoff:
+	STEP_LOG_DIR=build/signoff-steps $(PYTHON) scripts/run_steps.py $(SIGNOFF_STEPS)
+
+# After a new checkout beside a kept build folder: date the sources by their commits, so that
+# only stages whose inputs changed are redone.
+.PHONY: restore-dates
+restore-dates:
+	$(PYTHON) scripts/restore_dates.py

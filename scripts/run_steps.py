@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Run make targets one after another, log each, and print a pass/fail tally."""
+import os
 import subprocess
 import sys
 import time
@@ -11,7 +12,7 @@ def main():
     if not steps:
         print("no steps given")
         return 2
-    log_dir = Path("build/ci")
+    log_dir = Path(os.environ.get("STEP_LOG_DIR", "build/ci"))
     log_dir.mkdir(parents=True, exist_ok=True)
     passed = []
     failed = []
