@@ -1,4 +1,4 @@
-# xbar_group ECO on the routed database: the last hold misses on extracted parasitics
+# xbar_group ECO on the routed database: the last slew and hold misses on extracted parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir eco]
@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Sign-off's extraction gave up to 17% more slew than ours on a few repair buffers, so the ECO
+# repairs slew and capacitance with a margin before the last hold repair.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set_dont_use $hold_cells

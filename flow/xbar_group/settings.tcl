@@ -94,6 +94,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # ECO on the routed database
 set eco_hold_margin 1
+set eco_slew_margin 20
+set eco_cap_margin 20
 
 # Final layout
 set filler_cells {}
