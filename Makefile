@@ -25,7 +25,7 @@ model:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# Testbench, equivalence of inputs and mutants through the sign-off command
+# Testbench, coverage (from RTL freeze on) and mutants through the sign-off command
 .PHONY: lock $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS))
 lock:
 	$(SIGNOFF) lock
@@ -34,7 +34,7 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
 $(addprefix mutants-,$(LEVELS)): mutants-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$*.mutants
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.mutants
 
 # Constraints and taps before routing
 .PHONY: early-xbar_group early-xbar_core

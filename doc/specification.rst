@@ -725,9 +725,13 @@ each flop and SRAM clock pin per instance are project scripts.
 RTL freeze
 ----------
 
-The RTL is frozen once the bench passes on RTL and on a routed netlist and
-the partition outline has been derived from synthesis. At freeze the outline
-joins the locked limits and coverage joins the checks run on each landing.
-After freeze a change is made as an ECO, a script on the frozen database
-with any RTL change kept as a patch, and it is signed off with the same
-limits. The RTL has not been frozen yet.
+The RTL is frozen at commit 2ade214, the last commit that changed ``rtl/``.
+By then the bench passed on the RTL and on the partition's routed netlist,
+coverage of lines and branches was above 90%, and the partition outline was
+derived from synthesis (120.096 x 144.180 um). From the freeze on, a change
+to the RTL needs a reason from a report, a review or a failing test, named
+in its commit, and CI runs coverage with the bench and the mutants. A change
+asked for as an ECO leaves the frozen RTL and scripts as they are, so that
+make still rebuilds the frozen database; the ECO is a script on that
+database, with any RTL change kept as a patch, and it is signed off with the
+same limits.
