@@ -3,3 +3,6 @@ first_synthesis,xbar_group,12570d6,synthesis,,,,,,,"16,559 cells at ARB_SLOTS 3;
 first_synthesis,xbar_core,12570d6,synthesis,,,,,,,"17,089 own cells"
 top_place_reset_bypass,xbar_core,3d77e33,placement,-178.7,-540.4,25.3,,,,"rst_n bypass timed in func"
 top_place_reset_bypass,xbar_core,7df3abd,placement,3.6,0.0,25.3,,,3068.2,"bypass through kit-cell mux"
+partition_to_gds,xbar_group,256340d,placement,70.4,0.0,23.8,1 edge,,2911.8,"placed at ARB_SLOTS 4, 46.5% utilization"
+partition_to_gds,xbar_group,453b4f0,routed,16.2,0.0,3.9,none,0,,"first route; sign-off: gatesim, IR 1.50%, record failed"
+partition_to_gds,xbar_group,1e9e995,routed,22.1,0.0,4.9,none,0,3081.7,"M5 pitch 2.7 um; sign-off: only scan_en slew 374 ps failed"
