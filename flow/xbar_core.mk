@@ -33,3 +33,48 @@ $(core_build)/place/xbar_core.png: $(core_build)/place/xbar_core.odb flow/common
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(core_build)/place/xbar_core.def IMAGE_FILE=$@ \
 		MACRO_LEFS=$(PARTITION_VIEWS)/xbar_group.lef \
 		$(OPENROAD) -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
+
+# Clock tree, routing, fill and GDS of the top, timed in both modes at SS and FF
+PARTITION_GDS ?= build/xbar_group/final/xbar_group.gds
+core_modes_env := $(core_env) SHIFT_SDC_FILE=constraints/xbar_core.shift.sdc
+core_timing_views := $(foreach corner,SS FF,$(PARTITION_VIEWS)/xbar_group_$(corner).lib)
+
+.PHONY: cts-xbar_core route-xbar_core eco-xbar_core final-xbar_core
+cts-xbar_core: $(core_build)/cts/xbar_core.odb
+route-xbar_core: $(core_build)/route/xbar_core.odb
+eco-xbar_core: $(core_build)/eco/xbar_core.odb
+final-xbar_core: $(core_build)/final/xbar_core.gds $(core_build)/final/xbar_core.png
+
+$(core_build)/cts/xbar_core.odb: $(core_build)/place/xbar_core.odb constraints/xbar_core.shift.sdc \
+		$(core_timing_views) flow/xbar_core/cts.tcl $(core_scripts)
+	mkdir -p $(@D)
+	$(core_modes_env) $(call pnr_stage,flow/xbar_core/cts.tcl,$(@D)/cts.log)
+
+$(core_build)/route/xbar_core.odb: $(core_build)/cts/xbar_core.odb flow/xbar_core/route.tcl $(core_scripts)
+	mkdir -p $(@D)
+	$(core_modes_env) $(call pnr_stage,flow/xbar_core/route.tcl,$(@D)/route.log)
+
+$(core_build)/eco/xbar_core.odb: $(core_build)/route/xbar_core.odb flow/xbar_core/eco.tcl $(core_scripts)
+	mkdir -p $(@D)
+	$(core_modes_env) $(call pnr_stage,flow/xbar_core/eco.tcl,$(@D)/eco.log)
+
+# The final database and netlist are written with the DEF.
+$(core_build)/final/xbar_core.odb: $(core_build)/final/xbar_core.def
+
+$(core_build)/final/xbar_core.def: $(core_build)/eco/xbar_core.odb flow/xbar_core/finish.tcl $(core_scripts)
+	mkdir -p $(@D)
+	$(core_modes_env) $(call pnr_stage,flow/xbar_core/finish.tcl,$(@D)/final.log)
+
+# The partitions' GDS fills their cells, and the register files inside them stay empty. The
+# layer map finds a relative LEF path from the DEF's folder, so the partition's paths are made
+# absolute.
+$(core_build)/final/xbar_core.gds: $(core_build)/final/xbar_core.def $(PARTITION_GDS) scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech $(ASAP7)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS) $(abspath $(PARTITION_VIEWS)/xbar_group.lef)) \
+		$(addprefix --gds ,$(KIT_GDS) $(abspath $(PARTITION_GDS))) --allow-empty 'fakeregfile_.*' --out $@ \
+		> $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	cat $(@D)/gds.log
+
+$(core_build)/final/xbar_core.png: $(core_build)/final/xbar_core.def flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS=$(PARTITION_VIEWS)/xbar_group.lef \
+		$(OPENROAD) -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1

@@ -96,3 +96,64 @@ set scan_chain_count 4
 set scan_first_port 16
 set scan_stripe_width 4.0
 set scan_keep_patterns {u_clock_reset.*}
+
+# Clock tree
+# Every clk sink aims at 545 ps of insertion at SS. The builder's own tree gives about 350 ps,
+# and a trunk between its root at the clk pin and its buffer at the block centre makes up the
+# rest. The trunk is sized for the spine's boundary registers, whose partition partners run
+# register to register with them.
+set repair_corners {SS FF}
+set clock_target 545
+# The routed clock reaches the spine's registers about 20 ps sooner at SS than the estimates
+# of the tree stage, so the tree aims that much later and the ECO sizes the trunk again.
+set clock_route_gain 20
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set trunk_buffer BUFx4_ASAP7_75t_R
+set trunk_stage_delay 50
+set trunk_trim_cells {BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
+    BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Clock tree: spine branch
+# The buffer in front of the spine's tree is sized for the ingress inputs, which the
+# partitions' clock alone decides.
+set ingress_ports ing*
+set spine_branch_cell BUFx6f_ASAP7_75t_R
+set spine_trim_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx4_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Clock tree: AXI clock
+# The divider hangs on the start of the trunk behind its own delay cells, so that the AXI
+# registers reach the target through its clock-to-output, the test clock mux and the AXI tree.
+set divider_register {u_clock_reset.divider_q*}
+set divider_delay_cell HB4xp67_ASAP7_75t_R
+set divider_stage_delay 75
+set divider_trim_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB4xp67_ASAP7_75t_R}
+set axi_clock_root u_clock_reset.u_test_clock_mux.u_mux/Y
+set shift_delay_input u_clock_reset.u_shift_clock_delay.u_delay1/A
+
+# Clock tree: reports
+# Spine registers that meet these partition pins register to register form the boundary group.
+set partition_boundary_pins {rd_data* buf_wr* ing_accept* rd_en* port_enable*}
+
+# Timing repair after the tree
+set setup_margin 0
+set hold_margin 5
+# Hold repair leaves this much setup slack for what routing takes.
+set hold_setup_margin 50
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ECO on the routed database
+set eco_hold_margin 1
+
+# Final layout
+set filler_cells {}
+foreach flavor {R L} {
+    foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${filler}_ASAP7_75t_$flavor
+    }
+}
