@@ -12,43 +12,55 @@ and registers are in `doc/interface.rst`.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Placed top level: four partitions around the spine">
 
-The design is **not signed off**. It has been placed at both levels, and the
-partition has been through a first clock tree and routing. The whole sign-off
-command has not yet passed at either level (see Status).
+The design is **not signed off**. Both levels have been taken to GDS. The
+partition's whole sign-off run ends SIGNOFF OPEN, with one class of miss
+listed in `signoff/pending`; the top level's first whole run and the
+project's own checks leave the misses listed there too (see Status). The RTL
+is frozen at commit 2ade214.
 
 ## Targets and measured results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.991 | bench run `workload` (sign-off bench, commit 256340d) |
-| latency without contention | at most 16 cycles | 15 (12 at best) | bench run `latency` (commit 256340d) |
-| permutation load | 1.0 cells per port per cycle | 1.0 | reference model and bench run `permutation` |
-| setup at SS, partition, placed | no worse than -50 ps at this stage | +70.4 ps | `runs/` placement at commit 256340d |
-| setup at SS, top's own paths, placed | no worse than -50 ps at this stage | +3.6 ps | `runs/top_place_reset_bypass.rst` |
-| partition outline | about 1.2 tall to 1 wide | 120.096 x 144.180 um (1.20) | partition placement |
-| partition utilization | 47% | 46.5% placed | partition placement |
-| channels between partitions | at most 10 um | 2.70 um | top floorplan |
-| SLVT share | at most 35% of cells | 0% (synthesis) | `make synth-LEVEL` |
-| partition cells | about 21,000 | 16,779 synthesized, 23,302 placed with taps and ties | `runs/first_synthesis.rst` |
-| top cells | about 15,000 | 17,089 synthesized | `runs/first_synthesis.rst` |
-| clock insertion, window, skew | 595 ps cap, port registers 495-595 ps, skew 80/100 ps | not measured yet | |
-| hold buffers | under 10% of cell area | not measured yet | |
-| static IR drop | 1.0% partition, 2.0% top | not measured yet | |
-| flat timing at SS and FF, both modes | met | not run yet | |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.991 | bench run `workload`, partition sign-off run (`runs/signoff.csv`) |
+| latency without contention | at most 16 cycles | 15 (12 at best) | bench run `latency`, same run |
+| permutation load | 1.0 cells per port per cycle | 1.0 | bench run `permutation`, reference model |
+| setup at SS, partition | met | +36.7 ps | partition sign-off run, `runs/partition_to_gds.rst` |
+| hold at FF, partition | met | +5.0 ps | same run |
+| setup at SS, top level (flow timing) | met | -20.7 ps | first routed top, commit ebea950 (estimate) |
+| flat timing across both levels, SS and FF | met | setup +15.3 ps at SS, hold -13.9 ps at FF | `make flat-timing` on the first routed top |
+| clock insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 447 to 555 ps, AXI 544 to 547 ps | `make clock-report` |
+| port registers | 495 to 595 ps | 497.3 to 555.1 ps | `make clock-report` |
+| skew within a partition | at most 80 ps | 67.2 ps (SRAM pins included) | `make clock-report` |
+| skew across the block | at most 100 ps | 108.3 ps | `make clock-report` |
+| interface pair skew (design review R6) | at most 20 ps | 56.1 ps | `make clock-report` |
+| hold buffers | under 10% of cell area | 6.72% partition, 2.05% top, 5.88% block | `make shares` |
+| SLVT share | at most 35% of cells | 0% | `make shares` |
+| partition outline | about 1.2 tall to 1 wide | 120.096 x 144.180 um (1.20) | partition floorplan |
+| partition utilization | 47% | 53.0% over the rows, 48.0% over the core | `make outline-check`, sign-off placement |
+| channels between partitions | at most 10 um | 2.70 um | `make outline-check` |
+| static IR drop per rail | 1.0% partition, 2.0% top, 3% in all | partition 0.67% (VDD), top 2.21% (VDD), sum 2.88% | sign-off `ir`, `make ir-split` |
+| partition cells | about 21,000 | 16,779 synthesized, 26,679 routed with taps, ties and hold cells | `runs/first_synthesis.rst` |
+| top cells | about 15,000 | 16,912 synthesized | `make synth-xbar_core` |
 
 Every timing figure rests on the typical-only SRAM view with a 10% derate,
-so it is an estimate until the memories have proper corner views.
+so it is an estimate. The top-level figures come from its first routed
+database, before a timing ECO.
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures. What is open now:
+Open items stand in `signoff/pending` with their figures:
 
-- Clock trees, routing, GDS and the whole sign-off run of the top level.
-- The partition's routed database and its whole sign-off run.
-- The project's own scripts for flat timing, the clock report, the hold-cell
-  and SLVT shares, the IR split, the scan shift simulation and the four-state
-  simulation.
-- Coverage (from RTL freeze on). The RTL is not frozen.
+- The partition's only sign-off miss is the slew on 20 pins of the `scan_en`
+  buffer tree (374 ps against 320 ps at SS).
+- The top level misses setup and hold in the flow's timing of its first
+  routed database, and its whole sign-off run is listed with its misses.
+- The clock report shows the partitions' boundary registers about 40 ps
+  ahead of their spine partners, which breaks the 20 ps pair budget and the
+  100 ps block skew, and flat timing misses hold on the ingress inputs at FF.
+- The top's grid drops 2.21% on VDD against its 2.0% share.
+- The partition's utilization is 53% as the sign-off command counts it,
+  because its VOQ SRAM column stands outside the rows.
 
 ## Running
 
@@ -57,16 +69,21 @@ The test command, which CI runs from a clean checkout, is
     bash .ci/run
 
 It installs pytest and runs `make ci`: the model's tests, the arbiter replay
-against the model, the spine's unit benches, the testbench with mutants at the
-top level and where the partition stands in it, synthesis, placement and the
+against the model, the spine's unit benches, the testbench with coverage and
+mutants at the top level and where the partition stands in it, synthesis, placement and the
 floorplan and scan check of the partition, equivalence of the placed netlist to
 the RTL, and the early sign-off checks of both levels. It ends with a line
 `N passed, N failed`.
 
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off command on
+each and then the project's own checks (`make own-checks`: flat timing, clock
+report, shares, outline, IR split; `make scan-shift-LEVEL`; `make xstate`).
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
-`make place-LEVEL`, `make views-xbar_group`, `make arbiter-replay`,
-`make bench-LEVEL`. Build results go to `build/`, which is best made a link to a
-cache folder outside the checkout.
+`make place-LEVEL`, `make final-LEVEL`, `make views-xbar_group`,
+`make arbiter-replay`, `make bench-LEVEL`. Build results go to `build/`, which
+is best made a link to a cache folder outside the checkout; after a new
+checkout beside a kept build folder, `make restore-dates` dates the sources by
+their commits so that only changed stages are redone.
 
 ## Tools
 
