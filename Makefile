@@ -76,3 +76,20 @@ signoff:
 .PHONY: restore-dates
 restore-dates:
 	$(PYTHON) scripts/restore_dates.py
+
+# Hand-off views for chip integration: the partition's abstract, timing views, GDS, netlist,
+# parasitics and constraints, and the assembled top's GDS, netlist, parasitics and constraints
+HANDOFF := build/handoff
+HANDOFF_GROUP := $(addprefix build/xbar_group/final/xbar_group.,gds v spef def) \
+	build/xbar_group/views/xbar_group.lef \
+	$(foreach corner,SS TT FF,build/xbar_group/views/xbar_group_$(corner).lib)
+HANDOFF_CORE := $(addprefix build/xbar_core/final/xbar_core.,gds v spef def)
+
+.PHONY: handoff
+handoff: final-xbar_group views-xbar_group final-xbar_core
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core
+	cp $(HANDOFF_GROUP) constraints/xbar_group.func.sdc constraints/xbar_group.shift.sdc $(HANDOFF)/xbar_group/
+	cp $(HANDOFF_CORE) constraints/xbar_core.func.sdc constraints/xbar_core.shift.sdc $(HANDOFF)/xbar_core/
+	cd $(HANDOFF) && sha256sum */* > manifest.sha256
+	@echo "hand-off views in $(HANDOFF)"

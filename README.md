@@ -10,7 +10,7 @@ schedulers, the read muxes, the AXI4-Lite register file, the clock divider and
 the reset chains). The specification is `doc/specification.rst`, and the ports
 and registers are in `doc/interface.rst`.
 
-<img src="doc/xbar_core_layout.png" width="300" alt="Placed top level: four partitions around the spine">
+<img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
 The design is **not signed off**. Both levels have been taken to GDS. The
 partition's whole sign-off run ends SIGNOFF OPEN, with one class of miss
@@ -80,6 +80,7 @@ each and then the project's own checks (`make own-checks`: flat timing, clock
 report, shares, outline, IR split; `make scan-shift-LEVEL`; `make xstate`).
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL`, `make views-xbar_group`,
+`make handoff` (GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff/`),
 `make arbiter-replay`, `make bench-LEVEL`. Build results go to `build/`, which
 is best made a link to a cache folder outside the checkout; after a new
 checkout beside a kept build folder, `make restore-dates` dates the sources by
