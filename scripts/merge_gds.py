@@ -41,8 +41,12 @@ def main():
     if len(tops) != 1:
         sys.exit(f"expected one top cell in {arguments.def_file}, found {len(tops)}")
     top = tops[0]
+    # A partition's GDS holds the kit's cells again, so a cell that is already filled keeps its
+    # shapes, or every shape of it would be drawn twice. Empty cells from the DEF are still filled.
+    gds_options = db.LoadLayoutOptions()
+    gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in arguments.gds:
-        layout.read(path)
+        layout.read(path, gds_options)
 
     allow_empty = re.compile(arguments.allow_empty)
     used = set(top.called_cells())
