@@ -14,9 +14,9 @@ and registers are in `doc/interface.rst`.
 
 The design is **not signed off**. Both levels have been taken to GDS. The
 partition's whole sign-off run ends SIGNOFF OPEN, with one class of miss
-listed in `signoff/pending`; the top level's first whole run and the
-project's own checks leave the misses listed there too (see Status). The RTL
-is frozen at commit 2ade214.
+listed in `signoff/pending`; the top level's first whole run fails, and its
+misses and those of the project's own checks are listed there too (see
+Status). The RTL is frozen at commit 2ade214.
 
 ## Targets and measured results
 
@@ -27,7 +27,8 @@ is frozen at commit 2ade214.
 | permutation load | 1.0 cells per port per cycle | 1.0 | bench run `permutation`, reference model |
 | setup at SS, partition | met | +36.7 ps | partition sign-off run, `runs/partition_to_gds.rst` |
 | hold at FF, partition | met | +5.0 ps | same run |
-| setup at SS, top level (flow timing) | met | -20.7 ps | first routed top, commit ebea950 (estimate) |
+| setup at SS, top level | met | -22.7 ps (8 ingress endpoints) | top's first whole sign-off run, `runs/top_to_gds.rst` |
+| hold at FF, top level | met | -3.7 ps (10 ingress endpoints) | same run |
 | flat timing across both levels, SS and FF | met | setup +15.3 ps at SS, hold -13.9 ps at FF | `make flat-timing` on the first routed top |
 | clock insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 447 to 555 ps, AXI 544 to 547 ps | `make clock-report` |
 | port registers | 495 to 595 ps | 497.3 to 555.1 ps | `make clock-report` |
@@ -45,22 +46,29 @@ is frozen at commit 2ade214.
 
 Every timing figure rests on the typical-only SRAM view with a 10% derate,
 so it is an estimate. The top-level figures come from its first routed
-database, before a timing ECO.
+database.
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures:
+Every miss stands in `signoff/pending` with its figure and cause:
 
-- The partition's only sign-off miss is the slew on 20 pins of the `scan_en`
-  buffer tree (374 ps against 320 ps at SS).
-- The top level misses setup and hold in the flow's timing of its first
-  routed database, and its whole sign-off run is listed with its misses.
+- The partition's whole sign-off run ends SIGNOFF OPEN. Its only miss is the
+  slew on 20 pins of the `scan_en` buffer tree (374 ps against 320 ps at SS).
+- The top's first whole run fails on the ingress inputs, which reach the
+  partitions' pins with no port buffer and miss setup by 22.7 ps at SS and
+  hold by 3.7 ps at FF, on the top grid's 2.21% drop against its 2.0%
+  share, and on a record and a levels item of that run. Its structure and
+  crossing findings have since been described in its configuration.
 - The clock report shows the partitions' boundary registers about 40 ps
   ahead of their spine partners, which breaks the 20 ps pair budget and the
   100 ps block skew, and flat timing misses hold on the ingress inputs at FF.
-- The top's grid drops 2.21% on VDD against its 2.0% share.
 - The partition's utilization is 53% as the sign-off command counts it,
   because its VOQ SRAM column stands outside the rows.
+
+The next work is a floorplan with a strip of rows along the block's outer
+edges for the ingress port buffers, ingress budgets that carry the top's
+clock derates, later partition clock pins, and a denser top grid at the
+south end of the spine.
 
 ## Running
 
