@@ -611,36 +611,40 @@ arrival at the port registers.
    ===================================================== ===============================
 
 We derive the partition budgets from the top's. One set has to work for all
-four placements, and it counts from the partition's mean boundary-register
-arrival. The ingress pins of a partition are the block's ingress pins, so
-they keep the block budgets. The spine interfaces are registered on both
-sides, and we split the cycle so that the partition keeps 300 ps from its
-clock to an output pin, or from an input pin to its capture register.
+four placements, and it counts from the partition's mean register arrival.
+The ingress pins of a partition face the block's ingress pins across the
+top's port buffer and a channel of at most 10 um, so they keep the block's
+400 ps plus 20 ps for inputs and 30 ps for outputs. The spine interfaces are
+registered on both sides, and we split the cycle so that the partition keeps
+350 ps from its clock to an output pin, or from an input pin to its capture
+register, the wire across the spine takes 450 ps and the spine's register
+200 ps.
 
 Hold on those interfaces is budgeted as follows. The worst case at the
-capture end is OCV on the unshared clock path (5% of about 300 ps on each
-side, 30 ps), the hold uncertainty (10 ps) and the pair skew (20 ps).
+capture end is OCV on the unshared clock path (5% of about 300 ps at SS on
+both sides, 30 ps, and 15 ps at FF), the pair skew (20 ps) and the spine
+flop's own hold (5 ps). The 10 ps hold uncertainty comes on top in the
+constraints.
 
 .. table:: Partition port budgets (func)
 
-   ======================================= =============== ==============================================
-   Ports                                   Setup (outside) Hold
-   ======================================= =============== ==============================================
-   ``ingK_*``                              400 ps          0 ps outside
-   ``rd_data``, ``buf_wr``, ``ing_accept`` 700 ps          output must not change until 30 + 20 = 50 ps
-                                                           after the clock, plus 10 ps uncertainty
-   ``rd_en``, ``port_enable``              700 ps          input can change 10 ps before the clock (40 ps
-                                                           spine clock to output at FF, less 50 ps), plus
-                                                           10 ps uncertainty
-   ======================================= =============== ==============================================
+   ======================================= ================ ============================================
+   Ports                                   Setup (outside)  Hold (minimum delay outside)
+   ======================================= ================ ============================================
+   ``ingK_*`` inputs and outputs           420 and 430 ps   0 ps
+   ``rd_data``, ``buf_wr``, ``ing_accept`` 650 ps           -55 ps at SS, -40 ps at FF (output must not
+                                                            change until then after the clock)
+   ``rd_en``, ``port_enable``              650 ps           +15 ps at SS, -3 ps at FF (the spine's clock
+                                                            to output less OCV and pair skew)
+   ======================================= ================ ============================================
 
-The hold figures are derived at FF, where clock to output is shortest, and
-used at both corners, since 5% of the shorter FF insertion is smaller. A
-boundary output therefore needs about 60 ps from its clock to the pin,
-against about 40 ps of clock to output at FF, and the partition adds the
-rest next to the registers. The flat run then closes without buffers in the
-spine's channels. These margins are estimates until the clock-tree run and
-flat timing measure them.
+In ``shift`` every port takes 30% of the 10 ns period, except that the
+spine outputs keep the hold budget of each corner and the spine inputs take
+-3 ps at both, because hold does not follow the period. A session that
+times one corner takes that corner's figures. The top's flat run showed
+that these budgets do not yet carry the top's clock derates on the ingress
+inputs (see the run records), so they are estimates until flat timing
+closes.
 
 Sizing parameter
 ================
