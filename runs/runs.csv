@@ -7,3 +7,4 @@ partition_to_gds,xbar_group,256340d,placement,70.4,0.0,23.8,1 edge,,2911.8,"plac
 partition_to_gds,xbar_group,453b4f0,routed,16.2,0.0,3.9,none,0,,"first route; sign-off: gatesim, IR 1.50%, record failed"
 partition_to_gds,xbar_group,1e9e995,routed,22.1,0.0,4.9,none,0,3081.7,"M5 pitch 2.7 um; sign-off: only scan_en slew 374 ps failed"
 top_to_gds,xbar_core,ebea950,routed,-20.7,-134.4,-5.9,none,0,3088.8,"sign-off: slack, port buffers, IR 2.21%, structure, crossings, levels, record failed"
+own_checks_first,both,ebea950,routed,15.3,,-13.9,,,,"flat timing, clock report, outline and IR split fail; shares pass"

@@ -69,7 +69,9 @@ run (``--only structure``) passes. The crossing finding is the AXI output
 gate of design review R12, a flop that the pin clears at once; it is now
 described by a ``[[crossing]]`` entry of its own. The levels failure came
 from the partition's own run being redone while the top's run read it; a
-later ``--only levels`` run said OPEN. The grid's 2.21% drop sits at the
+later ``--only levels`` run said OPEN. A test of the corrected merge then
+wrote the partition's GDS again, so levels fails once more until the
+partition has a whole run on that GDS. The grid's 2.21% drop sits at the
 south-west corner of the spine.
 
 After the run, the GDS merge was found to draw the kit's cells twice in the

@@ -22,14 +22,14 @@ Status). The RTL is frozen at commit 2ade214.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.991 | bench run `workload`, partition sign-off run (`runs/signoff.csv`) |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.991 | bench run `workload`, partition sign-off run on the layout of 1e9e995 (`runs/signoff.csv`) |
 | latency without contention | at most 16 cycles | 15 (12 at best) | bench run `latency`, same run |
 | permutation load | 1.0 cells per port per cycle | 1.0 | bench run `permutation`, reference model |
-| setup at SS, partition | met | +36.7 ps | partition sign-off run, `runs/partition_to_gds.rst` |
-| hold at FF, partition | met | +5.0 ps | same run |
-| setup at SS, top level | met | -22.7 ps (8 ingress endpoints) | top's first whole sign-off run, `runs/top_to_gds.rst` |
-| hold at FF, top level | met | -3.7 ps (10 ingress endpoints) | same run |
-| flat timing across both levels, SS and FF | met | setup +15.3 ps at SS, hold -13.9 ps at FF | `make flat-timing` on the first routed top |
+| setup at SS, partition | met | +36.7 ps | partition sign-off run on the layout of 1e9e995, `runs/partition_to_gds.rst` |
+| hold at FF, partition | met | +5.0 ps | same run (1e9e995) |
+| setup at SS, top level | met | -22.7 ps (8 ingress endpoints) | top's first whole sign-off run on the layout of ebea950, `runs/top_to_gds.rst` |
+| hold at FF, top level | met | -3.7 ps (10 ingress endpoints) | same run (ebea950) |
+| flat timing across both levels, SS and FF | met | setup +15.3 ps at SS, hold -13.9 ps at FF | `make flat-timing` on the layouts of 1e9e995 and ebea950 |
 | clock insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 447 to 555 ps, AXI 544 to 547 ps | `make clock-report` |
 | port registers | 495 to 595 ps | 497.3 to 555.1 ps | `make clock-report` |
 | skew within a partition | at most 80 ps | 67.2 ps (SRAM pins included) | `make clock-report` |
@@ -45,8 +45,9 @@ Status). The RTL is frozen at commit 2ade214.
 | top cells | about 15,000 | 16,912 synthesized | `make synth-xbar_core` |
 
 Every timing figure rests on the typical-only SRAM view with a 10% derate,
-so it is an estimate. The top-level figures come from its first routed
-database.
+so it is an estimate. The own checks (`make clock-report`, `shares`, `outline-check`, `ir-split`)
+ran on the layouts of 1e9e995 (partition) and ebea950 (top); their output
+is in `runs/own_checks_first.rst`.
 
 ## Status
 
@@ -57,7 +58,8 @@ Every miss stands in `signoff/pending` with its figure and cause:
 - The top's first whole run fails on the ingress inputs, which reach the
   partitions' pins with no port buffer and miss setup by 22.7 ps at SS and
   hold by 3.7 ps at FF, on the top grid's 2.21% drop against its 2.0%
-  share, and on a record and a levels item of that run. Its structure and
+  share, on its record, and on its levels item, because the partition's GDS
+  was written again by the corrected merge after the partition's own run. Its structure and
   crossing findings have since been described in its configuration.
 - The clock report shows the partitions' boundary registers about 40 ps
   ahead of their spine partners, which breaks the 20 ps pair budget and the
