@@ -1,5 +1,5 @@
 First run of the project's own checks on both routed levels
-==========================================================
+===========================================================
 
 ``make own-checks`` ran on the partition's final layout (flow of commit
 1e9e995) and the top's first routed layout (flow of commit ebea950), with
