@@ -147,9 +147,10 @@ credit count for each of the port's 16 destinations. The rules are:
    in cycle t lets it send a cell from cycle t+2 on. The core would also take
    that cell in cycle t+1, because the freed entry is read at the end of
    cycle t, but the throughput figures assume t+2.
-#. A cell for a destination whose VOQ already holds 8 cells breaks rule 2.
-   It is dropped without overwriting any cell, it is not counted, no credit
-   is returned for it, and an assertion fires.
+#. A cell for a destination whose VOQ holds 8 cells in the cycle after the
+   cell was on the pins breaks rule 2. It is dropped without overwriting any
+   cell, it is not counted, no credit is returned for it, and an assertion
+   fires.
 
 For example, at S = 3 a single flow from port 0 to egress 5 gets each credit
 back at the pins at most 5 cycles after its cell and can reuse it at most 7

@@ -55,7 +55,7 @@ the end of its cycle.
    ===== ================ ======================================================================
    Cycle Where            Loads at the end of the cycle
    ===== ================ ======================================================================
-   0     ingress          input register (``ingN_valid``, ``ingN_dest``, ``ingN_data``)
+   0     ingress          port register (``ingN_valid``, ``ingN_dest``, ``ingN_data``)
    1     ingress          VOQ SRAM written at {dest, tail}, with the tail pointer and VOQ counts
    2-4   arbiter          the slot passes the three stages, then the grant register and the
                           credit output register load at the end of cycle 4
@@ -118,9 +118,16 @@ Units
 Ingress
 -------
 
-Each partition has four ingress units. A unit contains the input register,
-the VOQ manager, the credit return and the ``ingN_ready`` register. The
-input data register is clock-gated by ``ingN_valid`` and ``ingN_ready``.
+Each partition has four ingress units. A unit contains the port registers,
+the VOQ manager, the credit return and the ``ingN_ready`` register. The pins
+go straight into port registers that load in every cycle, with no clock gate
+and no logic in front of them, so that the top's 400 ps input budget is
+spent on wire alone. The overflow check and the VOQ write follow in the next
+cycle, from these registers. An earlier version checked for overflow ahead
+of a clock-gated input register and left the top's ingress paths 22.7 ps
+short at SS. Adding a register stage behind the check instead would have
+cost one cycle of latency and made the credit loop one cycle longer than 8
+credits cover at S = 4.
 
 The port's 16 VOQs of 8 cells each share one 128x64 two-port SRAM at address
 {dest, slot}. Each VOQ has a 3-bit head pointer and a 3-bit tail pointer and
@@ -131,9 +138,10 @@ lowers the ungranted count and a read lowers the stored count.
 
 A port returns at most one credit per cycle, in the cycle after the grant.
 ``ingN_ready`` is a register. It is low during reset and goes high in the
-first cycle in which the port is able to take a cell. A cell for a VOQ that
-is already full means the link layer broke the protocol. The cell is dropped
-without overwriting an older one, and an assertion fires.
+first cycle in which the port is able to take a cell. A cell whose VOQ
+holds 8 cells in the cycle after the cell was at the pins means the link
+layer broke the protocol. The cell is dropped without overwriting an older
+one, and an assertion fires.
 
 Arbiter
 -------

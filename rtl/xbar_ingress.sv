@@ -1,11 +1,10 @@
-// One ingress port of the group: input register, virtual output queues in a 128x64 SRAM, credit return.
-// A cell taken at the pins is written at the tail of its destination's VOQ in the next cycle, and the
-// arbiter hears of it in that same cycle. A grant sends the credit upstream at once and reads the head
-// of the granted VOQ one cycle later, so the word is on the crossbar trunk two cycles after the grant.
+// One ingress port of the group: port registers, virtual output queues in a 128x64 SRAM, credit return.
+// The pins land in plain port registers, and in the next cycle the cell is written at the tail of its
+// destination's VOQ while the arbiter hears of it. A grant sends the credit upstream at once and reads
+// the head of the granted VOQ one cycle later, so the word is on the crossbar trunk two cycles after it.
 module xbar_ingress (
     input  logic        clk,
     input  logic        core_rst_n,
-    input  logic        test_mode,
 
     input  logic        cell_valid,
     input  logic [3:0]  cell_dest,
@@ -25,67 +24,64 @@ module xbar_ingress (
     output logic [63:0] trunk_data
 );
 
+    logic             port_valid_q;
+    logic [3:0]       port_dest_q;
+    logic [63:0]      port_data_q;
+    logic             port_ready_q;
     logic             take;
-    logic             input_clk;
-    logic             input_valid_q;
-    logic [3:0]       input_dest_q;
-    logic [63:0]      input_data_q;
+    logic             input_valid;
 
     logic [15:0][2:0] head_q;
     logic [15:0][2:0] tail_q;
     logic [15:0][3:0] count_q;
     logic [15:0]      voq_write;
     logic [15:0]      voq_read;
-    logic [15:0]      full_next;
     logic             overflow;
 
-    // Input register
-    // The overflow check is made here against the counts of the next cycle, so that the arrival to the
-    // arbiter comes straight from a register. A cell for a full VOQ is an upstream credit error. We drop
-    // it rather than overwrite the oldest entry, and it is neither counted nor reported to the arbiter.
-    assign take = cell_valid & ready_q;
-    assign overflow = take & full_next[cell_dest];
-
-    xbar_clock_gate u_input_gate (
-        .clk         (clk),
-        .enable      (take),
-        .test_enable (test_mode),
-        .gated_clk   (input_clk)
-    );
-
-    always_ff @(posedge input_clk) begin
-        input_dest_q <= cell_dest;
-        input_data_q <= cell_data;
+    // Port registers
+    // The pins go straight into registers that load every cycle, so that the link's input budget
+    // is spent on wire alone. ready_q is delayed with them, and a cell that came while ready_q was
+    // low is ignored.
+    always_ff @(posedge clk) begin
+        port_valid_q <= cell_valid;
+        port_dest_q <= cell_dest;
+        port_data_q <= cell_data;
     end
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
             ready_q <= 1'b0;
-            input_valid_q <= 1'b0;
+            port_ready_q <= 1'b0;
         end else begin
             ready_q <= 1'b1;
-            input_valid_q <= take & ~full_next[cell_dest];
+            port_ready_q <= ready_q;
         end
     end
 
+    // Overflow check
+    // A cell for a VOQ that already holds 8 cells is an upstream credit error. We drop it rather
+    // than overwrite the oldest entry, and it is neither counted nor reported to the arbiter.
+    assign take = port_valid_q & port_ready_q;
+    assign overflow = take && count_q[port_dest_q] == 4'd8;
+    assign input_valid = take & ~overflow;
+
     // VOQ write and arrival
-    assign arrival_valid = input_valid_q;
-    assign arrival_dest = input_dest_q;
+    assign arrival_valid = input_valid;
+    assign arrival_dest = port_dest_q;
 
     always_comb begin
         for (int d = 0; d < 16; d++) begin
-            voq_write[d] = input_valid_q && input_dest_q == 4'(d);
+            voq_write[d] = input_valid && port_dest_q == 4'(d);
             voq_read[d] = request_valid_q && request_dest_q == 4'(d);
-            full_next[d] = !voq_read[d] && (count_q[d] == 4'd8 || (count_q[d] == 4'd7 && voq_write[d]));
         end
     end
 
     // VOQ store
     xbar_sram_128x64 u_voq_sram (
         .clk           (clk),
-        .write_enable  (input_valid_q),
-        .write_address ({input_dest_q, tail_q[input_dest_q]}),
-        .write_data    (input_data_q),
+        .write_enable  (input_valid),
+        .write_address ({port_dest_q, tail_q[port_dest_q]}),
+        .write_data    (port_data_q),
         .read_enable   (request_valid_q),
         .read_address  ({request_dest_q, head_q[request_dest_q]}),
         .read_data     (trunk_data)
@@ -129,7 +125,7 @@ module xbar_ingress (
             if (grant_valid) begin
                 credit_dest_q <= grant_dest;
             end
-            accept_q <= input_valid_q;
+            accept_q <= input_valid;
         end
     end
 
