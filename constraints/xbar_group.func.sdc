@@ -34,13 +34,27 @@ set outside [at_mean_arrival clk]
 
 # ingress links
 # The top's port buffer and up to 10 um of channel wire add 20 ps to the block's 400 ps at
-# inputs, and 30 ps at outputs, whose buffer also drives the block's 10 fF load.
+# inputs, and 30 ps at outputs, whose buffer also drives the block's 10 fF load. The top derates
+# its own clock path to the clk pin by 5%, which this level never sees, and centres the flops
+# on its target to within 10 ps. Both come off every ingress budget:
+#                                          SS     FF
+#   top's clock path to the clk pin       310    190
+#   5% of it                               16     10
+#   centring                               10     10
+#   input -max  = 420 + derate + centring 446    440
+#   output -max = 430 + derate + centring 456    450
+#   input and output -min                 -26    -20
+set ingress_budget {slow {446 456 -26} fast {440 450 -20}}
+lassign [dict get $ingress_budget slow] input_max output_max ingress_min
+if {[info exists ::SIGNOFF_ROLE] && [dict exists $ingress_budget $::SIGNOFF_ROLE]} {
+    lassign [dict get $ingress_budget $::SIGNOFF_ROLE] input_max output_max ingress_min
+}
 set ingress_inputs [get_ports -filter "direction == input" ing?_*]
 set ingress_outputs [get_ports -filter "direction == output" ing?_*]
-set_input_delay {*}$outside -max 420 $ingress_inputs
-set_input_delay {*}$outside -min 0 $ingress_inputs
-set_output_delay {*}$outside -max 430 $ingress_outputs
-set_output_delay {*}$outside -min 0 $ingress_outputs
+set_input_delay {*}$outside -max $input_max $ingress_inputs
+set_input_delay {*}$outside -min $ingress_min $ingress_inputs
+set_output_delay {*}$outside -max $output_max $ingress_outputs
+set_output_delay {*}$outside -min $ingress_min $ingress_outputs
 
 # spine interface, setup
 # Register to register across the boundary. Of the 1000 ps the partition keeps 350, the wire

@@ -16,9 +16,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # test controls
-# Shift holds both test controls high: the clock gates pass the clock and the flops take scan data.
+# Shift holds test_mode high, so the clock gates pass the clock. scan_en is left free and timed as
+# an input, because it switches between shift and capture and its buffer tree must meet the slew
+# limits. With it held, repair never saw that tree.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 # The partition's timing views are written with timing_view set to 1, because a driving cell

@@ -140,3 +140,54 @@ proc scan_stitch {chain_count stripe_um {first_port 0}} {
     }
     return $lengths
 }
+
+# Scan enable tree
+# Every SE pin on the net of the scan enable port buffer is split by location into clusters of
+# at most max_loads pins (halving the longer side at the median each time), and each cluster
+# gets a buffer at its centre of gravity. The new buffers are split again the same way until
+# the port buffer drives at most max_loads of them. Returns the buffer count of each level.
+proc scan_cluster {loads max_loads} {
+    if {[llength $loads] <= $max_loads} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [scan_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+        [scan_cluster [lrange $sorted $half end] $max_loads]
+}
+
+proc scan_enable_tree {net max_loads buffer_cell name} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set levels {}
+    set level 0
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend loads [list [$iterm getName] $x $y]
+        }
+        if {[llength $loads] <= $max_loads} break
+        set clusters [scan_cluster $loads $max_loads]
+        foreach cluster $clusters {
+            set xs [lmap load $cluster {lindex $load 1}]
+            set ys [lmap load $cluster {lindex $load 2}]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $unit}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $unit}]
+            insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lmap load $cluster {lindex $load 0}]] \
+                -location [list $x $y] -buffer_name ${name}_$level -net_name ${name}_$level
+        }
+        lappend levels [llength $clusters]
+        incr level
+    }
+    return $levels
+}

@@ -110,6 +110,31 @@ dict for {index inst} $buffers {
         -orientation [facing $master $side]
 }
 
+# Port register strip
+# The ingress port registers and the credit output registers are kept in the strip between the
+# outer edge and the VOQ column, so that each ingress path is a pin, a port buffer and a register.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set strip_low [expr {$outer_side eq "left" ? $core_margin : $core_right - $port_strip_width}]
+set region [odb::dbRegion_create $block port_registers]
+odb::dbBox_create $region [expr {round($strip_low * $unit)}] [expr {round($core_margin * $unit)}] \
+    [expr {round(($strip_low + $port_strip_width) * $unit)}] [expr {round($core_top * $unit)}]
+set group [odb::dbGroup_create $region port_registers]
+set members 0
+foreach inst [$block getInsts] {
+    foreach pattern $port_register_cells {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+            break
+        }
+    }
+}
+if {$members != 4 * (1 + 4 + 64 + 1 + 1 + 4)} {
+    error "port register strip: $members cells match the patterns, not 300"
+}
+puts "port register strip: $members cells"
+
 # Taps, with rows cut back around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

@@ -11,18 +11,26 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The functional SDC holds scan_en and test_mode at 0. They are freed while the netlist is
-# repaired, so that both get port buffers and scan_en gets its buffer tree.
+# repaired, so that both get port buffers.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 
 # First placement
+# Timing-driven placement buffers high-fanout nets on its own, so the scan enable net is held
+# until its tree is built below.
+set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets $scan_enable_port]
 
 # Scan chains by location
 puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width]"
 
-# Port buffers, then placement again with the chains in
+# Port buffers and the scan enable tree, then placement again with the chains in
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set block [ord::get_db_block]
+set enable_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set enable_net [[$enable_buffer findITerm Y] getNet]
+puts "scan enable tree: [scan_enable_tree $enable_net $scan_enable_fanout $scan_enable_buffer scan_enable] buffers by level"
 global_placement -incremental -timing_driven -density $place_density
 
 # Repair and legalize

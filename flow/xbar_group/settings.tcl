@@ -16,7 +16,10 @@ set outer_side left
 # Floorplan: macros
 set voq_index_pattern {^u_ingress(\d+)\.}
 set buffer_index_pattern {^gen_slice\\?\[(\d+)\\?\]\.}
-set voq_outer_gap 2.160
+# The VOQ column stands behind a strip of rows at the outer edge, which holds the ingress port
+# registers next to their pins: gap = core margin + strip + halo.
+set port_strip_width 5.616
+set voq_outer_gap 8.208
 set buffer_spine_gap 2.160
 set buffer_columns 4
 set buffer_back_gap 0.0
@@ -27,6 +30,10 @@ set macro_halo_y 1.080
 # A row piece under 14 um beside a macro gets no tap, so each channel keeps 15.1 um of
 # rows between the halos of its two columns.
 set buffer_channel 18.144
+
+# Floorplan: port register strip
+set port_register_cells {u_ingress*.port_valid_q* u_ingress*.port_dest_q* u_ingress*.port_data_q*
+    u_ingress*.ready_q* u_ingress*.credit_valid_q* u_ingress*.credit_dest_q*}
 
 # Floorplan: pins
 set pin_layer M4
@@ -64,6 +71,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Scan
 set scan_enable_port scan_en
+# 4,046 SE pins in 256 clusters of at most 16, then 16 buffers in front of them
+set scan_enable_fanout 16
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_chain_count 4
 set scan_stripe_width 4.0
 
