@@ -26,10 +26,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
-# Shift holds both test controls high: the test clock mux passes clk, the reset synchronizers
-# are bypassed from the pins, the clock gates pass the clock and the flops take scan data.
+# Shift holds test_mode high: the test clock mux passes clk, the reset synchronizers are bypassed
+# from the pins and the clock gates pass the clock. scan_en is left free and timed as an input,
+# because it switches between shift and capture and its buffer tree must meet the slew limits.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -37,7 +37,8 @@ $(core_build)/place/xbar_core.png: $(core_build)/place/xbar_core.odb flow/common
 # Clock tree, routing, fill and GDS of the top, timed in both modes at SS and FF
 PARTITION_GDS ?= build/xbar_group/final/xbar_group.gds
 core_modes_env := $(core_env) SHIFT_SDC_FILE=constraints/xbar_core.shift.sdc
-core_timing_views := $(foreach corner,SS FF,$(PARTITION_VIEWS)/xbar_group_$(corner).lib)
+core_timing_views := $(foreach corner,SS FF,$(PARTITION_VIEWS)/xbar_group_$(corner).lib) \
+    $(PARTITION_VIEWS)/xbar_group_clock_arrivals.rpt
 
 .PHONY: cts-xbar_core route-xbar_core eco-xbar_core final-xbar_core
 cts-xbar_core: $(core_build)/cts/xbar_core.odb
@@ -46,7 +47,7 @@ eco-xbar_core: $(core_build)/eco/xbar_core.odb
 final-xbar_core: $(core_build)/final/xbar_core.gds $(core_build)/final/xbar_core.png
 
 $(core_build)/cts/xbar_core.odb: $(core_build)/place/xbar_core.odb constraints/xbar_core.shift.sdc \
-		$(core_timing_views) flow/xbar_core/cts.tcl $(core_scripts)
+		$(core_timing_views) flow/xbar_core/cts.tcl flow/xbar_core/clock.tcl $(core_scripts)
 	mkdir -p $(@D)
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/cts.tcl,$(@D)/cts.log)
 
@@ -54,7 +55,8 @@ $(core_build)/route/xbar_core.odb: $(core_build)/cts/xbar_core.odb flow/xbar_cor
 	mkdir -p $(@D)
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/route.tcl,$(@D)/route.log)
 
-$(core_build)/eco/xbar_core.odb: $(core_build)/route/xbar_core.odb flow/xbar_core/eco.tcl $(core_scripts)
+$(core_build)/eco/xbar_core.odb: $(core_build)/route/xbar_core.odb flow/xbar_core/eco.tcl flow/xbar_core/clock.tcl \
+		$(core_timing_views) $(core_scripts)
 	mkdir -p $(@D)
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/eco.tcl,$(@D)/eco.log)
 

@@ -80,6 +80,19 @@ def main():
         path = f"{hold['startpoint']} -> {hold['endpoint']}" if hold else ""
         print(f"{name:<30} {cells[0]} {cells[1]} {path}")
 
+    # port reference
+    print(f"\n{'scene':<10} {'all registers ps':>17} {'spine only ps':>14} {'difference ps':>14}")
+    for mode in MODES:
+        for corner in CORNERS:
+            scene = f"{mode}_{corner}"
+            path = arguments.dir / f"{scene}_reference.csv"
+            if not path.is_file():
+                failures.append(f"{scene} wrote no port reference")
+                continue
+            row = read_scene(path)[0]
+            print(f"{scene:<10} {float(row['all_registers_ps']):17.1f} {float(row['spine_registers_ps']):14.1f} "
+                  f"{float(row['difference_ps']):14.1f}")
+
     print()
     for failure in failures:
         print("FAIL  " + failure)

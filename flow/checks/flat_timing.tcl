@@ -45,8 +45,32 @@ puts $channel [format "%s,%s,all,hold,%.1f,%d,," $mode $corner [worst_slack -min
     [sta::endpoint_violation_count min]]
 close $channel
 
+# port reference
+# The port budgets count from the mean clock arrival of the registers that the timer sees. Flat,
+# those are the partitions' flops and the spine's, while the top's own run sees the spine's
+# alone. Both means are written, so that the difference between the two references shows.
+source [file join [file dirname [info script]] .. common report.tcl]
+set timer_scene [[lindex [sta::scenes] 0] name]
+proc mean_of {cells scene} {
+    set times {}
+    foreach pin [get_pins -of_objects [get_cells -quiet $cells -filter "is_macro == false"] \
+            -filter "is_register_clock == true"] {
+        if {[catch {clock_arrival $pin $scene} time]} continue
+        lappend times $time
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set flat_mean [mean_of $registers $timer_scene]
+set spine_mean [mean_of $spine_registers $timer_scene]
+set channel [open $out/${scene}_reference.csv w]
+puts $channel "mode,corner,all_registers_ps,spine_registers_ps,difference_ps"
+puts $channel [format "%s,%s,%.1f,%.1f,%.1f" $mode $corner $flat_mean $spine_mean [expr {$flat_mean - $spine_mean}]]
+close $channel
+
 # worst paths in full
 set report [open $out/$scene.rpt w]
+puts $report [format "port reference: mean clock arrival %.1f ps over every register, %.1f ps over the spine's" \
+    $flat_mean $spine_mean]
 puts $report [format "worst setup slack %.1f ps, total negative %.1f ps" [worst_slack -max] \
     [total_negative_slack -max]]
 puts $report [format "worst hold slack %.1f ps, total negative %.1f ps" [worst_slack -min] \

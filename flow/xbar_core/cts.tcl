@@ -3,72 +3,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir cts]
 
-read_db $build_dir/place/$design.odb
-
-# Scenes
-# Each corner takes the partition's timing view of that corner.
 set timing_modes [list func $sdc shift $::env(SHIFT_SDC_FILE)]
-foreach view_corner $repair_corners {
-    set libraries($view_corner) [concat [kit_liberty_files $view_corner {}] \
-        $::env(PARTITION_VIEWS)/${partition_master}_$view_corner.lib]
-    foreach file $libraries($view_corner) {
-        read_liberty $file
-    }
-}
-set scenes {}
-foreach {mode mode_sdc} $timing_modes {
-    foreach view_corner $repair_corners {
-        set_mode ${mode}_$view_corner
-        define_scene ${mode}_$view_corner -mode ${mode}_$view_corner -liberty $libraries($view_corner)
-        lappend scenes ${mode}_$view_corner
-    }
-}
-read_scene_constraints $timing_modes $repair_corners 0
-set_kit_parasitics
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set scenes [open_stage $build_dir/place/$design.odb $timing_modes $repair_corners 0]
 
-# Mean clock arrival of a group of pins in one scene
-proc mean_arrival {pins scene} {
-    set times [lmap pin $pins {clock_arrival $pin $scene}]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-# Gives a set of instances, all alike, the cell of a list that scores lowest by a command
-proc trim_cells {instances cells score} {
-    set best {}
-    foreach cell $cells {
-        foreach instance $instances {
-            replace_cell $instance $cell
-        }
-        estimate_parasitics -placement
-        set value [{*}$score]
-        if {$best eq "" || $value < [lindex $best 1]} {
-            set best [list $cell $value]
-        }
-    }
-    foreach instance $instances {
-        replace_cell $instance [lindex $best 0]
-    }
-    estimate_parasitics -placement
-    puts [format "%s: %s, score %.1f ps" [get_full_name [lindex $instances 0]] {*}$best]
-}
-
-# Distance of a group's mean arrival at SS from the target. The routed clock comes out faster
-# than these estimates, so the tree aims that much later.
-proc target_distance {pins} {
-    expr {abs([mean_arrival $pins func_SS] - $::clock_target - $::clock_route_gain)}
-}
-
-# The ingress inputs run straight from the pins to the partitions and get no cell at the top,
-# so the partitions' clock alone sets their setup slack at SS and hold slack at FF. This is the
-# worse of the two, negated.
-proc ingress_balance {} {
-    set inputs [get_ports -filter "direction == input" $::ingress_ports]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes func_FF -from $inputs] 0] slack]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes func_SS -from $inputs] 0] slack]
-    expr {-min($hold, $setup)}
-}
+source $flow_dir/xbar_core/clock.tcl
 
 # Tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
@@ -113,11 +51,10 @@ puts [format "%d spine flops, %d boundary registers, %d partition clock pins, %d
     [llength $spine_pins] [llength $boundary_pins] [llength $partition_pins] [llength $axi_pins]]
 report_clock_arrivals $out/clock_arrivals_builder.rpt $scenes $arrival_groups
 
-# Spine branch
+# Branches
 # The builder drives the partition clock pins and the spine's tree from one buffer at the block
-# centre. A buffer in front of the spine's tree sets the partitions' clock against the spine's
-# for the ingress inputs. It is sized once the trunk stands, because the trunk's delay counts
-# into the derates of both.
+# centre. Each of the two gets a branch buffer of its own there, so that delay can be put in front
+# of either.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set root_loads [lmap iterm [[$block findNet clk] getITerms] {
@@ -135,58 +72,119 @@ if {[llength $centre_loads] != 1} {
     error "the clock root [$root getName] drives [llength $centre_loads] cells, not one buffer"
 }
 set centre [lindex $centre_loads 0]
-set partition_drivers {}
+set centre_net [[$centre findITerm Y] getNet]
+set partition_heads {}
 foreach pin $partition_pins {
-    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
-    lappend partition_drivers [$iterm getInst]
-    foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-            lappend partition_drivers [$driver getInst]
+    set net [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm \
+        [get_property $pin lib_pin_name]] getNet]
+    while {1} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            error "no driver on [$net getName] above [get_full_name $pin]"
         }
+        set input [lindex [lmap iterm [[$driver getInst] getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }] 0]
+        if {[$input getNet] eq $centre_net} {
+            dict set partition_heads [$input getName] 1
+            break
+        }
+        set net [$input getNet]
     }
 }
 set spine_loads {}
-foreach iterm [[[$centre findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ni $partition_drivers} {
+set partition_loads {}
+foreach iterm [$centre_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $partition_heads [$iterm getName]]} {
+        lappend partition_loads [get_pins [$iterm getName]]
+    } else {
         lappend spine_loads [get_pins [$iterm getName]]
     }
 }
+if {![llength $spine_loads] || ![llength $partition_loads]} {
+    error "the centre buffer drives [llength $spine_loads] spine and [llength $partition_loads] partition branches"
+}
 lassign [$centre getLocation] centre_x centre_y
-set spine_branch [insert_buffer -buffer_cell $spine_branch_cell -load_pins $spine_loads \
-    -location [list [expr {$centre_x / double($unit)}] [expr {$centre_y / double($unit)}]] \
+set centre_place [list [expr {$centre_x / double($unit)}] [expr {$centre_y / double($unit)}]]
+set spine_branch [insert_buffer -buffer_cell $branch_cell -load_pins $spine_loads -location $centre_place \
     -buffer_name spine_clock -net_name spine_clock]
+set partition_branch [insert_buffer -buffer_cell $branch_cell -load_pins $partition_loads \
+    -location $centre_place -buffer_name partition_clock -net_name partition_clock]
+estimate_parasitics -placement
+
+# Latency shortfalls
+# Both groups aim at the target at SS. The spine is measured at its boundary registers, whose
+# partition partners run register to register with them, and the partitions at their clock pins
+# plus their own mean flop latency.
+set aim [expr {$clock_target + $clock_route_gain}]
+set inside [partition_latency $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
+set spine_short [expr {$aim - [mean_arrival $boundary_pins func_SS]}]
+set partition_short [expr {$aim - [mean_arrival $partition_pins func_SS] - $inside}]
+puts [format "short of the target: spine %.1f ps, partitions %.1f ps (%.1f ps inside)" \
+    $spine_short $partition_short $inside]
 
 # Trunk
-# The builder's root stands at the clk pin and drives one buffer at the block centre. The trunk
-# buffers go along that wire, so their delay is common to every sink and drops out of hold
-# checks by path pessimism removal. Their count follows from what the builder's tree leaves
-# short of the target. The last stage is sized for the boundary registers' mean in large steps,
-# since it drives the centre buffer, and the first stage then in small ones.
-set shortfall [expr {$clock_target + $clock_route_gain - [mean_arrival $boundary_pins func_SS]}]
-set trunk_stages [expr {max(1, round($shortfall / $trunk_stage_delay))}]
-puts [format "trunk: %.1f ps short of the target, %d stages" $shortfall $trunk_stages]
-lassign [$root getLocation] root_x root_y
-for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
-    set share [expr {double($stage) / ($trunk_stages + 1)}]
-    set x [expr {($root_x + $share * ($centre_x - $root_x)) / double($unit)}]
-    set y [expr {($root_y + $share * ($centre_y - $root_y)) / double($unit)}]
-    insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$root_net getName]] -location [list $x $y] \
-        -buffer_name clock_trunk -net_name clock_trunk
-}
+# The builder's root stands at the clk pin and drives the centre buffer. The trunk buffers go
+# along that wire, so their delay is common to every sink and drops out of hold checks by path
+# pessimism removal. The trunk takes the smaller shortfall. A first stage at the centre is
+# measured, the stage count is that shortfall over its delay, rounded down, and the stages are
+# spread evenly from the root to the centre. Each stage inserted on the root's net goes next to
+# the centre. The wires between the stages add some delay, so stages are taken out again, one at
+# a time from the root end, while the trunk is measured longer than its share.
+set trunk_delay [expr {min($spine_short, $partition_short)}]
+set before [mean_arrival $boundary_pins func_SS]
+set probe [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$root_net getName]] \
+    -location $centre_place -buffer_name clock_trunk -net_name clock_trunk]
 estimate_parasitics -placement
-# Each inserted buffer takes over the net's loads, so the net of the root now leaves the last stage.
-set last_stage [lindex [lmap iterm [$root_net getITerms] {
-    expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
-}] 0]
+set stage_delay [expr {[mean_arrival $boundary_pins func_SS] - $before}]
+set trunk_stages [expr {max(1, int(floor($trunk_delay / $stage_delay)))}]
+set trunk [list [get_full_name $probe]]
+for {set stage 1} {$stage < $trunk_stages} {incr stage} {
+    set cell [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$root_net getName]] \
+        -location $centre_place -buffer_name clock_trunk -net_name clock_trunk]
+    lappend trunk [get_full_name $cell]
+}
+set root_place [$root getLocation]
+set centre_point [$centre getLocation]
+space_stages $trunk $root_place $centre_point
+estimate_parasitics -placement
+set trunk_added [expr {[mean_arrival $boundary_pins func_SS] - $before}]
+while {$trunk_added > $trunk_delay && [llength $trunk] > 1} {
+    remove_stage [lindex $trunk 0]
+    set trunk [lrange $trunk 1 end]
+    space_stages $trunk $root_place $centre_point
+    estimate_parasitics -placement
+    set trunk_added [expr {[mean_arrival $boundary_pins func_SS] - $before}]
+}
+puts [format "trunk: %d stages, first measured at %.1f ps, %.1f ps of %.1f ps" [llength $trunk] $stage_delay \
+    $trunk_added $trunk_delay]
 set trunk_start [[$root findITerm Y] getNet]
 
-# Sizes
-trim_cells $spine_branch $spine_trim_cells ingress_balance
-trim_cells [get_cells [$last_stage getName]] $trunk_trim_cells [list target_distance $boundary_pins]
-set first_stage [lindex [lmap iterm [$trunk_start getITerms] {
-    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
-}] 0]
-trim_cells [get_cells [$first_stage getName]] $trunk_trim_cells [list target_distance $boundary_pins]
+# Branch delays
+# What the trunk leaves of each group's shortfall goes in front of its branch buffer as a chain
+# of delay cells.
+foreach {branch pins short name} [list $spine_branch $boundary_pins $spine_short spine_delay \
+        $partition_branch $partition_pins $partition_short partition_delay] {
+    set input [get_pins -of_objects $branch -filter "direction == input"]
+    branch_delay $input [expr {$short - $trunk_added}] $pins $name
+}
+
+# Pair balance
+# The boundary registers of the spine and of the partitions run register to register, so the
+# earlier of the two groups is brought to the later one with the finest cell.
+set spine_mean [mean_arrival $boundary_pins func_SS]
+set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
+set finest [lindex [dict keys $delay_cell_estimates] end]
+if {$spine_mean < $partition_mean} {
+    delay_chain [get_pins -of_objects $spine_branch -filter "direction == input"] $finest \
+        [expr {$partition_mean - $spine_mean}] $boundary_pins spine_delay_balance round
+} else {
+    delay_chain [get_pins -of_objects $partition_branch -filter "direction == input"] $finest \
+        [expr {$spine_mean - $partition_mean}] $partition_pins partition_delay_balance round
+}
+puts [format "spine boundary registers %.1f ps, partition flops %.1f ps" [mean_arrival $boundary_pins func_SS] \
+    [expr {[mean_arrival $partition_pins func_SS] + $inside}]]
 
 # Divider branch
 # The divider leaves the tree for the start of the trunk, and delay cells in front of it bring
@@ -195,19 +193,9 @@ set divider_iterm [[$block findInst [get_full_name $dividers]] findITerm [get_pr
 $divider_iterm disconnect
 $divider_iterm connect $trunk_start
 estimate_parasitics -placement
-set shortfall [expr {$clock_target + $clock_route_gain - [mean_arrival $axi_pins func_SS]}]
-set divider_stages [expr {max(1, round($shortfall / $divider_stage_delay))}]
-puts [format "divider branch: %.1f ps short of the target, %d stages" $shortfall $divider_stages]
-lassign [[$block findInst [get_full_name $dividers]] getLocation] divider_x divider_y
-for {set stage 1} {$stage <= $divider_stages} {incr stage} {
-    set last [insert_buffer -buffer_cell $divider_delay_cell -load_pins $divider_clock \
-        -location [list [expr {$divider_x / double($unit)}] [expr {$divider_y / double($unit)}]] \
-        -buffer_name divider_clock -net_name divider_clock]
-}
-estimate_parasitics -placement
-trim_cells $last $divider_trim_cells [list target_distance $axi_pins]
+branch_delay $divider_clock [expr {$aim - [mean_arrival $axi_pins func_SS]}] $axi_pins divider_delay
 detailed_placement
-set_dont_touch [get_cells {clock_trunk* spine_clock* divider_clock*}]
+set_dont_touch [get_cells {clock_trunk* spine_clock* partition_clock* *_delay_*}]
 estimate_parasitics -placement
 
 # Clock arrivals and slack on the tree

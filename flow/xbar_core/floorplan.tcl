@@ -4,31 +4,29 @@ source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir floorplan]
 
 # Netlist and constraints
-read_kit_lefs {}
-read_lef $partition_lef
-read_kit_liberty $corner {}
-read_liberty $partition_lib
-read_verilog $netlist
-link_design $design
-read_constraints $sdc 0
-set_kit_parasitics
+open_stage "" [list func $sdc] [list $corner] 0 0
 
 # Outline
+# The strips of rows between the partitions and the west and east die edges end at the
+# partitions' halo, and the partitions stand on the partition grid.
 set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [micron [$partition getWidth]]
 set partition_height [micron [$partition getHeight]]
+set strip_width [expr {$partition_grid \
+    * ceil(($strip_row_inset + $strip_rows + $partition_halo_x) / $partition_grid - 1e-6)}]
 set north_y [expr {$partition_grid \
     * ceil(($edge_gap + $partition_height + $least_channel) / $partition_grid - 1e-6)}]
 set middle_channel [expr {$north_y - $edge_gap - $partition_height}]
-puts [format "middle channel %.3f um" $middle_channel]
-set die_width [expr {2 * ($edge_gap + $partition_width) + $spine_width}]
+puts [format "strips %.3f um, middle channel %.3f um" $strip_width $middle_channel]
+set die_width [expr {2 * ($strip_width + $partition_width) + $spine_width}]
 set die_height [expr {$north_y + $partition_height + $edge_gap}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $edge_gap $edge_gap [expr {$die_width - $edge_gap}] [expr {$die_height - $edge_gap}]]
+    -core_area [list $strip_row_inset $edge_gap [expr {$die_width - $strip_row_inset}] \
+        [expr {$die_height - $edge_gap}]]
 source $platform/openRoad/make_tracks.tcl
 
-set spine_left [expr {$edge_gap + $partition_width}]
+set spine_left [expr {$strip_width + $partition_width}]
 set spine_right [expr {$spine_left + $spine_width}]
 set spine_center [expr {$die_width / 2.0}]
 
@@ -51,7 +49,7 @@ if {[dict size $partitions] != [dict size $partition_corners]} {
 }
 dict for {group inst} $partitions {
     lassign [dict get $partition_corners $group] side row
-    set x [expr {$side eq "west" ? $edge_gap : $spine_right}]
+    set x [expr {$side eq "west" ? $strip_width : $spine_right}]
     set y [expr {$row eq "south" ? $edge_gap : $north_y}]
     set orientation [expr {$side eq $ingress_side ? "R0" : "MY"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -59,15 +57,15 @@ dict for {group inst} $partitions {
 
 # Taps
 # Rows are cut back by half the middle channel above and below each partition, so the
-# channel keeps no rows and stays plain.
+# channel keeps no rows and stays plain. The strips' rows run the full height beside them.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $partition_halo_x -halo_width_y [expr {$middle_channel / 2.0}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Ingress pins
-# Each ingress port runs straight to one partition pin, so its pin goes on the die edge on
-# the same M4 track. PPL-0070 would report each pin's move onto the edge, so it is held back
-# and the level is checked here instead.
+# Each ingress port meets one partition pin across the strip, through the buffer that placement
+# puts there, so its pin goes on the die edge on the same M4 track. PPL-0070 would report each
+# pin's move onto the edge, so it is held back and the level is checked here instead.
 suppress_message PPL 70
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -130,7 +128,13 @@ lay_pin_groups top $north_pin_groups $spine_left $spine_right
 lay_pin_groups bottom $south_pin_groups $spine_left $spine_right
 place_pin -pin_name clk -layer [lindex $egress_pin_layers 0] -location [list $spine_center 0.0] \
     -force_to_die_boundary
-place_pins -hor_layers $ingress_pin_layer -ver_layers $egress_pin_layers -exclude left:* -exclude right:*
+
+# The pin placer keeps its own pins two tracks apart but not from clk, which can stand between
+# two of its slots, so a stretch of 0.1 um on each side of clk is kept free.
+set clk_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clk_x [micron [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]]
+place_pins -hor_layers $ingress_pin_layer -ver_layers $egress_pin_layers -exclude left:* -exclude right:* \
+    -exclude [format "bottom:%.3f-%.3f" [expr {$clk_x - 0.1}] [expr {$clk_x + 0.1}]]
 
 # Scan flops
 puts "scan flops: [scan_swap_flops $scan_enable_port $scan_keep_patterns]"
@@ -173,9 +177,9 @@ foreach bterm [$block getBTerms] {
     set layer [[$box getTechLayer] getName]
     set x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$x < $edge_gap} {
+    if {$x < $strip_row_inset} {
         dict lappend edges west [list $layer $y]
-    } elseif {$x > $die_width - $edge_gap} {
+    } elseif {$x > $die_width - $strip_row_inset} {
         dict lappend edges east [list $layer $y]
     } elseif {$y < $edge_gap} {
         dict lappend edges south [list $layer $x]

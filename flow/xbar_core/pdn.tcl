@@ -1,4 +1,4 @@
-# xbar_core power grid: spine rails and straps, M7 to M9 straps over the whole block
+# xbar_core power grid: rails, M5 and M6 straps over the top's rows, M7 to M9 straps over the whole block
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -6,21 +6,62 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps
-# M5 and M6 straps stand only in the spine, since the partitions block M1 to M6.
+# Rails
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
-    -pitch $m5_strap_pitch -offset $m5_strap_offset
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-    -pitch $m6_strap_pitch -offset $m6_strap_offset
+
+# Lays a pair of straps in the middle of each equal share, at most pitch wide, of the span from
+# low to high (um). The grid counts the offset from origin, the core's corner.
+proc add_shared_straps {layer width spacing pitch low high origin} {
+    set count [expr {int(ceil(($high - $low) / $pitch - 1e-6))}]
+    set share [expr {($high - $low) / $count}]
+    set first [expr {$low + $share / 2.0 - $spacing / 2.0 - $width / 2.0 - $origin}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+        -pitch [format %.3f $share] -offset [format %.3f $first] -number_of_straps $count
+}
+
+# Stretches of rows: the west strip, the spine and the east strip
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set stretches {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set stretches [list [micron [$box xMin]] [micron [$box xMax]]] 1
+}
+set stretches [lsort -real -index 0 [dict keys $stretches]]
+puts "rows stand in [llength $stretches] stretches: $stretches"
+
+# M5 and M6 straps
+# The rails take current only where M5 crosses them, so each stretch of rows gets its own M5
+# pairs and no rail runs more than half a share from one. A pitch counted from the core's corner
+# can leave a stretch's edge bare for almost a whole pitch, as it did the spine's west 10.5 um.
+# M6 is shared out over the core height the same way.
+foreach stretch $stretches {
+    add_shared_straps M5 $m5_strap_width $m5_strap_spacing $m5_strap_pitch {*}$stretch \
+        [micron [$core xMin]]
+}
+add_shared_straps M6 $m6_strap_width $m6_strap_spacing $m6_strap_pitch [micron [$core yMin]] \
+    [micron [$core yMax]] [micron [$core yMin]]
+
+# M7 straps
+# The outermost pairs stand over the middle of the two strips, where they meet the strips' M6
+# straps, and the pairs between them share the distance evenly.
+set m7_pair [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+set west_centre [expr {([lindex $stretches 0 0] + [lindex $stretches 0 1]) / 2.0}]
+set east_centre [expr {([lindex $stretches end 0] + [lindex $stretches end 1]) / 2.0}]
+set m7_pitch [expr {($east_centre - $west_centre) \
+    / ceil(($east_centre - $west_centre) / $m7_strap_pitch - 1e-6)}]
+set m7_first [expr {$west_centre - $m7_pair / 2.0 + $m7_strap_width / 2.0 - [micron [$core xMin]]}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-    -pitch $m7_strap_pitch -offset $m7_strap_offset
+    -pitch [format %.3f $m7_pitch] -offset [format %.3f $m7_first]
+
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
     -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
     -pitch $m9_strap_pitch -offset $m9_strap_offset
+
+# Vias
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

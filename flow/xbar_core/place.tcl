@@ -3,40 +3,30 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir place]
 
-read_db $build_dir/floorplan/$design.odb
-read_kit_liberty $corner {}
-read_liberty $partition_lib
-read_constraints $sdc 0
-set_kit_parasitics
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage $build_dir/floorplan/$design.odb [list func $sdc] [list $corner] 0
 set block [ord::get_db_block]
 
-# Ingress nets
-# Each ingress net runs about 2 um from its pin to the partition pin and has no spine cell on
-# it. A buffer could only stand in the spine, 120 um away, so these nets are left untouched.
-set ingress_nets 0
-foreach bterm [$block getBTerms] {
-    if {[string match ing* [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-        incr ingress_nets
-    }
-}
-puts "untouched ingress nets: $ingress_nets"
-
 # The functional SDC holds scan_en and test_mode at 0. They are freed while the netlist is
-# repaired, so that both get port buffers and scan_en gets its buffer tree.
+# repaired, so that both get port buffers.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 
 # First placement
+# Timing-driven placement buffers high-fanout nets on its own, so the scan enable net is held
+# until its tree is built below.
+set_dont_touch [get_nets $scan_enable_port]
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets $scan_enable_port]
 
 # Scan chains by location
 puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width $scan_first_port]"
 
-# Port buffers, then placement again with the chains in
+# Port buffers and the scan enable tree, then placement again with the chains in
+# The ingress ports' buffers land in the strips, between their pins and the partition pins.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set enable_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
+set enable_net [[$enable_buffer findITerm Y] getNet]
+puts "scan enable tree: [scan_enable_tree $enable_net $scan_enable_fanout $scan_enable_buffer scan_enable] buffers by level"
 global_placement -incremental -timing_driven -density $place_density
 
 # Repair and legalize
@@ -80,6 +70,8 @@ set channel [open $out/interfaces_ss.rpt w]
 foreach {name filter} [list \
         "partition to spine" [list -from [get_cells u_group*] -to [all_registers]] \
         "spine to partition" [list -from [all_registers] -to [get_cells u_group*]] \
+        "ingress inputs" [list -from [get_ports -filter "direction == input" ing*]] \
+        "ingress outputs" [list -to [get_ports -filter "direction == output" ing*]] \
         "from input ports" [list -from [all_inputs -no_clocks]] \
         "to output ports" [list -to [all_outputs]]] {
     set path [lindex [find_timing_paths -path_delay max -sort_by_slack {*}$filter] 0]
@@ -88,6 +80,40 @@ foreach {name filter} [list \
 }
 close $channel
 puts [read_file $out/interfaces_ss.rpt]
+
+# Ingress port buffers: those in the strips, west and east of every partition, and any port
+# left without one
+set partition_boxes [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+set west_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box xMax}]]
+set in_strips 0
+set elsewhere {}
+foreach bterm [$block getBTerms] {
+    if {![string match ing* [$bterm getName]]} continue
+    set buffered 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]
+            && ([$box xMax] <= $west_edge || [$box xMin] >= $east_edge)} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        incr in_strips
+    } else {
+        lappend elsewhere [$bterm getName]
+    }
+}
+set channel [open $out/strip_buffers.rpt w]
+puts $channel "ingress ports buffered in the strips: $in_strips"
+puts $channel "ingress ports without a buffer in the strips: [llength $elsewhere] [lrange $elsewhere 0 9]"
+close $channel
+puts [read_file $out/strip_buffers.rpt]
+if {[llength $elsewhere]} {
+    error "[llength $elsewhere] ingress ports have no buffer in the strips, see $out/strip_buffers.rpt"
+}
 
 # Read mux registers, by distance from the midline and from the nearer die edge
 set die [$block getDieArea]

@@ -3,30 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir route]
 
-read_db $build_dir/cts/$design.odb
-
-# Scenes
-# Each corner takes the partition's timing view of that corner.
-set timing_modes [list func $sdc shift $::env(SHIFT_SDC_FILE)]
-foreach view_corner $repair_corners {
-    set libraries($view_corner) [concat [kit_liberty_files $view_corner {}] \
-        $::env(PARTITION_VIEWS)/${partition_master}_$view_corner.lib]
-    foreach file $libraries($view_corner) {
-        read_liberty $file
-    }
-}
-set scenes {}
-foreach {mode mode_sdc} $timing_modes {
-    foreach view_corner $repair_corners {
-        set_mode ${mode}_$view_corner
-        define_scene ${mode}_$view_corner -mode ${mode}_$view_corner -liberty $libraries($view_corner)
-        lappend scenes ${mode}_$view_corner
-    }
-}
-read_scene_constraints $timing_modes $repair_corners 1
-set_kit_parasitics
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# Database and scenes
+set scenes [open_stage $build_dir/cts/$design.odb [list func $sdc shift $::env(SHIFT_SDC_FILE)] \
+    $repair_corners 1]
 
 # Global route
 # The route must end without overflow, so congestion stops the stage here.

@@ -4,9 +4,10 @@ set design xbar_core
 set partition_master xbar_group
 
 # Floorplan: outline
-# The die follows from the partition's LEF size and these values. Partition corners go on
-# a 2.16 um grid (8 rows, 45 M4 tracks), so that the partitions' M4 pins stand on the top's
-# tracks, and the middle channel grows from its least width to the next grid line.
+# The die follows from the partition's LEF size, these values and the port buffer strips.
+# Partition corners go on a 2.16 um grid (8 rows, 45 M4 tracks), so that the partitions' M4
+# pins stand on the top's tracks, and the middle channel grows from its least width to the next
+# grid line. edge_gap is the margin at the north and south edges.
 set edge_gap 2.160
 set least_channel 2.160
 set partition_grid 2.160
@@ -23,6 +24,15 @@ set partition_corners {
     3 {east south}
 }
 set partition_halo_x 1.080
+
+# Floorplan: port buffer strips
+# Rows between the partitions and the west and east die edges carry a buffer on every ingress
+# port. The ingress pins stand as close as 0.096 um (two M4 tracks), so one 0.27 um row faces up
+# to three of them: three BUFx2 (0.81 um), a hold cell for each (HB1xp67, 0.65 um) and the two
+# end caps (0.22 um) take 1.67 um. 2.70 um of rows leave the legalizer room, and with 0.54 um
+# to the die edge and the 1.08 um halo the partitions stand 4.32 um in, two partition grid steps.
+set strip_row_inset 0.540
+set strip_rows 2.700
 
 # Floorplan: pins
 # Ingress pins are placed level with the partition pins they feed. The north and south
@@ -50,20 +60,20 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Power grid
+# The M5, M6 and M7 pitches are the largest allowed. Each stretch of rows is cut into equal
+# shares with an M5 pair in each, the core height likewise for M6, and the M7 pairs stand over
+# both strips and evenly between.
 set supply_pin_layer M9
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 10.8
-set m5_strap_offset 2.0
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
-set m6_strap_offset 2.0
 set m7_strap_width 0.544
 set m7_strap_spacing 0.352
 set m7_strap_pitch 10.8
-set m7_strap_offset 4.0
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
 set m8_strap_pitch 21.6
@@ -92,6 +102,9 @@ set egress_registers {u_spine.gen_egress*.egress_data_q*}
 # Scan
 # The spine's chains are 16 to 19. The clock and reset block keeps its plain flops.
 set scan_enable_port scan_en
+# The SE pins of the spine and the four partition scan_en pins, in clusters of at most 16
+set scan_enable_fanout 16
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_chain_count 4
 set scan_first_port 16
 set scan_stripe_width 4.0
@@ -99,40 +112,30 @@ set scan_keep_patterns {u_clock_reset.*}
 
 # Clock tree
 # Every clk sink aims at 545 ps of insertion at SS. The builder's own tree gives about 350 ps,
-# and a trunk between its root at the clk pin and its buffer at the block centre makes up the
-# rest. The trunk is sized for the spine's boundary registers, whose partition partners run
-# register to register with them.
+# a trunk between its root at the clk pin and its buffer at the block centre makes up the
+# smaller of the spine's and the partitions' shortfalls, and a delay chain in front of the other
+# group's branch buffer the rest.
 set repair_corners {SS FF}
 set clock_target 545
 # The routed clock reaches the spine's registers about 20 ps sooner at SS than the estimates
-# of the tree stage, so the tree aims that much later and the ECO sizes the trunk again.
+# of the tree stage, so the tree aims that much later.
 set clock_route_gain 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set trunk_buffer BUFx4_ASAP7_75t_R
-set trunk_stage_delay 50
-set trunk_trim_cells {BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R
-    BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set branch_cell BUFx6f_ASAP7_75t_R
 
-# Clock tree: spine branch
-# The buffer in front of the spine's tree is sized for the ingress inputs, which the
-# partitions' clock alone decides.
-set ingress_ports ing*
-set spine_branch_cell BUFx6f_ASAP7_75t_R
-set spine_trim_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-    BUFx4_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Clock tree: delay chains
+# Cells from the slowest to the fastest. Each count comes from the measured delay of the
+# chain's first cell. The estimates (ps at SS) only decide whether a first cell is placed.
+set delay_cell_estimates {HB4xp67_ASAP7_75t_R 75 HB1xp67_ASAP7_75t_R 37 BUFx2_ASAP7_75t_L 17}
 
 # Clock tree: AXI clock
-# The divider hangs on the start of the trunk behind its own delay cells, so that the AXI
+# The divider hangs on the start of the trunk behind its own delay chain, so that the AXI
 # registers reach the target through its clock-to-output, the test clock mux and the AXI tree.
 set divider_register {u_clock_reset.divider_q*}
-set divider_delay_cell HB4xp67_ASAP7_75t_R
-set divider_stage_delay 75
-set divider_trim_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
-    HB4xp67_ASAP7_75t_R}
 set axi_clock_root u_clock_reset.u_test_clock_mux.u_mux/Y
 set shift_delay_input u_clock_reset.u_shift_clock_delay.u_delay1/A
 
@@ -149,8 +152,11 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 # ECO on the routed database
 set eco_hold_margin 1
+set eco_slew_margin 20
+set eco_cap_margin 20
 
 # Final layout
+set ingress_ports ing*
 set filler_cells {}
 foreach flavor {R L} {
     foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
