@@ -45,18 +45,56 @@ puts $channel [format "%s,%s,all,hold,%.1f,%d,," $mode $corner [worst_slack -min
     [sta::endpoint_violation_count min]]
 close $channel
 
+# worst path through each partition interface
+set interfaces {
+    "ingress inputs" {ing?_valid ing?_dest* ing?_data*}
+    "credit outputs" {ing?_ready ing?_credit_valid ing?_credit_dest*}
+    "read data" {rd_data*}
+    "read enables" {rd_en*}
+    "buffer writes" {buf_wr*}
+    "accept pulses" {ing_accept*}
+    "port enables" {port_enable*}
+    "scan and test inputs" {scan_en test_mode scan_in*}
+    "scan outputs" {scan_out*}
+    "core reset" {core_rst_n}
+}
+set channel [open $out/${scene}_interfaces.csv w]
+puts $channel "mode,corner,instance,interface,check,slack_ps,startpoint,endpoint"
+foreach instance $partitions {
+    foreach {interface patterns} $interfaces {
+        set pins [get_pins -quiet [lmap pattern $patterns {string cat $instance/ $pattern}]]
+        foreach {check delay} {setup max hold min} {
+            set path {}
+            if {[llength $pins]} {
+                set path [lindex [find_timing_paths -path_delay $delay -through $pins -sort_by_slack] 0]
+            }
+            if {$path eq ""} {
+                puts $channel "$mode,$corner,$instance,$interface,$check,,,"
+                continue
+            }
+            puts $channel [format "%s,%s,%s,%s,%s,%.1f,%s,%s" $mode $corner $instance $interface $check \
+                [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+}
+close $channel
+
 # port reference
 # The port budgets count from the mean clock arrival of the registers that the timer sees. Flat,
 # those are the partitions' flops and the spine's, while the top's own run sees the spine's
 # alone. Both means are written, so that the difference between the two references shows.
 source [file join [file dirname [info script]] .. common report.tcl]
 set timer_scene [[lindex [sta::scenes] 0] name]
+# Clock gates and the divider drive clocks and are no sinks of the tree, so they are left out.
 proc mean_of {cells scene} {
     set times {}
-    foreach pin [get_pins -of_objects [get_cells -quiet $cells -filter "is_macro == false"] \
-            -filter "is_register_clock == true"] {
-        if {[catch {clock_arrival $pin $scene} time]} continue
-        lappend times $time
+    foreach cell [get_cells -quiet $cells -filter "is_macro == false"] {
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {1 in [lmap output $outputs {sta::is_clock $output}]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == true"] {
+            lappend times [clock_arrival $pin $scene]
+        }
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }

@@ -15,7 +15,12 @@ proc mean_arrival {pins scene} {
 # cells' short wires are left out. Returns the delay added.
 proc delay_chain {load_pin master delay pins name {rounding floor} {estimate 1}} {
     set block [ord::get_db_block]
-    lassign [[$block findInst [get_full_name [get_cells -of_objects $load_pin]]] getLocation] x y
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $load_pin]]] findITerm \
+        [get_property $load_pin lib_pin_name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set place [list [expr {$x / $unit}] [expr {$y / $unit}]]
     set start [mean_arrival $pins func_SS]
@@ -51,13 +56,13 @@ proc delay_chain {load_pin master delay pins name {rounding floor} {estimate 1}}
 }
 
 # Partition latency
-# The partition's own run reports the mean insertion delay from its clk pin to its flops at SS.
+# The partition's views report the mean insertion delay from its clk pin to its flops at SS.
 proc partition_latency {report} {
     set channel [open $report]
     set text [read $channel]
     close $channel
-    if {![regexp -line {^func_SS\s+mean of flops\s+([-\d.]+)} $text -> latency]} {
-        error "no mean flop latency at SS in $report"
+    if {![regexp -line {^\S+\s+mean of flops\s+([-\d.]+)} $text -> latency]} {
+        error "no mean flop latency in $report"
     }
     return $latency
 }
@@ -107,4 +112,62 @@ proc space_stages {names start end} {
             [expr {round($start_y + $share * ($end_y - $start_y))}]
         incr index
     }
+}
+
+# Brings each partition clock pin to the latest of them with the finest delay cell, because the
+# boundary registers behind every pin pair with the spine's. The cells go in front of the buffer
+# that drives the pin alone, since a weak cell driving the partition's clock input directly would
+# be too slow a step.
+proc balance_partition_pins {pins {estimate 1}} {
+    set finest [lindex [dict keys $::delay_cell_estimates] end]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin func_SS}]]
+    set index 0
+    foreach pin $pins {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set load_pin $pin
+        if {[llength $driver] == 1 && [llength $loads] == 1} {
+            set load_pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        }
+        delay_chain $load_pin $finest [expr {$latest - [clock_arrival $pin func_SS]}] [list $pin] \
+            partition_delay_pin$index round $estimate
+        incr index
+    }
+}
+
+# Clock pins of the spine's registers that meet the partitions' interface pins register to register
+proc spine_boundary_pins {} {
+    set names {}
+    set interface [get_pins [lmap pattern $::partition_boundary_pins {string cat u_group*/ $pattern}]]
+    foreach pin [concat [get_fanout -from $interface -endpoints_only] \
+            [get_fanin -to $interface -startpoints_only]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [get_property $cell ref_name] ne $::partition_master} {
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    get_pins -of_objects [get_cells [dict keys $names]] -filter "is_register_clock == true"
+}
+
+# Gives each leaf buffer whose sinks among the pins are early against the target by more than
+# half the finest cell's estimate a chain of the finest cells, rounded to the nearest.
+proc balance_leaves {pins target {estimate 1}} {
+    set finest [lindex [dict keys $::delay_cell_estimates] end]
+    set leaves {}
+    foreach pin $pins {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+    set index 0
+    set moved 0
+    dict for {leaf sinks} $leaves {
+        set early [expr {$target - [mean_arrival $sinks func_SS]}]
+        if {$early < [dict get $::delay_cell_estimates $finest] / 2.0} continue
+        set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+        delay_chain $input $finest $early $sinks leaf_delay_$index round $estimate
+        incr index
+        incr moved
+    }
+    puts "leaf buffers delayed: $moved of [dict size $leaves]"
 }

@@ -33,18 +33,7 @@ foreach pin [concat $partition_pins $axi_pins $divider_clock] {
     dict unset spine_names [get_full_name $pin]
 }
 set spine_pins [get_pins [dict keys $spine_names]]
-set boundary_names {}
-foreach pin [concat \
-        [get_fanout -from [get_pins [lmap pattern $partition_boundary_pins {string cat u_group*/ $pattern}]] \
-            -endpoints_only] \
-        [get_fanin -to [get_pins [lmap pattern $partition_boundary_pins {string cat u_group*/ $pattern}]] \
-            -startpoints_only]] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell] && [get_property $cell ref_name] ne $partition_master} {
-        dict set boundary_names [get_full_name $cell] 1
-    }
-}
-set boundary_pins [get_pins -of_objects [get_cells [dict keys $boundary_names]] -filter "is_register_clock == true"]
+set boundary_pins [spine_boundary_pins]
 set arrival_groups [list "spine flops" $spine_pins "boundary registers" $boundary_pins \
     "partition clock pins" $partition_pins "AXI registers" $axi_pins "AXI divider" $divider_clock]
 puts [format "%d spine flops, %d boundary registers, %d partition clock pins, %d AXI registers" \
@@ -170,6 +159,9 @@ foreach {branch pins short name} [list $spine_branch $boundary_pins $spine_short
     branch_delay $input [expr {$short - $trunk_added}] $pins $name
 }
 
+# Partition pins
+balance_partition_pins $partition_pins
+
 # Pair balance
 # The boundary registers of the spine and of the partitions run register to register, so the
 # earlier of the two groups is brought to the later one with the finest cell.
@@ -183,8 +175,15 @@ if {$spine_mean < $partition_mean} {
     delay_chain [get_pins -of_objects $partition_branch -filter "direction == input"] $finest \
         [expr {$spine_mean - $partition_mean}] $partition_pins partition_delay_balance round
 }
+
+# Spine leaves
+# The spine's tree leaves its boundary registers over some 20 ps. Leaf buffers whose boundary
+# registers are early against the partitions' flops get the finest cells, so that each pair
+# stays within the interface budget.
+set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
+balance_leaves $boundary_pins $partition_mean
 puts [format "spine boundary registers %.1f ps, partition flops %.1f ps" [mean_arrival $boundary_pins func_SS] \
-    [expr {[mean_arrival $partition_pins func_SS] + $inside}]]
+    $partition_mean]
 
 # Divider branch
 # The divider leaves the tree for the start of the trunk, and delay cells in front of it bring

@@ -17,9 +17,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Clock branches
-# The routed clock moves the spine and the partitions against each other. The earlier of the two
-# groups gets the finest delay cells in front of its branch buffer, so that the boundary
-# registers on both sides of the interface meet again.
+# The routed clock moves the partition clock pins and the spine against each other. The earlier
+# pins, and then the earlier of the two groups, get the finest delay cells, so that the
+# boundary registers on both sides of the interface meet again.
 source $flow_dir/xbar_core/clock.tcl
 set spine_clock_pins [get_pins -of_objects [get_cells -of_objects \
     [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] -filter "ref_name != $partition_master"] \
@@ -27,6 +27,8 @@ set spine_clock_pins [get_pins -of_objects [get_cells -of_objects \
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master" *] \
     -filter "is_register_clock == true"]
 set inside [partition_latency $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
+unset_dont_touch [get_cells {spine_clock* partition_clock*}]
+balance_partition_pins $partition_pins 0
 set spine_mean [mean_arrival $spine_clock_pins func_SS]
 set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
 puts [format "spine flops %.1f ps, partition flops %.1f ps at SS" $spine_mean $partition_mean]
@@ -38,7 +40,9 @@ if {$spine_mean < $partition_mean} {
     delay_chain [get_pins -of_objects [get_cells partition_clock*] -filter "direction == input"] $finest \
         [expr {$spine_mean - $partition_mean}] $partition_pins partition_delay_eco round 0
 }
-set_dont_touch [get_cells -quiet *_eco*]
+set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
+balance_leaves [spine_boundary_pins] $partition_mean 0
+set_dont_touch [get_cells -quiet {spine_clock* partition_clock* *_eco* *_delay_*}]
 
 # Slew and hold repair
 # Some gate enables are driven from the middle of the spine to clock gates that the tree stage

@@ -123,14 +123,14 @@ set clock_route_gain 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 20
+set clock_max_skew 10
 set trunk_buffer BUFx4_ASAP7_75t_R
 set branch_cell BUFx6f_ASAP7_75t_R
 
 # Clock tree: delay chains
 # Cells from the slowest to the fastest. Each count comes from the measured delay of the
 # chain's first cell. The estimates (ps at SS) only decide whether a first cell is placed.
-set delay_cell_estimates {HB4xp67_ASAP7_75t_R 75 HB1xp67_ASAP7_75t_R 37 BUFx2_ASAP7_75t_L 17}
+set delay_cell_estimates {HB4xp67_ASAP7_75t_R 75 HB1xp67_ASAP7_75t_R 37 BUFx2_ASAP7_75t_L 17 BUFx2_ASAP7_75t_SL 10}
 
 # Clock tree: AXI clock
 # The divider hangs on the start of the trunk behind its own delay chain, so that the AXI
@@ -158,7 +158,7 @@ set eco_cap_margin 20
 # Final layout
 set ingress_ports ing*
 set filler_cells {}
-foreach flavor {R L} {
+foreach flavor {R L SL} {
     foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${filler}_ASAP7_75t_$flavor
     }

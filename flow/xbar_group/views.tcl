@@ -12,8 +12,11 @@ read_spef $build_dir/final/$design.spef
 # The model carries the clock tree's insertion delay to every register and SRAM clock pin.
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
-# The top sets its clock tree by the partition's mean flop latency, which the final stage reports.
+# Clock arrivals
+# The top sets its clock tree by the partition's mean flop latency. It is reported here, where
+# the clk port has no driving cell, because the top drives the pin from a clock buffer.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
-    file copy -force $build_dir/final/clock_arrivals.rpt $out/${design}_clock_arrivals.rpt
+    set scene [[lindex [sta::scenes] 0] name]
+    report_clock_arrivals $out/${design}_clock_arrivals.rpt [list $scene] [clock_pin_groups $boundary_port_groups]
 }
