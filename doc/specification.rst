@@ -332,8 +332,8 @@ Clocks
 
 The divider is a toggle register in the ``clk`` domain. The test clock mux
 (select = ``test_mode``) passes the divider output in ``func`` and ``clk``
-through a matched delay in ``shift``, and ``axi_clk_out`` is driven from the
-mux output. There are no asynchronous clocks.
+through three delay cells in ``shift``, and ``axi_clk_out`` is driven from
+the mux output. There are no asynchronous clocks.
 
 Modes
 -----
@@ -346,7 +346,7 @@ Modes
    ``func``  ``test_mode`` = 0, ``scan_en`` = 0 ``clk`` at 1.0 GHz, ``axi_clk`` divided from it,
                                                 reset synchronizers in use
    ``shift`` ``test_mode`` = 1, ``scan_en`` = 1 ``clk`` at 100 MHz, the AXI domain on ``clk``
-                                                through the matched delay, resets from the
+                                                through the delay cells, resets from the
                                                 pins, clock gates forced open
    ========= ================================== ================================================
 
@@ -424,7 +424,8 @@ The east pair are the west pair flipped about the vertical axis (MY), which
 puts their outer edge on the east side. A partition's ingress pins are on
 its outer edge, and everything that goes to the spine leaves from the
 opposite side, the spine edge. A plain channel between two partitions is
-10 um wide at most.
+10 um wide at most. Between each partition's outer edge and the die edge a
+narrow strip of rows holds a port buffer on every ingress port.
 
 Partition size
 --------------
@@ -432,7 +433,8 @@ Partition size
 Until synthesis has run we start from an estimate of 3,400 um\ :sup:`2` of
 standard cells, which counts scan, taps, the clock tree and hold cells.
 Utilization counts cells, taps and macros over the core, as sign-off does.
-The outline will be derived again from the first synthesis.
+The layout uses the outline derived from the first synthesis, 120.096 x
+144.180 um, which the *Layout flow* notes derive in their section Outline.
 
 .. table:: Partition outline
 
@@ -462,8 +464,18 @@ wires cross the midline on the vertical layers M5 and M7. A 60 um spine
 offers 60 / 0.048 = 1,250 tracks on M5 and 60 / 0.064 = 937 on M7, 2,187 in
 all, so the crossing takes 47% of them and leaves the rest for the spine's
 local wiring and power. The same tracks serve the 680 pins of the south edge
-(31%). The die is then 121 + 60 + 121 = 302 um wide and 145 + 4 + 145 =
-294 um tall, with a 4 um channel between the north and south partitions.
+(31%).
+
+Each ingress port passes through a buffer at the top, between its die pin
+and the partition pin, because the partition's ingress budget counts on one
+and no port may meet logic unbuffered. These 1,200 buffers stand in strips
+of rows 2.70 um wide along the west and east die edges, next to their pins.
+The strips put each partition 4.32 um in from its die edge. With the
+derived outline the die is 2 x (4.32 + 120.096) + 60.048 = 308.880 um wide
+and 2.16 + 144.180 + 2.70 + 144.180 + 2.16 = 295.380 um tall. The west pair
+stands at x = 4.320 um and the east pair at x = 184.464 um, and the channel
+between the north and south pairs is 2.70 um, because partition corners go
+on a 2.16 um grid.
 
 Pins
 ----
@@ -509,26 +521,34 @@ Inside a partition
 ------------------
 
 Take a west partition, whose spine edge is on the east. Cells move from west
-to east through it. The VOQ SRAMs form a column close to the outer edge,
-each next to the pins of its port, and their pins point inwards. The arbiter
-and the VOQ control logic fill the middle. Against the spine edge the
-sixteen output buffers stand in four rows of four, buffers 0-7 in the two
-upper rows. Neighbouring columns are flipped so that their pin sides face
-each other across a channel, and the crossbar write registers and read-data
-registers are placed in those two channels. The scripts find macros, pins
-and blockages by query, so one set of scripts serves both orientations.
+to east through it. Along the outer edge runs a strip of rows 5.616 um wide,
+which holds the 300 ingress port registers and ready and credit output
+registers next to their pins, so that each ingress path is a pin, the top's
+port buffer and a register. Behind it the VOQ SRAMs form a column 8.208 um
+from the outer edge (the 1.08 um core margin, the strip and the 1.512 um
+macro halo), each next to the pins of its port, and their pins point
+inwards. The arbiter and the VOQ control logic fill the middle. Against the
+spine edge the sixteen output buffers stand in four rows of four, buffers
+0-7 in the two upper rows. Neighbouring columns are flipped so that their
+pin sides face each other across a channel, and the crossbar write registers
+and read-data registers are placed in those two channels. The scripts find
+macros, pins and blockages by query, so one set of scripts serves both
+orientations.
 
 Power grid
 ==========
 
 The partition grid is made of M1 and M2 rails, M5 straps running across the
 M4 supply stripes of the SRAMs, and M6 straps, which form the partition's
-supply pins. At the top, the spine gets rails and straps of its own, M7
-straps run over the whole block and connect down to the M6 pins of the
-partitions, and M8 and M9 straps complete the grid. The block's supply pins
-are its M9 straps. The chip must connect to each of them, and the IR
-analysis feeds each strap along its length, as the chip's bump grid above
-the block will.
+supply pins. At the top, the rows of the spine and of the two port buffer
+strips get rails of their own. A rail takes current only where an M5 strap
+crosses it, so each of these three stretches of rows gets M5 pairs in equal
+shares of at most 10.8 um, and M6 pairs share out the core height the same
+way. M7 straps run over the whole block, from the middle of one strip to the
+middle of the other, and connect down to the M6 pins of the partitions, and
+M8 and M9 straps complete the grid. The block's supply pins are its M9
+straps. The chip must connect to each of them, and the IR analysis feeds
+each strap along its length, as the chip's bump grid above the block will.
 
 Each rail may drop 3% statically. The drops in the two levels add up, so we
 give the partition grid 1.0% and the top grid 2.0% (7 mV and 14 mV at the
@@ -554,37 +574,92 @@ over the whole block.
 The ``clk`` pin is in the middle of the south edge. From there one trunk,
 shared by all sinks, climbs the spine to the centre of the block. We put
 most of the delay into this trunk, because common path pessimism removal
-cancels it in hold checks. At the centre the tree divides into matched
-branches, one to each partition clock pin (half-way up each spine edge) and
-others to the clusters of the spine.
+cancels it in hold checks. At the centre the tree divides into two branches,
+one to the four partition clock pins (half-way up each spine edge) and one
+to the clusters of the spine. Each branch starts with a buffer of its own
+(BUFx6f), so that delay can be put in front of either.
 
-.. table:: Clock latency budget at SS
+The delays are computed from what the tree builder leaves, measured at SS
+on the placed top. Let A_s be the mean arrival of the spine's boundary
+registers and A_p the mean arrival at the partition clock pins, both after
+the builder and the two branch buffers, and L_p the partition's mean flop
+latency, which the partition's views stage reports with no driving cell on
+its ``clk`` port, as the top drives it from a clock buffer. With the aim
+t = 545 ps + 20 ps (the routed clock comes out about 20 ps faster than the
+estimates of the tree stage), the two shortfalls are S_s = t - A_s and
+S_p = t - L_p - A_p. The trunk takes T = min(S_s, S_p). Its stage count is
+T over the measured delay of one stage, rounded down, and the stages are
+spread evenly from the root to the centre buffer. Wire between the stages
+adds some delay, so while the trunk measures longer than T, stages are taken
+out again from the root end. What the trunk's measured delay leaves of each
+shortfall goes in front of the branch buffer as a chain of HB4, HB1, BUFx2
+and BUFx2 SLVT cells. The counts are rounded down but the last, which is
+rounded to the nearest, and each cell's delay is measured as it is placed.
 
-   ================================================ ==========================
-   Segment                                          Insertion (ps)
-   ================================================ ==========================
-   ``clk`` pin to the centre split (shared trunk)   about 245
-   split to a partition clock pin                   about 80, at 325 in total
-   partition clock pin to its flops                 about 220, at 545 in total
-   partition clock pin to its SRAM clock pins       about 180, at 505 in total
-   split to the spine's flops                       about 300, at 545 in total
-   window for port registers                        495 to 595
-   ================================================ ==========================
+Three balancing steps follow, because the boundary pairs matter more than
+the target. Each partition clock pin is brought to the latest of the four
+with SLVT BUFx2 cells in front of the buffer that drives it. The earlier of
+the two groups, spine or partitions, then gets SLVT BUFx2 cells until its
+mean is nearest the other's. Last, every leaf buffer of the spine whose
+boundary registers are more than half a cell early against the partitions'
+mean flop arrival gets a chain of the same cell. After routing, the ECO
+repeats all three on the extracted parasitics, with the spine measured over
+all its flops.
 
-Each partition balances its internal tree to about 220 ps. At the top, a
-partition clock pin counts as one sink whose insertion comes from the
-partition's timing view. The SRAM clock pins are taken from the register
-tree at points about 40 ps before the flops (see Memories), and the sinks of
-a partition then occupy about 60 ps of the 80 ps skew limit.
+.. table:: Trunk and branches at the clock-tree stage (SS)
 
-The divider is clocked at the centre split. Its clock to output is about
-80 ps at SS, and the AXI tree behind the mux brings the AXI port registers
-into the same 495 to 595 ps window. No AXI sink may exceed 714 ps.
-``axi_clk_out`` is taken from the root of the AXI tree. In ``shift`` the mux
-passes ``clk`` around the divider, and the AXI registers would arrive about
-80 ps early, at 452 to 486 ps and out of the window. The ``clk`` input of
-the mux therefore passes through a delay that matches the divider's clock to
-output at SS. AXI arrivals are reported for both modes.
+   ================================ =============================================
+   Quantity                         Value
+   ================================ =============================================
+   A_s, A_p after the branch        370.0 ps, 206.9 ps
+   buffers
+   L_p                              181.9 ps
+   S_s, S_p                         195.0 ps, 176.2 ps
+   trunk                            4 stages of BUFx4, the first 39.4 ps,
+                                    152.9 ps in all
+   spine branch                     1 HB1, 37.4 ps of 42.1 ps
+   partition branch                 1 BUFx2, 19.7 ps of 23.4 ps
+   partition pins                   u_group1 and u_group3 one SLVT BUFx2 each
+                                    (13.8 and 14.0 ps)
+   spine leaves                     59 of 153 leaf buffers, one SLVT BUFx2
+                                    each
+   result                           spine boundary registers 566.7 ps,
+                                    partitions' flops 564.5 ps
+   divider chain                    4 HB4 and 1 BUFx2, 332.9 ps of 334.8 ps
+   ================================ =============================================
+
+The table comes from the clock-tree stage of the top layout of 256247d on
+the partition layout of 8253a4e, before routing. After routing the ECO
+measured the spine's flops at 548.2 ps and the partitions' flops at
+545.6 ps and delayed 3 more spine leaves.
+
+Each partition balances its internal tree to about 182 ps after routing
+(8253a4e, no driving cell on ``clk``). At the top, a partition clock pin
+counts as one sink whose insertion comes from the partition's timing view.
+The SRAM clock pins are taken from the register tree at points 46 to 54 ps
+before the mean of the flops (see Memories), and the sinks of a partition
+then occupy about 61 ps of the 80 ps skew limit.
+
+The divider's clock pin is taken off the tree and hung on the start of the
+trunk, behind a delay chain of its own that is built like the branch
+chains. Its length brings the AXI registers to the aim in ``func``, through
+the divider's clock to output, its inverter, the test clock mux and the AXI
+tree. No AXI sink may exceed 714 ps. ``axi_clk_out`` is taken from the root
+of the AXI tree.
+
+In ``shift`` the mux passes ``clk`` through three HB1xp67 cells instead of
+the divider (design review R7). These cells do not match the divider's path.
+At SS they and the mux take 103.2 ps from the cells' input to the AXI clock
+root, against 130.1 ps from the divider's clock pin. The layout makes up
+most of the difference where it taps the cells. The tree builder sees the
+mux's clock input through them and places their input in the spine's tree,
+where the AXI registers behind them come level with the spine's flops. The
+clock reaches that input 15.9 ps after the divider's clock pin (393.4
+against 377.5 ps). On the final top layout of 256247d the AXI registers
+arrive at 558.7 to 561.5 ps in ``func`` and 547.5 to 550.2 ps in ``shift``,
+both inside the 495 to 595 ps window (``axi_clock.rpt`` gives both paths).
+The clock report checks the AXI port registers against the window in both
+modes.
 
 The partition-to-spine interfaces are where hold is decided. ``rd_data``,
 ``buf_wr`` and ``ing_accept`` run from partition registers to spine
@@ -622,11 +697,16 @@ We derive the partition budgets from the top's. One set has to work for all
 four placements, and it counts from the partition's mean register arrival.
 The ingress pins of a partition face the block's ingress pins across the
 top's port buffer and a channel of at most 10 um, so they keep the block's
-400 ps plus 20 ps for inputs and 30 ps for outputs. The spine interfaces are
-registered on both sides, and we split the cycle so that the partition keeps
-350 ps from its clock to an output pin, or from an input pin to its capture
-register, the wire across the spine takes 450 ps and the spine's register
-200 ps.
+400 ps plus 20 ps for inputs and 30 ps for outputs. The top derates its own
+clock path to the partition's ``clk`` pin by 5%, which the partition never
+sees, and it centres the partition's flops on its target only to within
+10 ps. Both come off every ingress budget. The constraints take that clock
+path as 310 ps at SS and 190 ps at FF, so each ingress pin has 26 ps
+(16 + 10) less for setup and for hold at SS, and 20 ps (10 + 10) less at FF.
+The spine interfaces are registered on both sides, and we split the cycle so
+that the partition keeps 350 ps from its clock to an output pin, or from an
+input pin to its capture register, the wire across the spine takes 450 ps
+and the spine's register 200 ps.
 
 Hold on those interfaces is budgeted as follows. The worst case at the
 capture end is OCV on the unshared clock path (5% of about 300 ps at SS on
@@ -639,7 +719,9 @@ constraints.
    ======================================= ================ ============================================
    Ports                                   Setup (outside)  Hold (minimum delay outside)
    ======================================= ================ ============================================
-   ``ingK_*`` inputs and outputs           420 and 430 ps   0 ps
+   ``ingK_*`` inputs and outputs           446 and 456 ps   -26 ps at SS, -20 ps at FF
+                                           at SS, 440 and
+                                           450 ps at FF
    ``rd_data``, ``buf_wr``, ``ing_accept`` 650 ps           -55 ps at SS, -40 ps at FF (output must not
                                                             change until then after the clock)
    ``rd_en``, ``port_enable``              650 ps           +15 ps at SS, -3 ps at FF (the spine's clock
@@ -649,10 +731,9 @@ constraints.
 In ``shift`` every port takes 30% of the 10 ns period, except that the
 spine outputs keep the hold budget of each corner and the spine inputs take
 -3 ps at both, because hold does not follow the period. A session that
-times one corner takes that corner's figures. The top's flat run showed
-that these budgets do not yet carry the top's clock derates on the ingress
-inputs (see the run records), so they are estimates until flat timing
-closes.
+times one corner takes that corner's figures. The budgets rest on the
+partition's timing view and the top's clock as the flow estimates it, so
+they are estimates until flat timing closes.
 
 Sizing parameter
 ================
