@@ -6,7 +6,9 @@ The plan was reviewed twice before design work began, against the
 requirements alone. Each row is a fault shown with a concrete case, and the
 specification carries each fix. R1 to R9 come from the first review, and R10
 to R12 from the second, which covered the plan after those fixes. R13 and
-R14 were found later by a layout run and by the reference model. S is
+R14 were found later by a layout run and by the reference model, and R15 to
+R21 by the first whole sign-off runs of both levels and the project's own
+checks. S is
 ``ARB_SLOTS``.
 
 .. table:: Findings
@@ -43,9 +45,12 @@ R14 were found later by a layout run and by the reference model. S is
                                                                    hold uncertainty and 20 ps of pair
                                                                    skew.
    R7  In ``shift`` the test clock mux bypasses the       serious  The mux's ``clk`` input comes through  clock report at the clock-tree
-       divider and its 80 to 93 ps clock to output. AXI            a delay matched at SS to the divider's stage, both modes
-       registers placed at 545 ps in ``func`` then arrive          clock to output.
-       at 452 to 486 ps, under the 495 ps floor.
+       divider and its 80 to 93 ps clock to output. AXI            three delay cells (103 ps with the mux stage and after routing, both
+       registers placed at 545 ps in ``func`` then arrive          at SS, against 130 ps for the          modes
+       at 452 to 486 ps, under the 495 ps floor.                   divider's path). The tree builder taps
+                                                                   them 16 ps later than the divider, so
+                                                                   the AXI registers land inside the
+                                                                   window in both modes.
    R8  A cell offered right after ``rst_n`` rises is      serious  ``ingN_ready`` per port, which rises   bench run ``core_reset``
        lost, since the partitions come out of reset some           in the first cycle the port can take a
        cycles later and a credit link has no way to                cell. The link layer sends only while
@@ -85,6 +90,34 @@ R14 were found later by a layout run and by the reference model. S is
        diagonals, so the last local port wins most                 served in every window.
        grants (32 to 402 cells per input in 2,000
        cycles against a fair 125).
+   R15 Found by the top's first whole run (layout of      serious  Each ingress pin lands in a plain port top run record ``top_closure``,
+       ebea950): the ingress pins fed a clock-gate enable          register, and the check and the VOQ    bench runs ``latency`` and
+       and a 16-way select of the VOQ counts before their          write follow one cycle later from it.  ``permutation``
+       first register, so the top missed setup by 22.7 ps          A register stage behind the old check
+       at SS and hold by 3.7 ps at FF.                             would have made the credit loop 9
+                                                                   cycles, more than 8 credits cover.
+   R16 Same run: 1,200 ingress ports met the partition    serious  Strips of rows 2.7 um wide along the   sign-off ``electrical``
+       pins unbuffered, since the partitions stood 2.16            west and east die edges hold a port    (port_buffers) of the top,
+       um from the die edge.                                       buffer on every ingress port.          placement stage stop
+   R17 Clock report on 1e9e995 and ebea950: partition     serious  Trunk and branch chains computed from  ``make clock-report``, run
+       flops at 447 to 518 ps against the spine's 534 to           measured latencies, partition pins,    record ``clock_balance``
+       555 ps gave 108.3 ps of block skew and 56.1 ps              group means and spine leaves balanced,
+       between interface pairs (budget 20).                        partition latency taken without a
+                                                                   driving cell on ``clk``.
+   R18 The flat run took its port reference from every    minor    Both groups are centred on one target, ``make flat-timing``, run record
+       register, 31 ps earlier than the top's own run,             and the flat run writes both means.    ``clock_balance``
+       which sees the spine's alone: flat hold -13.9 ps
+       at FF on 339 ingress endpoints.
+   R19 Both modes held ``scan_en`` by case analysis, so   serious  Shift times ``scan_en`` as an input,   sign-off ``electrical`` of the
+       repair never saw its tree: 374 ps of slew on 20             and placement builds its tree by       partition, run record
+       pins against 320 ps.                                        location before repair.                ``partition_closure``
+   R20 Top VDD drop 2.207% against its 2.0% share: the M5 serious  M5 and M6 pairs in equal shares of at  sign-off ``ir`` of the top, run
+       pairs were counted from the core corner, so the             most 10.8 um over each stretch of      record ``top_closure``
+       spine's west 10.5 um of rails were fed from one             rows.
+       side.
+   R21 The VOQ column stood outside the rows, so the      minor    A strip of rows between the outer edge ``make outline-check``, sign-off
+       partition counted 53.0% over the rows against               and the VOQ column holds the ingress   ``goals`` (die area)
+       48.0% over the core and the 47% target.                     port registers.
    === ================================================== ======== ====================================== ================================
 
 Each finding has a fix, except R14, which asks for none. The figures in R5 and R6 rest on the typical-only

@@ -8,3 +8,4 @@ partition_to_gds,xbar_group,453b4f0,routed,16.2,0.0,3.9,none,0,,"first route; si
 partition_to_gds,xbar_group,1e9e995,routed,22.1,0.0,4.9,none,0,3081.7,"M5 pitch 2.7 um; sign-off: only scan_en slew 374 ps failed"
 top_to_gds,xbar_core,ebea950,routed,-20.7,-134.4,-5.9,none,0,3088.8,"sign-off: slack, port buffers, IR 2.21%, structure, crossings, levels, record failed"
 own_checks_first,both,ebea950,routed,15.3,,-13.9,,,,"flat timing, clock report, outline and IR split fail; shares pass"
+partition_closure,xbar_group,8253a4e,routed,66.8,0.0,9.7,none,0,2949.0,"SIGNOFF PASS; port register strip, scan_en tree timed in shift, 47.4% utilization"
