@@ -77,19 +77,72 @@ signoff:
 restore-dates:
 	$(PYTHON) scripts/restore_dates.py
 
-# Hand-off views for chip integration: the partition's abstract, timing views, GDS, netlist,
-# parasitics and constraints, and the assembled top's GDS, netlist, parasitics and constraints
+# Hand-off for chip integration: abstract, GDS, timing views, netlist, parasitics and constraints
+# of both levels, with the partition's budgets and the clock report
 HANDOFF := build/handoff
-HANDOFF_GROUP := $(addprefix build/xbar_group/final/xbar_group.,gds v spef def) \
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_GROUP := build/xbar_group/final/xbar_group.gds build/xbar_group/final/xbar_group.v \
 	build/xbar_group/views/xbar_group.lef \
-	$(foreach corner,SS TT FF,build/xbar_group/views/xbar_group_$(corner).lib)
-HANDOFF_CORE := $(addprefix build/xbar_core/final/xbar_core.,gds v spef def)
+	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_group/views/xbar_group_$(corner).lib)
+HANDOFF_CORE := build/xbar_core/final/xbar_core.gds build/xbar_core/final/xbar_core.v
+
+# The parasitics are sign-off's extraction of each corner. A SPEF that is missing, or older than
+# its level's final DEF, stops the target, because integration would time the wrong wires.
+HANDOFF_PARASITICS_xbar_group ?= build/signoff/xbar_group/parasitics
+HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core/parasitics
+
+# Sources of each level's layout. The budgets and the clock report name the last commit that
+# changed them. Uncommitted changes stop the target before anything is built, because the layout
+# that make would hand over could then not be named. The partition's views script belongs to the
+# top's sources, since it changes the views that the top is built on and not the partition.
+handoff_sources_xbar_group = $(call rtl_files,xbar_group) designs/xbar_group.json \
+	constraints/xbar_group.func.sdc constraints/xbar_group.shift.sdc flow/common flow/flow.mk \
+	$(filter-out flow/xbar_group/views.tcl,$(wildcard flow/xbar_group/*.tcl)) \
+	tools/synth.tcl tools/tools.mk tools/pnr.mk scripts/merge_gds.py
+handoff_sources_xbar_core = $(sort $(handoff_sources_xbar_group) flow/xbar_group/views.tcl \
+	$(call rtl_files,xbar_core) designs/xbar_core.json constraints/xbar_core.func.sdc \
+	constraints/xbar_core.shift.sdc flow/xbar_core.mk flow/xbar_core)
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+handoff_changes := $(shell git status --porcelain -- $(handoff_sources_xbar_core))
+ifneq ($(handoff_changes),)
+$(error layout sources with uncommitted changes: $(handoff_changes))
+endif
+HANDOFF_LAYOUT_xbar_group ?= $(shell git log -1 --format=%h -- $(handoff_sources_xbar_group))
+HANDOFF_LAYOUT_xbar_core ?= $(shell git log -1 --format=%h -- $(handoff_sources_xbar_core))
+endif
+handoff_layouts = --group-layout $(HANDOFF_LAYOUT_xbar_group) --core-layout $(HANDOFF_LAYOUT_xbar_core)
+
+# $(call handoff_parasitics,LEVEL)
+define handoff_parasitics
+	@for corner in $(HANDOFF_CORNERS); do \
+	    spef=$(HANDOFF_PARASITICS_$(1))/$$corner.spef; \
+	    test -f $$spef || { echo "no $$spef: run the sign-off of $(1) on its final layout"; exit 1; }; \
+	    test $$spef -nt build/$(1)/final/$(1).def \
+	        || { echo "$$spef is older than build/$(1)/final/$(1).def: run the sign-off of $(1) again"; exit 1; }; \
+	    cp $$spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+	done
+endef
 
 .PHONY: handoff
 handoff: final-xbar_group views-xbar_group final-xbar_core
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core
-	cp $(HANDOFF_GROUP) constraints/xbar_group.func.sdc constraints/xbar_group.shift.sdc $(HANDOFF)/xbar_group/
-	cp $(HANDOFF_CORE) constraints/xbar_core.func.sdc constraints/xbar_core.shift.sdc $(HANDOFF)/xbar_core/
-	cd $(HANDOFF) && sha256sum */* > manifest.sha256
-	@echo "hand-off views in $(HANDOFF)"
+	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core $(HANDOFF)/reports $(HANDOFF)/logs
+	cp $(HANDOFF_GROUP) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_group.$(mode).sdc) $(HANDOFF)/xbar_group/
+	$(call handoff_parasitics,xbar_group)
+	cp $(HANDOFF_CORE) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_core.$(mode).sdc) $(HANDOFF)/xbar_core/
+	$(call handoff_parasitics,xbar_core)
+	DATABASE_FILE=build/xbar_core/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
+	    $(call pnr_stage,flow/checks/core_abstract.tcl,$(HANDOFF)/logs/core_abstract.log) > /dev/null \
+	    || { tail -5 $(HANDOFF)/logs/core_abstract.log; exit 1; }
+	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing --out $(HANDOFF)/reports/budgets.rst
+	$(PYTHON) scripts/clock_summary.py $(handoff_layouts) --sinks $(CHECK_DIR)/clock_sinks.csv \
+	    --pairs $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json --out $(HANDOFF)/reports/clock_report.rst
+	cp $(CHECK_DIR)/clock_sinks.csv $(HANDOFF)/reports/
+	$(foreach mode,$(HANDOFF_MODES),cp $(CHECK_DIR)/clock/pairs_$(mode).csv $(HANDOFF)/reports/clock_pairs_$(mode).csv;)
+	@for report in budgets clock_report; do \
+	    cmp -s $(HANDOFF)/reports/$$report.rst doc/$$report.rst \
+	        || echo "doc/$$report.rst differs from the hand-off's copy: generate it again and commit it"; \
+	done
+	cd $(HANDOFF) && sha256sum xbar_group/* xbar_core/* reports/* > manifest.sha256
+	@echo "hand-off in $(HANDOFF)"

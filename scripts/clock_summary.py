@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+"""Summary of the flat clock report at SS, per instance and sink group."""
+
+import argparse
+import csv
+import json
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from rst_tables import heading, paragraph, table
+
+MODES = ("func", "shift")
+PARTITIONS = ("u_group0", "u_group1", "u_group2", "u_group3")
+CAP_PS = 595.0
+AXI_CAP_PS = 714.0
+WINDOW_PS = (495.0, 595.0)
+PARTITION_SKEW_PS = 80.0
+BLOCK_SKEW_PS = 100.0
+PAIR_SKEW_PS = 20.0
+SRAM_OFFSET_PS = -40.0
+PAIR_INTERFACES = ("rd_data", "buf_wr", "ing_accept", "rd_en", "port_enable")
+
+
+def read_csv(path):
+    with open(path, newline="") as stream:
+        return list(csv.DictReader(stream))
+
+
+def fresh(path, layouts):
+    return path.is_file() and all(path.stat().st_mtime >= layout.stat().st_mtime for layout in layouts)
+
+
+def span(values):
+    return f"{min(values):.1f} to {max(values):.1f}" if values else "none"
+
+
+def spread(values):
+    return max(values) - min(values) if values else 0.0
+
+
+def mean(values):
+    return sum(values) / len(values)
+
+
+def sink_groups(sinks, pairs):
+    """{(instance, group): [arrival]} of one mode, in report order."""
+    partition_side = {(pair["instance"], pair["partition_pin"]) for pair in pairs}
+    spine_side = {pair["spine_pin"] for pair in pairs}
+    groups = defaultdict(list)
+    for sink in sinks:
+        if sink["arrival_ps"] == "":
+            continue
+        arrival = float(sink["arrival_ps"])
+        instance = sink["instance"]
+        if sink["kind"] == "clock source":
+            groups[instance, "AXI divider"].append(arrival)
+            continue
+        if sink["clock"] == "axi_clk":
+            groups[instance, "AXI registers"].append(arrival)
+            continue
+        if sink["kind"] == "SRAM":
+            groups[instance, "SRAM clock pins"].append(arrival)
+            continue
+        groups[instance, "flops"].append(arrival)
+        if sink["port"] == "ingress":
+            groups[instance, "ingress port registers"].append(arrival)
+        if sink["port"] == "egress":
+            groups[instance, "egress port registers"].append(arrival)
+        if (instance, sink["pin"]) in partition_side or (instance == "spine" and sink["pin"] in spine_side):
+            groups[instance, "interface registers"].append(arrival)
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--group-layout", required=True, help="commit of the partition's layout")
+    parser.add_argument("--core-layout", required=True, help="commit of the top's layout")
+    parser.add_argument("--sinks", type=Path, default=Path("build/checks/clock_sinks.csv"))
+    parser.add_argument("--pairs", type=Path, default=Path("build/checks/clock"))
+    parser.add_argument("--manifest", type=Path, default=Path("build/checks/inputs/manifest.json"))
+    parser.add_argument("--layouts", type=Path, nargs="+",
+                        default=[Path("build/xbar_group/final/xbar_group.def"),
+                                 Path("build/xbar_core/final/xbar_core.def")])
+    parser.add_argument("--out", type=Path, default=Path("doc/clock_report.rst"))
+    arguments = parser.parse_args()
+    command = f"python3 scripts/clock_summary.py --group-layout {arguments.group_layout} " \
+              f"--core-layout {arguments.core_layout}"
+
+    # inputs
+    inputs = [arguments.sinks] + [arguments.pairs / f"pairs_{mode}.csv" for mode in MODES]
+    for path in inputs:
+        if not path.is_file():
+            print(f"FAIL  no {path}; make clock-report writes it")
+            return 1
+        if not fresh(path, arguments.layouts):
+            print(f"FAIL  {path} is older than the layouts; make clock-report writes it again")
+            return 1
+    every_sink = read_csv(arguments.sinks)
+    manifest = json.loads(arguments.manifest.read_text()) if arguments.manifest.is_file() else {}
+    sources = {"flow extraction": "the flow's own extraction", "sign-off extraction": "sign-off's extraction",
+               "extract": "an extraction of the copied database", "estimate": "wires estimated from placement"}
+    group_parasitics = sources.get(manifest.get("xbar_group", {}).get("parasitics"), "unrecorded parasitics")
+    core_parasitics = sources.get(manifest.get("xbar_core", {}).get("parasitics"), "unrecorded parasitics")
+
+    groups, pairs, missing = {}, {}, {}
+    for mode in MODES:
+        pairs[mode] = read_csv(arguments.pairs / f"pairs_{mode}.csv")
+        sinks = [sink for sink in every_sink if sink["mode"] == mode]
+        missing[mode] = [sink["pin"] for sink in sinks if sink["arrival_ps"] == ""]
+        groups[mode] = sink_groups(sinks, pairs[mode])
+
+    # insertion per instance and group
+    limits = {
+        "flops": f"at most {CAP_PS:.0f}",
+        "SRAM clock pins": f"at most {CAP_PS:.0f}",
+        "ingress port registers": f"{WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f}",
+        "egress port registers": f"{WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f}",
+        "interface registers": "pairs, see below",
+        "AXI registers": f"{WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f}",
+        "AXI divider": "clock source",
+    }
+    order = ["flops", "ingress port registers", "egress port registers", "interface registers",
+             "SRAM clock pins", "AXI registers", "AXI divider"]
+    insertion_rows = []
+    for instance in (*PARTITIONS, "spine"):
+        for group in order:
+            if (instance, group) not in groups["func"]:
+                continue
+            values = [groups[mode].get((instance, group), []) for mode in MODES]
+            insertion_rows.append([instance, group, len(values[0]), span(values[0]), span(values[1]),
+                                   limits[group]])
+
+    # checks
+    results = []
+
+    def judge(rule, limit, figures, passed):
+        results.append([rule, limit, *figures, "met" if passed else "missed"])
+
+    cap_figures, axi_figures, window_figures = [], [], []
+    cap_met = axi_met = window_met = True
+    for mode in MODES:
+        core = [value for (instance, group), values in groups[mode].items()
+                if group in ("flops", "SRAM clock pins") for value in values]
+        axi = [value for (instance, group), values in groups[mode].items() if group == "AXI registers"
+               for value in values]
+        ports = [value for (instance, group), values in groups[mode].items()
+                 if group in ("ingress port registers", "egress port registers", "AXI registers")
+                 for value in values]
+        cap_figures.append(f"{max(core):.1f}")
+        axi_figures.append(f"{max(axi):.1f}")
+        window_figures.append(span(ports))
+        cap_met &= max(core) <= CAP_PS
+        axi_met &= max(axi) <= AXI_CAP_PS
+        window_met &= WINDOW_PS[0] <= min(ports) and max(ports) <= WINDOW_PS[1]
+    judge("insertion on ``clk``", f"at most {CAP_PS:.0f}", cap_figures, cap_met)
+    judge("insertion on ``axi_clk``", f"at most {AXI_CAP_PS:.0f}", axi_figures, axi_met)
+    judge("port registers", f"{WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f}", window_figures, window_met)
+
+    skew_rows = []
+    for instance in PARTITIONS:
+        figures = [spread(groups[mode][instance, "flops"] + groups[mode][instance, "SRAM clock pins"])
+                   for mode in MODES]
+        skew_rows.append([instance, *[f"{figure:.1f}" for figure in figures], f"{PARTITION_SKEW_PS:.0f}",
+                          "met" if max(figures) <= PARTITION_SKEW_PS else "missed"])
+    worst_partition = [max(float(row[1 + index]) for row in skew_rows) for index in range(len(MODES))]
+    judge("skew within a partition", f"at most {PARTITION_SKEW_PS:.0f}",
+          [f"{figure:.1f}" for figure in worst_partition], max(worst_partition) <= PARTITION_SKEW_PS)
+    block = [spread([value for (instance, group), values in groups[mode].items()
+                     if group in ("flops", "SRAM clock pins") for value in values]) for mode in MODES]
+    skew_rows.append(["whole block on ``clk``", *[f"{figure:.1f}" for figure in block], f"{BLOCK_SKEW_PS:.0f}",
+                      "met" if max(block) <= BLOCK_SKEW_PS else "missed"])
+    judge("skew across the block", f"at most {BLOCK_SKEW_PS:.0f}", [f"{figure:.1f}" for figure in block],
+          max(block) <= BLOCK_SKEW_PS)
+
+    pair_rows = []
+    worst_pair = {mode: (0.0, None) for mode in MODES}
+    for instance in PARTITIONS:
+        for interface in PAIR_INTERFACES:
+            cells = []
+            count = 0
+            passed = True
+            for mode in MODES:
+                members = [pair for pair in pairs[mode]
+                           if pair["instance"] == instance and pair["interface"] == interface]
+                skews = [float(pair["spine_ps"]) - float(pair["partition_ps"]) for pair in members]
+                count = len(members)
+                cells.append(span(skews))
+                for skew, pair in zip(skews, members):
+                    if abs(skew) > abs(worst_pair[mode][0]):
+                        worst_pair[mode] = (skew, pair)
+                passed &= bool(skews) and max(abs(skew) for skew in skews) <= PAIR_SKEW_PS
+            pair_rows.append([instance, interface, count, *cells, "met" if passed else "missed"])
+    judge("interface pairs", f"within {PAIR_SKEW_PS:.0f}", [f"{worst_pair[mode][0]:.1f}" for mode in MODES],
+          all(abs(worst_pair[mode][0]) <= PAIR_SKEW_PS for mode in MODES))
+
+    offset_rows = []
+    offsets = {mode: [] for mode in MODES}
+    for instance in PARTITIONS:
+        cells = []
+        for mode in MODES:
+            offset = mean(groups[mode][instance, "SRAM clock pins"]) - mean(groups[mode][instance, "flops"])
+            offsets[mode].append(offset)
+            cells.append(f"{offset:.1f}")
+        offset_rows.append([instance, span(groups["func"][instance, "SRAM clock pins"]),
+                            f"{mean(groups['func'][instance, 'flops']):.1f}", *cells])
+    results.append(["SRAM clock pins against the flops", f"about {SRAM_OFFSET_PS:.0f}",
+                    *[span(offsets[mode]) for mode in MODES], "no limit"])
+
+    # document
+    text = heading("Kassel-XBAR clock report", "=", over=True)
+    text += paragraph(f"Generated by ``scripts/clock_summary.py`` with ``{command}``, from the per-sink "
+                      "arrivals that ``make clock-report`` writes. Change the script and run it again "
+                      "rather than editing this page.")
+    text += paragraph(
+        f"The block is timed flat at SS, with the partition's netlist in each of ``u_group0`` to "
+        f"``u_group3``. The partition's layout is that of {arguments.group_layout} and the top's that of "
+        f"{arguments.core_layout}, with the {group_parasitics} of the partition and the {core_parasitics} "
+        f"of the top. The insertion delay of a sink is its clock arrival midway between early and late, "
+        f"counted from the block's ``clk`` pin, as sign-off measures the latency of a register. Every "
+        f"flop and both clock pins of every SRAM count as sinks, in both modes. All figures are in ps. "
+        f"The full list of sinks and of interface pairs is part of the hand-off.")
+
+    text += heading("Insertion delay", "=")
+    text += table("Insertion delay at SS, min to max (ps)",
+                  ["Instance", "Sink group", "Sinks", "func", "shift", "Limit"], insertion_rows)
+    text += paragraph(
+        "The flops of a group include its port and interface registers. The divider of the AXI clock "
+        "is a clock source, whose output is the root of the AXI tree, so it is left out of every skew "
+        "and window. The AXI registers have a cap of their own and are left out of the block's skew.")
+    unclocked = missing["func"] + missing["shift"]
+    if unclocked:
+        text += paragraph(f"No clock arrives at {len(unclocked)} sinks, for example ``{unclocked[0]}``.")
+
+    text += heading("Skew", "=")
+    text += table("Skew over flops and SRAM clock pins at SS (ps)",
+                  ["Scope", "func", "shift", "Limit", "Result"], skew_rows)
+
+    text += heading("Interface pairs", "-")
+    text += paragraph(
+        "A pair is a partition register on one bit of a spine interface and the spine register on the "
+        "other side of it. Its skew is the spine register's arrival less the partition register's. The "
+        "*Kassel-XBAR design review*, finding R6, keeps every pair within 20 ps, because about 300 ps "
+        "of each side's clock path is not shared and the hold budgets of the interface allow no more.")
+    text += table("Pair skew at SS, min to max (ps, spine less partition)",
+                  ["Instance", "Interface", "Pairs", "func", "shift", "Result"], pair_rows)
+    worst = [(mode, *worst_pair[mode]) for mode in MODES if abs(worst_pair[mode][0]) > PAIR_SKEW_PS]
+    if worst:
+        mode, skew, pair = worst[0]
+        scope = "both modes" if len(worst) == len(MODES) and all(
+            entry[2]["spine_pin"] == pair["spine_pin"] and entry[1] == skew for entry in worst) else f"``{mode}``"
+        text += paragraph(
+            f"The worst pair in {scope} is ``{pair['partition_pin']}`` at {float(pair['partition_ps']):.1f} ps "
+            f"and ``{pair['spine_pin']}`` at {float(pair['spine_ps']):.1f} ps, {skew:.1f} ps apart.")
+
+    text += heading("SRAM clock pins", "-")
+    text += paragraph(
+        "The SRAM clock pins are taken from the tree about 40 ps ahead of the flops of their partition, "
+        "so that the flops that write them meet the SRAM's hold at FF (the *Kassel-XBAR design review*, "
+        "finding R5). The offset is the SRAMs' mean arrival less the mean of the partition's flops.")
+    text += table("SRAM clock pins at SS (ps)",
+                  ["Instance", "SRAM pins, func", "Flop mean, func", "Offset, func", "Offset, shift"],
+                  offset_rows)
+
+    text += heading("Results", "=")
+    text += table("Clock targets at SS (ps)", ["Figure", "Limit", "func", "shift", "Result"], results)
+    misses = [row[0] for row in results if row[-1] == "missed"]
+    if misses:
+        text += paragraph("The clock tree misses these targets: " + ", ".join(misses) + ".")
+    else:
+        text += paragraph("The clock tree meets every target in both modes.")
+    text += paragraph("The SRAM clock pins load the tree with the pin capacitance of the SRAMs' "
+                      "typical-only view, so their arrivals and the SRAM offset are estimates.")
+
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    arguments.out.write_text(text.rstrip() + "\n")
+    print(f"wrote {arguments.out}")
+    for miss in misses:
+        print(f"MISS  {miss}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
