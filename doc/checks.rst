@@ -59,7 +59,11 @@ the partition's 10% derate on the SRAMs' typical-only view.
 The worst setup and hold path is reported for each class of path: inside
 each partition, from each partition to the spine, from the spine to each
 partition, between partitions, inside the spine, from the input ports and to
-the output ports. Any negative slack fails the check.
+the output ports. Any negative slack fails the check. The worst setup and
+hold path through each interface of each partition instance (ingress inputs,
+credit outputs, read data, read enables, buffer writes, accept pulses, port
+enables, scan and reset pins) is written as well, for the budget tables of
+the hand-off.
 
 Until the top is routed, its netlist is written from the placed database and
 its wires are estimated from the placement, and the check says so in its
@@ -71,10 +75,13 @@ ideal clock, so its figures are not meaningful.
 Note that the SDC sets each port budget against the mean clock arrival of
 every register it sees. In the flat run that mean includes the partitions'
 16,000 flops, whereas sign-off's run of the top counts only the spine's, so
-the flat budgets sit earlier by the difference between the two means. The flat run
-also carries 5% OCV over the whole clock path from the block's pin, where
-the partition's own run sees only its internal tree. Both make the ingress
-inputs harder to close for hold here than in either sign-off run.
+the flat budgets move by the difference between the two means. The top's
+clock tree centres both groups on one target, and the flat run writes both
+means (clock gates and the divider left out, as the budgets do) with their
+difference for each mode and corner. The flat run also carries 5% OCV over
+the whole clock path from the block's pin, where the partition's own run
+sees only its internal tree, which the partition's ingress budgets allow
+for.
 
 Clock report
 ============
