@@ -62,8 +62,10 @@ record-picture:
 # Whole sign-off of every level from its sources, then the project's own checks. The verdict
 # of each step is printed; failures are the next work.
 .PHONY: $(addprefix signoff-run-,$(LEVELS)) signoff
+# Each whole run records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 $(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
 	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate
