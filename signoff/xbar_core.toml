@@ -44,6 +44,15 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and enter through asynchronous-assert, synchronous-release chains"
 
+# In shift both reset pins reach every register through the test-mode reset bypass, and the scan
+# muxes' functional inputs are live once scan_en is timed as an input. The tester holds both pins
+# high while the chains shift and changes them only between shift sessions.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test-mode reset bypass; both pins are held high while the chains shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
