@@ -9,3 +9,5 @@ partition_to_gds,xbar_group,1e9e995,routed,22.1,0.0,4.9,none,0,3081.7,"M5 pitch 
 top_to_gds,xbar_core,ebea950,routed,-20.7,-134.4,-5.9,none,0,3088.8,"sign-off: slack, port buffers, IR 2.21%, structure, crossings, levels, record failed"
 own_checks_first,both,ebea950,routed,15.3,,-13.9,,,,"flat timing, clock report, outline and IR split fail; shares pass"
 partition_closure,xbar_group,8253a4e,routed,66.8,0.0,9.7,none,0,2949.0,"SIGNOFF PASS; port register strip, scan_en tree timed in shift, 47.4% utilization"
+clock_balance,xbar_core,65d760e,routed,58.7,0.0,9.6,none,0,,"own checks: clock report pair skew 34.9 ps fails, block skew 87.2 ps"
+clock_balance,xbar_core,256247d,routed,42.5,0.0,8.7,none,0,3193.5,"own checks: flat timing and clock report pass, pair skew 18.2 ps"

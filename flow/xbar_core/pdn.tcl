@@ -45,16 +45,31 @@ add_shared_straps M6 $m6_strap_width $m6_strap_spacing $m6_strap_pitch [micron [
     [micron [$core yMax]] [micron [$core yMin]]
 
 # M7 straps
-# The outermost pairs stand over the middle of the two strips, where they meet the strips' M6
-# straps, and the pairs between them share the distance evenly.
-set m7_pair [expr {2 * $m7_strap_width + $m7_strap_spacing}]
-set west_centre [expr {([lindex $stretches 0 0] + [lindex $stretches 0 1]) / 2.0}]
-set east_centre [expr {([lindex $stretches end 0] + [lindex $stretches end 1]) / 2.0}]
-set m7_pitch [expr {($east_centre - $west_centre) \
-    / ceil(($east_centre - $west_centre) / $m7_strap_pitch - 1e-6)}]
-set m7_first [expr {$west_centre - $m7_pair / 2.0 + $m7_strap_width / 2.0 - [micron [$core xMin]]}]
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-    -pitch [format %.3f $m7_pitch] -offset [format %.3f $m7_first]
+# Sign-off draws each partition's current at its centre column, on every one of its M6 supply
+# pins, so a pair stands right over that column: a wire of 2 um on the 0.288 um pins cost 13 mV
+# there. The outermost pairs stand over the middle of the two strips, where they meet the
+# strips' M6 straps, and the pairs between these four lines share each distance evenly.
+set anchors [list [expr {([lindex $stretches 0 0] + [lindex $stretches 0 1]) / 2.0}] \
+    [expr {([lindex $stretches end 0] + [lindex $stretches end 1]) / 2.0}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend anchors [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set anchors [lsort -unique -real $anchors]
+for {set index 0} {$index < [llength $anchors] - 1} {incr index} {
+    set low [lindex $anchors $index]
+    set high [lindex $anchors [expr {$index + 1}]]
+    set count [expr {int(ceil(($high - $low) / $m7_strap_pitch - 1e-6))}]
+    set pitch [expr {($high - $low) / $count}]
+    # The last span takes its far end as well.
+    if {$index == [llength $anchors] - 2} {
+        incr count
+    }
+    add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+        -pitch [format %.3f $pitch] -offset [format %.3f [expr {$low - ($m7_strap_spacing + $m7_strap_width) / 2.0 - [micron [$core xMin]]}]] \
+        -number_of_straps $count
+}
 
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \
     -pitch $m8_strap_pitch -offset $m8_strap_offset

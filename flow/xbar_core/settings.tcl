@@ -62,7 +62,9 @@ set clock_layers M4-M7
 # Power grid
 # The M5, M6 and M7 pitches are the largest allowed. Each stretch of rows is cut into equal
 # shares with an M5 pair in each, the core height likewise for M6, and the M7 pairs stand over
-# both strips and evenly between.
+# both strips, over each partition's centre column and evenly between. Sign-off draws each
+# partition's current (142 mW) at that column, and with M8 and M9 pairs every 21.6 um the top
+# dropped 5.6% there, so M8 pairs come every 5.4 um and M9 pairs every 10.8 um.
 set supply_pin_layer M9
 set rail_width 0.018
 set m5_strap_width 0.12
@@ -76,11 +78,11 @@ set m7_strap_spacing 0.352
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
-set m8_strap_pitch 21.6
+set m8_strap_pitch 5.4
 set m8_strap_offset 6.0
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
-set m9_strap_pitch 21.6
+set m9_strap_pitch 10.8
 set m9_strap_offset 6.0
 # Default via arrays break the kit's V6 cut spacing (34 nm against 45), and on V8 they
 # fail sign-off's wire check of the GDS.
@@ -130,7 +132,7 @@ set branch_cell BUFx6f_ASAP7_75t_R
 # Clock tree: delay chains
 # Cells from the slowest to the fastest. Each count comes from the measured delay of the
 # chain's first cell. The estimates (ps at SS) only decide whether a first cell is placed.
-set delay_cell_estimates {HB4xp67_ASAP7_75t_R 75 HB1xp67_ASAP7_75t_R 37 BUFx2_ASAP7_75t_L 17 BUFx2_ASAP7_75t_SL 10}
+set delay_cell_estimates {HB4xp67_ASAP7_75t_R 75 HB1xp67_ASAP7_75t_R 37 BUFx2_ASAP7_75t_L 17 BUFx2_ASAP7_75t_SL 15}
 
 # Clock tree: AXI clock
 # The divider hangs on the start of the trunk behind its own delay chain, so that the AXI
