@@ -544,9 +544,11 @@ supply pins. At the top, the rows of the spine and of the two port buffer
 strips get rails of their own. A rail takes current only where an M5 strap
 crosses it, so each of these three stretches of rows gets M5 pairs in equal
 shares of at most 10.8 um, and M6 pairs share out the core height the same
-way. M7 straps run over the whole block, from the middle of one strip to the
-middle of the other, and connect down to the M6 pins of the partitions, and
-M8 and M9 straps complete the grid. The block's supply pins are its M9
+way. M7 straps run over the whole block and connect down to the M6 pins of
+the partitions. One M7 pair stands over the middle of each strip and one
+right over each partition's centre column, because the IR analysis draws a
+partition's current there, and the others share the distances between these
+evenly. M8 pairs every 5.4 um and M9 pairs every 10.8 um complete the grid. The block's supply pins are its M9
 straps. The chip must connect to each of them, and the IR analysis feeds
 each strap along its length, as the chip's bump grid above the block will.
 
