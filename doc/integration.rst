@@ -12,7 +12,7 @@ supply nets. What the block does at each port is specified in the
 provide around it.
 
 Unless a figure says otherwise, it comes from the partition's layout of
-commit 8253a4e and the top's layout of commit 256247d, timed at SS (0.63 V,
+commit 8253a4e and the top's layout of commit 868cb5b, timed at SS (0.63 V,
 100 C) with 5% OCV.
 
 Pins
@@ -62,24 +62,26 @@ Clocks
 The core clock enters at ``clk`` on the south edge and runs at 1.0 GHz in
 ``func`` and at 100 MHz in ``shift``. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
-49 ps earlier. The chip should balance the link layers' clocks to that
-insertion.
+49 ps earlier. On the release layout the flops land at about 568 to 578 ps
+on average, inside the 495 to 595 ps window in which the link layers'
+clocks, balanced to 550 ps, meet the port registers.
 
 .. table:: Clock arrival from the clk pin in func, top's final timing (ps)
 
    ========================================= ============== ==============
    Sinks                                     SS             FF
    ========================================= ============== ==============
-   spine flops (mean)                        548.3          300.7
-   spine flops                               540.3 to 560.5 291.8 to 308.6
-   egress port registers                     540.3 to 560.3 294.9 to 308.6
-   partition clock pins                      363.3 to 364.2 191.7 to 192.8
-   AXI registers                             558.7 to 561.5 280.1 to 281.8
+   spine flops (mean)                        567.9          311.0
+   spine flops                               559.4 to 581.4 302.7 to 322.6
+   egress port registers                     561.9 to 581.4 304.2 to 322.6
+   partition clock pins                      383.7 to 388.6 203.4 to 208.2
+   AXI registers                             562.7 to 566.3 281.1 to 284.7
    ========================================= ============== ==============
 
 A partition's ``clk`` pin is half-way up its spine edge. The partition's
-own tree adds 181.9 ps on average at SS, so its flops land at 543 to 561
-ps in the four copies. The *Kassel-XBAR clock report* shows every group of
+own tree adds 181.9 ps on average at SS, so the mean of its flops lands at
+573 to 578 ps in the four copies, and every flop and SRAM clock pin between
+521 and 588 ps. The *Kassel-XBAR clock report* shows every group of
 sinks in each copy, and the *xbar_group budgets* page gives the arrival that
 the top must keep at the partition's pin.
 
@@ -89,7 +91,7 @@ forwards it on ``axi_clk_out``, taken from the root of the AXI tree, and the
 AXI4-Lite master must be clocked from that pin. The AXI port budgets of
 1.0 ns count from ``axi_clk_out`` at the pin, which follows the rising edge
 at ``clk`` by 570 to 673 ps at SS and 285 to 334 ps at FF (early and late
-arrival). In ``shift`` ``axi_clk_out`` carries ``clk`` itself. While both
+arrival, on the top layout of 256247d). In ``shift`` ``axi_clk_out`` carries ``clk`` itself. While both
 resets are asserted ``axi_clk_out`` stops low.
 
 Resets
@@ -138,7 +140,7 @@ x 144.180 um each, with the spine of about 60 um between the west and east
 pairs. The east pair is the west pair mirrored about the vertical axis, so
 each copy has its ingress pins on the block's outer edge.
 
-.. table:: Placement of the partitions (DEF of 256247d)
+.. table:: Placement of the partitions (DEF of 868cb5b)
 
    ========== ========== ==================== =========== =======================
    Instance   Ports      Origin (um)          Orientation Corner
@@ -171,7 +173,7 @@ is static in either mode.
    ======================= ========================== =========================== ==================
    ``u_group``\ g, chain k bit 4g+k                   1011, 1012, 1011, 1012 for  partition, 8253a4e
                                                       k = 0 to 3, in each copy
-   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, 256247d
+   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, 868cb5b
    ======================= ========================== =========================== ==================
 
 A whole load takes 1,045 shift cycles, 10.45 us at 100 MHz. The flops of

@@ -568,7 +568,7 @@ Clock distribution
 The tree aims at 545 ps of insertion at SS for each ``clk`` sink, flop or
 SRAM clock pin. No sink may be later than 595 ps and the port registers have
 to fall between 495 and 595 ps, since the clocks of the link layers are
-balanced to 550 ps. By port registers we mean the ingress input registers
+balanced to 550 ps. By port registers we mean the ingress port registers
 and credit output registers of the partitions, together with the spine's
 egress and AXI registers. Skew may reach 80 ps inside a partition and 100 ps
 over the whole block.
@@ -613,27 +613,32 @@ all its flops.
    ================================ =============================================
    Quantity                         Value
    ================================ =============================================
-   A_s, A_p after the branch        370.0 ps, 206.9 ps
+   A_s, A_p after the branch        370.8 ps, 176.2 ps
    buffers
    L_p                              181.9 ps
-   S_s, S_p                         195.0 ps, 176.2 ps
-   trunk                            4 stages of BUFx4, the first 39.4 ps,
-                                    152.9 ps in all
-   spine branch                     1 HB1, 37.4 ps of 42.1 ps
-   partition branch                 1 BUFx2, 19.7 ps of 23.4 ps
-   partition pins                   u_group1 and u_group3 one SLVT BUFx2 each
-                                    (13.8 and 14.0 ps)
-   spine leaves                     59 of 153 leaf buffers, one SLVT BUFx2
+   S_s, S_p                         194.2 ps, 206.9 ps
+   trunk                            5 stages of BUFx4, the first 37.3 ps,
+                                    183.1 ps in all
+   spine branch                     1 SLVT BUFx2, 16.2 ps of 11.1 ps
+   partition branch                 1 BUFx2, 19.7 ps of 23.7 ps
+   partition pins                   within half a cell of each other, no cell
+   pair balance                     1 SLVT BUFx2 on the partitions, 14.0 ps
+                                    of 9.2 ps
+   spine leaves                     11 of 86 leaf buffers, one SLVT BUFx2
                                     each
-   result                           spine boundary registers 566.7 ps,
-                                    partitions' flops 564.5 ps
-   divider chain                    4 HB4 and 1 BUFx2, 332.9 ps of 334.8 ps
+   result                           spine boundary registers 575.8 ps,
+                                    partitions' flops 574.6 ps
+   divider chain                    4 HB4, 1 BUFx2 and 1 SLVT BUFx2,
+                                    347.0 ps of 349.7 ps
    ================================ =============================================
 
-The table comes from the clock-tree stage of the top layout of 256247d on
-the partition layout of 8253a4e, before routing. After routing the ECO
-measured the spine's flops at 548.2 ps and the partitions' flops at
-545.6 ps and delayed 3 more spine leaves.
+The table comes from the clock-tree stage of the top layout of 868cb5b (the
+release run) on the partition layout of 8253a4e, before routing. After
+routing the ECO measured the spine's flops at 567.4 ps and the partitions'
+flops at 568.1 ps and delayed one more spine leaf. The routed clock came out
+about 2 ps later than the estimates here rather than the 20 ps sooner that
+the aim allows for, so every group lands about 23 ps past 545 ps, inside the
+window (see the clock report).
 
 Each partition balances its internal tree to about 182 ps after routing
 (8253a4e, no driving cell on ``clk``). At the top, a partition clock pin
@@ -651,14 +656,15 @@ of the AXI tree.
 
 In ``shift`` the mux passes ``clk`` through three HB1xp67 cells instead of
 the divider (design review R7). These cells do not match the divider's path.
-At SS they and the mux take 103.2 ps from the cells' input to the AXI clock
-root, against 130.1 ps from the divider's clock pin. The layout makes up
+At SS they and the mux take 123.2 ps from the cells' input to the AXI clock
+root, against 144.1 ps from the divider's clock pin. The layout makes up
 most of the difference where it taps the cells. The tree builder sees the
 mux's clock input through them and places their input in the spine's tree,
 where the AXI registers behind them come level with the spine's flops. The
-clock reaches that input 15.9 ps after the divider's clock pin (393.4
-against 377.5 ps). On the final top layout of 256247d the AXI registers
-arrive at 558.7 to 561.5 ps in ``func`` and 547.5 to 550.2 ps in ``shift``,
+clock reaches that input 25.3 ps after the divider's clock pin (407.3
+against 382.0 ps). On the final top layout of 868cb5b (the release run) the
+AXI registers arrive at 562.7 to 566.3 ps in ``func`` and 567.0 to 570.5 ps
+in ``shift``,
 both inside the 495 to 595 ps window (``axi_clock.rpt`` gives both paths).
 The clock report checks the AXI port registers against the window in both
 modes.
