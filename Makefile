@@ -87,7 +87,8 @@ HANDOFF_MODES := func shift
 HANDOFF_GROUP := build/xbar_group/final/xbar_group.gds build/xbar_group/final/xbar_group.v \
 	build/xbar_group/views/xbar_group.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_group/views/xbar_group_$(corner).lib)
-HANDOFF_CORE := build/xbar_core/final/xbar_core.gds build/xbar_core/final/xbar_core.v
+HANDOFF_CORE := build/xbar_core/final/xbar_core.gds build/xbar_core/final/xbar_core.v \
+	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_core/views/xbar_core_$(corner).lib)
 
 # The parasitics are sign-off's extraction of each corner. A SPEF that is missing, or older than
 # its level's final DEF, stops the target, because integration would time the wrong wires.
@@ -97,14 +98,16 @@ HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core/parasitics
 # Sources of each level's layout. The budgets and the clock report name the last commit that
 # changed them. Uncommitted changes stop the target before anything is built, because the layout
 # that make would hand over could then not be named. The partition's views script belongs to the
-# top's sources, since it changes the views that the top is built on and not the partition.
+# top's sources, since it changes the views that the top is built on and not the partition. The
+# top's own views script and the make include change no layout, so they are left out.
 handoff_sources_xbar_group = $(call rtl_files,xbar_group) designs/xbar_group.json \
 	constraints/xbar_group.func.sdc constraints/xbar_group.shift.sdc flow/common flow/flow.mk \
 	$(filter-out flow/xbar_group/views.tcl,$(wildcard flow/xbar_group/*.tcl)) \
 	tools/synth.tcl tools/tools.mk tools/pnr.mk scripts/merge_gds.py
 handoff_sources_xbar_core = $(sort $(handoff_sources_xbar_group) flow/xbar_group/views.tcl \
 	$(call rtl_files,xbar_core) designs/xbar_core.json constraints/xbar_core.func.sdc \
-	constraints/xbar_core.shift.sdc flow/xbar_core.mk flow/xbar_core)
+	constraints/xbar_core.shift.sdc \
+	$(filter-out flow/xbar_core/views.tcl,$(wildcard flow/xbar_core/*.tcl)))
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 handoff_changes := $(shell git status --porcelain -- $(handoff_sources_xbar_core))
 ifneq ($(handoff_changes),)
@@ -127,7 +130,7 @@ define handoff_parasitics
 endef
 
 .PHONY: handoff
-handoff: final-xbar_group views-xbar_group final-xbar_core
+handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core $(HANDOFF)/reports $(HANDOFF)/logs
 	cp $(HANDOFF_GROUP) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_group.$(mode).sdc) $(HANDOFF)/xbar_group/

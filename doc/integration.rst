@@ -212,6 +212,7 @@ layout they describe.
    ``xbar_core``  ``xbar_core.lef``                  abstract of the block
    ``xbar_core``  ``xbar_core.gds``                  assembled layout, partitions included
    ``xbar_core``  ``xbar_core.v``                    final netlist, partitions as cells
+   ``xbar_core``  ``xbar_core_SS.lib`` (TT, FF)      timing model per corner, partitions included
    ``xbar_core``  ``xbar_core_SS.spef`` (TT, FF)     sign-off's extraction of the top
    ``xbar_core``  ``xbar_core.func.sdc`` (shift)     constraints per mode
    ``xbar_group`` ``xbar_group.lef``                 abstract of the partition

@@ -80,3 +80,14 @@ $(core_build)/final/xbar_core.gds: $(core_build)/final/xbar_core.def $(PARTITION
 $(core_build)/final/xbar_core.png: $(core_build)/final/xbar_core.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS=$(PARTITION_VIEWS)/xbar_group.lef \
 		$(OPENROAD) -no_splash -exit flow/common/image.tcl > $(@D)/image.log 2>&1
+
+# Timing views of the top for chip integration, one corner a session
+CORE_VIEW_CORNERS := SS TT FF
+
+.PHONY: views-xbar_core
+views-xbar_core: $(foreach corner,$(CORE_VIEW_CORNERS),$(core_build)/views/xbar_core_$(corner).lib)
+
+$(core_build)/views/xbar_core_%.lib: $(core_build)/final/xbar_core.def $(PARTITION_VIEWS)/xbar_group_%.lib \
+		flow/xbar_core/views.tcl $(core_scripts)
+	mkdir -p $(@D)
+	CORNER=$* $(core_env) $(call pnr_stage,flow/xbar_core/views.tcl,$(@D)/views_$*.log)
