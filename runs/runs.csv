@@ -11,3 +11,7 @@ own_checks_first,both,ebea950,routed,15.3,,-13.9,,,,"flat timing, clock report, 
 partition_closure,xbar_group,8253a4e,routed,66.8,0.0,9.7,none,0,2949.0,"SIGNOFF PASS; port register strip, scan_en tree timed in shift, 47.4% utilization"
 clock_balance,xbar_core,65d760e,routed,58.7,0.0,9.6,none,0,,"own checks: clock report pair skew 34.9 ps fails, block skew 87.2 ps"
 clock_balance,xbar_core,256247d,routed,42.5,0.0,8.7,none,0,3193.5,"own checks: flat timing and clock report pass, pair skew 18.2 ps"
+top_closure,xbar_core,256247d,routed,49.7,0.0,8.1,none,0,3193.5,"diagnostic whole run: slack, electrical, levels pass; IR 5.61% with the partitions' power, crossings in shift"
+top_closure,xbar_core,868cb5b,routed,,,,none,0,3146.5,"grid over the partitions' centre columns: IR 1.54% VDD, 1.93% VSS (power and ir only)"
+release_1_0,xbar_group,fd9208a,routed,66.8,0.0,9.7,none,0,2949.0,"make signoff from a clean checkout: SIGNOFF PASS, release bars PASS"
+release_1_0,xbar_core,fd9208a,routed,59.2,0.0,11.1,none,0,3146.5,"make signoff from a clean checkout: SIGNOFF PASS; own checks, scan shift and four-state check pass"
