@@ -67,3 +67,7 @@ the flow's extraction of the top and sign-off's extraction of the partition,
 and on the typical-only SRAM view, so they are estimates. The step of the
 finest cell (about 14 ps) sets how close a group can come to another, so a
 balance can still land up to 7 ps off.
+
+The routed top of 256247d, on which the clock report passed:
+
+.. image:: images/xbar_core_final_256247d.png

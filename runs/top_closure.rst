@@ -87,3 +87,7 @@ while the chains shift.
 
 The grid of 868cb5b was judged by sign-off's power and IR checks alone on
 its own layout; the release run judges it whole.
+
+The routed top with the grid of 868cb5b (the release run):
+
+.. image:: images/xbar_core_final_868cb5b.png
