@@ -215,7 +215,7 @@ def main():
     text += paragraph(
         f"The block is timed flat at SS, with the partition's netlist in each of ``u_group0`` to "
         f"``u_group3``. The partition's layout is that of {arguments.group_layout} and the top's that of "
-        f"{arguments.core_layout}, with the {group_parasitics} of the partition and the {core_parasitics} "
+        f"{arguments.core_layout}, with {group_parasitics} of the partition and {core_parasitics} "
         f"of the top. The insertion delay of a sink is its clock arrival midway between early and late, "
         f"counted from the block's ``clk`` pin, as sign-off measures the latency of a register. Every "
         f"flop and both clock pins of every SRAM count as sinks, in both modes. All figures are in ps. "
