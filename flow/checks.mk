@@ -12,11 +12,15 @@ export FLOW_HOME
 
 # Each check reads a copy of the layouts in CHECK_INPUTS, taken when it starts. The top is
 # taken from its furthest stage that is not older than the one before it, unless
-# CHECK_CORE_STAGE names one.
+# CHECK_CORE_STAGE names one. Both levels are timed on sign-off's extraction, which the hand-off
+# carries, and the checks fail where sign-off has not run on the layout they read;
+# CHECK_PARASITICS=flow times them on the flow's own extraction instead.
 CHECK_DIR ?= build/checks
 CHECK_INPUTS ?= $(CHECK_DIR)/inputs
 CHECK_GROUP_STAGE ?= final
 CHECK_CORE_STAGE ?= current
+CHECK_CORE_BUILD ?= build/xbar_core
+CHECK_PARASITICS ?= signoff
 CHECK_SDC_DIR ?= constraints
 CHECK_SIGNOFF_xbar_group ?= build/signoff/xbar_group
 CHECK_SIGNOFF_xbar_core ?= build/signoff/xbar_core
@@ -28,7 +32,8 @@ OWN_CHECKS := flat-timing clock-report shares outline-check ir-split
 
 check-inputs:
 	$(PYTHON) scripts/check_inputs.py --out $(CHECK_INPUTS) --group-stage $(CHECK_GROUP_STAGE) \
-	    --core-stage $(CHECK_CORE_STAGE) $(foreach level,xbar_group xbar_core,--signoff-run $(level)=$(CHECK_SIGNOFF_$(level)))
+	    --core-stage $(CHECK_CORE_STAGE) --core-build $(CHECK_CORE_BUILD) --parasitics $(CHECK_PARASITICS) \
+	    $(foreach level,xbar_group xbar_core,--signoff-run $(level)=$(CHECK_SIGNOFF_$(level)))
 
 check-top-netlist: check-inputs
 	@test -f $(CHECK_INPUTS)/xbar_core.def || { echo "no DEF of xbar_core"; exit 1; }

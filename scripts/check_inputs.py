@@ -46,19 +46,57 @@ class Snapshot:
         print("note: " + text)
 
 
-def current_stage(root, level):
+def current_stage(root, build, level):
     """The furthest stage whose DEF is no older than the stage before it, so that a stage
     left from an earlier run of the flow is not taken."""
     chosen, previous = None, 0.0
     for stage in reversed(STAGES):
-        path = root / "build" / level / stage / f"{level}.def"
+        path = root / build / stage / f"{level}.def"
         if not path.is_file() or path.stat().st_mtime < previous:
             break
         chosen, previous = stage, path.stat().st_mtime
     return chosen
 
 
-def take_partition(snapshot, root, stage):
+def signed_off(root, signoff_folder, def_path, copied_def):
+    """True where sign-off's last run read exactly this DEF, False where it read another, None
+    where there is no run to ask."""
+    report = root / signoff_folder / "report.json"
+    if not report.is_file() or not copied_def.is_file():
+        return None
+    inputs = json.loads(report.read_text()).get("inputs", {})
+    return inputs.get(str(def_path)) == digest(copied_def)
+
+
+def parasitics_problems(manifest):
+    """Levels whose parasitics are not those that the snapshot was asked for."""
+    wanted = {"signoff": "sign-off extraction", "flow": "flow extraction"}.get(manifest.get("parasitics_wanted"))
+    if wanted is None:
+        return ["the snapshot does not say which parasitics it was asked for"]
+    return [f"{level} is timed on its {manifest.get(level, {}).get('parasitics', 'missing parasitics')}, "
+            f"not on the {wanted}" for level in LEVELS
+            if manifest.get(level, {}).get("parasitics") != wanted]
+
+
+def take_parasitics(snapshot, level, signoff_folder, signed, flow_spef, required):
+    """Sign-off's extraction of each corner where it was run on this DEF, else the flow's."""
+    entry = snapshot.manifest[level]
+    if signed:
+        for corner in CORNERS:
+            snapshot.take(signoff_folder / "parasitics" / f"{corner}.spef", f"{level}_{corner}.spef")
+        entry["parasitics"] = "sign-off extraction"
+    else:
+        if signed is False:
+            snapshot.note(f"sign-off's extraction of {level} is of another DEF, so the flow's is used")
+        elif required == "signoff":
+            snapshot.note(f"sign-off has not run on {level}, so the flow's extraction is used")
+        if flow_spef is not None:
+            for corner in CORNERS:
+                snapshot.take(flow_spef, f"{level}_{corner}.spef")
+        entry["parasitics"] = "flow extraction"
+
+
+def take_partition(snapshot, root, stage, signoff_folder, required):
     level = "xbar_group"
     folder = Path("build") / level / stage
     entry = {"stage": stage}
@@ -70,61 +108,49 @@ def take_partition(snapshot, root, stage):
         if not snapshot.take(Path("build") / level / "views" / view, view):
             snapshot.note(f"build/{level}/views/{view} is missing")
 
-    # Sign-off's own extraction serves only if it was run on this very DEF.
-    report = root / "build/signoff" / level / "report.json"
-    copied_def = snapshot.out / f"{level}.def"
     signed = None
-    if report.is_file() and copied_def.is_file():
-        inputs = json.loads(report.read_text()).get("inputs", {})
-        signed = inputs.get(str(folder / f"{level}.def")) == digest(copied_def)
-    if signed:
-        for corner in CORNERS:
-            snapshot.take(Path("build/signoff") / level / "parasitics" / f"{corner}.spef",
-                          f"{level}_{corner}.spef")
-        entry["parasitics"] = "sign-off extraction"
-    else:
-        if signed is False:
-            snapshot.note(f"sign-off's extraction of {level} is of another DEF, so the flow's is used")
-        for corner in CORNERS:
-            snapshot.take(folder / f"{level}.spef", f"{level}_{corner}.spef")
-        entry["parasitics"] = "flow extraction"
+    if required == "signoff":
+        signed = signed_off(root, signoff_folder, folder / f"{level}.def", snapshot.out / f"{level}.def")
+    take_parasitics(snapshot, level, signoff_folder, signed, folder / f"{level}.spef", required)
     for corner in CORNERS:
         if not (snapshot.out / f"{level}_{corner}.spef").is_file():
             snapshot.note(f"no parasitics of {level} for {corner}")
 
 
-def take_top(snapshot, root, stage):
+def take_top(snapshot, root, build, stage, signoff_folder, required):
     level = "xbar_core"
-    entry = {"stage": stage, "clock_tree": False}
+    entry = {"stage": stage, "clock_tree": False, "build": str(build)}
     snapshot.manifest[level] = entry
     if stage is None:
         snapshot.note(f"{level} has no laid-out stage")
         return
-    folder = Path("build") / level / stage
+    folder = build / stage
     snapshot.take(folder / f"{level}.def", f"{level}.def")
     snapshot.take(folder / f"{level}.odb", f"{level}.odb")
     entry["clock_tree"] = stage in TREE_STAGES
     entry["netlist"] = "stage" if snapshot.take(folder / f"{level}.v", f"{level}.v") else "from DEF"
-    if snapshot.take(folder / f"{level}.spef", f"{level}.spef"):
-        entry["parasitics"] = "flow extraction"
-    elif stage in ROUTED_STAGES:
-        entry["parasitics"] = "extract"
-    else:
-        entry["parasitics"] = "estimate"
+    signed = None
+    if required == "signoff" and stage in ROUTED_STAGES:
+        signed = signed_off(root, signoff_folder, folder / f"{level}.def", snapshot.out / f"{level}.def")
+    flow_spef = folder / f"{level}.spef"
+    take_parasitics(snapshot, level, signoff_folder, signed,
+                    flow_spef if (root / flow_spef).is_file() else None, required)
+    if not (snapshot.out / f"{level}_SS.spef").is_file():
+        entry["parasitics"] = "extract" if stage in ROUTED_STAGES else "estimate"
     if not entry["clock_tree"]:
         snapshot.note(f"{level} is placed without a clock tree: its clock figures are not meaningful")
 
     # A later run of an earlier stage can leave the chosen one stale.
     chosen = (root / folder / f"{level}.def").stat().st_mtime
     for earlier in STAGES[STAGES.index(stage) + 1:]:
-        other = root / "build" / level / earlier / f"{level}.def"
+        other = root / build / earlier / f"{level}.def"
         if other.is_file() and other.stat().st_mtime > chosen:
-            snapshot.note(f"build/{level}/{earlier} is newer than build/{level}/{stage}")
+            snapshot.note(f"{build}/{earlier} is newer than {build}/{stage}")
 
 
-def take_signoff(snapshot, runs):
+def take_signoff(snapshot, folders):
     for level in LEVELS:
-        folder = runs.get(level, Path("build/signoff") / level)
+        folder = folders[level]
         if not snapshot.take(folder / "report.json", f"signoff/{level}/report.json"):
             snapshot.note(f"{folder}/report.json is missing")
         for name in IR_FILES:
@@ -136,6 +162,11 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/checks/inputs"))
     parser.add_argument("--group-stage", default="final", choices=STAGES)
     parser.add_argument("--core-stage", default="current", choices=("current",) + STAGES)
+    parser.add_argument("--core-build", type=Path, default=Path("build/xbar_core"),
+                        help="build folder of the top, e.g. that of an ECO")
+    parser.add_argument("--parasitics", default="signoff", choices=("signoff", "flow"),
+                        help="signoff: the extraction that sign-off ran on each level's DEF, which the "
+                             "hand-off carries; flow: the layout flow's own extraction")
     parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="sign-off output folder of a level, if not build/signoff/LEVEL")
     arguments = parser.parse_args()
@@ -152,15 +183,17 @@ def main():
     arguments.out.mkdir(parents=True)
     snapshot = Snapshot(root, arguments.out)
 
+    snapshot.manifest["parasitics_wanted"] = arguments.parasitics
     core_stage = arguments.core_stage
     if core_stage == "current":
-        core_stage = current_stage(root, "xbar_core")
-    elif not (root / "build/xbar_core" / core_stage / "xbar_core.def").is_file():
-        snapshot.note(f"build/xbar_core/{core_stage}/xbar_core.def is missing")
+        core_stage = current_stage(root, arguments.core_build, "xbar_core")
+    elif not (root / arguments.core_build / core_stage / "xbar_core.def").is_file():
+        snapshot.note(f"{arguments.core_build}/{core_stage}/xbar_core.def is missing")
         core_stage = None
-    take_partition(snapshot, root, arguments.group_stage)
-    take_top(snapshot, root, core_stage)
-    take_signoff(snapshot, runs)
+    folders = {level: runs.get(level, Path("build/signoff") / level) for level in LEVELS}
+    take_partition(snapshot, root, arguments.group_stage, folders["xbar_group"], arguments.parasitics)
+    take_top(snapshot, root, arguments.core_build, core_stage, folders["xbar_core"], arguments.parasitics)
+    take_signoff(snapshot, folders)
 
     (arguments.out / "manifest.json").write_text(json.dumps(snapshot.manifest, indent=1) + "\n")
     top = snapshot.manifest["xbar_core"]

@@ -8,6 +8,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from check_inputs import parasitics_problems
+
 CAP_PS = 595.0
 AXI_CAP_PS = 714.0
 AXI_CLOCKS = ("axi_clk",)
@@ -136,6 +138,9 @@ def main():
     group = manifest.get("xbar_group", {})
     print(f"xbar_core {top.get('stage')} ({top.get('parasitics')}), "
           f"xbar_group {group.get('stage')} ({group.get('parasitics')})")
+    for problem in parasitics_problems(manifest):
+        print(problem)
+        check.expect(False, problem)
     if not top.get("clock_tree"):
         print("the top has no clock tree yet, so the spine's and the block's figures are not meaningful")
         check.expect(False, "the top has no clock tree")

@@ -7,6 +7,8 @@ import json
 import sys
 from pathlib import Path
 
+from check_inputs import parasitics_problems
+
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 
@@ -30,6 +32,9 @@ def main():
           f"xbar_group {group.get('stage')} ({group.get('parasitics')}) in u_group0-3")
     if top.get("parasitics") == "estimate":
         print("the top is not routed: its wires are estimated from the placement")
+    for problem in parasitics_problems(manifest):
+        failures.append(problem)
+        print(problem)
     if not top.get("clock_tree"):
         print("the top has no clock tree: its clock and port figures are not meaningful")
 

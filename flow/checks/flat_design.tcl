@@ -15,7 +15,7 @@ link_design xbar_core
 foreach instance $partitions {
     read_spef -path $instance $inputs/xbar_group_$corner.spef
 }
-read_spef $inputs/xbar_core.spef
+read_spef $inputs/xbar_core_$corner.spef
 
 # constraints
 # Without a tree at the top the port budgets stay on the ideal clock, while the partitions'

@@ -17,14 +17,17 @@ read_kit_liberty SS {}
 read_liberty $inputs/xbar_group_SS.lib
 set_kit_parasitics
 
-# A routed stage is extracted, and a placed one gets the placement estimate.
+# A routed stage is extracted, and a placed one gets the placement estimate. One set of RC
+# rules serves both corners.
 switch $top_parasitics {
     extract {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $inputs/xbar_core.spef
+        write_spef $inputs/xbar_core_SS.spef
+        file copy -force $inputs/xbar_core_SS.spef $inputs/xbar_core_FF.spef
     }
     estimate {
-        estimate_parasitics -placement -spef_file $inputs/xbar_core.spef
+        estimate_parasitics -placement -spef_file $inputs/xbar_core_SS.spef
+        file copy -force $inputs/xbar_core_SS.spef $inputs/xbar_core_FF.spef
     }
 }
 if {$top_netlist ne "stage"} {
