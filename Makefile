@@ -17,7 +17,6 @@ include flow/flow.mk
 include flow/checks.mk
 include tests/spine/spine.mk
 include eco/eco.mk
-include flow/eco.mk
 
 # Reference model
 .PHONY: model test-model
