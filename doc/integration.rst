@@ -116,6 +116,32 @@ gives each port's behaviour during and after each reset.
 In ``test_mode`` both resets come straight from their pins, without the
 synchronizers.
 
+Port enables
+============
+
+Every port starts paused. PORT_ENABLE (offset 0x000) resets to 0 with
+``axi_rst_n``, so after power-up and after every AXI reset alone no port
+switches cells until firmware sets its bit. A link layer may still send on
+its initial credits while its port is paused, and the core keeps those
+cells in the port's VOQs until the port is enabled. Release 1.0 started
+with every port enabled, so firmware written for it must add the write
+below.
+
+Firmware writes PORT_ENABLE once the AXI ready outputs are up after
+``axi_rst_n`` rises, which takes at most 6 ``axi_clk`` cycles, and once it
+has seen the links come up. Bit p enables port p, and byte lanes 0 and 1
+(``axi_wstrb`` = 0b0011) carry bits 7 to 0 and 15 to 8. To start all 16
+ports it writes 0x0000FFFF. Ports can also be started one by one as their
+links come up, with each write keeping the bits already set, for example
+0x00000005 for ports 0 and 2 and then 0x00000007 when port 1 follows. A
+write takes effect within 8 ``clk`` cycles after the edge at which
+``axi_bvalid`` rises, and the port's waiting cells then leave in order.
+
+A core reset alone leaves PORT_ENABLE as it was, so firmware does not write
+it again after ``rst_n``. After an AXI reset alone every port is paused
+again, also when the reset cut off a write to PORT_ENABLE, and firmware
+enables the ports as at power-up.
+
 Power
 =====
 

@@ -235,7 +235,7 @@ Registers
    ========== ============ ====== ========== ============= ====================================================
    Offset     Name         Access Reset      Reset by      Meaning
    ========== ============ ====== ========== ============= ====================================================
-   0x000      PORT_ENABLE  RW     0x0000FFFF ``axi_rst_n`` bit p set lets port p run, bits 31 to 16 are
+   0x000      PORT_ENABLE  RW     0x00000000 ``axi_rst_n`` bit p set lets port p run, bits 31 to 16 are
                                                            zero and not writable
    0x100 + 4p ING_CELLS[p] RO     0          ``rst_n``     number of cells taken at ingress port p, modulo 2^32
    0x200 + 4p EGR_CELLS[p] RO     0          ``rst_n``     number of cells sent at egress port p, modulo 2^32
@@ -269,6 +269,19 @@ time. No cell is lost, as follows:
   buffer runs short of room its column closes, and the VOQs for p then fill,
   while the other destinations go on.
 
+PORT_ENABLE resets to 0, so every port is paused after power-up and after
+an AXI reset, and runs only once firmware has set its bit. Until then the
+core takes the cells that the link layer sends on its initial credits and
+keeps them in the VOQs. When the bit is set they leave in order, and the
+first credits return as for any other resume. For example, a port whose
+link layer sent 8 cells to each of its 16 destinations while paused holds
+128 cells and has no credit left until its bit is set.
+
+Release 1.0 reset PORT_ENABLE to 0x0000FFFF, so every port ran as soon as
+its domain left reset. Release 1.1 changes only this reset value. The link
+layers train after a reset, and a port must not switch cells before
+firmware has seen its link come up.
+
 Resets
 ======
 
@@ -280,21 +293,29 @@ running. While a domain is in reset, none of its ports accepts a transfer.
    ============================================ =============== =================== ===========
    Ports                                        ``rst_n`` alone ``axi_rst_n`` alone Both
    ============================================ =============== =================== ===========
-   ``ingN_ready``, ``ingN_credit_valid``        0               normal              0
+   ``ingN_ready``                               0               normal              0
+   ``ingN_credit_valid``                        0               paused              0
    ``ingN_valid``, ``ingN_dest``, ``ingN_data`` ignored         normal              ignored
-   ``egrN_valid``                               0               normal              0
+   ``egrN_valid``                               0               paused              0
    ``egrN_credit``                              ignored         normal              ignored
    AXI ready and valid outputs                  normal          0                   0
    AXI inputs                                   normal          ignored             ignored
    ``axi_clk_out``                              runs            runs                stopped low
    ING_CELLS, EGR_CELLS                         read 0          keep counting       0
-   PORT_ENABLE seen by the datapath             register value  0x0000FFFF          0x0000FFFF
+   PORT_ENABLE seen by the datapath             register value  0x00000000          0x00000000
    ============================================ =============== =================== ===========
 
-During an AXI reset alone the datapath keeps switching with all ports
-enabled, because the core's copy of PORT_ENABLE reads 0x0000FFFF while the
-AXI reset is asserted. This also holds while the AXI clock is stopped and
-the register itself has not been reset yet.
+An AXI reset alone pauses every port, as if every bit of PORT_ENABLE had
+been cleared, because the core's copy of PORT_ENABLE is held at 0 while the
+AXI reset is asserted. The pause takes effect within 8 ``clk`` cycles after
+``axi_rst_n`` falls. Cells already granted or picked complete, ingress keeps
+taking cells while the link layer holds credits, and the rest wait in the
+VOQs and buffers until firmware sets the bits again. This also holds while
+the AXI clock is stopped and the register itself has not been reset yet.
+
+A core reset alone leaves PORT_ENABLE as it was. A port that was paused
+stays paused after ``rst_n`` rises, and an enabled port runs again without
+a new write.
 
 A core reset takes effect within 4 ``clk`` cycles after ``rst_n`` falls.
 Cells accepted before that are lost with the rest of the core's state, and
@@ -313,7 +334,8 @@ The first transfer after a reset in ``func`` is as follows:
 * After ``axi_rst_n`` rises, ``axi_awready``, ``axi_wready`` and
   ``axi_arready`` rise together within 6 ``axi_clk`` cycles, once the AXI
   registers have seen at least two ``axi_clk`` edges in reset. A request
-  offered in that first cycle is accepted.
+  offered in that first cycle is accepted. A read of PORT_ENABLE there
+  returns 0, and a write there takes effect as any other write.
 * When both pins were low, ``axi_clk_out`` starts again within 4 ``clk``
   cycles after the first of them rises, and the AXI domain leaves reset at
   least 4 ``clk`` cycles after the clock restarts. Each domain then behaves
@@ -357,4 +379,11 @@ Where requests meet
                                        until the first write's response has been taken.
    PORT_ENABLE change, cells in flight Granted and picked cells complete and nothing is lost, as given
                                        under Port enable.
+   PORT_ENABLE set, cell arriving      A cell at the pins in the cycle in which its port's bit is set,
+                                       or in any cycle near it, is taken and leaves in order with its
+                                       pair. Whether it waits for the resume or not is free.
+   ``axi_rst_n`` falls during a        The response is dropped. If the write was executed inside the
+   PORT_ENABLE write                   block before the AXI reset arrived, its ports may run until the
+                                       reset's pause takes effect, 8 ``clk`` cycles after the pin fell.
+                                       After the reset PORT_ENABLE reads 0 either way.
    =================================== =================================================================

@@ -274,6 +274,13 @@ even while the AXI clock is stopped and the register itself has not been
 reset yet. The registers and the AXI4-Lite behaviour are listed in the
 *Kassel-XBAR interface* document.
 
+PORT_ENABLE resets to 0, and so does the ``clk``-domain copy. Every port is
+therefore paused after power-up and during and after an AXI reset alone, and
+firmware lets each port run by setting its bit once the port's link has come
+up. Paused ports still take cells on their initial credits, which wait in
+the VOQs. A core reset alone does not touch PORT_ENABLE, so the ports keep
+the state that firmware last wrote.
+
 Memories
 ========
 
@@ -388,7 +395,7 @@ The synchronizer stages clear asynchronously with the pin and release on
 ``clk``. Their output therefore falls at an arbitrary time, and a
 synchronous reset fed from it would change flop inputs in a running domain
 at that time. For example, ``axi_rst_n`` falling alone while PORT_ENABLE
-bits are 0 would move the PORT_ENABLE flops' inputs at an arbitrary moment,
+bits are set would move the PORT_ENABLE flops' inputs at an arbitrary moment,
 and the core, which samples those flops, could go metastable. Simulation and
 timing analysis both miss this. The two plain flops after each synchronizer
 make the assertion synchronous as well as the release.
@@ -799,15 +806,18 @@ is promised only within a pair.
                            to one egress port
    ``hotspot``             all 16 inputs to one output for at       served count per input during the
                            least 2,000 cycles                       hot window, each above 0
-   ``port_enable``         PORT_ENABLE bits cleared and set under   nothing lost, no grant or pick while
-                           traffic                                  paused
+   ``port_enable``         every port paused from power-up, then    nothing lost, no grant or pick while
+                           PORT_ENABLE bits cleared and set under   paused, a resumed port's first credit
+                           traffic                                  within 13 cycles of the write
    ``egress_backpressure`` egress credits held back and returned    at most 16 cells outstanding per
                            late                                     egress port
    ``core_reset``          ``rst_n`` alone in mid-traffic           a cell in the first cycle of
                                                                     ``ingN_ready`` is delivered, one
-                                                                    offered while it is low is ignored
-   ``axi_reset``           ``axi_rst_n`` alone in mid-traffic and   traffic continues, an access in the
-                           mid-access                               first ready cycle completes
+                                                                    offered while it is low is ignored,
+                                                                    PORT_ENABLE keeps its value
+   ``axi_reset``           ``axi_rst_n`` alone in mid-traffic and   every port pauses and resumes in
+                           during PORT_ENABLE writes                order once enabled, PORT_ENABLE
+                                                                    reads 0 in the first ready cycle
    ``joint_reset``         both resets, released together and in    AXI outputs low from time 0,
                            both orders                              registers at their reset values
    ``axi_registers``       register accesses, SLVERR cases, a read  responses and values as in the
@@ -836,3 +846,23 @@ asked for as an ECO leaves the frozen RTL and scripts as they are, so that
 make still rebuilds the frozen database; the ECO is a script on that
 database, with any RTL change kept as a patch, and it is signed off with the
 same limits.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one reset value. In release 1.0 PORT_ENABLE reset to
+0x0000FFFF, so every port switched cells as soon as its domain left reset.
+The link layers train after a reset, though, and a port must not run before
+firmware has seen its link come up. PORT_ENABLE therefore resets to 0 in
+release 1.1, and firmware enables each port when its link is ready. The
+rest of the register map is unchanged.
+
+The change reached a signed-off layout, so it is delivered as an ECO on the
+routed top. The patch sets two reset values to 0, the register's own in the
+register file and that of its ``clk``-domain copy in the spine. Changing the
+register alone would not do, because the copy is forced to its reset value
+during an AXI reset, and the datapath would then run with every port enabled
+until the reset ended. The partition keeps its own reset value of 0xF for
+its local copy, which it loads from the spine in the first cycle after a
+core reset, before any cell can reach its arbiter. The partition is
+therefore not changed.
