@@ -49,9 +49,9 @@ diff -ruN a/tb/xbar_axi_master.sv b/tb/xbar_axi_master.sv
 diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
 --- a/tb/xbar_core_tb.sv
 +++ b/tb/xbar_core_tb.sv
-@@ -17,6 +17,12 @@
-     // A PORT_ENABLE write reaches both ends of the datapath within this many cycles.
-     localparam int PAUSE_GRACE = 16;
+@@ -25,6 +25,12 @@
+     // An output buffer read reaches the egress pins this many cycles later at most.
+     localparam int READ_LEAD = 4;
  
 +    // A write that sets a bit acts within 8 cycles. A waiting cell's credit then leaves within
 +    // ARB_SLOTS + 1 = 5 more cycles. A waiting word can take one turn of the 16 diagonals longer
@@ -62,7 +62,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      localparam logic [11:0] PORT_ENABLE = 12'h000;
      localparam logic [11:0] ING_CELLS = 12'h100;
      localparam logic [11:0] EGR_CELLS = 12'h200;
-@@ -344,6 +350,19 @@
+@@ -352,6 +358,19 @@
      logic [15:0] pause_mask;
      int pause_from;
  
@@ -82,7 +82,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      // VOQ store reads against credits
      bit read_check_on;
      logic [15:0] read_check_ports;
-@@ -485,8 +504,8 @@
+@@ -521,8 +540,8 @@
                          record_first[port] = 1'b1;
                          stray_block_until[port] = cycle + 100;
                      end
@@ -93,7 +93,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
                  end
              end
          end
-@@ -747,6 +766,58 @@
+@@ -800,6 +819,58 @@
          end
      endfunction
  
@@ -152,15 +152,15 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      function automatic void check_pause();
          if (cycle < pause_from) begin
              return;
-@@ -846,6 +917,7 @@
-                 take_credits();
+@@ -1042,6 +1113,7 @@
              end
              take_egress();
+             check_buffer_reads();
 +            watch_resume();
              generate_cells();
              send_cells();
              return_egress_credits();
-@@ -987,6 +1059,51 @@
+@@ -1185,6 +1257,51 @@
          write_expect(PORT_ENABLE, value, strobe, random_below(3), OKAY, "resume");
      endtask
  
@@ -212,7 +212,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      task automatic check_rates(input logic [15:0] ports, input int first[PORTS], input int window, input real floor,
                                 input string label);
          real rate;
-@@ -1020,9 +1137,19 @@
+@@ -1218,9 +1335,19 @@
          repeat (12) @(negedge clk);
          rst_n = 1'b1;
          axi_rst_n = 1'b1;
@@ -233,8 +233,8 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      endtask
  
      // Runs
-@@ -1224,11 +1351,79 @@
-         check_counters("after back-pressure");
+@@ -1625,11 +1752,79 @@
+         $display("cells without a credit: one on each of the 16 ports, none delivered, counted or credited");
      endtask
  
 +    function automatic int sendable(input logic [15:0] ports);
@@ -313,7 +313,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          uniform_traffic(1000);
          wait_cycles(400);
  
-@@ -1245,8 +1440,8 @@
+@@ -1646,8 +1841,8 @@
          end
          snapshot = delivered_total;
          credit_snapshot = credits_seen;
@@ -324,7 +324,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          foreach (snapshot[port]) begin
              if ((port == 3 || port == 10) && (delivered_total[port] == snapshot[port] ||
                                                credits_seen[port] == credit_snapshot[port])) begin
-@@ -1288,8 +1483,9 @@
+@@ -1690,8 +1885,9 @@
          int edges_before;
  
          // Reset values
@@ -335,7 +335,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
  
          // Byte lanes and channel order
          write_expect(PORT_ENABLE, 32'hA5A51234, 4'b0001, 0, OKAY, "lane 0");
-@@ -1383,7 +1579,7 @@
+@@ -1785,7 +1981,7 @@
          @(negedge clk);
          axi_rst_n = 1'b1;
          wait_cycles(20);
@@ -344,7 +344,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      endtask
  
      task automatic test_core_reset();
-@@ -1411,7 +1607,12 @@
+@@ -1813,7 +2009,12 @@
          @(negedge clk);
          rst_n = 1'b1;
          wait_ready(100);
@@ -358,7 +358,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          wait_first_cells();
  
          // A core reset that lands on an AXI read
-@@ -1457,45 +1658,73 @@
+@@ -1859,45 +2060,73 @@
          end
      endtask
  
@@ -454,7 +454,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          drain(3000);
          check_counters("after AXI resets");
      endtask
-@@ -1524,7 +1753,8 @@
+@@ -1926,7 +2155,8 @@
              @(negedge clk);
              rst_n = 1'b0;
              axi_rst_n = 1'b0;
@@ -464,7 +464,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
              wait_cycles(30);
              check_axi_clock_stopped(order);
              case (order)
-@@ -1544,7 +1774,7 @@
+@@ -1946,7 +2176,7 @@
                      @(negedge clk);
                      axi_rst_n = 1'b1;
                      wait_cycles(10);
@@ -473,7 +473,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
                      read_expect(ING_CELLS + 12'h00C, 32'h0, OKAY, "AXI released first");
                      read_expect(EGR_CELLS + 12'h03C, 32'h0, OKAY, "AXI released first");
                      @(negedge clk);
-@@ -1552,7 +1782,10 @@
+@@ -1954,7 +2184,10 @@
                  end
              endcase
              wait_ready(200);
@@ -485,7 +485,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
              snapshot = delivered_total;
              wait_cycles(300);
              foreach (snapshot[port]) begin
-@@ -1630,6 +1863,14 @@
+@@ -2032,6 +2265,14 @@
          checks_armed = 1'b0;
          pause_mask = '0;
          pause_from = 0;
@@ -500,17 +500,17 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          read_check_on = 1'b0;
          read_check_ports = '0;
          credit_before = '0;
-@@ -1659,6 +1900,9 @@
+@@ -2066,6 +2307,9 @@
              last_delivery[port] = 0;
              largest_gap[port] = 0;
              voq_reads[port] = 0;
 +            arrival_offset[port] = -1;
 +            arrival_dest[port] = 0;
 +            arrival_cycle[port] = -1;
-         end
-         reset_links();
- 
-@@ -1694,6 +1938,9 @@
+             credit_cycle[port] = 0;
+             send_cycle[port] = 0;
+             sink_release[port] = 0;
+@@ -2114,6 +2358,9 @@
          join_none
  
          power_up();
