@@ -38,8 +38,11 @@ proc delay_chain {load_pin master delay pins name {rounding floor} {estimate 1}}
         if {$step < 1.0} {
             error "$master in front of [get_full_name $load_pin] adds [format %.1f $step] ps"
         }
-        # A coarse cell that overshoots is taken out again, for a finer one to follow.
-        if {$rounding eq "floor" && $now > $delay} {
+        # A coarse cell that overshoots is taken out again, for a finer one to follow. With round,
+        # a cell that leaves the chain further from the delay than it was is taken out, because a
+        # weak cell in front of a heavy load can add twice its estimate.
+        if {($rounding eq "floor" && $now > $delay)
+                || ($rounding eq "round" && abs($delay - $now) > abs($delay - $added))} {
             remove_stage [get_full_name $cell]
             if {$estimate} {
                 estimate_parasitics -placement
@@ -65,6 +68,46 @@ proc partition_latency {report} {
         error "no mean flop latency in $report"
     }
     return $latency
+}
+
+# Number of flops that the partition's views report at its mean latency
+proc partition_flops {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\S+\s+flops\s+(\d+)\s} $text -> count]} {
+        error "no flop count in $report"
+    }
+    return $count
+}
+
+# Mean insertion delay at SS over every flop of the block: the spine's at their clock pins, and
+# each partition's as its clock pin's arrival plus the partition's own mean flop latency.
+proc block_mean {spine_pins partition_pins inside partition_flop_count} {
+    set spine_total [expr {[mean_arrival $spine_pins func_SS] * [llength $spine_pins]}]
+    set partition_total [expr {([mean_arrival $partition_pins func_SS] + $inside) * [llength $partition_pins] \
+        * $partition_flop_count}]
+    set count [expr {[llength $spine_pins] + [llength $partition_pins] * $partition_flop_count}]
+    expr {($spine_total + $partition_total) / $count}
+}
+
+# Trunk buffers from the root to the block centre, found by following the trunk's nets
+proc trunk_stages {root_net pattern} {
+    set stages {}
+    set net $root_net
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $stages
+        }
+        lappend stages [$next getName]
+        set net [[$next findITerm Y] getNet]
+    }
 }
 
 # Delay of a branch in cells of falling size: each count is rounded down but the last, which is
@@ -150,22 +193,55 @@ proc spine_boundary_pins {} {
     get_pins -of_objects [get_cells [dict keys $names]] -filter "is_register_clock == true"
 }
 
-# Gives each leaf buffer whose sinks among the pins are early against the target by more than
-# half the finest cell's estimate a chain of the finest cells, rounded to the nearest.
-proc balance_leaves {pins target {estimate 1}} {
+# Clock arrival that each spine register meeting the partitions register to register should
+# have: the mean, over the partitions it meets, of their clock pin's arrival at SS plus their own
+# mean flop latency. Returns a dictionary from the register's clock pin to that arrival.
+proc partner_targets {inside} {
+    set partners {}
+    foreach partition [get_cells -filter "ref_name == $::partition_master" *] {
+        set name [get_full_name $partition]
+        set clock_pin [get_pins -of_objects $partition -filter "is_register_clock == true"]
+        set arrival [expr {[clock_arrival $clock_pin func_SS] + $inside}]
+        set interface [get_pins [lmap pattern $::partition_boundary_pins {string cat $name/ $pattern}]]
+        set cells {}
+        foreach pin [concat [get_fanout -from $interface -endpoints_only] \
+                [get_fanin -to $interface -startpoints_only]] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] && [get_property $cell ref_name] ne $::partition_master} {
+                dict set cells [get_full_name $cell] 1
+            }
+        }
+        foreach cell [dict keys $cells] {
+            dict lappend partners $cell $arrival
+        }
+    }
+    set targets {}
+    dict for {cell arrivals} $partners {
+        set clock_pin [get_pins -of_objects [get_cells $cell] -filter "is_register_clock == true"]
+        dict set targets [get_full_name $clock_pin] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+    return $targets
+}
+
+# Gives each leaf buffer whose sinks are early against their partners' arrival by more than half
+# the finest cell's estimate a chain of the finest cells, rounded to the nearest. Targets map
+# clock pins to the arrival they should have.
+proc balance_leaves {targets {estimate 1}} {
     set finest [lindex [dict keys $::delay_cell_estimates] end]
     set leaves {}
-    foreach pin $pins {
+    foreach name [dict keys $targets] {
+        set pin [get_pins $name]
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $name
     }
     set index 0
     set moved 0
     dict for {leaf sinks} $leaves {
-        set early [expr {$target - [mean_arrival $sinks func_SS]}]
+        set target [expr {[tcl::mathop::+ {*}[lmap sink $sinks {dict get $targets $sink}]] / [llength $sinks]}]
+        set early [expr {$target - [mean_arrival [get_pins $sinks] func_SS]}]
         if {$early < [dict get $::delay_cell_estimates $finest] / 2.0} continue
         set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
-        delay_chain $input $finest $early $sinks leaf_delay_$index round $estimate
+        delay_chain $input $finest $early [get_pins $sinks] leaf_delay_$index round $estimate
         incr index
         incr moved
     }

@@ -106,7 +106,7 @@ estimate_parasitics -placement
 # Both groups aim at the target at SS. The spine is measured at its boundary registers, whose
 # partition partners run register to register with them, and the partitions at their clock pins
 # plus their own mean flop latency.
-set aim [expr {$clock_target + $clock_route_gain}]
+set aim $clock_target
 set inside [partition_latency $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
 set spine_short [expr {$aim - [mean_arrival $boundary_pins func_SS]}]
 set partition_short [expr {$aim - [mean_arrival $partition_pins func_SS] - $inside}]
@@ -178,10 +178,10 @@ if {$spine_mean < $partition_mean} {
 
 # Spine leaves
 # The spine's tree leaves its boundary registers over some 20 ps. Leaf buffers whose boundary
-# registers are early against the partitions' flops get the finest cells, so that each pair
-# stays within the interface budget.
+# registers are early against the flops of the partitions they meet get the finest cells, so
+# that each pair stays within the interface budget.
+balance_leaves [partner_targets $inside]
 set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
-balance_leaves $boundary_pins $partition_mean
 puts [format "spine boundary registers %.1f ps, partition flops %.1f ps" [mean_arrival $boundary_pins func_SS] \
     $partition_mean]
 

@@ -40,9 +40,43 @@ if {$spine_mean < $partition_mean} {
     delay_chain [get_pins -of_objects [get_cells partition_clock*] -filter "direction == input"] $finest \
         [expr {$spine_mean - $partition_mean}] $partition_pins partition_delay_eco round 0
 }
-set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
-balance_leaves [spine_boundary_pins] $partition_mean 0
-set_dont_touch [get_cells -quiet {spine_clock* partition_clock* *_eco* *_delay_*}]
+balance_leaves [partner_targets $inside] 0
+
+# Block centring
+# The tree stage aims at the target on estimated wires, so the routed block's mean flop latency
+# is measured here and brought back through the trunk, which every clk sink shares, so that the
+# interface pairs keep their balance. A trunk buffer is taken out while its delay brings the
+# mean nearer the target, and the finest delay cells go in front of the trunk while the mean is
+# early by more than half of one. A removed buffer's input net is routed again.
+set partition_flop_count [partition_flops $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
+set clk_loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}]
+set trunk_net [[[lindex $clk_loads 0] findITerm Y] getNet]
+set trunk [trunk_stages $trunk_net clock_trunk*]
+set mean_before [block_mean $spine_clock_pins $partition_pins $inside $partition_flop_count]
+set mean $mean_before
+set centring_nets {}
+unset_dont_touch [get_cells clock_trunk*]
+while {[llength $trunk] > 1} {
+    set stage [lindex $trunk 0]
+    set stage_delay [expr {[clock_arrival [get_pins $stage/Y] func_SS] - [clock_arrival [get_pins $stage/A] func_SS]}]
+    if {abs($mean - $stage_delay - $clock_target) >= abs($mean - $clock_target)} break
+    lappend centring_nets [[[$block findInst $stage] findITerm A] getNet]
+    remove_stage $stage
+    set trunk [lrange $trunk 1 end]
+    set mean [expr {$mean - $stage_delay}]
+    puts [format "trunk buffer %s removed, %.1f ps" $stage $stage_delay]
+}
+set finest [lindex [dict keys $delay_cell_estimates] end]
+if {$clock_target - $mean >= [dict get $delay_cell_estimates $finest] / 2.0} {
+    set added [delay_chain [get_pins [lindex $trunk 0]/A] $finest [expr {$clock_target - $mean}] \
+        $spine_clock_pins trunk_delay_eco round 0]
+    set mean [expr {$mean + $added}]
+}
+puts [format "block mean flop latency %.1f ps before centring, %.1f ps after (target %d ps)" \
+    $mean_before $mean $clock_target]
+set_dont_touch [get_cells -quiet {clock_trunk* spine_clock* partition_clock* *_eco* *_delay_*}]
 
 # Slew and hold repair
 # Some gate enables are driven from the middle of the spine to clock gates that the tree stage
@@ -70,6 +104,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $centring_nets {
+    dict set touched [$net getName] $net
 }
 puts "nets rerouted: [dict size $touched]"
 dict for {name net} $touched {

@@ -119,9 +119,6 @@ set scan_keep_patterns {u_clock_reset.*}
 # group's branch buffer the rest.
 set repair_corners {SS FF}
 set clock_target 545
-# The routed clock reaches the spine's registers about 20 ps sooner at SS than the estimates
-# of the tree stage, so the tree aims that much later.
-set clock_route_gain 20
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
