@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/checks.mk
 include tests/spine/spine.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # Reference model
 .PHONY: model test-model
@@ -46,9 +47,10 @@ early-xbar_core: synth-xbar_core
 	$(SIGNOFF) run signoff/xbar_core.toml --early build/xbar_core/synth/xbar_core.v --out build/signoff/xbar_core.early
 
 # Continuous integration
+# The ECO's patched bench runs beside the other steps, since it shares nothing with them.
 CI_STEPS := test-model arbiter-replay test-spine mutants-xbar_core bench-xbar_group \
 	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-place-xbar_group early-xbar_group \
-	synth-xbar_core early-xbar_core
+	synth-xbar_core early-xbar_core +bench-xbar_core_eco
 
 .PHONY: ci
 ci:
@@ -62,14 +64,18 @@ record-picture:
 
 # Whole sign-off of every level from its sources, then the project's own checks. The verdict
 # of each step is printed; failures are the next work.
-.PHONY: $(addprefix signoff-run-,$(LEVELS)) signoff
+SIGNOFF_CONFIGS := $(LEVELS) xbar_core_eco
+.PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) signoff
 # Each whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
-$(addprefix signoff-run-,$(LEVELS)): signoff-run-%:
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The own checks, the top's scan shift and the four-state run judge the top as it is handed
+# over, after its ECO.
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
-	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate
+	signoff-run-xbar_core final-xbar_core_eco synth-xbar_core_eco signoff-run-xbar_core_eco \
+	own-checks-eco scan-shift-xbar_group scan-shift-eco xstate-eco
 
 signoff:
 	STEP_LOG_DIR=build/signoff-steps $(PYTHON) scripts/run_steps.py $(SIGNOFF_STEPS)
@@ -88,13 +94,16 @@ HANDOFF_MODES := func shift
 HANDOFF_GROUP := build/xbar_group/final/xbar_group.gds build/xbar_group/final/xbar_group.v \
 	build/xbar_group/views/xbar_group.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_group/views/xbar_group_$(corner).lib)
-HANDOFF_CORE := build/xbar_core/final/xbar_core.gds build/xbar_core/final/xbar_core.v \
-	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_core/views/xbar_core_$(corner).lib)
+HANDOFF_CORE := build/xbar_core_eco/final/xbar_core.gds build/xbar_core_eco/final/xbar_core.v \
+	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_core_eco/views/xbar_core_$(corner).lib)
 
-# The parasitics are sign-off's extraction of each corner. A SPEF that is missing, or older than
-# its level's final DEF, stops the target, because integration would time the wrong wires.
+# The top is handed over as its ECO. The parasitics are sign-off's extraction of each corner. A
+# SPEF that is missing, or older than its level's final DEF, stops the target, because
+# integration would time the wrong wires.
 HANDOFF_PARASITICS_xbar_group ?= build/signoff/xbar_group/parasitics
-HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core/parasitics
+HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core_eco/parasitics
+HANDOFF_DEF_xbar_group := build/xbar_group/final/xbar_group.def
+HANDOFF_DEF_xbar_core := build/xbar_core_eco/final/xbar_core.def
 
 # Sources of each level's layout. The budgets and the clock report name the last commit that
 # changed them. Uncommitted changes stop the target before anything is built, because the layout
@@ -109,36 +118,39 @@ handoff_sources_xbar_core = $(sort $(handoff_sources_xbar_group) flow/xbar_group
 	$(call rtl_files,xbar_core) designs/xbar_core.json constraints/xbar_core.func.sdc \
 	constraints/xbar_core.shift.sdc \
 	$(filter-out flow/xbar_core/views.tcl,$(wildcard flow/xbar_core/*.tcl)))
+handoff_sources_eco = $(sort $(handoff_sources_xbar_core) $(wildcard eco/*.patch) flow/eco)
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-handoff_changes := $(shell git status --porcelain -- $(handoff_sources_xbar_core))
+handoff_changes := $(shell git status --porcelain -- $(handoff_sources_eco))
 ifneq ($(handoff_changes),)
 $(error layout sources with uncommitted changes: $(handoff_changes))
 endif
 HANDOFF_LAYOUT_xbar_group ?= $(shell git log -1 --format=%h -- $(handoff_sources_xbar_group))
 HANDOFF_LAYOUT_xbar_core ?= $(shell git log -1 --format=%h -- $(handoff_sources_xbar_core))
+HANDOFF_LAYOUT_eco ?= $(shell git log -1 --format=%h -- $(handoff_sources_eco))
 endif
-handoff_layouts = --group-layout $(HANDOFF_LAYOUT_xbar_group) --core-layout $(HANDOFF_LAYOUT_xbar_core)
+handoff_layouts = --group-layout $(HANDOFF_LAYOUT_xbar_group) \
+	--core-layout "$(HANDOFF_LAYOUT_xbar_core) with the ECO of $(HANDOFF_LAYOUT_eco)"
 
 # $(call handoff_parasitics,LEVEL)
 define handoff_parasitics
 	@for corner in $(HANDOFF_CORNERS); do \
 	    spef=$(HANDOFF_PARASITICS_$(1))/$$corner.spef; \
 	    test -f $$spef || { echo "no $$spef: run the sign-off of $(1) on its final layout"; exit 1; }; \
-	    test $$spef -nt build/$(1)/final/$(1).def \
-	        || { echo "$$spef is older than build/$(1)/final/$(1).def: run the sign-off of $(1) again"; exit 1; }; \
+	    test $$spef -nt $(HANDOFF_DEF_$(1)) \
+	        || { echo "$$spef is older than $(HANDOFF_DEF_$(1)): run the sign-off of $(1) again"; exit 1; }; \
 	    cp $$spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done
 endef
 
 .PHONY: handoff
-handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
+handoff: final-xbar_group views-xbar_group final-xbar_core_eco views-xbar_core_eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core $(HANDOFF)/reports $(HANDOFF)/logs
 	cp $(HANDOFF_GROUP) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_group.$(mode).sdc) $(HANDOFF)/xbar_group/
 	$(call handoff_parasitics,xbar_group)
 	cp $(HANDOFF_CORE) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_core.$(mode).sdc) $(HANDOFF)/xbar_core/
 	$(call handoff_parasitics,xbar_core)
-	DATABASE_FILE=build/xbar_core/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
+	DATABASE_FILE=build/xbar_core_eco/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
 	    $(call pnr_stage,flow/checks/core_abstract.tcl,$(HANDOFF)/logs/core_abstract.log) > /dev/null \
 	    || { tail -5 $(HANDOFF)/logs/core_abstract.log; exit 1; }
 	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing --out $(HANDOFF)/reports/budgets.rst
