@@ -147,15 +147,29 @@ credit count for each of the port's 16 destinations. The rules are:
    in cycle t lets it send a cell from cycle t+2 on. The core would also take
    that cell in cycle t+1, because the freed entry is read at the end of
    cycle t, but the throughput figures assume t+2.
-#. A cell for a destination whose VOQ holds 8 cells in the cycle after the
-   cell was on the pins breaks rule 2. It is dropped without overwriting any
-   cell, it is not counted, no credit is returned for it, and an assertion
-   fires.
+#. A cell offered without a credit breaks rule 2. What the core does with
+   it is given below.
 
 For example, at S = 3 a single flow from port 0 to egress 5 gets each credit
 back at the pins at most 5 cycles after its cell and can reuse it at most 7
 cycles after the cell, so 8 credits keep the flow at one cell per cycle. At
 S = 4 the loop is 8 cycles and still needs no more credits.
+
+Cell sent without a credit
+--------------------------
+
+The core does not count the credits that a link layer holds, so it notices
+a cell sent without a credit only when the cell's VOQ is full. A cell for a
+destination whose VOQ holds 8 cells in the cycle after the cell was on the
+pins is dropped. It overwrites no cell and never reaches the arbiter, so no
+credit is ever returned for it. It raises no ``ing_accept`` pulse and is not
+counted in ING_CELLS. The 8 queued cells are delivered in order and return
+their 8 credits, and the port takes its next cell as usual. In RTL
+simulation the assertion ``a_voq_overflow`` fires on the dropped cell.
+
+A cell sent without a credit while its VOQ has room is taken like any other
+cell, because the core cannot tell it apart. It is stored, counted,
+delivered and credited.
 
 Egress link
 ===========
