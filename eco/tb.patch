@@ -62,7 +62,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      localparam logic [11:0] PORT_ENABLE = 12'h000;
      localparam logic [11:0] ING_CELLS = 12'h100;
      localparam logic [11:0] EGR_CELLS = 12'h200;
-@@ -352,6 +358,19 @@
+@@ -353,6 +359,19 @@
      logic [15:0] pause_mask;
      int pause_from;
  
@@ -82,7 +82,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      // VOQ store reads against credits
      bit read_check_on;
      logic [15:0] read_check_ports;
-@@ -521,8 +540,8 @@
+@@ -532,8 +551,8 @@
                          record_first[port] = 1'b1;
                          stray_block_until[port] = cycle + 100;
                      end
@@ -93,7 +93,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
                  end
              end
          end
-@@ -800,6 +819,58 @@
+@@ -811,6 +830,58 @@
          end
      endfunction
  
@@ -152,15 +152,15 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      function automatic void check_pause();
          if (cycle < pause_from) begin
              return;
-@@ -1042,6 +1113,7 @@
-             end
+@@ -1047,6 +1118,7 @@
              take_egress();
              check_buffer_reads();
+             check_buffer_drained("after drain");
 +            watch_resume();
              generate_cells();
              send_cells();
              return_egress_credits();
-@@ -1185,6 +1257,51 @@
+@@ -1191,6 +1263,51 @@
          write_expect(PORT_ENABLE, value, strobe, random_below(3), OKAY, "resume");
      endtask
  
@@ -212,7 +212,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      task automatic check_rates(input logic [15:0] ports, input int first[PORTS], input int window, input real floor,
                                 input string label);
          real rate;
-@@ -1218,9 +1335,19 @@
+@@ -1224,9 +1341,19 @@
          repeat (12) @(negedge clk);
          rst_n = 1'b1;
          axi_rst_n = 1'b1;
@@ -233,7 +233,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      endtask
  
      // Runs
-@@ -1625,11 +1752,79 @@
+@@ -1631,11 +1758,79 @@
          $display("cells without a credit: one on each of the 16 ports, none delivered, counted or credited");
      endtask
  
@@ -313,7 +313,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          uniform_traffic(1000);
          wait_cycles(400);
  
-@@ -1646,8 +1841,8 @@
+@@ -1652,8 +1847,8 @@
          end
          snapshot = delivered_total;
          credit_snapshot = credits_seen;
@@ -324,7 +324,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          foreach (snapshot[port]) begin
              if ((port == 3 || port == 10) && (delivered_total[port] == snapshot[port] ||
                                                credits_seen[port] == credit_snapshot[port])) begin
-@@ -1690,8 +1885,9 @@
+@@ -1696,8 +1891,9 @@
          int edges_before;
  
          // Reset values
@@ -335,7 +335,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
  
          // Byte lanes and channel order
          write_expect(PORT_ENABLE, 32'hA5A51234, 4'b0001, 0, OKAY, "lane 0");
-@@ -1785,7 +1981,7 @@
+@@ -1791,7 +1987,7 @@
          @(negedge clk);
          axi_rst_n = 1'b1;
          wait_cycles(20);
@@ -344,7 +344,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
      endtask
  
      task automatic test_core_reset();
-@@ -1813,7 +2009,12 @@
+@@ -1819,7 +2015,12 @@
          @(negedge clk);
          rst_n = 1'b1;
          wait_ready(100);
@@ -358,7 +358,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          wait_first_cells();
  
          // A core reset that lands on an AXI read
-@@ -1859,45 +2060,73 @@
+@@ -1865,45 +2066,73 @@
          end
      endtask
  
@@ -454,7 +454,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          drain(3000);
          check_counters("after AXI resets");
      endtask
-@@ -1926,7 +2155,8 @@
+@@ -1932,7 +2161,8 @@
              @(negedge clk);
              rst_n = 1'b0;
              axi_rst_n = 1'b0;
@@ -464,7 +464,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
              wait_cycles(30);
              check_axi_clock_stopped(order);
              case (order)
-@@ -1946,7 +2176,7 @@
+@@ -1952,7 +2182,7 @@
                      @(negedge clk);
                      axi_rst_n = 1'b1;
                      wait_cycles(10);
@@ -473,7 +473,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
                      read_expect(ING_CELLS + 12'h00C, 32'h0, OKAY, "AXI released first");
                      read_expect(EGR_CELLS + 12'h03C, 32'h0, OKAY, "AXI released first");
                      @(negedge clk);
-@@ -1954,7 +2184,10 @@
+@@ -1960,7 +2190,10 @@
                  end
              endcase
              wait_ready(200);
@@ -485,7 +485,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
              snapshot = delivered_total;
              wait_cycles(300);
              foreach (snapshot[port]) begin
-@@ -2032,6 +2265,14 @@
+@@ -2039,6 +2272,14 @@
          checks_armed = 1'b0;
          pause_mask = '0;
          pause_from = 0;
@@ -500,7 +500,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
          read_check_on = 1'b0;
          read_check_ports = '0;
          credit_before = '0;
-@@ -2066,6 +2307,9 @@
+@@ -2077,6 +2318,9 @@
              last_delivery[port] = 0;
              largest_gap[port] = 0;
              voq_reads[port] = 0;
@@ -510,7 +510,7 @@ diff -ruN a/tb/xbar_core_tb.sv b/tb/xbar_core_tb.sv
              credit_cycle[port] = 0;
              send_cycle[port] = 0;
              sink_release[port] = 0;
-@@ -2114,6 +2358,9 @@
+@@ -2125,6 +2369,9 @@
          join_none
  
          power_up();

@@ -10,6 +10,21 @@ set scenes [open_stage $::env(BASE_DATABASE) [list func $sdc shift $::env(SHIFT_
 read_spef $::env(BASE_SPEF)
 report_scene_slack $out/slack_before.rpt $scenes
 
+# Worst setup and hold slack into the data pins of registers, in each scene
+proc register_slack {file patterns scenes} {
+    set pins [get_pins -of_objects [get_cells $patterns] -filter "lib_pin_name == D"]
+    set channel [open $file w]
+    foreach scene $scenes {
+        set slacks {}
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $pins] 0]
+            lappend slacks [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+        }
+        puts $channel [format "%-10s setup %8s ps  hold %8s ps" $scene {*}$slacks]
+    }
+    close $channel
+}
+
 set block [ord::get_db_block]
 set places {}
 foreach inst [$block getInsts] {
@@ -27,6 +42,7 @@ set register_groups {
     regfile {u_regfile.port_enable_q*}
     spine {u_spine.port_enable_q*}
 }
+register_slack $out/registers_before.rpt [dict values $register_groups] $scenes
 set gate_master AND2x2_ASAP7_75t_R
 set buffer_master BUFx2_ASAP7_75t_R
 set reset_net [get_nets -of_objects [get_pins $reset_source]]
@@ -214,6 +230,7 @@ write_verilog -remove_cells [concat $tap_master $filler_cells] $final/$design.v
 # Timing on extracted parasitics
 extract_kit_parasitics $final/$design.spef
 report_scene_slack $out/slack.rpt $scenes
+register_slack $out/registers.rpt [dict values $register_groups] $scenes
 report_setup $out/setup_ss.rpt 20 func_SS
 foreach scene $scenes {
     report_checks -path_delay min -scenes $scene -format end -group_path_count 20 > $out/hold_$scene.rpt
