@@ -26,7 +26,10 @@ older than the stage before it, so that a stage left over from an earlier
 run of the flow is not mixed with a newer one. ``CHECK_CORE_STAGE`` and
 ``CHECK_GROUP_STAGE`` name a stage instead, and ``CHECK_SIGNOFF_xbar_group``
 and ``CHECK_SIGNOFF_xbar_core`` name the output folder of a sign-off run
-when it is not ``build/signoff/LEVEL``.
+when it is not ``build/signoff/LEVEL``. ``CHECK_CORE_BUILD`` takes the top
+from another build folder. ``make own-checks-eco`` runs the five on the
+top after its ECO (``build/xbar_core_eco`` and its sign-off run), which is
+the top that the hand-off carries.
 
 .. table:: The checks
 
@@ -48,9 +51,11 @@ Flat timing
 
 The top's netlist is linked with the partition's netlist in all four
 instances. Each instance reads the partition's SPEF by its path
-(``read_spef -path u_group0`` and so on), and the top reads its own. The
-partition's SPEF is sign-off's own extraction when sign-off was run on the
-same DEF, and the flow's otherwise. Each mode and corner is timed in a
+(``read_spef -path u_group0`` and so on), and the top reads its own. Both
+levels are timed on sign-off's extraction of each corner, the SPEF files
+that the hand-off carries, and the check fails when sign-off has not run on
+the DEF that it reads. ``CHECK_PARASITICS=flow`` times both on the layout
+flow's own extraction instead, for a comparison. Each mode and corner is timed in a
 session of its own: SS with the slow libraries and FF with the fast ones,
 the top's SDC of that mode (5% OCV, 30 ps setup and 10 ps hold uncertainty),
 and every clock propagated. The top's SDC holds no SRAM, so the flat run adds
