@@ -8,7 +8,9 @@ specification carries each fix. R1 to R9 come from the first review, and R10
 to R12 from the second, which covered the plan after those fixes. R13 and
 R14 were found later by a layout run and by the reference model, and R15 to
 R21 by the first whole sign-off runs of both levels and the project's own
-checks. S is
+checks. R22 to R28 come from a reading of release 1.0 and its mutant
+survivors, and R29 to R34 from the review of the PORT_ENABLE change of
+release 1.1. S is
 ``ARB_SLOTS``.
 
 .. table:: Findings
@@ -118,7 +120,60 @@ checks. S is
    R21 The VOQ column stood outside the rows, so the      minor    A strip of rows between the outer edge ``make outline-check``, sign-off
        partition counted 53.0% over the rows against               and the VOQ column holds the ingress   ``goals`` (die area)
        48.0% over the core and the 47% target.                     port registers.
+   R22 Release 1.0 aimed the top's tree 20 ps past 545 ps minor    No allowance. The ECO stage measures   clock report on sign-off's SPEF,
+       for a routing gain that its layouts did not show.           the routed mean and centres it through run record ``clock_centring``
+       Flops landed at 521 to 587 ps, the latest sink 7.7          the shared trunk. The views give the
+       ps inside the 595 ps cap and the block 28 ps past           partition's latency at a 20 ps ramp,
+       its aim.                                                    and spine leaves meet their own
+                                                                   partitions.
+   R23 The flat run timed the top on the layout flow's    minor    Flat timing and the clock report read  ``make own-checks``, run record
+       extraction, while the hand-off gives integration            sign-off's SPEF of each corner at both ``clock_centring``
+       sign-off's SPEF of both levels, so the figures              levels, and fail without it.
+       handed over were not the ones timed.
+   R24 The VOQ overflow check is reached only by a cell   serious  The interface states the outcome: the  bench run ``port_enable``, run
+       sent without a credit, and no run sent one. With            cell is dropped, not counted and not   record ``mutant_survivors``
+       the check lost, a ninth cell overwrites the oldest          credited. One run sends such a cell on
+       and a wrong word leaves (partition mutants 93 and           every port.
+       99 survived).
+   R25 An inverted SRAM clock pin changes no port,        serious  Both SRAM models count the rising      SRAM clock check in every run
+       because the write lands half a cycle early with             edges of each clock pin and fail an
+       the same data, so no run saw it (partition mutant           edge while ``clk`` is low.
+       5). In silicon the write path would break.
+   R26 An output buffer SRAM read without a pick changes  serious  The 64x64 model counts reads by group  buffer read check in every run,
+       no port, since its word is never used.                      and buffer, and the bench holds them   after every drain
+                                                                   to the words delivered.
+   R27 The column hysteresis of R10 was never exercised.  minor    The ``hotspot`` run fills one buffer   bench run ``hotspot``
+       With the hold-open term lost in column 6 or 7, a            per group until its column closes and
+       buffer holding over 32 cells closes after a read            steps the reads across the reopen
+       and a lone cell waits (partition mutants 28 and             threshold.
+       34).
+   R28 A column that stays open one cycle past the S      minor    None in the frozen design. A bench     listed survivor, run record
+       threshold takes up to 3 more cells and cannot               would need a cycle-exact model of the  ``mutant_survivors``
+       overflow, so only the timing of credits moves (top          arbiter to see it.
+       mutant 34 survives).
+   R29 With only the register file's reset value changed, serious  The copy resets to 0 too: the ECO      patched bench run ``axi_reset``
+       an AXI reset alone in mid-traffic forces the                edits all 32 registers.
+       spine's clk-domain copy of PORT_ENABLE to 0xFFFF,
+       so every port runs until the reset ends.
+   R30 Firmware written for 1.0 never writes PORT_ENABLE. serious  The integration notes give the write   patched bench run
+       The links use up their credits and traffic stops            and when it acts.                      ``port_enable`` (paused start,
+       for good.                                                                                          counters)
+   R31 ``axi_rst_n`` falls after the handshake of a       minor    Outcome stated in the interface        patched bench run ``axi_reset``,
+       PORT_ENABLE write. The write can act inside the             (requests that meet).                  three cut-off points
+       block while the master sees no response, so ports
+       may run for up to 8 cycles before the reset pauses
+       them.
+   R32 The first read of PORT_ENABLE after power-up comes minor    None needed: the AXI output gate opens power-up read in every patched
+       before the AXI registers have seen many clock               only after the synchronous reset has   run, ``axi_reset``
+       edges and must still return 0.                              acted.
+   R33 A cell arrives at a port in the cycle in which its minor    Grant cycle free, order kept           patched ``port_enable``,
+       PORT_ENABLE bit is set.                                     (interface).                           arrivals 0 to 3 cycles after the
+                                                                                                          write
+   R34 The partition's own copy of its port enables       minor    None: no cell can reach the arbiter in patched ``core_reset`` (port 14
+       resets to 0xF on a core reset, so a port looks              that cycle, as a VOQ write takes two.  paused across the reset)
+       enabled for one cycle after the reset.
    === ================================================== ======== ====================================== ================================
 
-Each finding has a fix, except R14, which asks for none. The figures in R5 and R6 rest on the typical-only
+Each finding has a fix, except R14, which asks for none, and R28, whose
+mutant stays listed. The figures in R5 and R6 rest on the typical-only
 SRAM view and are estimates until the clock-tree run measures them.

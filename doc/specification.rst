@@ -592,28 +592,46 @@ The delays are computed from what the tree builder leaves, measured at SS
 on the placed top. Let A_s be the mean arrival of the spine's boundary
 registers and A_p the mean arrival at the partition clock pins, both after
 the builder and the two branch buffers, and L_p the partition's mean flop
-latency, which the partition's views stage reports with no driving cell on
-its ``clk`` port, as the top drives it from a clock buffer. With the aim
-t = 545 ps + 20 ps (the routed clock comes out about 20 ps faster than the
-estimates of the tree stage), the two shortfalls are S_s = t - A_s and
-S_p = t - L_p - A_p. The trunk takes T = min(S_s, S_p). Its stage count is
-T over the measured delay of one stage, rounded down, and the stages are
-spread evenly from the root to the centre buffer. Wire between the stages
-adds some delay, so while the trunk measures longer than T, stages are taken
-out again from the root end. What the trunk's measured delay leaves of each
-shortfall goes in front of the branch buffer as a chain of HB4, HB1, BUFx2
-and BUFx2 SLVT cells. The counts are rounded down but the last, which is
-rounded to the nearest, and each cell's delay is measured as it is placed.
+latency. The partition's views stage reports L_p with no driving cell on its
+``clk`` port, as the top drives it from a clock buffer, but with a 20 ps
+input ramp. In the flat block the top's buffers give each partition pin
+about 40 ps of slew at SS, and the flops then sit 187 ps behind the pin,
+which that ramp reproduces (with no ramp the views read 182 ps, and the
+partitions landed 5 ps later than the top had aimed). With the aim
+t = 545 ps, the two shortfalls are S_s = t - A_s and S_p = t - L_p - A_p.
+The trunk takes T = min(S_s, S_p). Its stage count is T over the measured
+delay of one stage, rounded down, and the stages are spread evenly from the
+root to the centre buffer. Wire between the stages adds some delay, so while
+the trunk measures longer than T, stages are taken out again from the root
+end. What the trunk's measured delay leaves of each shortfall goes in front
+of the branch buffer as a chain of HB4, HB1, BUFx2 and BUFx2 SLVT cells. The
+counts are rounded down but the last, which is rounded to the nearest, and
+each cell's delay is measured as it is placed. A rounded cell that leaves
+the chain further from its delay than it was is taken out again, because an
+SLVT BUFx2 in front of a heavy load can add twice its 15 ps estimate.
 
 Three balancing steps follow, because the boundary pairs matter more than
 the target. Each partition clock pin is brought to the latest of the four
 with SLVT BUFx2 cells in front of the buffer that drives it. The earlier of
 the two groups, spine or partitions, then gets SLVT BUFx2 cells until its
 mean is nearest the other's. Last, every leaf buffer of the spine whose
-boundary registers are more than half a cell early against the partitions'
-mean flop arrival gets a chain of the same cell. After routing, the ECO
-repeats all three on the extracted parasitics, with the spine measured over
-all its flops.
+boundary registers are more than half a cell early against the flops of the
+partitions they meet gets a chain of the same cell. A register that meets
+two partitions (an egress register and its near pair, for example) is
+measured against their mean. After routing, the ECO stage repeats all three
+on the extracted parasitics, with the spine measured over all its flops.
+
+The tree stage works on estimated wires, and routing moves the result. On
+the release 1.0 layouts the routed clock came out about 2 ps later than the
+estimates instead of the 20 ps sooner that the aim then allowed for, and
+every group landed about 28 ps past 545 ps. So the aim carries no allowance,
+and the ECO stage measures the routed block's mean flop latency (the
+spine's flops at their clock pins, and each partition's as its pin's
+arrival plus L_p, weighted by flop count) and centres it on 545 ps through
+the trunk, which every ``clk`` sink shares, so that the interface pairs do
+not move. A trunk buffer is taken out while its delay brings the mean nearer
+the target, and SLVT BUFx2 cells go in front of the trunk while the mean is
+early by more than half a cell.
 
 .. table:: Trunk and branches at the clock-tree stage (SS)
 
@@ -622,33 +640,36 @@ all its flops.
    ================================ =============================================
    A_s, A_p after the branch        370.8 ps, 176.2 ps
    buffers
-   L_p                              181.9 ps
-   S_s, S_p                         194.2 ps, 206.9 ps
-   trunk                            5 stages of BUFx4, the first 37.3 ps,
-                                    183.1 ps in all
-   spine branch                     1 SLVT BUFx2, 16.2 ps of 11.1 ps
-   partition branch                 1 BUFx2, 19.7 ps of 23.7 ps
+   L_p                              187.5 ps
+   S_s, S_p                         174.2 ps, 181.3 ps
+   trunk                            4 stages of BUFx4, the first 37.3 ps,
+                                    150.8 ps in all
+   spine branch                     1 BUFx2, 19.6 ps of 23.3 ps
+   partition branch                 1 BUFx2 and 1 SLVT BUFx2, 33.7 ps of
+                                    30.4 ps
    partition pins                   within half a cell of each other, no cell
-   pair balance                     1 SLVT BUFx2 on the partitions, 14.0 ps
-                                    of 9.2 ps
-   spine leaves                     11 of 86 leaf buffers, one SLVT BUFx2
+   pair balance                     none, the groups within half a cell
+   spine leaves                     37 of 86 leaf buffers, one SLVT BUFx2
                                     each
-   result                           spine boundary registers 575.8 ps,
-                                    partitions' flops 574.6 ps
-   divider chain                    4 HB4, 1 BUFx2 and 1 SLVT BUFx2,
-                                    347.0 ps of 349.7 ps
+   result                           spine boundary registers 548.7 ps,
+                                    partitions' flops 547.9 ps
+   divider chain                    4 HB4 and 1 SLVT BUFx2, 328.4 ps of
+                                    329.0 ps
+   routed (ECO stage)               spine flops 539.1 ps, partitions' flops
+                                    539.3 ps, block mean 539.3 ps, 5.7 ps
+                                    early, less than half a cell, so the
+                                    trunk stays, and 4 more spine leaves
+                                    delayed
    ================================ =============================================
 
-The table comes from the clock-tree stage of the top layout of 868cb5b (the
-release run) on the partition layout of 8253a4e, before routing. After
-routing the ECO measured the spine's flops at 567.4 ps and the partitions'
-flops at 568.1 ps and delayed one more spine leaf. The routed clock came out
-about 2 ps later than the estimates here rather than the 20 ps sooner that
-the aim allows for, so every group lands about 23 ps past 545 ps, inside the
-window (see the clock report).
+The table comes from the clock-tree and ECO stages of the top layout of
+bc3cfed on the partition layout of 8253a4e. Routing moved the mean
+9 ps earlier than the tree stage's estimate. The flat clock report on
+sign-off's extraction gives the figures that count (see the clock report).
 
 Each partition balances its internal tree to about 182 ps after routing
-(8253a4e, no driving cell on ``clk``). At the top, a partition clock pin
+(8253a4e, no driving cell and no ramp on ``clk``), 187 ps behind the top's
+buffers. At the top, a partition clock pin
 counts as one sink whose insertion comes from the partition's timing view.
 The SRAM clock pins are taken from the register tree at points 46 to 54 ps
 before the mean of the flops (see Memories), and the sinks of a partition
