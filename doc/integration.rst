@@ -12,8 +12,8 @@ supply nets. What the block does at each port is specified in the
 provide around it.
 
 Unless a figure says otherwise, it comes from the partition's layout of
-commit 8253a4e and the top's layout of commit 868cb5b, timed at SS (0.63 V,
-100 C) with 5% OCV.
+commit 8253a4e and the top's layout of commit bc3cfed with the PORT_ENABLE
+ECO of commit 7a4b9eb (release 1.1), timed at SS (0.63 V, 100 C) with 5% OCV.
 
 Pins
 ====
@@ -62,7 +62,7 @@ Clocks
 The core clock enters at ``clk`` on the south edge and runs at 1.0 GHz in
 ``func`` and at 100 MHz in ``shift``. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
-49 ps earlier. On the release layout the flops land at about 568 to 578 ps
+49 ps earlier. On the release layout the flops land at about 538 to 543 ps
 on average, inside the 495 to 595 ps window in which the link layers'
 clocks, balanced to 550 ps, meet the port registers.
 
@@ -71,17 +71,18 @@ clocks, balanced to 550 ps, meet the port registers.
    ========================================= ============== ==============
    Sinks                                     SS             FF
    ========================================= ============== ==============
-   spine flops (mean)                        567.9          311.0
-   spine flops                               559.4 to 581.4 302.7 to 322.6
-   egress port registers                     561.9 to 581.4 304.2 to 322.6
-   partition clock pins                      383.7 to 388.6 203.4 to 208.2
-   AXI registers                             562.7 to 566.3 281.1 to 284.7
+   spine flops (mean)                        539.2          296.1
+   spine flops                               529.2 to 549.7 286.9 to 305.1
+   egress port registers                     530.2 to 549.2 288.1 to 305.1
+   partition clock pins                      349.1 to 354.3 185.8 to 190.9
+   AXI registers                             545.2 to 548.9 271.6 to 275.2
    ========================================= ============== ==============
 
 A partition's ``clk`` pin is half-way up its spine edge. The partition's
-own tree adds 181.9 ps on average at SS, so the mean of its flops lands at
-573 to 578 ps in the four copies, and every flop and SRAM clock pin between
-521 and 588 ps. The *Kassel-XBAR clock report* shows every group of
+own tree adds about 187 ps on average at SS behind the top's buffers
+(181.9 ps with no slew on the pin), so the mean of its flops lands at 538 to
+543 ps in the four copies, and every flop and SRAM clock pin between 486 and
+552 ps. The *Kassel-XBAR clock report* shows every group of
 sinks in each copy, and the *xbar_group budgets* page gives the arrival that
 the top must keep at the partition's pin.
 
@@ -166,7 +167,7 @@ x 144.180 um each, with the spine of about 60 um between the west and east
 pairs. The east pair is the west pair mirrored about the vertical axis, so
 each copy has its ingress pins on the block's outer edge.
 
-.. table:: Placement of the partitions (DEF of 868cb5b)
+.. table:: Placement of the partitions (DEF of bc3cfed)
 
    ========== ========== ==================== =========== =======================
    Instance   Ports      Origin (um)          Orientation Corner
@@ -199,7 +200,7 @@ is static in either mode.
    ======================= ========================== =========================== ==================
    ``u_group``\ g, chain k bit 4g+k                   1011, 1012, 1011, 1012 for  partition, 8253a4e
                                                       k = 0 to 3, in each copy
-   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, 868cb5b
+   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, bc3cfed
    ======================= ========================== =========================== ==================
 
 A whole load takes 1,045 shift cycles, 10.45 us at 100 MHz. The flops of

@@ -684,14 +684,14 @@ of the AXI tree.
 
 In ``shift`` the mux passes ``clk`` through three HB1xp67 cells instead of
 the divider (design review R7). These cells do not match the divider's path.
-At SS they and the mux take 123.2 ps from the cells' input to the AXI clock
-root, against 144.1 ps from the divider's clock pin. The layout makes up
+At SS they and the mux take 122.6 ps from the cells' input to the AXI clock
+root, against 143.5 ps from the divider's clock pin. The layout makes up
 most of the difference where it taps the cells. The tree builder sees the
 mux's clock input through them and places their input in the spine's tree,
 where the AXI registers behind them come level with the spine's flops. The
-clock reaches that input 25.3 ps after the divider's clock pin (407.3
-against 382.0 ps). On the final top layout of 868cb5b (the release run) the
-AXI registers arrive at 562.7 to 566.3 ps in ``func`` and 567.0 to 570.5 ps
+clock reaches that input 11.8 ps after the divider's clock pin (376.8
+against 365.0 ps). On the final top layout of bc3cfed (release 1.1) the
+AXI registers arrive at 545.2 to 548.9 ps in ``func`` and 536.0 to 539.7 ps
 in ``shift``,
 both inside the 495 to 595 ps window (``axi_clock.rpt`` gives both paths).
 The clock report checks the AXI port registers against the window in both
@@ -887,3 +887,25 @@ until the reset ended. The partition keeps its own reset value of 0xF for
 its local copy, which it loads from the spine in the first cycle after a
 core reset, before any cell can reach its arbiter. The partition is
 therefore not changed.
+
+The ECO stage (``flow/eco/port_enable_reset.tcl``) works on the base top's
+final database. It finds the 32 registers by name and puts a 2-input AND in
+front of each data pin, of the old next state and the synchronized AXI reset,
+so that a register loads 0 while the reset is asserted and its old next state
+otherwise. Each group of 16 gets its own buffer of the reset. The new cells
+take the place of fillers next to their registers, no other cell moves, and
+only the 67 edited nets are routed again. The ECO's sign-off configuration
+freezes the ports, pins, outline, clock tree and placement against the base
+and bounds the change by what the patch needs (34 cells added, none removed,
+resized or moved, 67 nets rerouted). The run record *ECO: PORT_ENABLE
+resets to 0* gives the edits and their figures.
+
+Two findings on release 1.0 were closed in the base design before the ECO
+(design review R22 and R23). The tree no longer aims 20 ps past 545 ps for a
+routing effect that the release layouts did not show, and the ECO stage of
+the top centres the routed block on 545 ps through the trunk (see Clock
+distribution). The flat timing and the clock report now read sign-off's
+extraction of both levels, the SPEF files that the hand-off carries. The
+testbench gained checks of the SRAM clock pins, of every output buffer read,
+of the arbiter's column hysteresis and of a cell sent without a credit
+(design review R24 to R27).
