@@ -44,9 +44,10 @@ $(eco_build)/views/xbar_core_%.lib: $(eco_build)/final/xbar_core.def $(PARTITION
 	CORNER=$* $(eco_env) $(call pnr_stage,flow/xbar_core/views.tcl,$(@D)/views_$*.log)
 
 # Own checks, scan shift and the four-state run on the ECO'd top
+# The ECO's build holds only its final stage, so the checks are pointed at it.
 .PHONY: own-checks-eco scan-shift-eco xstate-eco
 own-checks-eco:
-	$(MAKE) --no-print-directory own-checks CHECK_CORE_BUILD=$(eco_build) \
+	$(MAKE) --no-print-directory own-checks CHECK_CORE_BUILD=$(eco_build) CHECK_CORE_STAGE=final \
 	    CHECK_SIGNOFF_xbar_core=build/signoff/xbar_core_eco
 
 scan-shift-eco:
