@@ -3,19 +3,36 @@ xbar_core,bench_cycles,5372
 xbar_core,bench_latency_cycles,15
 xbar_core,bench_latency_min_cycles,12
 xbar_core,bench_throughput,0.991
-xbar_core,cell_area_um2,3146.51
+xbar_core,cell_area_um2,3248.88
 xbar_core,core_area_um2,89588.3
 xbar_core,die_area_um2,91237
 xbar_core,excepted_endpoints,3862
 xbar_core,exceptions,7
-xbar_core,hold_slack_ns,0.011054
+xbar_core,hold_slack_ns,0.007878
 xbar_core,max_delays_ns,7.7
 xbar_core,period_ns,1
-xbar_core,power_mw,579.811
-xbar_core,setup_slack_ns,0.05923
+xbar_core,power_mw,580.037
+xbar_core,setup_slack_ns,0.053968
 xbar_core,synth_cells,16912
 xbar_core,timed_endpoints,25798
-xbar_core,wire_length_um,404877
+xbar_core,wire_length_um,406405
+xbar_core_eco,bench_cycles,5454
+xbar_core_eco,bench_latency_cycles,15
+xbar_core_eco,bench_latency_min_cycles,12
+xbar_core_eco,bench_throughput,0.99
+xbar_core_eco,cell_area_um2,3251.82
+xbar_core_eco,core_area_um2,89588.3
+xbar_core_eco,die_area_um2,91237
+xbar_core_eco,excepted_endpoints,3862
+xbar_core_eco,exceptions,7
+xbar_core_eco,hold_slack_ns,0.007878
+xbar_core_eco,max_delays_ns,7.7
+xbar_core_eco,period_ns,1
+xbar_core_eco,power_mw,579.914
+xbar_core_eco,setup_slack_ns,0.053915
+xbar_core_eco,synth_cells,16928
+xbar_core_eco,timed_endpoints,25798
+xbar_core_eco,wire_length_um,406572
 xbar_group,bench_cycles,5372
 xbar_group,bench_latency_cycles,15
 xbar_group,bench_latency_min_cycles,12
