@@ -15,3 +15,11 @@ top_closure,xbar_core,256247d,routed,49.7,0.0,8.1,none,0,3193.5,"diagnostic whol
 top_closure,xbar_core,868cb5b,routed,,,,none,0,3146.5,"grid over the partitions' centre columns: IR 1.54% VDD, 1.93% VSS (power and ir only)"
 release_1_0,xbar_group,fd9208a,routed,66.8,0.0,9.7,none,0,2949.0,"make signoff from a clean checkout: SIGNOFF PASS, release bars PASS"
 release_1_0,xbar_core,fd9208a,routed,59.2,0.0,11.1,none,0,3146.5,"make signoff from a clean checkout: SIGNOFF PASS; own checks, scan shift and four-state check pass"
+mutant_survivors,xbar_group,0882cd4,bench,,,,,,,"mutants 29 of 30 and 19 of 20 (26 and 17 before); survivors 6 and 103 argued equivalent"
+mutant_survivors,xbar_core,0882cd4,bench,,,,,,,"mutants 29 of 30 and 19 of 20; survivors 34 and 93"
+clock_centring,xbar_core,,routed,45.9,0.0,9.8,none,0,,"scripts before bc3cfed, not committed: allowance dropped, block mean 543.6 ps but pair skew 24.0 ps (flow extraction)"
+clock_centring,xbar_core,bc3cfed,routed,53.4,0.0,7.9,none,0,3248.9,"views at a 20 ps ramp, leaves per partner: block mean 540.5 ps, pairs 12.4 ps (sign-off SPEF, flat)"
+eco_port_enable,xbar_core,7a4b9eb,routed,53.9,0.0,7.9,none,0,3251.8,"34 cells added, 0 removed or moved, 67 nets rerouted; frozen and goals pass"
+release_1_1,xbar_group,717c3ba,routed,66.8,0.0,9.7,none,0,2949.0,"make signoff from a clean checkout: SIGNOFF PASS, release bars PASS"
+release_1_1,xbar_core,717c3ba,routed,54.0,0.0,7.9,none,0,3248.9,"base top: SIGNOFF PASS, release bars PASS"
+release_1_1,xbar_core_eco,717c3ba,routed,53.9,0.0,7.9,none,0,3251.8,"ECO'd top: SIGNOFF PASS; own checks (at e98cde6), scan shift and four-state run pass"
