@@ -50,7 +50,11 @@ Frozen figures
 
 The ECO's configuration (``signoff/xbar_core_eco.toml``) includes the same
 locked limits as the base top and freezes the ports, pin shapes, pin order,
-outline, clock tree and placement against the base's final DEF. Its goals
+outline, clock tree and placement against the base's final DEF. The
+``frozen`` check counts a new cell as no change of placement, and a first
+run with the ECO's cells listed under ``except`` failed on that list
+(``2 frozen.except names that match no change: eco_*, ECO_FILLER_*``), so
+the table lists none and the goals bound the new cells instead. Its goals
 come from what the patch needs: 32 gates and 2 buffers, no cell removed,
 resized or moved, and 67 rerouted nets (the 32 old next-state nets, which
 now end at the gates, the 32 gate outputs, the 2 group resets and the reset
