@@ -124,3 +124,8 @@ of 545 ps and the pairs are inside 20 ps. The earliest sinks are SRAM clock
 pins, which sit 46 to 54 ps ahead of their partition's flops by design, and
 no port register is among them. The figures of the top as handed over, after
 its ECO, are in the release 1.1 record.
+
+.. figure:: images/xbar_core_final_bc3cfed.png
+   :width: 480
+
+   The base top of bc3cfed after routing, the layout that the ECO starts from.
