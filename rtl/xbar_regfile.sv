@@ -122,9 +122,10 @@ module xbar_regfile (
         end
     end
 
+    // Ports come out of reset paused, because a link may still be training then.
     always_ff @(posedge axi_clk) begin
         if (!axi_sync_rst_n) begin
-            port_enable_q <= 16'hFFFF;
+            port_enable_q <= 16'h0000;
         end else if (write_execute && write_to_port_enable) begin
             port_enable_q <= port_enable_written;
         end

@@ -44,7 +44,7 @@ module xbar_spine (
     // file gets no axi_clk edge while the divider is held.
     always_ff @(posedge clk) begin
         if (!axi_sync_rst_n) begin
-            port_enable_q <= 16'hFFFF;
+            port_enable_q <= 16'h0000;
         end else begin
             port_enable_q <= register_port_enable;
         end
