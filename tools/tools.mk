@@ -101,16 +101,3 @@ eq-place-xbar_group: build/xbar_group/place/xbar_group.odb
 	    -e 's|@THREADS@|$(THREADS)|' tools/eq/job.yaml > build/eq/place_xbar_group/job.yaml
 	cd "$$(cd build/eq/place_xbar_group && pwd -P)" && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
 	    tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
-
-# Synthesis of the ECO's patched sources, the netlist that sign-off proves the routed ECO equal to
-ECO_DESIGN := build/eco/src/designs/xbar_core.json
-
-.PHONY: synth-xbar_core_eco
-synth-xbar_core_eco: build/xbar_core_eco/synth/xbar_core.v
-
-build/xbar_core_eco/synth/xbar_core.v: $(ECO_DESIGN) constraints/xbar_core.func.sdc tools/synth.tcl
-	mkdir -p $(@D)
-	$(GATESYN) tools/synth.tcl -top xbar_core -out $(@D) -sdc constraints/xbar_core.func.sdc -threads $(THREADS) \
-	    $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -blackbox ,$(BLACKBOX_xbar_core)) \
-	    $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))") \
-	    > $(@D)/xbar_core.log 2>&1 || { tail -30 $(@D)/xbar_core.log; exit 1; }
