@@ -16,8 +16,6 @@ include flow/flow.mk
 -include flow/xbar_core.mk
 include flow/checks.mk
 include tests/spine/spine.mk
-include eco/eco.mk
-include flow/eco.mk
 
 # Reference model
 .PHONY: model test-model
@@ -47,10 +45,9 @@ early-xbar_core: synth-xbar_core
 	$(SIGNOFF) run signoff/xbar_core.toml --early build/xbar_core/synth/xbar_core.v --out build/signoff/xbar_core.early
 
 # Continuous integration
-# The ECO's patched bench runs beside the other steps, since it shares nothing with them.
 CI_STEPS := test-model arbiter-replay test-spine mutants-xbar_core bench-xbar_group \
 	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-place-xbar_group early-xbar_group \
-	synth-xbar_core early-xbar_core +bench-xbar_core_eco
+	synth-xbar_core early-xbar_core
 
 .PHONY: ci
 ci:
@@ -64,18 +61,22 @@ record-picture:
 
 # Whole sign-off of every level from its sources, then the project's own checks. The verdict
 # of each step is printed; failures are the next work.
-SIGNOFF_CONFIGS := $(LEVELS) xbar_core_eco
+SIGNOFF_CONFIGS := $(LEVELS)
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) signoff
 # Each whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-# The own checks, the top's scan shift and the four-state run judge the top as it is handed
-# over, after its ECO.
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
-	signoff-run-xbar_core final-xbar_core_eco synth-xbar_core_eco signoff-run-xbar_core_eco \
-	own-checks-eco scan-shift-xbar_group scan-shift-eco xstate-eco
+	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate power-baseline
+
+# Power of each level by group, from the whole sign-off runs; doc/power_baseline.rst is a copy
+.PHONY: power-baseline
+power-baseline:
+	mkdir -p build/power
+	$(PYTHON) scripts/power_breakdown.py $(foreach level,$(LEVELS),--run $(level)=build/signoff/$(level) \
+	    --limits signoff/$(level).limits.toml) --rst build/power/power_baseline.rst
 
 signoff:
 	STEP_LOG_DIR=build/signoff-steps $(PYTHON) scripts/run_steps.py $(SIGNOFF_STEPS)
@@ -94,16 +95,16 @@ HANDOFF_MODES := func shift
 HANDOFF_GROUP := build/xbar_group/final/xbar_group.gds build/xbar_group/final/xbar_group.v \
 	build/xbar_group/views/xbar_group.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_group/views/xbar_group_$(corner).lib)
-HANDOFF_CORE := build/xbar_core_eco/final/xbar_core.gds build/xbar_core_eco/final/xbar_core.v \
-	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_core_eco/views/xbar_core_$(corner).lib)
+HANDOFF_CORE := build/xbar_core/final/xbar_core.gds build/xbar_core/final/xbar_core.v \
+	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_core/views/xbar_core_$(corner).lib)
 
-# The top is handed over as its ECO. The parasitics are sign-off's extraction of each corner. A
+# The parasitics are sign-off's extraction of each corner. A
 # SPEF that is missing, or older than its level's final DEF, stops the target, because
 # integration would time the wrong wires.
 HANDOFF_PARASITICS_xbar_group ?= build/signoff/xbar_group/parasitics
-HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core_eco/parasitics
+HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core/parasitics
 HANDOFF_DEF_xbar_group := build/xbar_group/final/xbar_group.def
-HANDOFF_DEF_xbar_core := build/xbar_core_eco/final/xbar_core.def
+HANDOFF_DEF_xbar_core := build/xbar_core/final/xbar_core.def
 
 # Sources of each level's layout. The budgets and the clock report name the last commit that
 # changed them. Uncommitted changes stop the target before anything is built, because the layout
@@ -118,18 +119,16 @@ handoff_sources_xbar_core = $(sort $(handoff_sources_xbar_group) flow/xbar_group
 	$(call rtl_files,xbar_core) designs/xbar_core.json constraints/xbar_core.func.sdc \
 	constraints/xbar_core.shift.sdc \
 	$(filter-out flow/xbar_core/views.tcl,$(wildcard flow/xbar_core/*.tcl)))
-handoff_sources_eco = $(sort $(handoff_sources_xbar_core) $(wildcard eco/*.patch) flow/eco)
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
-handoff_changes := $(shell git status --porcelain -- $(handoff_sources_eco))
+handoff_changes := $(shell git status --porcelain -- $(handoff_sources_xbar_core))
 ifneq ($(handoff_changes),)
 $(error layout sources with uncommitted changes: $(handoff_changes))
 endif
 HANDOFF_LAYOUT_xbar_group ?= $(shell git log -1 --format=%h -- $(handoff_sources_xbar_group))
 HANDOFF_LAYOUT_xbar_core ?= $(shell git log -1 --format=%h -- $(handoff_sources_xbar_core))
-HANDOFF_LAYOUT_eco ?= $(shell git log -1 --format=%h -- $(handoff_sources_eco))
 endif
 handoff_layouts = --group-layout $(HANDOFF_LAYOUT_xbar_group) \
-	--core-layout "$(HANDOFF_LAYOUT_xbar_core) with the ECO of $(HANDOFF_LAYOUT_eco)"
+	--core-layout $(HANDOFF_LAYOUT_xbar_core)
 
 # $(call handoff_parasitics,LEVEL)
 define handoff_parasitics
@@ -143,14 +142,14 @@ define handoff_parasitics
 endef
 
 .PHONY: handoff
-handoff: final-xbar_group views-xbar_group final-xbar_core_eco views-xbar_core_eco
+handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core $(HANDOFF)/reports $(HANDOFF)/logs
 	cp $(HANDOFF_GROUP) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_group.$(mode).sdc) $(HANDOFF)/xbar_group/
 	$(call handoff_parasitics,xbar_group)
 	cp $(HANDOFF_CORE) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_core.$(mode).sdc) $(HANDOFF)/xbar_core/
 	$(call handoff_parasitics,xbar_core)
-	DATABASE_FILE=build/xbar_core_eco/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
+	DATABASE_FILE=build/xbar_core/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
 	    $(call pnr_stage,flow/checks/core_abstract.tcl,$(HANDOFF)/logs/core_abstract.log) > /dev/null \
 	    || { tail -5 $(HANDOFF)/logs/core_abstract.log; exit 1; }
 	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing --out $(HANDOFF)/reports/budgets.rst

@@ -1,8 +1,70 @@
 # Switch core top level: implementation side of the sign-off configuration
-include = ["signoff/xbar_core.limits.toml", "signoff/xbar_core.common.toml"]
+include = "signoff/xbar_core.limits.toml"
 design = "designs/xbar_core.json"
 
 [files]
 synth = "build/xbar_core/synth/xbar_core.v"
 def = "build/xbar_core/final/xbar_core.def"
 gds = "build/xbar_core/final/xbar_core.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_core.shift.sdc"]
+
+[[macro]]
+name = "xbar_group"
+lef = "build/xbar_group/views/xbar_group.lef"
+gds = "build/xbar_group/final/xbar_group.gds"
+lib = { slow = "build/xbar_group/views/xbar_group_SS.lib", typical = "build/xbar_group/views/xbar_group_TT.lib", fast = "build/xbar_group/views/xbar_group_FF.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# The AXI output gate is cleared by the pin at once and opens on the first axi_clk edge after the
+# AXI registers' synchronous reset is released, so its release comes from the synchronized chain.
+[[crossing]]
+scheme = "other"
+from = ["axi_rst_n"]
+to = ["u_clock_reset.u_axi_output_gate.data_out"]
+modes = ["func"]
+reason = "asynchronous clear of the AXI output gate; the gate's data input is the synchronized AXI reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and enter through asynchronous-assert, synchronous-release chains"
+
+# In shift both reset pins reach every register through the test-mode reset bypass, and the scan
+# muxes' functional inputs are live once scan_en is timed as an input. The tester holds both pins
+# high while the chains shift and changes them only between shift sessions.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test-mode reset bypass; both pins are held high while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers only OKAY (0) and SLVERR (2), so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, and PORT_ENABLE, the only writable register, has 16 bits, so the upper write data and strobes are not read"
