@@ -27,9 +27,7 @@ run of the flow is not mixed with a newer one. ``CHECK_CORE_STAGE`` and
 ``CHECK_GROUP_STAGE`` name a stage instead, and ``CHECK_SIGNOFF_xbar_group``
 and ``CHECK_SIGNOFF_xbar_core`` name the output folder of a sign-off run
 when it is not ``build/signoff/LEVEL``. ``CHECK_CORE_BUILD`` takes the top
-from another build folder. ``make own-checks-eco`` runs the five on the
-top after its ECO (``build/xbar_core_eco`` and its sign-off run), which is
-the top that the hand-off carries.
+from another build folder.
 
 .. table:: The checks
 

@@ -91,3 +91,15 @@ $(core_build)/views/xbar_core_%.lib: $(core_build)/final/xbar_core.def $(PARTITI
 		flow/xbar_core/views.tcl $(core_scripts)
 	mkdir -p $(@D)
 	CORNER=$* $(core_env) $(call pnr_stage,flow/xbar_core/views.tcl,$(@D)/views_$*.log)
+
+# Hold endpoints under HOLD_NARROW_PS by kind, three port paths with their clocks, and the hold
+# cells by the endpoint that they pad. HOLD_STAGE=cts reads the tree stage on global routes, as
+# the route stage's hold repair sees it.
+HOLD_STAGE ?= final
+HOLD_NARROW_PS ?= 30
+
+.PHONY: hold-paths-xbar_core
+hold-paths-xbar_core:
+	mkdir -p $(core_build)/hold_paths
+	HOLD_REPORT_DIR=$(core_build)/hold_paths HOLD_NARROW_PS=$(HOLD_NARROW_PS) HOLD_STAGE=$(HOLD_STAGE) \
+	    $(core_modes_env) $(call pnr_stage,flow/checks/hold_paths.tcl,$(core_build)/hold_paths/$(HOLD_STAGE).log)
