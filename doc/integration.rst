@@ -12,8 +12,8 @@ supply nets. What the block does at each port is specified in the
 provide around it.
 
 Unless a figure says otherwise, it comes from the partition's layout of
-commit 8253a4e and the top's layout of commit bc3cfed with the PORT_ENABLE
-ECO of commit 7a4b9eb (release 1.1), timed at SS (0.63 V, 100 C) with 5% OCV.
+commit 8253a4e and the top's layout built from the sources of commit 0b94d3b
+(release 1.2), timed at SS (0.63 V, 100 C) with 5% OCV.
 
 Pins
 ====

@@ -292,9 +292,9 @@ link layer sent 8 cells to each of its 16 destinations while paused holds
 128 cells and has no credit left until its bit is set.
 
 Release 1.0 reset PORT_ENABLE to 0x0000FFFF, so every port ran as soon as
-its domain left reset. Release 1.1 changes only this reset value. The link
-layers train after a reset, and a port must not switch cells before
-firmware has seen its link come up.
+its domain left reset. From release 1.1 on it resets to 0, and nothing
+else in the register map changed. The link layers train after a reset, and
+a port must not switch cells before firmware has seen its link come up.
 
 Resets
 ======

@@ -638,33 +638,34 @@ early by more than half a cell.
    ================================ =============================================
    Quantity                         Value
    ================================ =============================================
-   A_s, A_p after the branch        370.8 ps, 176.2 ps
+   A_s, A_p after the branch        331.5 ps, 168.7 ps
    buffers
    L_p                              187.5 ps
-   S_s, S_p                         174.2 ps, 181.3 ps
-   trunk                            4 stages of BUFx4, the first 37.3 ps,
-                                    150.8 ps in all
-   spine branch                     1 BUFx2, 19.6 ps of 23.3 ps
-   partition branch                 1 BUFx2 and 1 SLVT BUFx2, 33.7 ps of
-                                    30.4 ps
+   S_s, S_p                         213.5 ps, 188.8 ps
+   trunk                            5 stages of BUFx4, the first 37.5 ps,
+                                    182.5 ps in all
+   spine branch                     1 BUFx2 and 1 SLVT BUFx2, 33.6 ps of
+                                    31.0 ps
+   partition branch                 none, 6.3 ps left, under half a cell
    partition pins                   within half a cell of each other, no cell
-   pair balance                     none, the groups within half a cell
-   spine leaves                     37 of 86 leaf buffers, one SLVT BUFx2
+   pair balance                     1 SLVT BUFx2 on the partition branch,
+                                    16.2 ps of 9.4 ps
+   spine leaves                     31 of 85 leaf buffers, one SLVT BUFx2
                                     each
-   result                           spine boundary registers 548.7 ps,
-                                    partitions' flops 547.9 ps
-   divider chain                    4 HB4 and 1 SLVT BUFx2, 328.4 ps of
-                                    329.0 ps
-   routed (ECO stage)               spine flops 539.1 ps, partitions' flops
-                                    539.3 ps, block mean 539.3 ps, 5.7 ps
-                                    early, less than half a cell, so the
-                                    trunk stays, and 4 more spine leaves
+   result                           spine boundary registers 555.9 ps,
+                                    partitions' flops 554.5 ps
+   divider chain                    4 HB4 and 1 SLVT BUFx2, 328.9 ps of
+                                    329.5 ps
+   routed (ECO stage)               spine flops 547.9 ps, partitions' flops
+                                    547.3 ps, block mean 547.4 ps, 2.4 ps
+                                    late, less than half a cell, so the
+                                    trunk stays, and 1 more spine leaf
                                     delayed
    ================================ =============================================
 
-The table comes from the clock-tree and ECO stages of the top layout of
-bc3cfed on the partition layout of 8253a4e. Routing moved the mean
-9 ps earlier than the tree stage's estimate. The flat clock report on
+The table comes from the clock-tree and ECO stages of the release 1.2 top,
+built from the sources of 0b94d3b on the partition layout of 8253a4e.
+Routing moved the mean 8 ps earlier than the tree stage's estimate. The flat clock report on
 sign-off's extraction gives the figures that count (see the clock report).
 
 Each partition balances its internal tree to about 182 ps after routing
@@ -862,50 +863,38 @@ By then the bench passed on the RTL and on the partition's routed netlist,
 coverage of lines and branches was above 90%, and the partition outline was
 derived from synthesis (120.096 x 144.180 um). From the freeze on, a change
 to the RTL needs a reason from a report, a review or a failing test, named
-in its commit, and CI runs coverage with the bench and the mutants. A change
-asked for as an ECO leaves the frozen RTL and scripts as they are, so that
-make still rebuilds the frozen database; the ECO is a script on that
-database, with any RTL change kept as a patch, and it is signed off with the
-same limits.
+in its commit, and CI runs coverage with the bench and the mutants. The RTL
+has changed once since, at 0b94d3b, for the reset value of PORT_ENABLE that
+release 1.1 had delivered as an ECO.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes one reset value. In release 1.0 PORT_ENABLE reset to
-0x0000FFFF, so every port switched cells as soon as its domain left reset.
-The link layers train after a reset, though, and a port must not run before
-firmware has seen its link come up. PORT_ENABLE therefore resets to 0 in
-release 1.1, and firmware enables each port when its link is ready. The
-rest of the register map is unchanged.
+PORT_ENABLE resets to 0. The link layers train after a reset, and a port
+must not run before firmware has seen its link come up, so every port comes
+out of reset paused and firmware enables each one when its link is ready.
+Two registers take the reset value, the register's own in the register
+file and its ``clk``-domain copy in the spine. The copy is forced to its
+reset value during an AXI reset, so changing the register alone would let
+every port run until the AXI reset ended. The partition keeps a reset value
+of 0xF for its local copy, which it loads from the spine in the first cycle
+after a core reset, before any cell can reach its arbiter, so the partition
+does not change.
 
-The change reached a signed-off layout, so it is delivered as an ECO on the
-routed top. The patch sets two reset values to 0, the register's own in the
-register file and that of its ``clk``-domain copy in the spine. Changing the
-register alone would not do, because the copy is forced to its reset value
-during an AXI reset, and the datapath would then run with every port enabled
-until the reset ended. The partition keeps its own reset value of 0xF for
-its local copy, which it loads from the spine in the first cycle after a
-core reset, before any cell can reach its arbiter. The partition is
-therefore not changed.
-
-The ECO stage (``flow/eco/port_enable_reset.tcl``) works on the base top's
-final database. It finds the 32 registers by name and puts a 2-input AND in
-front of each data pin, of the old next state and the synchronized AXI reset,
-so that a register loads 0 while the reset is asserted and its old next state
-otherwise. Each group of 16 gets its own buffer of the reset. The new cells
-take the place of fillers next to their registers, no other cell moves, and
-only the 67 edited nets are routed again. The ECO's sign-off configuration
-freezes the ports, pins, outline, clock tree and placement against the base
-and bounds the change by what the patch needs (34 cells added, none removed,
-resized or moved, 67 nets rerouted). The run record *ECO: PORT_ENABLE
-resets to 0* gives the edits and their figures.
-
-Two findings on release 1.0 were closed in the base design before the ECO
-(design review R22 and R23). The tree no longer aims 20 ps past 545 ps for a
-routing effect that the release layouts did not show, and the ECO stage of
-the top centres the routed block on 545 ps through the trunk (see Clock
-distribution). The flat timing and the clock report now read sign-off's
-extraction of both levels, the SPEF files that the hand-off carries. The
+Release 1.0 reset PORT_ENABLE to 0x0000FFFF. Release 1.1 changed the two
+reset values as an ECO on the routed top, a patch applied to a copy of the
+sources and a script that put a 2-input AND in front of each of the 32
+registers in place of fillers, signed off against the base top with its
+placement, clock tree and pins frozen (run record *ECO: PORT_ENABLE resets
+to 0*). Its build is made again from its release commit, 94d015f, as the
+README says. Release 1.1 also closed design review R22 to R27: the tree
+aims at 545 ps and the top's ECO stage centres the routed block through the
+trunk, the own checks read sign-off's extraction of both levels, and the
 testbench gained checks of the SRAM clock pins, of every output buffer read,
-of the arbiter's column hysteresis and of a cell sent without a credit
-(design review R24 to R27).
+of the arbiter's column hysteresis and of a cell sent without a credit.
+
+Release 1.2 holds the change in the sources. The top is built from its RTL
+through the whole flow, and the partition, whose sources did not change, is
+the layout of release 1.1. The testbench's checks were made ready for power
+work (see Power and the testbench notes), and the power of both levels was
+measured as the baseline for that work.
