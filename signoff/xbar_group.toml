@@ -58,3 +58,13 @@ input_pct = [0, 30]
 output_pct = [0, 30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# SRAM clock check: a second write clock edge in the low phase of clk, which changes no port, and
+# write clock edges dropped in cycles that write an output buffer
+[[fault]]
+patch = "tests/faults/sram_clock_low_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_clock_dropped.patch"
+fails = "bench"
