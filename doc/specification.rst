@@ -300,7 +300,7 @@ The wrappers expose one write port and one read port on a single clock. Read
 data appears in the cycle after the read address is presented. If a read and
 a write hit one address at the same edge, the read returns the old word, a
 case the design avoids. ``wmask_in`` is tied to all ones inside the wrapper,
-and ``rclk`` and ``wclk`` both take the core clock. The pins sit on M4 along
+and ``rclk`` and ``wclk`` both take the core clock (see SRAM clocking). The pins sit on M4 along
 one long side. The macros block M1 to M4, and M5 and M6 route across them.
 
 The kit provides only a typical Liberty view of these macros and no usable
@@ -318,6 +318,50 @@ paths lose 40 ps of a 1,000 ps cycle, and their outputs lose nothing, since
 read data comes 218 ps after the clock. These figures rest on the typical
 view and are estimates until the clock-tree run of ``xbar_group`` measures
 them.
+
+SRAM clocking
+-------------
+
+In the present design both clock pins of every SRAM take the core clock
+without a gate, so each pin rises in every cycle. The typical Liberty view
+charges 1.345 pJ for each transition of an SRAM clock pin, whatever the
+enables do. One pin therefore costs 2.69 mW at 1.0 GHz, and the 40 pins of a
+partition cost 107.6 mW of the 141.7 mW that sign-off gives for the
+partition on the workload. Both figures rest on the typical view and are
+estimates. The SRAM clocks are the largest power lever in the block.
+
+Power work may gate each clock pin by the enable of its own side (``wclk``
+by the write enable, ``rclk`` by the read enable) through the clock-gate
+wrapper, or leave it running. A side is accessed at a rising edge of
+``clk`` when its enable pin (``wen_in`` or ``ren_in``) is 1 at that edge. A
+cycle runs from one rising edge of ``clk`` to the next. For each pin, in
+simulation without delays:
+
+* in a cycle whose rising edge accesses its side, the pin rises exactly
+  once, while ``clk`` is high,
+* in any other cycle it rises at most once, while ``clk`` is high,
+* it never rises while ``clk`` is low.
+
+An enable that is unknown at a rising edge of ``clk`` is an error from the
+eighth cycle of the power-up reset on. The testbench checks exactly these
+rules on all 160 clock pins in every run. The last rule matters because a write clock that rises in the low
+phase writes the next edge's address and data half a cycle early. That
+changes no port, so only the SRAM clock check of the testbench sees it
+(design review R25). Every other check of the testbench judges a read or a
+write by the enable at the edge of ``clk``, never by the pin's own edge.
+
+Gating moves nothing in the cell path. The VOQ is still read in the cycle
+in which the credit is on the pins, and the output buffer is still read in
+the cycle after ``rd_en`` is registered. A read port whose clock does not
+rise cannot change its output, and its word is taken in the cycle after the
+read either way. A clock gate adds its own delay in front of the pin, and
+the pins must still be tapped about 40 ps ahead of the flops and meet the
+insertion cap (see Clock distribution).
+
+On the workload the testbench measures 1.0 access per cycle on each VOQ pin
+and 0.25 on each output buffer pin. Gated at these rates, the partition's
+SRAM clock pins would cost (8 x 1.0 + 32 x 0.25) x 2.69 = 43 mW instead of
+107.6 mW, before the power of the gates themselves.
 
 Clocks, resets and modes
 ========================
