@@ -159,7 +159,9 @@ The exact rule, which the reference model follows cycle by cycle, is:
    processes the offsets (s-1)W to min(sW, 16)-1 of its slot.
 #. A slot entering stage 1 in cycle c begins at diagonal c mod 16, taken
    from a free-running 4-bit rotation counter that core reset clears. Offset d
-   of that slot is diagonal (start + d) mod 16.
+   of that slot is diagonal (start + d) mod 16. The counter starts at the same
+   clock edge as ``ingN_ready``, so it holds 1 in the first cycle in which
+   the group's ``ingN_ready`` is high.
 #. A slot visits its diagonals in increasing offset. Cell (i, j) wins if
    it has a request and neither row i nor column j is matched in this slot
    yet.
@@ -198,15 +200,35 @@ older stage then fails to match. That costs a little throughput, and the
 model includes it.
 
 The room check is the occupancy loop, which must close in one cycle. For
-each column j we keep free(j) and column_open(j):
+each column j we keep free(j) and column_open(j) in registers that load at
+the end of every cycle:
 
 * free(j) is 64 after reset. It falls by the number of grants to column j
-  in the cycle (all stages together) and rises by one for each registered
-  ``rd_en[j]``.
-* column_open(j) is a register that is set after reset. It clears when
-  free(j) drops below S and sets again only when free(j) reaches 32.
-* Column j can be requested only while column_open(j) is set and free(j)
-  is at least S.
+  in the cycle (all stages together) and rises by one when the registered
+  ``rd_en[j]`` is high in the cycle, which is the cycle in which the buffer
+  SRAM reads.
+* column_open(j) is set after reset. At the end of a cycle it is set if the
+  new free(j) is at least 32, stays set if it was set and the new free(j) is
+  at least S, and clears otherwise.
+* Column j can be requested in a cycle only while column_open(j) is set,
+  which implies that free(j) is at least S.
+
+A column therefore closes at the end of the first cycle whose grants leave
+fewer than S entries free. The grants of that cycle stand, but no stage
+grants the column in the next cycle or later, until a read brings free(j)
+to 32. The column is open again from the cycle after that read. As an
+example at S = 4, take free(j) = 4 with the column open. One grant in cycle
+c leaves 3 entries, and the next grant to column j comes only after 29
+reads. Two grants in cycle c would leave 2 entries, with the same result.
+At S = 4 at most three stages reach one column in a cycle, so a buffer
+never holds more than 63 cells.
+
+The reopen also bounds the wait of a cell. At S = 4 the stages hold 13 of
+the 16 positions in every cycle. A VOQ with two or more ungranted cells for
+a reopened column, whose input has no other cell waiting, is therefore
+granted within 4 cycles of the reopen, and its credit is on the pins at
+most 4 cycles after the grant. The interface description gives the same
+rule as seen at the ports.
 
 Up to S stages can grant column j in one cycle from the same registered
 count, which is why a stage needs free(j) >= S. That reserves S-1 of the 64
@@ -844,6 +866,10 @@ is promised only within a pair.
    ``axi_registers``       register accesses, SLVERR cases, a read  responses and values as in the
                            and a write of one register together     interface document
    ======================= ======================================== ====================================
+
+In every run the bench also follows the free entries and the column of all
+64 output buffers from the credits and the buffer reads, as the interface
+document places them in time, and fails any grant into a closed column.
 
 Beside the bench, the arbiter is replayed against the model's grants cycle
 by cycle, a unit test covers the reset chains, a four-state simulation
