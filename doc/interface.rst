@@ -159,33 +159,34 @@ Output buffer room
 ------------------
 
 Each group keeps the cells for egress port j in its own output buffer of 64
-entries, and it grants cells for j only while that buffer's column is open.
-The specification gives the rule under *Arbiter*. At S = 4 it shows at the
+entries. A cell takes its entry in the cycle in which an arbiter stage
+matches it, which is 1 to 4 cycles before its credit leaves. The group
+matches cells for j only while that buffer's column is open, by the rule
+that the specification gives under *Arbiter*. At S = 4 it shows at the
 ports as follows.
 
-* The column closes at the end of the first cycle whose grants leave fewer
-  than 4 entries free. The cells granted in that cycle keep their credits,
-  but the group grants no further cell for j until reads bring the buffer
-  back to 32 free entries. A buffer therefore never holds more than 63
-  cells.
+* The column closes at the end of the first cycle whose matches leave fewer
+  than 4 entries free. The cells matched in that cycle keep their entries
+  and get their credits, but the group matches no further cell for j until
+  reads bring the buffer back to 32 free entries. A buffer therefore never
+  holds more than 63 cells.
 * The column is open again from the cycle after the read that frees the
   32nd entry. When one port of the group has two or more cells waiting for
-  j and no other cell waits in the group, one of them is granted within 4
-  cycles of that read, and its credit leaves at most 4 cycles after the
-  grant.
+  j and no other cell waits in the group, one of them is matched within 4
+  cycles of that read, and its credit leaves 1 to 4 cycles after the match.
 
-The grant behind each credit can be found from the pins. Let R be the first
+The match behind each credit can be found from the pins. Let R be the first
 cycle after a core reset in which the group's ``ingN_ready`` is high. A
 credit for destination j on local port K in cycle n comes from the slot that
 entered the first arbiter stage in cycle e = n - 4, whose rotation is
 r = (e - R + 1) mod 16. The cell was at offset o = (j - K - r) mod 16 of
-that slot and was granted in cycle e + floor(o/4). For example, with R = 100,
+that slot and was matched in cycle e + floor(o/4). For example, with R = 100,
 a credit for destination 5 on local port 0 in cycle 120 gives e = 116,
-r = 1 and o = 4, so the cell was granted in cycle 117. A read of buffer j
+r = 1 and o = 4, so the cell was matched in cycle 117. A read of buffer j
 counts in the cycle after ``rd_en[j]`` is high at the partition pins. With
-grants and reads placed in these cycles, the free entries and the column of
-every buffer follow from the pins cycle by cycle, and a grant into a closed
-column is an error.
+matches and reads placed in these cycles, the free entries and the column
+of every buffer follow from the pins cycle by cycle, and a match into a
+closed column is an error.
 
 Cell sent without a credit
 --------------------------
@@ -405,8 +406,8 @@ Where requests meet
    Two arbiter stages, one VOQ         The VOQ is granted no more times than it holds ungranted cells,
                                        and the older stage goes first. No phantom cell or extra credit
                                        can appear.
-   Several stages, one output buffer   A stage grants column j only while its column is open, which needs
-                                       at least S free entries, so the buffer cannot overflow. The grants
+   Several stages, one output buffer   A stage matches column j only while its column is open, which needs
+                                       at least S free entries, so the buffer cannot overflow. The matches
                                        of the cycle that leaves fewer than S free stand, and the column
                                        then stays closed until 32 are free (see Output buffer room).
    Inputs of a group, one output       At most one cell per cycle is written to an output buffer. The

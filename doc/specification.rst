@@ -219,9 +219,9 @@ grants the column in the next cycle or later, until a read brings free(j)
 to 32. The column is open again from the cycle after that read. As an
 example at S = 4, take free(j) = 4 with the column open. One grant in cycle
 c leaves 3 entries, and the next grant to column j comes only after 29
-reads. Two grants in cycle c would leave 2 entries, with the same result.
-At S = 4 at most three stages reach one column in a cycle, so a buffer
-never holds more than 63 cells.
+reads. Two grants in cycle c would leave 2 entries and close the column
+just the same. At S = 4 at most three stages reach one column in a cycle,
+so a buffer never holds more than 63 cells.
 
 The reopen also bounds the wait of a cell. At S = 4 the stages hold 13 of
 the 16 positions in every cycle. A VOQ with two or more ungranted cells for
