@@ -9,8 +9,9 @@ to R12 from the second, which covered the plan after those fixes. R13 and
 R14 were found later by a layout run and by the reference model, and R15 to
 R21 by the first whole sign-off runs of both levels and the project's own
 checks. R22 to R28 come from a reading of release 1.0 and its mutant
-survivors, and R29 to R34 from the review of the PORT_ENABLE change of
-release 1.1. S is
+survivors, R29 to R34 from the review of the PORT_ENABLE change of
+release 1.1, and R35 to R38 from release 1.1's mutant survivors, its hold
+cells and the power work that follows release 1.2. S is
 ``ARB_SLOTS``.
 
 .. table:: Findings
@@ -147,33 +148,45 @@ release 1.1. S is
        buffer holding over 32 cells closes after a read            steps the reads across the reopen
        and a lone cell waits (partition mutants 28 and             threshold.
        34).
-   R28 A column that stays open one cycle past the S      minor    None in the frozen design. A bench     listed survivor, run record
-       threshold takes up to 3 more cells and cannot               would need a cycle-exact model of the  ``mutant_survivors``
-       overflow, so only the timing of credits moves (top          arbiter to see it.
-       mutant 34 survives).
-   R29 With only the register file's reset value changed, serious  The copy resets to 0 too: the ECO      patched bench run ``axi_reset``
-       an AXI reset alone in mid-traffic forces the                edits all 32 registers.
+   R28 A column that stays open one cycle past the S      minor    The cycle in which a column closes and column model in every run, top
+       threshold takes up to 3 more cells and cannot               reopens is specified (interface,       mutant 34 caught by
+       overflow, so only the timing of credits moves (top          Output buffer room), and the bench     egress_backpressure, hotspot and
+       mutant 34 survived release 1.1).                            keeps a column model of every buffer   mixed
+                                                                   from the credits and buffer reads.
+   R29 With only the register file's reset value changed, serious  The copy resets to 0 too, so all 32   bench run ``axi_reset``
+       an AXI reset alone in mid-traffic forces the                registers change.     
        spine's clk-domain copy of PORT_ENABLE to 0xFFFF,
        so every port runs until the reset ends.
-   R30 Firmware written for 1.0 never writes PORT_ENABLE. serious  The integration notes give the write   patched bench run
+   R30 Firmware written for 1.0 never writes PORT_ENABLE. serious  The integration notes give the write   bench run
        The links use up their credits and traffic stops            and when it acts.                      ``port_enable`` (paused start,
        for good.                                                                                          counters)
-   R31 ``axi_rst_n`` falls after the handshake of a       minor    Outcome stated in the interface        patched bench run ``axi_reset``,
+   R31 ``axi_rst_n`` falls after the handshake of a       minor    Outcome stated in the interface        bench run ``axi_reset``,
        PORT_ENABLE write. The write can act inside the             (requests that meet).                  three cut-off points
        block while the master sees no response, so ports
        may run for up to 8 cycles before the reset pauses
        them.
-   R32 The first read of PORT_ENABLE after power-up comes minor    None needed: the AXI output gate opens power-up read in every patched
+   R32 The first read of PORT_ENABLE after power-up comes minor    None needed: the AXI output gate opens power-up read in every
        before the AXI registers have seen many clock               only after the synchronous reset has   run, ``axi_reset``
        edges and must still return 0.                              acted.
-   R33 A cell arrives at a port in the cycle in which its minor    Grant cycle free, order kept           patched ``port_enable``,
+   R33 A cell arrives at a port in the cycle in which its minor    Grant cycle free, order kept           ``port_enable``,
        PORT_ENABLE bit is set.                                     (interface).                           arrivals 0 to 3 cycles after the
                                                                                                           write
-   R34 The partition's own copy of its port enables       minor    None: no cell can reach the arbiter in patched ``core_reset`` (port 14
+   R34 The partition's own copy of its port enables       minor    None: no cell can reach the arbiter in ``core_reset`` (port 14
        resets to 0xF on a core reset, so a port looks              that cycle, as a VOQ write takes two.  paused across the reset)
        enabled for one cycle after the reset.
+   R35 The bench asks both clock pins of every SRAM to    serious  The SRAM clocking is specified: one    SRAM clock check in every run,
+       rise in every cycle. Power work that gates them by          rise while clk is high in each cycle   fault entries
+       their enables, worth about 260 mW of the core's             that accesses that side, at most one   sram_clock_low_phase and
+       580 mW, would fail a bench that is locked from              otherwise, none while clk is low. The  sram_clock_dropped, gated case
+       release 1.2 on.                                             models publish their enables, which    passing
+                                                                   the bench samples at clk.
+   R36 Release 1.1's top holds 1,891 hold cells (3.52%),  minor    None in the flow. With no endpoint     make hold-paths-xbar_core, run
+       1,034 of them in front of egress data outputs that          under its 5 ps margin the route        record hold_cells_top
+       met hold by 9.9 ps at FF on global routes.                  stage's hold repair pads narrow
+                                                                   endpoints, and the flow keeps the
+                                                                   margin. The rebuilt top has 596.
    === ================================================== ======== ====================================== ================================
 
-Each finding has a fix, except R14, which asks for none, and R28, whose
-mutant stays listed. The figures in R5 and R6 rest on the typical-only
+Each finding has a fix, except R14, which asks for none, and R36, which
+the flow leaves as it is. The figures in R5 and R6 rest on the typical-only
 SRAM view and are estimates until the clock-tree run measures them.
