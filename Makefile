@@ -18,6 +18,7 @@ include flow/checks.mk
 include tests/spine/spine.mk
 include eco/eco.mk
 include flow/eco.mk
+include formal/formal.mk
 
 # Reference model
 .PHONY: model test-model
