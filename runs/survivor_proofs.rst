@@ -94,6 +94,12 @@ script (``make formal-demo``), and each failed:
     [../build/formal/spine_read_window_demo] summary:   failed assertion spine_read_window.gen_egress[15].u_midline_in_window._witness_.check_assert_primitives_v_22_5 at primitives.v:22.9-22.23 step 5
     [../build/formal/spine_read_window_demo] DONE (FAIL, rc=2)
 
+Two more runs show that the conditions in the argument are needed. Without the assumed reset length
+the ingress miter fails at step 5 (``u_same_state``), because a one-edge reset during a grant to
+VOQ 8 leaves ``request_dest_q`` at 8 with ``request_valid_q`` low. Comparing ``rd_data_q`` in every
+cycle instead of inside the read window makes the slice miter fail at step 1
+(``u_same_read_data``). Both runs used edited copies of the harness outside the repository.
+
 A time-out also fails the target. With ``FORMAL_TIMEOUT=2`` the slice proof gave::
 
     FORMAL FAIL: slice_read_valid slice3
