@@ -1,11 +1,12 @@
-# Proofs of the mutants that no testbench run catches (formal/README.rst)
+# Proofs of the mutants that no testbench run catches
 
 FORMAL_OUT := build/formal
 FORMAL_GEN := $(FORMAL_OUT)/gen
 FORMAL_TIMEOUT ?= 600
 PYTHON ?= python3
 
-# Proof file and task of each proof. spine_copies runs outside CI, since it takes about half an hour.
+# Proof file and task of each proof. spine_copies runs outside CI, since its base case alone takes
+# more than 15 minutes.
 FORMAL_PROOFS := reset_chain.proof arbiter_idle_grant.proof ingress_request_valid.proof \
 	slice_read_valid.slice3 slice_read_valid.slice5 spine_read_window.proof
 FORMAL_DEMOS := reset_chain.demo arbiter_idle_grant.demo ingress_request_valid.demo \
