@@ -112,7 +112,9 @@ The first ingress miter compared both copies' whole SRAM arrays. Its base case t
 its induction did not finish in 15, so both copies now share one SRAM model and the miter checks
 their SRAM pins instead. The two-spine form of the spine proof (``spine_copies.sby``) closed its
 induction in under 7 minutes, but its base case did not finish in 15 minutes, so the observer form
-runs in CI and the two-spine form stays outside it.
+runs in CI and the two-spine form stays outside it. A later run of the two-spine form with a
+45-minute limit passed induction in 4.5 minutes and reached step 12 of 14 of the base case, with no
+counterexample, before the limit ended it (exit 124), so that form is undecided and counts as failed.
 
 The proofs cover functional mode from a start at a core reset. Scan mode and the cycles before the
 first core reset after power-up are outside them, for the reasons given in *Proofs of mutants that
