@@ -16,6 +16,7 @@ include flow/flow.mk
 -include flow/xbar_core.mk
 include flow/checks.mk
 include tests/spine/spine.mk
+include formal/formal.mk
 
 # Reference model
 .PHONY: model test-model
