@@ -48,7 +48,7 @@ early-xbar_core: synth-xbar_core
 # Continuous integration
 CI_STEPS := test-model arbiter-replay test-spine mutants-xbar_core bench-xbar_group \
 	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-place-xbar_group early-xbar_group \
-	synth-xbar_core early-xbar_core
+	synth-xbar_core early-xbar_core +formal
 
 .PHONY: ci
 ci:

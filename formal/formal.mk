@@ -26,9 +26,9 @@ formal-demo: $(addprefix formal-run-,$(FORMAL_DEMOS))
 # Models and mutants, derived from the sources at every run
 formal-sources:
 	$(PYTHON) formal/derive.py tb/models/fakeregfile_64x64.sv --module fakeregfile_64x64 \
-		--drop-from "// Reads and clock edges for the testbench" --out $(FORMAL_GEN)/fakeregfile_64x64.sv
+		--drop-from "// Enables and clock edges for the testbench" --out $(FORMAL_GEN)/fakeregfile_64x64.sv
 	$(PYTHON) formal/derive.py tb/models/fakeregfile_128x64.sv --module fakeregfile_128x64 \
-		--drop-from "// Read enable and clock edges for the testbench" --out $(FORMAL_GEN)/fakeregfile_128x64.sv
+		--drop-from "// Enables and clock edges for the testbench" --out $(FORMAL_GEN)/fakeregfile_128x64.sv
 	$(PYTHON) formal/derive.py rtl/xbar_ingress.sv --module xbar_ingress --rename xbar_ingress_mutant \
 		--at "voq_read[d] = request_valid_q" --replace "request_valid_q &&" "(d == 8 ? 1'b1 : request_valid_q) &&" \
 		--out $(FORMAL_GEN)/xbar_ingress_mutant.sv
