@@ -185,6 +185,15 @@ cells and the power work that follows release 1.2. S is
        met hold by 9.9 ps at FF on global routes.                  stage's hold repair pads narrow
                                                                    endpoints, and the flow keeps the
                                                                    margin. The rebuilt top has 596.
+   R37 Partition mutants 6 and 103 hold read_valid_q of   minor    None in the design. A miter of the     make formal (slice_read_valid,
+       an output buffer slice at 1, so its read-data               slice and its mutant, with the spine's spine_read_window), in CI
+       register loads in every cycle. No run sees it, and          read window proved on its own, shows
+       the argument that no port changes had no proof.             that no port changes in func.
+   R38 Top mutant 93 holds request_valid_q at 1 in        minor    None in the design. A miter of the     make formal
+       voq_read[8] of one ingress port. No run sees it,            ingress unit shows every output equal, (ingress_request_valid,
+       and the argument that no port changes had no                given that the arbiter grants nothing  arbiter_idle_grant,
+       proof.                                                      when idle and a core reset lasts two   reset_chain), in CI
+                                                                   edges, both proved.
    === ================================================== ======== ====================================== ================================
 
 Each finding has a fix, except R14, which asks for none, and R36, which
