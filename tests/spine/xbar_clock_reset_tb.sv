@@ -212,7 +212,7 @@ module xbar_clock_reset_tb;
         @(negedge axi_clk);
         axi_arvalid = 1'b0;
         axi_rready = 1'b1;
-        if (axi_rvalid !== 1'b1 || axi_rdata !== 32'h0000_FFFF) begin
+        if (axi_rvalid !== 1'b1 || axi_rdata !== 32'h0000_0000) begin
             fail($sformatf("first read %s", when));
         end
         @(negedge axi_clk);
@@ -249,7 +249,7 @@ module xbar_clock_reset_tb;
         end
         $display("%s: hold released in cycle %0d, AXI reset in cycle %0d", when, hold_release_cycle, axi_release_cycle);
         first_access(when);
-        expect_port_enable(32'h0000_FFFF, when);
+        expect_port_enable(32'h0000_0000, when);
     endtask
 
     initial begin

@@ -251,7 +251,7 @@ module xbar_regfile_tb;
         end
 
         // reset values and counters
-        read(12'h000, 32'h0000FFFF, OKAY);
+        read(12'h000, 32'h00000000, OKAY);
         for (int port = 0; port < 16; port++) begin
             read(12'h100 + 12'(4 * port), ing_cells[port], OKAY);
             read(12'h200 + 12'(4 * port), egr_cells[port], OKAY);
@@ -380,7 +380,7 @@ module xbar_regfile_tb;
         if (axi_rvalid || axi_bvalid) begin
             fail("response left after reset");
         end
-        read(12'h000, 32'h0000_FFFF, OKAY);
+        read(12'h000, 32'h0000_0000, OKAY);
 
         if (errors == 0) begin
             $display("cycles %0d", cycle);

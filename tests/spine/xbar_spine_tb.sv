@@ -282,7 +282,7 @@ module xbar_spine_tb;
         // reset, with the AXI domain still in reset: enables at their reset value
         wait_idle(4);
         reset_done = 1'b1;
-        if (port_enable !== 16'hFFFF || rd_en !== '0 || egress_valid !== '0) begin
+        if (port_enable !== 16'h0000 || rd_en !== '0 || egress_valid !== '0) begin
             fail("outputs in reset");
         end
         check_counters("in reset");
@@ -369,7 +369,7 @@ module xbar_spine_tb;
         end
         axi_sync_rst_n = 1'b0;
         wait_idle(2);
-        if (port_enable !== 16'hFFFF) begin
+        if (port_enable !== 16'h0000) begin
             fail("port enables not at the reset value in an AXI reset");
         end
         axi_sync_rst_n = 1'b1;
