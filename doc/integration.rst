@@ -62,7 +62,7 @@ Clocks
 The core clock enters at ``clk`` on the south edge and runs at 1.0 GHz in
 ``func`` and at 100 MHz in ``shift``. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
-49 ps earlier. On the release layout the flops land at about 538 to 543 ps
+49 ps earlier. On the release layout the flops land at about 544 to 555 ps
 on average, inside the 495 to 595 ps window in which the link layers'
 clocks, balanced to 550 ps, meet the port registers.
 
@@ -71,18 +71,18 @@ clocks, balanced to 550 ps, meet the port registers.
    ========================================= ============== ==============
    Sinks                                     SS             FF
    ========================================= ============== ==============
-   spine flops (mean)                        539.2          296.1
-   spine flops                               529.2 to 549.7 286.9 to 305.1
-   egress port registers                     530.2 to 549.2 288.1 to 305.1
-   partition clock pins                      349.1 to 354.3 185.8 to 190.9
-   AXI registers                             545.2 to 548.9 271.6 to 275.2
+   spine flops (mean)                        547.8          302.7
+   spine flops                               537.1 to 561.8 291.1 to 314.4
+   egress port registers                     537.1 to 561.0 293.4 to 313.1
+   partition clock pins                      354.9 to 364.7 186.5 to 196.1
+   AXI registers                             553.9 to 557.3 275.1 to 278.6
    ========================================= ============== ==============
 
 A partition's ``clk`` pin is half-way up its spine edge. The partition's
 own tree adds about 187 ps on average at SS behind the top's buffers
-(181.9 ps with no slew on the pin), so the mean of its flops lands at 538 to
-543 ps in the four copies, and every flop and SRAM clock pin between 486 and
-552 ps. The *Kassel-XBAR clock report* shows every group of
+(181.9 ps with no slew on the pin), so the mean of its flops lands at 543.6
+to 555.1 ps in the four copies, and every flop and SRAM clock pin between
+491.4 and 564.1 ps. The *Kassel-XBAR clock report* shows every group of
 sinks in each copy, and the *xbar_group budgets* page gives the arrival that
 the top must keep at the partition's pin.
 
@@ -167,7 +167,7 @@ x 144.180 um each, with the spine of about 60 um between the west and east
 pairs. The east pair is the west pair mirrored about the vertical axis, so
 each copy has its ingress pins on the block's outer edge.
 
-.. table:: Placement of the partitions (DEF of bc3cfed)
+.. table:: Placement of the partitions (DEF of the release 1.2 top)
 
    ========== ========== ==================== =========== =======================
    Instance   Ports      Origin (um)          Orientation Corner
@@ -200,7 +200,7 @@ is static in either mode.
    ======================= ========================== =========================== ==================
    ``u_group``\ g, chain k bit 4g+k                   1011, 1012, 1011, 1012 for  partition, 8253a4e
                                                       k = 0 to 3, in each copy
-   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, bc3cfed
+   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, release 1.2
    ======================= ========================== =========================== ==================
 
 A whole load takes 1,045 shift cycles, 10.45 us at 100 MHz. The flops of

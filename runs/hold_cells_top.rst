@@ -75,5 +75,6 @@ What was not fixed
 The tree is not at fault by the specification's rules, and the flow was left as it is. The
 padding can come back on a later layout whose hold repair finds no endpoint under the margin.
 The repair's way to turn it off is a margin just under 0, which would also give up the 5 ps that
-the flow keeps on global routes, so we kept the margin and track the count instead. Release 1.2's
-figures are in *Release 1.2*.
+the flow keeps on global routes, so we kept the margin and track the count instead. The release 1.2 top is
+this rebuilt top, made again by the *Release 1.2 run* with the same DEF, and
+the shares check counts 589 hold cells there (1.20%).

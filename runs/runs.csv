@@ -23,3 +23,9 @@ eco_port_enable,xbar_core,7a4b9eb,routed,53.9,0.0,7.9,none,0,3251.8,"34 cells ad
 release_1_1,xbar_group,717c3ba,routed,66.8,0.0,9.7,none,0,2949.0,"make signoff from a clean checkout: SIGNOFF PASS, release bars PASS"
 release_1_1,xbar_core,717c3ba,routed,54.0,0.0,7.9,none,0,3248.9,"base top: SIGNOFF PASS, release bars PASS"
 release_1_1,xbar_core_eco,717c3ba,routed,53.9,0.0,7.9,none,0,3251.8,"ECO'd top: SIGNOFF PASS; own checks (at e98cde6), scan shift and four-state run pass"
+bench_power_ready,xbar_group,34c8ac2,bench,,,,,,,"SRAM clock check by access: passes with SRAM clocks gated by enables, faults low-phase and dropped edge caught; mutants 29/30, 19/20"
+credit_return_timing,xbar_core,dcc6135,bench,,,,,,,"column model of every output buffer: top mutant 34 caught, top mutants 30/30, 19/20"
+survivor_proofs,xbar_group,ac34098,formal,,,,,,,"k-induction proofs: partition mutants 6 and 103 and top mutant 93 change no port in func"
+hold_cells_top,xbar_core,0b94d3b,routed,46.6,0.0,7.2,none,0,3137.0,"596 hold cells (1.22%), none at egress data outputs; release 1.1 had 1,891 (1,034 there)"
+release_1_2,xbar_group,e2ac4eb,routed,66.8,0.0,9.7,none,0,2949.0,"make signoff from a clean checkout: SIGNOFF PASS, release bars PASS; DEF equal to 8253a4e"
+release_1_2,xbar_core,e2ac4eb,routed,46.6,0.0,7.2,none,0,3137.0,"top built from the RTL with PORT_ENABLE reset 0: SIGNOFF PASS; own checks, scan shift and four-state run pass"

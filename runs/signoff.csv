@@ -1,42 +1,25 @@
 name,figure,value
-xbar_core,bench_cycles,5372
+xbar_core,bench_cycles,5454
 xbar_core,bench_latency_cycles,15
 xbar_core,bench_latency_min_cycles,12
-xbar_core,bench_throughput,0.991
-xbar_core,cell_area_um2,3248.88
+xbar_core,bench_throughput,0.99
+xbar_core,cell_area_um2,3137.02
 xbar_core,core_area_um2,89588.3
 xbar_core,die_area_um2,91237
 xbar_core,excepted_endpoints,3862
 xbar_core,exceptions,7
-xbar_core,hold_slack_ns,0.007878
+xbar_core,hold_slack_ns,0.007156
 xbar_core,max_delays_ns,7.7
 xbar_core,period_ns,1
-xbar_core,power_mw,580.037
-xbar_core,setup_slack_ns,0.053968
-xbar_core,synth_cells,16912
+xbar_core,power_mw,579.419
+xbar_core,setup_slack_ns,0.04663
+xbar_core,synth_cells,16928
 xbar_core,timed_endpoints,25798
-xbar_core,wire_length_um,406405
-xbar_core_eco,bench_cycles,5454
-xbar_core_eco,bench_latency_cycles,15
-xbar_core_eco,bench_latency_min_cycles,12
-xbar_core_eco,bench_throughput,0.99
-xbar_core_eco,cell_area_um2,3251.82
-xbar_core_eco,core_area_um2,89588.3
-xbar_core_eco,die_area_um2,91237
-xbar_core_eco,excepted_endpoints,3862
-xbar_core_eco,exceptions,7
-xbar_core_eco,hold_slack_ns,0.007878
-xbar_core_eco,max_delays_ns,7.7
-xbar_core_eco,period_ns,1
-xbar_core_eco,power_mw,579.914
-xbar_core_eco,setup_slack_ns,0.053915
-xbar_core_eco,synth_cells,16928
-xbar_core_eco,timed_endpoints,25798
-xbar_core_eco,wire_length_um,406572
-xbar_group,bench_cycles,5372
+xbar_core,wire_length_um,404367
+xbar_group,bench_cycles,5454
 xbar_group,bench_latency_cycles,15
 xbar_group,bench_latency_min_cycles,12
-xbar_group,bench_throughput,0.991
+xbar_group,bench_throughput,0.99
 xbar_group,cell_area_um2,2948.99
 xbar_group,core_area_um2,16749.3
 xbar_group,die_area_um2,17315.4
@@ -44,7 +27,7 @@ xbar_group,excepted_endpoints,0
 xbar_group,exceptions,3
 xbar_group,hold_slack_ns,0.009704
 xbar_group,period_ns,1
-xbar_group,power_mw,141.703
+xbar_group,power_mw,141.633
 xbar_group,setup_slack_ns,0.066798
 xbar_group,synth_cells,15595
 xbar_group,timed_endpoints,25574

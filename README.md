@@ -14,87 +14,110 @@ review.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
-Release 1.1 is signed off at every level. One `make signoff` from a clean
-checkout of commit 717c3ba (the Release 1.1 run) rebuilt the partition, the
-base top and the top's PORT_ENABLE ECO to GDS and gave SIGNOFF PASS for
-`xbar_group`, `xbar_core` and `xbar_core_eco`. Its own-checks step found no
-layout to read, because it looked for the ECO'd top's earlier stages;
-e98cde6 points it at the ECO's final stage, and on the same build every
-check of the project's own then passed on the ECO'd top, which is the top
-that `make handoff` hands over. The release bars (`signoff run signoff/NAME.toml --release`)
-then passed on all three. The figures below come from that run unless a row
-says otherwise.
+Release 1.2 is signed off at both levels. One `make signoff` from a clean
+checkout of commit e2ac4eb (the Release 1.2 run) rebuilt the partition and
+the top from the RTL to GDS and gave SIGNOFF PASS for `xbar_group` and
+`xbar_core`, and every check of the project's own passed. The release bars
+(`signoff run signoff/NAME.toml --release`) then passed on both. The figures
+below come from that run unless a row says otherwise.
 
 ## Targets and measured results
 
 | target | limit | measured |
 |---|---|---|
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.991, 0.990 on the ECO's bench (bench run `workload`) |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 (bench run `workload`) |
 | latency without contention | at most 16 cycles | 15, 12 at best (bench run `latency`) |
-| setup at SS, partition / top after the ECO, sign-off | met | +66.8 ps / +53.9 ps |
-| hold at FF, partition / top after the ECO, sign-off, both modes | met | +9.7 ps / +7.9 ps |
-| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +53.4 ps at SS, hold +7.9 ps at FF, on sign-off's SPEF of both levels |
-| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 485.7 to 552.0 ps, AXI 534.4 to 544.1 ps |
-| block mean insertion (the tree's aim) | 545 ps | 540.5 ps over every register, 539.9 ps over the spine's |
-| port registers | 495 to 595 ps | 530.3 to 549.9 ps |
-| skew within a partition / across the block | 80 ps / 100 ps | 61.2 ps / 66.3 ps |
-| interface pairs (design review R6) | at most 20 ps | 12.4 ps |
+| setup at SS, partition / top, sign-off | met | +66.8 ps / +46.6 ps |
+| hold at FF, partition / top, sign-off, both modes | met | +9.7 ps / +7.2 ps |
+| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +46.0 ps at SS, hold +9.2 ps at FF, on sign-off's SPEF of both levels |
+| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 491.4 to 564.1 ps, AXI 548.6 to 553.0 ps |
+| block mean insertion (the tree's aim) | 545 ps | 549.2 ps over every register, 547.8 ps over the spine's |
+| port registers | 495 to 595 ps | 536.9 to 561.8 ps |
+| skew within a partition / across the block | 80 ps / 100 ps | 61.2 ps / 72.7 ps |
+| interface pairs (design review R6) | at most 20 ps | 15.0 ps |
 | ingress input and credit output delay | 400 ps | met at the top, partition budgets 446/456 ps with the top's derates |
-| hold buffers | under 10% of cell area | 5.63% partition, 3.50% top, 5.17% block |
-| SLVT | at most 35% of cells | 0.05% of the block (55 clock delay cells, 0.23% of the top) |
+| hold buffers | under 10% of cell area | 5.63% partition, 1.20% top, 4.70% block |
+| SLVT | at most 35% of cells | 0.05% of the block (50 clock delay cells, 0.22% of the top) |
 | partition outline | about 1.2 tall to 1 wide, 47% | 120.096 x 144.180 um (1.20), 47.4% |
 | channels between partitions | at most 10 um | 2.70 um |
-| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.671 / 1.543 / 2.214%, VSS 0.625 / 1.934 / 2.559% |
+| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.671 / 1.542 / 2.213%, VSS 0.625 / 1.933 / 2.558% |
 | partition cells | about 21,000 | 15,595 synthesized, 21,426 placed with taps and hold cells |
-| top cells | about 15,000 | 16,912 synthesized (16,928 with the ECO), 24,041 placed after the ECO |
-| ECO of the top | 34 cells added, none removed, resized or moved, 67 nets rerouted | 34 added, none removed, resized or moved, 67 rerouted; ports, pins, pin order, outline, clock tree and placement unchanged |
-| coverage, mutants killed | 90% lines and branches | 100% and 100%; 29 of 30 and 19 of 20 in each draw (partition, top, ECO'd top) |
+| top cells | about 15,000 | 16,928 synthesized, 22,293 placed |
+| coverage, mutants killed | 90% lines and branches | 100% and 100%; partition 29 of 30 and 19 of 20, top 30 of 30 and 19 of 20 |
 
-Timing and IR figures rest on the typical-only SRAM view with a 10% derate,
-and IR counts each SRAM with its Liberty power and the specification's
-allowance, so they are estimates. The run record *Release 1.1 run* in
-`runs/` holds the verdict lines, the own checks and the hand-off checksums;
-`runs/runs.csv` lists every run.
+Timing, IR and power figures rest on the typical-only SRAM view with a 10%
+derate, and IR and power count each SRAM with its Liberty power and the
+specification's allowance, so they are estimates. The run record *Release
+1.2 run* in `runs/` holds the verdict lines, the own checks and the
+hand-off checksums; `runs/runs.csv` lists every run.
 
-## What changed since release 1.0
+## Power
 
-- `PORT_ENABLE` resets to 0, so every port comes up paused and firmware
-  starts each port once its link is up (*Kassel-XBAR integration notes*,
-  Port enables). The change is an ECO on the routed top: a patch in `eco/`
-  that make applies to a copy of the sources, a scripted stage in
-  `flow/eco/`, and a sign-off configuration of its own,
-  `signoff/xbar_core_eco.toml`, that freezes the base's ports, pins,
-  outline, clock tree and placement. The partition is not touched.
-- The top's clock tree aims at 545 ps without the old 20 ps allowance, and
-  its ECO stage centres the routed block on the target through the trunk.
-  The block mean moved from 574 to 540.5 ps (run record *Clock centring
-  on the routed top*).
-- Flat timing and the clock report read sign-off's SPEF of both levels, the
-  files that the hand-off carries.
-- The testbench checks the SRAM clock pins, every output buffer read, the
-  arbiter's column hysteresis and a cell sent without a credit, which
-  catches five of the seven mutants that survived in the partition's draw
-  (run record *Mutant survivors of release 1.0*).
+Sign-off's power on the uniform full-load `workload` run at the typical
+corner, split by `scripts/power_breakdown.py` (*Kassel-XBAR power baseline*,
+`doc/power_baseline.rst`, from the Release 1.2 run):
+
+| group | partition (mW) | core (mW) |
+|---|---|---|
+| SRAM clock pins, VOQ write and read | 21.5 | 86.1 |
+| SRAM clock pins, output buffer write and read | 86.1 | 344.3 |
+| SRAM data pins and leakage | 3.9 | 15.5 |
+| SRAM allowance of the specification | 22.0 | 88.0 |
+| clock tree and clock gates | 2.6 | 12.5 |
+| registers | 3.7 | 20.3 |
+| data path, hold cells and the rest | 1.9 | 12.7 |
+| all | 141.6 | 579.4 |
+
+Every SRAM clock pin rises in every cycle, while each output buffer is
+accessed in only one cycle in four at full load. Gating those clocks by
+their enables is worth an estimated 258 mW of the core's 579 mW; the
+specification's Power section lists the levers, their costs and the rules
+that any new clock gate must keep.
+
+## What changed since release 1.1
+
+- `PORT_ENABLE` resets to 0 in the sources, and the top is built from its
+  RTL through the whole flow. Release 1.1 made the change as an ECO on the
+  routed top; its patches, configuration and ECO stage have left main.
+  Release 1.1 is made again from its release commit:
+  `git checkout 94d015f && make signoff` (the ECO'd top is then in
+  `build/xbar_core_eco/`, signed off by `signoff/xbar_core_eco.toml`). The
+  partition's sources did not change, and its DEF, netlist, LEF and
+  Liberty views are those of release 1.1 byte for byte.
+- The testbench is ready for power work, after which it is locked. An SRAM
+  clock pin must rise once while `clk` is high in every cycle that accesses
+  its side, at most once otherwise and never while `clk` is low, so SRAM
+  clocks gated by their enables pass (run record *Testbench ready for gated
+  SRAM clocks*). Two sign-off fault entries show the check failing. A
+  column model of every output buffer checks when each arbiter column
+  closes and reopens, which catches the top's former survivor 34.
+- Proofs in `formal/` (`make formal`, in CI) show that the argued survivors
+  (partition mutants 6 and 103, top mutant 93) change no port in functional
+  mode.
+- The power baseline: `make power-baseline` splits both levels' sign-off
+  power by group.
+- Release 1.1's top held 1,891 hold cells (3.52%), most of them padding that
+  the route stage's hold repair adds when no endpoint is under its margin.
+  The rebuilt top holds 596 (1.22% by the flow, 1.20% by the shares check),
+  none at the egress data outputs (run record *Hold cells of the top*).
 
 ## Status
 
 Nothing is listed in `signoff/pending`. Known weaknesses, none of which
 fails a check:
 
-- Mutants that survive the sign-off draws: in the partition's draw
-  `read_valid_q` of two output buffer slices held at 1, and in the top's
-  draw `request_valid_q` held at 1 inside `voq_read[8]` of
-  `u_group2.u_ingress2`. Both are argued to change no port, by reasoning in
-  the testbench notes that no proof backs. An arbiter column's
-  `open_change[2]` held at 1 (top's draw) changes only when credits return,
-  which the bench cannot see without a cycle-exact arbiter model.
+- The sign-off command still counts partition mutants 6 and 103 and top
+  mutant 93 as survivors, since it does not read the proofs. The proofs
+  hold in functional mode from a core reset on, and the spine's read window
+  is proved by an observer written from the spine's RTL.
 - The top grid meets its 2.0% share by 0.07% on VSS, under sign-off's model
   that draws each partition's whole power at its centre column.
-- Sign-off's `lock` check looks for a locked limits file named after each
-  configuration, so for `xbar_core_eco` it only compares the locked files.
-  That configuration includes the top's locked limits, as the file shows.
-- The base top's own views and the top's old hand-off are not handed over:
-  `make handoff` gives the ECO'd top only.
+- The route stage's hold repair pads narrow endpoints whenever none is
+  under its margin, so the top's hold-cell count can rise again on a later
+  layout. The flow keeps its 5 ps margin rather than turn that off.
+- The budgets and clock report name both layouts 13ffc68, the last commit
+  that changed a source of either level; the partition's DEF is that of
+  8253a4e and the top was built from the sources of 0b94d3b.
 
 ## Running
 
@@ -107,15 +130,14 @@ against the model, the spine's unit benches, the testbench with coverage and
 mutants at the top level and where the partition stands in it, synthesis, placement and the
 floorplan and scan check of the partition, equivalence of the placed netlist to
 the RTL, and the early sign-off checks of both levels. Beside these it runs the
-ECO's patched testbench (`make bench-xbar_core_eco`). It ends with a line
-`N passed, N failed`.
+proofs in `formal/` (`make formal`). It ends with a line `N passed, N failed`.
 
-`make signoff` rebuilds the partition, the base top and the top's ECO to GDS,
-runs the whole sign-off command on each of the three configurations in
-`signoff/`, and then the project's own checks on the ECO'd top
-(`make own-checks-eco`: flat timing, clock report, shares, outline, IR split;
-`make scan-shift-xbar_group`, `make scan-shift-eco`, `make xstate-eco`).
-`make eco-sources` writes the patched copy of the sources to `build/eco/src/`.
+`make signoff` rebuilds the partition and the top to GDS, runs the whole
+sign-off command on both configurations in `signoff/`, then the project's
+own checks (`make own-checks`: flat timing, clock report, shares, outline,
+IR split; `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
+`make xstate`) and the power breakdown (`make power-baseline`).
+`make hold-paths-xbar_core` sorts the top's hold cells by endpoint.
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL`, `make views-xbar_group`,
 `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, budgets and clock report in
@@ -132,8 +154,10 @@ only SIGNOFF PASS counts as signed off. Synthesis, placement and routing,
 simulation and equivalence checking are run through the files in `tools/`,
 whose `README.rst` names the tools, their versions and the step each one runs.
 The flow scripts in `flow/` are plain OpenROAD commands. KLayout and OpenROAD
-draw the pictures, Verilator runs the testbench under the sign-off command, and
-the ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`.
+draw the pictures, Verilator runs the testbench under the sign-off command,
+SymbiYosys with Yices runs the proofs in `formal/`, KLayout's Python module
+compares GDS files (`scripts/gds_compare.py`), and the ASAP7 platform of
+OpenROAD-flow-scripts is read from `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -143,12 +167,12 @@ the ASAP7 platform of OpenROAD-flow-scripts is read from `$FLOW_HOME`.
 | `tb/` | top-level testbench, memory models, models of the kit cells the RTL uses |
 | `model/` | Python reference model of the cell path |
 | `constraints/` | SDC per level and mode |
-| `flow/` | layout scripts per level and stage, the top's ECO stage in `flow/eco/` |
-| `eco/` | RTL and testbench patches of the ECO, applied to a copy of the sources |
+| `flow/` | layout scripts per level and stage, and the layout checks in `flow/checks/` |
+| `formal/` | proofs that the argued mutant survivors change no port |
 | `tools/` | tool recipes, synthesis script, equivalence job |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `designs/` | design files of both levels for the sign-off command |
-| `doc/` | specification, interface, integration notes, budgets, clock report, design review |
+| `doc/` | specification, interface, integration notes, budgets, clock report, power baseline, design review |
 | `runs/` | run table and records |
-| `tests/` | unit benches, test inputs (`tests/cases/`) |
+| `tests/` | unit benches, test inputs (`tests/cases/`), sign-off fault patches (`tests/faults/`) |
