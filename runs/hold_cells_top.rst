@@ -78,3 +78,7 @@ The repair's way to turn it off is a margin just under 0, which would also give 
 the flow keeps on global routes, so we kept the margin and track the count instead. The release 1.2 top is
 this rebuilt top, made again by the *Release 1.2 run* with the same DEF, and
 the shares check counts 589 hold cells there (1.20%).
+
+The rebuilt top, as the release 1.2 run made it again:
+
+.. image:: images/xbar_core_final_1_2.png
