@@ -322,7 +322,7 @@ The wrappers expose one write port and one read port on a single clock. Read
 data appears in the cycle after the read address is presented. If a read and
 a write hit one address at the same edge, the read returns the old word, a
 case the design avoids. ``wmask_in`` is tied to all ones inside the wrapper,
-and ``rclk`` and ``wclk`` both take the core clock (see SRAM clocking). The pins sit on M4 along
+and ``rclk`` and ``wclk`` each take the core clock through a clock gate of their own (see SRAM clocking). The pins sit on M4 along
 one long side. The macros block M1 to M4, and M5 and M6 route across them.
 
 The kit provides only a typical Liberty view of these macros and no usable
@@ -344,20 +344,17 @@ them.
 SRAM clocking
 -------------
 
-In the present design both clock pins of every SRAM take the core clock
-without a gate, so each pin rises in every cycle. The typical Liberty view
-charges 1.345 pJ for each transition of an SRAM clock pin, whatever the
-enables do. One pin therefore costs 2.69 mW at 1.0 GHz, and the 40 pins of a
-partition cost 107.6 mW of the 141.7 mW that sign-off gives for the
-partition on the workload. Both figures rest on the typical view and are
-estimates. The SRAM clocks are the largest power lever in the block.
+Every SRAM clock pin has a clock gate of its own, inside the SRAM wrapper,
+which passes the core clock only in the cycles that access that side. The
+typical Liberty view charges 1.345 pJ for each transition of an SRAM clock
+pin, whatever the enables do, so a free-running pin costs 2.69 mW at
+1.0 GHz. Up to release 1.2 all 40 pins of a partition ran freely and cost
+107.6 mW of its 141.6 mW on the workload. Both figures rest on the typical
+view and are estimates.
 
-Power work may gate each clock pin by the enable of its own side (``wclk``
-by the write enable, ``rclk`` by the read enable) through the clock-gate
-wrapper, or leave it running. A side is accessed at a rising edge of
-``clk`` when its enable pin (``wen_in`` or ``ren_in``) is 1 at that edge. A
-cycle runs from one rising edge of ``clk`` to the next. For each pin, in
-simulation without delays:
+A side is accessed at a rising edge of ``clk`` when its enable pin
+(``wen_in`` or ``ren_in``) is 1 at that edge. A cycle runs from one rising
+edge of ``clk`` to the next. For each pin, in simulation without delays:
 
 * in a cycle whose rising edge accesses its side, the pin rises exactly
   once, while ``clk`` is high,
@@ -366,24 +363,46 @@ simulation without delays:
 
 An enable that is unknown at a rising edge of ``clk`` is an error from the
 eighth cycle of the power-up reset on. The testbench checks exactly these
-rules on all 160 clock pins in every run. The last rule matters because a write clock that rises in the low
-phase writes the next edge's address and data half a cycle early. That
-changes no port, so only the SRAM clock check of the testbench sees it
-(design review R25). Every other check of the testbench judges a read or a
-write by the enable at the edge of ``clk``, never by the pin's own edge.
+rules on all 160 clock pins in every run. The last rule matters because a
+write clock that rises in the low phase writes the next edge's address and
+data half a cycle early. That changes no port, so only the SRAM clock check
+of the testbench sees it (design review R25). Every other check of the
+testbench judges a read or a write by the enable at the edge of ``clk``,
+never by the pin's own edge.
+
+Each gate is enabled by the very signal that its macro samples at the same
+edge, so the pin rises exactly in the access cycles and the rules above
+hold by construction.
+
+.. table:: SRAM clock gates of a partition
+
+   ================= ===== ======================== =========================== =================
+   Pin               Count Enable                   Source of the enable        Accesses per cycle
+                                                                                (workload)
+   ================= ===== ======================== =========================== =================
+   VOQ ``wclk``      4     ``write_enable``         ``input_valid``: port       0.999
+                                                    registers and VOQ counts
+                                                    of the previous edge
+   VOQ ``rclk``      4     ``read_enable``          ``request_valid_q``         0.999
+   buffer ``wclk``   16    ``write_enable``         ``buf_wr_q``                0.250
+   buffer ``rclk``   16    ``read_enable``          ``rd_en_q``                 0.248
+   ================= ===== ======================== =========================== =================
+
+Every enable comes from registers of the partition that were loaded at the
+previous edge, and ``rd_en`` from the spine is registered in the slice
+before it is used. No gate enable therefore crosses the partition boundary.
+The VOQ write enable is the only one with logic behind its registers (the
+ready and overflow terms), and it is also the one that the macro samples.
 
 Gating moves nothing in the cell path. The VOQ is still read in the cycle
 in which the credit is on the pins, and the output buffer is still read in
 the cycle after ``rd_en`` is registered. A read port whose clock does not
 rise cannot change its output, and its word is taken in the cycle after the
-read either way. A clock gate adds its own delay in front of the pin, and
-the pins must still be tapped about 40 ps ahead of the flops and meet the
-insertion cap (see Clock distribution).
-
-On the workload the testbench measures 1.0 access per cycle on each VOQ pin
-and 0.25 on each output buffer pin. Gated at these rates, the partition's
-SRAM clock pins would cost (8 x 1.0 + 32 x 0.25) x 2.69 = 43 mW instead of
-107.6 mW, before the power of the gates themselves.
+read either way. The macros hold no control state, so their gates have no
+reset term. During a core reset every enable above is held at 0 (the port
+ready, read request, ``buf_wr_q`` and ``rd_en_q`` registers are reset), the
+SRAM clocks stop, and the pointers that decide the next access are reset in
+flops.
 
 Clocks, resets and modes
 ========================
@@ -407,6 +426,59 @@ The divider is a toggle register in the ``clk`` domain. The test clock mux
 (select = ``test_mode``) passes the divider output in ``func`` and ``clk``
 through three delay cells in ``shift``, and ``axi_clk_out`` is driven from
 the mux output. There are no asynchronous clocks.
+
+Clock gates
+-----------
+
+All clock gates are the kit's integrated clock gate behind our wrapper. The
+gate latches its enable while ``clk`` is low and passes the next rising
+edge when the latched enable or the test enable is 1, so an enable that
+settles before the edge cannot make a glitch.
+
+.. table:: Clock gates
+
+   ======================== ======= ================================ ==================== ============
+   Gate                     Count   Enable                           Clocks                Since
+   ======================== ======= ================================ ==================== ============
+   SRAM write port          20 per  the macro's ``wen_in``           one ``wclk`` pin      release 1.3
+                            group                                                          
+   SRAM read port           20 per  the macro's ``ren_in``           one ``rclk`` pin      release 1.3
+                            group
+   slice write register     16 per  a cell selected for the buffer   64-bit write data     release 1.0
+                            group                                    register
+   slice read-data register 16 per  ``read_valid_q``                 64-bit read-data      release 1.0
+                            group                                    register
+   spine midline register   16      far pair picked, stage 3         64-bit midline        release 1.0
+                                                                     register
+   spine egress register    16      ``read_valid_q[4]``              64-bit egress data    release 1.0
+                                                                     register
+   ======================== ======= ================================ ==================== ============
+
+The register gates clock wide data registers that have no reset, so none
+of them needs to open for a reset. The control registers that load rarely
+(VOQ pointers and counts, buffer pointers) stay on the free clock, because
+their saving is under 1 mW per core against the cost of another gated
+branch each (see Power).
+
+The test enable of every gate, old and new, is ``test_mode``. It is 1
+through the whole of a test, shift and capture, so every gate is open in
+every test cycle and the SRAMs and gated registers see the same clock as
+the free-running flops. Scan patterns and the scan shift check are then
+those of release 1.2, where the SRAM clocks ran freely. ``test_mode`` is
+held by case analysis in both modes, so the gates' test pins carry no
+timing path. The price is that scan does not test the gate enables, since
+they have no effect while ``test_mode`` is 1. Each of them is functional
+logic that the testbench covers, and a gate held open by a fault only
+costs power, which the SRAM activity check sees (see Power).
+
+An SRAM gate stands beside its macro's clock pin and drives only that pin.
+Its enable is launched by a partition flop about 85 ps after the gate's
+own clock edge at SS (the pin's 40 to 55 ps lead over the flops, see Clock
+distribution, plus the gate's delay), so it has a cycle less that lead, the
+gate's setup and the uncertainty: about 840 ps for a path of a few
+hundred. The same lead makes its hold easy, since the launching flop is
+clocked later than the gate. At FF the enable arrives about 60 ps after
+the gate's edge, against a hold requirement near zero.
 
 Modes
 -----
@@ -738,9 +810,18 @@ Each partition balances its internal tree to about 182 ps after routing
 (8253a4e, no driving cell and no ramp on ``clk``), 187 ps behind the top's
 buffers. At the top, a partition clock pin
 counts as one sink whose insertion comes from the partition's timing view.
-The SRAM clock pins are taken from the register tree at points 46 to 54 ps
-before the mean of the flops (see Memories), and the sinks of a partition
-then occupy about 61 ps of the 80 ps skew limit.
+The SRAM clock pins must arrive about 40 to 55 ps before the mean of the
+flops (see Memories), and each now sits behind its own clock gate. The gate
+is placed beside the pin and the tree builder balances the pin, through the
+gate, against the flops. During the build a lead cell (HB1xp67, about
+50 ps at SS and 27 ps at FF) stands in front of each gate's clock input.
+Taking it out afterwards taps the gate earlier by exactly its delay, so the
+pin keeps its lead over the flops, and the gate's own delay is paid inside
+the balanced tree instead of out of the SRAM inputs' hold margin at FF.
+Release 1.2 used the same lead cell in front of one tap buffer per macro,
+and its pins sat 46 to 54 ps before the flops. The sinks of a partition
+then occupy about 61 ps of the 80 ps skew limit, and the gated pins, being
+early, stay far inside the 595 ps cap.
 
 The divider's clock pin is taken off the tree and hung on the start of the
 trunk, behind a delay chain of its own that is built like the branch
@@ -937,6 +1018,31 @@ them has been built or measured.
    sizing and threshold voltage     under 0.1 mW leakage is 0.01 mW of standard cells at TT
    ================================ ============ ===================================================
 
+Release 1.3 gates the 40 SRAM clock pins of each partition (see SRAM
+clocking and Clock gates) and adds no register gate. Sign-off's power run
+counts the whole workload run, in which the VOQ enables are high in 92% of
+the cycles and the output buffer enables in 22 to 24%, so the estimates
+below use those shares.
+
+.. table:: SRAM clock gates, estimated saving (TT, workload)
+
+   ======================== ===== =============== ================
+   Gate                     Count Each (mW)       Partition (mW)
+   ======================== ===== =============== ================
+   VOQ ``wclk``, ``rclk``   8     2.69 x 0.08     1.7
+   buffer ``wclk``          16    2.69 x 0.78     33.4
+   buffer ``rclk``          16    2.69 x 0.78     33.4
+   all                      40                    68.5
+   ======================== ===== =============== ================
+
+The gates' own clock pins and the wires to them add a fraction of a
+milliwatt, and the 20 tap buffers of release 1.2 go away. The partition
+should then draw about 73 mW and the core about 306 mW, against the
+goals of 80 mW and 330 mW. The register gates of the levers table would
+save under 1 mW per core at full load. Each would add a gated branch that
+the tree must balance, so they are left out until a measured figure shows
+that they pay.
+
 The rules for any clock gate added for power:
 
 - A register's clock gate must open during its synchronous reset, or the
@@ -948,8 +1054,8 @@ The rules for any clock gate added for power:
   clocking): exactly one rising edge while ``clk`` is high in every cycle in
   which that side is accessed, none while ``clk`` is low, and at most one in
   a cycle without an access.
-- Scan shift runs through every new gate, with its test enable held by
-  ``scan_en``, and the scan chains stay complete.
+- Scan shift runs through every gate, with its test enable held at 1 by
+  ``test_mode`` (see Clock gates), and the scan chains stay complete.
 - With the gates in the tree, the port registers stay inside 495 to
   595 ps, the block mean at 545 +-10 ps and the interface pairs within
   20 ps.
