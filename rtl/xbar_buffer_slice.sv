@@ -90,6 +90,7 @@ module xbar_buffer_slice #(
     // Buffer store
     xbar_sram_64x64 u_buffer_sram (
         .clk           (clk),
+        .test_mode     (test_mode),
         .write_enable  (buf_wr_q),
         .write_address (write_pointer_q),
         .write_data    (write_data_q),

@@ -74,6 +74,7 @@ module xbar_group #(
     xbar_ingress u_ingress0 (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
         .cell_valid      (ing0_valid),
         .cell_dest       (ing0_dest),
         .cell_data       (ing0_data),
@@ -94,6 +95,7 @@ module xbar_group #(
     xbar_ingress u_ingress1 (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
         .cell_valid      (ing1_valid),
         .cell_dest       (ing1_dest),
         .cell_data       (ing1_data),
@@ -114,6 +116,7 @@ module xbar_group #(
     xbar_ingress u_ingress2 (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
         .cell_valid      (ing2_valid),
         .cell_dest       (ing2_dest),
         .cell_data       (ing2_data),
@@ -134,6 +137,7 @@ module xbar_group #(
     xbar_ingress u_ingress3 (
         .clk             (clk),
         .core_rst_n      (core_rst_n),
+        .test_mode       (test_mode),
         .cell_valid      (ing3_valid),
         .cell_dest       (ing3_dest),
         .cell_data       (ing3_data),

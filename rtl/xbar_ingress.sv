@@ -5,6 +5,7 @@
 module xbar_ingress (
     input  logic        clk,
     input  logic        core_rst_n,
+    input  logic        test_mode,
 
     input  logic        cell_valid,
     input  logic [3:0]  cell_dest,
@@ -79,6 +80,7 @@ module xbar_ingress (
     // VOQ store
     xbar_sram_128x64 u_voq_sram (
         .clk           (clk),
+        .test_mode     (test_mode),
         .write_enable  (input_valid),
         .write_address ({port_dest_q, tail_q[port_dest_q]}),
         .write_data    (port_data_q),
