@@ -1,5 +1,6 @@
-# Simulator checks outside sign-off: scan shift through the laid-out netlists, and the
-# four-state reset run of the RTL top. Include after tools.mk, which gives rtl_files.
+# Simulator checks outside sign-off: scan shift through the laid-out netlists, the four-state
+# reset run of the RTL top, and the top-level testbench's runs for the project's own checks.
+# Include after tools.mk, which gives rtl_files.
 
 THREADS ?= 4
 PYTHON ?= python3
@@ -93,3 +94,18 @@ xstate:
 	    tail -n 1 $$log | grep -q '^XSTATE PASS' || status=1; \
 	done; \
 	exit $$status
+
+# top-level testbench on the RTL
+# The bench gets the files, top, timescale, clock period and time limit of its design file, and
+# the defines and cell models that sign-off gives it, so that its figures match sign-off's.
+design_value = $(shell python3 -c "import json; value = json.load(open('designs/$(1).json'))$(2); \
+    print(' '.join(value) if isinstance(value, list) else value)")
+CORE_BENCH_FILES = $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(call rtl_files,xbar_core) \
+	$(call design_value,xbar_core,['bench']['files'])
+
+# $(call core_bench_run,TEST,LOG): one run of the bench, its output in LOG
+core_bench_run = timeout $(call design_value,xbar_core,['bench']['seconds']) \
+	$(POPPY) sim --threads 1 --seed $(SIM_SEED) --top $(call design_value,xbar_core,['bench']['top']) \
+	--timescale $(call design_value,xbar_core,['bench']['timescale']) -DFUNCTIONAL -DUNIT_DELAY= \
+	$(CORE_BENCH_FILES) +test=$(1) +period_ns=$(call design_value,xbar_core,['clocks'][0]['period_ns']) \
+	> $(2) 2>&1
