@@ -37,6 +37,18 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.mutants
 
+# SRAM clock activity of the workload on the RTL
+# The testbench lets an SRAM clock pin rise in a cycle that does not access its side, so a clock
+# gate held open passes every bench run. This check fails it on the edges it adds.
+SRAM_ACTIVITY_DIR := build/sram_activity
+.PHONY: sram-activity
+sram-activity:
+	mkdir -p $(SRAM_ACTIVITY_DIR)
+	rm -f $(SRAM_ACTIVITY_DIR)/workload.log
+	$(call core_bench_run,workload,$(SRAM_ACTIVITY_DIR)/workload.log) \
+	    || { tail -20 $(SRAM_ACTIVITY_DIR)/workload.log; echo "workload run failed"; exit 1; }
+	$(PYTHON) scripts/sram_activity.py $(SRAM_ACTIVITY_DIR)/workload.log
+
 # Constraints and taps before routing
 .PHONY: early-xbar_group early-xbar_core
 early-xbar_group: place-xbar_group
@@ -46,7 +58,7 @@ early-xbar_core: synth-xbar_core
 	$(SIGNOFF) run signoff/xbar_core.toml --early build/xbar_core/synth/xbar_core.v --out build/signoff/xbar_core.early
 
 # Continuous integration
-CI_STEPS := test-model arbiter-replay test-spine mutants-xbar_core bench-xbar_group \
+CI_STEPS := test-model arbiter-replay test-spine sram-activity mutants-xbar_core bench-xbar_group \
 	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-place-xbar_group early-xbar_group \
 	synth-xbar_core early-xbar_core +formal
 
@@ -70,7 +82,8 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
-	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate power-baseline
+	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate sram-activity \
+	power-baseline
 
 # Power of each level by group, from the whole sign-off runs; doc/power_baseline.rst is a copy
 .PHONY: power-baseline
