@@ -10,9 +10,10 @@ SIDES = ("VOQ write", "VOQ read", "output buffer write", "output buffer read")
 ACTIVITY = re.compile(r"SRAM activity (?P<side>[^:]+): (?P<edges>\d+\.\d{3}) edges, "
                       r"(?P<accesses>\d+\.\d{3}) accesses per cycle per macro")
 SIDE_NAME = re.compile(r"SRAM activity (?P<side>[^:]+):")
-# The testbench prints both figures to three decimals, so each may be off by half a unit in the
-# last place. Edges that are truly no more than the accesses can therefore show up to 0.001 more.
-ROUNDING_MILLI = 1
+# Both figures of a line are counts over the same macros and cycles, printed to three decimals.
+# Rounding keeps their order, so edges that are no more than the accesses never print higher, and
+# no excess is allowed. A margin of 0.001 would pass a VOQ gate held open, which adds about 0.001.
+ALLOWED_EXCESS_MILLI = 0
 
 
 def milli(text):
@@ -73,7 +74,7 @@ def main():
             edges, accesses = figures[side]
             excess = edges - accesses
             result = "pass"
-            if excess > ROUNDING_MILLI:
+            if excess > ALLOWED_EXCESS_MILLI:
                 result = "FAIL"
                 failures.append(f"{side}: {edges / 1000:.3f} edges exceed {accesses / 1000:.3f} accesses "
                                 f"per cycle per macro ({path})")

@@ -69,10 +69,16 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored, and PORT_ENABLE, the only writable register, has 16 bits, so the upper write data and strobes are not read"
 
-# SRAM activity check: the write clock gate of every output buffer held open, which changes no port
-# and passes the testbench
+# SRAM activity check: a clock gate held open, which changes no port and passes the testbench. The
+# VOQ read gate adds only 0.001 edges per cycle, so it also holds the check to no margin.
 [[fault]]
 name = "sram_gate_open"
 patch = "tests/faults/sram_gate_open.patch"
 command = "make sram-activity"
 says = "output buffer write: 1.000 edges exceed"
+
+[[fault]]
+name = "sram_voq_gate_open"
+patch = "tests/faults/sram_voq_gate_open.patch"
+command = "make sram-activity"
+says = "VOQ read: 1.000 edges exceed 0.999 accesses"
