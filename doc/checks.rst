@@ -7,7 +7,9 @@ partition standing in the top as its abstract and timing view. It does not
 time the block flat, report insertion delay at the partitions' registers,
 count hold cells or SLVT cells, judge the partition's outline and the
 channels between the copies, or add up the IR drop of the two levels. Five
-short checks of our own cover these targets of the specification.
+short checks of our own cover these targets of the specification. A sixth
+check simulates the workload and holds the SRAM clock edges to the accesses
+(see SRAM clock activity), since the testbench accepts extra edges.
 
 Running them
 ============
@@ -165,3 +167,46 @@ in the top), and the sum of both levels to 3% per rail. A level without a
 result fails the check. When the sign-off run was made on another DEF than
 the one in the copied inputs, the check says so but still judges its
 figures.
+
+SRAM clock activity
+===================
+
+Each SRAM clock pin is gated by the enable that its macro samples, so at
+full load an output buffer clock rises in only about one cycle in four. The
+testbench requires an edge in every cycle that accesses a side, but it also
+accepts an edge in a cycle without an access. A gate whose enable is held at
+1 therefore passes every bench run and costs only power. ``make
+sram-activity`` covers this case. It runs the testbench's ``workload`` on
+the RTL of the whole core with the files, defines and plusargs that
+sign-off uses, and then ``scripts/sram_activity.py`` reads the four ``SRAM
+activity`` lines of the log. Each line gives the clock edges and the
+accesses per cycle and macro of one side, over the 4,000 measured cycles.
+
+The edges of a side must not exceed its accesses as printed. The rounding
+needs no margin, because both figures are counts over the same macros and
+cycles, and rounding to three decimals keeps their order. A margin would
+also hide an open VOQ gate. The VOQ sides are accessed in 0.999 of the
+cycles, so such a gate adds only about 0.001 (1.000 edges against 0.999
+accesses).
+
+The check also fails when the log is missing, when a side's line is
+missing, doubled or cannot be read, and when the run has no ``BENCH PASS``
+line. Fewer edges than accesses are left to the testbench, which fails at
+the first access without an edge. The check takes about 4 s and runs in CI
+and in ``make signoff``. On the gated design it prints:
+
+.. code-block:: text
+
+   log                               side                  edges  accesses  excess  result
+   build/sram_activity/workload.log  VOQ write             0.999     0.999   0.000  pass
+   build/sram_activity/workload.log  VOQ read              0.999     0.999   0.000  pass
+   build/sram_activity/workload.log  output buffer write   0.250     0.250   0.000  pass
+   build/sram_activity/workload.log  output buffer read    0.248     0.248   0.000  pass
+   SRAM ACTIVITY PASS
+
+Two sign-off faults of the top hold a gate open, and the testbench passes
+both. ``sram_gate_open`` opens the write gate of every output buffer, and
+this check fails with ``output buffer write: 1.000 edges exceed 0.250
+accesses per cycle per macro``. ``sram_voq_gate_open`` opens the read gate
+of every VOQ SRAM, which gives ``VOQ read: 1.000 edges exceed 0.999
+accesses``, so it would pass a check with a margin of 0.001.

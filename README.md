@@ -126,7 +126,8 @@ The test command, which CI runs from a clean checkout, is
     bash .ci/run
 
 It installs what it needs (pytest and Tk for the system Python) and runs `make ci`: the model's tests, the arbiter replay
-against the model, the spine's unit benches, the testbench with coverage and
+against the model, the spine's unit benches, the SRAM activity check of the
+workload (`make sram-activity`), the testbench with coverage and
 mutants at the top level and where the partition stands in it, synthesis, placement and the
 floorplan and scan check of the partition, equivalence of the placed netlist to
 the RTL, and the early sign-off checks of both levels. Beside these it runs the
@@ -136,7 +137,7 @@ proofs in `formal/` (`make formal`). It ends with a line `N passed, N failed`.
 sign-off command on both configurations in `signoff/`, then the project's
 own checks (`make own-checks`: flat timing, clock report, shares, outline,
 IR split; `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
-`make xstate`) and the power breakdown (`make power-baseline`).
+`make xstate`, `make sram-activity`) and the power breakdown (`make power-baseline`).
 `make hold-paths-xbar_core` sorts the top's hold cells by endpoint.
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL`, `make views-xbar_group`,
