@@ -69,6 +69,19 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "registers are 32-bit words, so address bits 1:0 are ignored, and PORT_ENABLE, the only writable register, has 16 bits, so the upper write data and strobes are not read"
 
+# Power recovery: four partitions with gated SRAM clocks and the top's own cells (579.419 mW in
+# release 1.2)
+[[goal]]
+figure = "power_mw"
+max = 330.0
+
+# The top's own cells alone, so that a rise there cannot hide behind the partitions' saving
+# (12.888 mW in release 1.2)
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.0
+
 # SRAM activity check: a clock gate held open, which changes no port and passes the testbench. The
 # VOQ read gate adds only 0.001 edges per cycle, so it also holds the check to no margin.
 [[fault]]

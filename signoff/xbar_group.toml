@@ -68,3 +68,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/sram_clock_dropped.patch"
 fails = "bench"
+
+# Power recovery: the 40 SRAM clock pins are gated by their own enables (141.633 mW in release 1.2,
+# when every pin ran freely)
+[[goal]]
+figure = "power_mw"
+max = 80.0
