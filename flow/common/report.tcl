@@ -215,7 +215,7 @@ proc clock_pin_groups {port_groups} {
     set groups [list flops [get_pins -of_objects [dict values $flops] -filter "is_register_clock == true"]]
     set memories [get_cells -quiet $registers -filter "is_memory == true"]
     if {[llength $memories]} {
-        lappend groups "memory clock pins" [get_pins -of_objects $memories -filter "is_register_clock == true"]
+        lappend groups "memory clock pins" [get_pins -of_objects $memories -filter "is_clock == true"]
     }
     foreach {label patterns} $port_groups {
         set ports [get_ports $patterns]

@@ -10,73 +10,82 @@ set_kit_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SRAM clock taps
-# Each SRAM's clock pins are driven by a tap buffer beside them. The tree builder balances the
-# tap's output with the flops through a lead cell in front of the tap, and the lead cell is
-# taken out after the tree is built, so the SRAM clock pins arrive early by its delay.
+# SRAM clock gates
+# Each SRAM clock pin is driven by its own clock gate, placed beside the pin. The tree builder
+# balances the pin, through the gate, with the flops while a lead cell stands in front of the
+# gate's clock input. The lead cell is taken out after the tree is built, so the gate and the
+# pin behind it arrive early by the lead's delay.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set clock_net [$block findNet clk]
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend srams $inst
     }
 }
-set taps {}
-set index 0
+set gap [expr {round($sram_gate_gap * $unit)}]
+set leads {}
+set gates {}
 foreach sram $srams {
-    set pin [$sram findITerm [lindex $sram_clock_pins 0]]
-    lassign [$pin getAvgXY] found pin_x pin_y
     set box [$sram getBBox]
-    set gap [expr {round($sram_tap_gap * $unit)}]
-    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $gap}]
-    } else {
-        set x [expr {[$box xMax] + $gap}]
-    }
-    set lead [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_lead] sram_clock_lead$index]
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_tap] sram_clock_tap$index]
-    set lead_net [odb::dbNet_create $block sram_clock_lead$index]
-    set tap_net [odb::dbNet_create $block sram_clock$index]
-    $tap_net setSigType CLOCK
-    [$lead findITerm A] connect $clock_net
-    [$lead findITerm Y] connect $lead_net
-    [$tap findITerm A] connect $lead_net
-    [$tap findITerm Y] connect $tap_net
     foreach name $sram_clock_pins {
-        set sram_pin [$sram findITerm $name]
-        $sram_pin disconnect
-        $sram_pin connect $tap_net
+        set pin [$sram findITerm $name]
+        set gate {}
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq {} || ![string match $sram_clock_gate_pattern [[$gate getMaster] getName]]} {
+            error "[$sram getName]/$name is not driven by a clock gate"
+        }
+        lassign [$pin getAvgXY] found pin_x pin_y
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - $gap}]
+        } else {
+            set x [expr {[$box xMax] + $gap}]
+        }
+        set gate_clock [$gate findITerm CLK]
+        set source [$gate_clock getNet]
+        set index [llength $leads]
+        set lead [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_lead] sram_clock_lead$index]
+        set lead_net [odb::dbNet_create $block sram_clock_lead$index]
+        $lead_net setSigType CLOCK
+        $gate_clock disconnect
+        [$lead findITerm A] connect $source
+        [$lead findITerm Y] connect $lead_net
+        $gate_clock connect $lead_net
+        foreach cell [list $lead $gate] {
+            $cell setLocation $x $pin_y
+            $cell setPlacementStatus PLACED
+        }
+        lappend leads $lead
+        lappend gates $gate
     }
-    foreach cell [list $lead $tap] {
-        $cell setLocation $x $pin_y
-        $cell setPlacementStatus PLACED
-    }
-    lappend taps $lead $tap
-    incr index
 }
 global_connect
 detailed_placement
-set_dont_touch [get_cells [lmap cell $taps {$cell getName}]]
+set gate_names [lmap gate $gates {$gate getName}]
+set_dont_touch [get_cells [concat $gate_names [lmap lead $leads {$lead getName}]]]
+puts "SRAM clock gates: [llength $gates] with lead cells"
 
 # Tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts -out_file $out/cts.rpt
 
 # Lead cells out
-set tap_names {}
-foreach {lead tap} $taps {
-    unset_dont_touch [get_cells [list [$lead getName] [$tap getName]]]
+unset_dont_touch [get_cells $gate_names]
+foreach lead $leads gate $gates {
+    unset_dont_touch [get_cells [list [$lead getName]]]
     set source [[$lead findITerm A] getNet]
     set lead_net [[$lead findITerm Y] getNet]
-    [$tap findITerm A] disconnect
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
     odb::dbInst_destroy $lead
     odb::dbNet_destroy $lead_net
-    [$tap findITerm A] connect $source
-    lappend tap_names [$tap getName]
+    $gate_clock connect $source
 }
-set_dont_touch [get_cells $tap_names]
+set_dont_touch [get_cells $gate_names]
 detailed_placement
 
 # Port budgets on the tree

@@ -83,8 +83,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 set sram_clock_pins {wclk rclk}
-set sram_clock_tap BUFx12f_ASAP7_75t_L
-set sram_tap_gap 3.0
+set sram_clock_gate_pattern ICG*
+set sram_gate_gap 3.0
 # The lead cell sets how early the SRAM clock pins are: about 50 ps at SS and 27 ps at FF.
 # The LVT lead cell gave 35 ps at SS and left 1,200 more SRAM inputs for hold repair.
 set sram_clock_lead HB1xp67_ASAP7_75t_R
