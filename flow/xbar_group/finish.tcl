@@ -45,3 +45,23 @@ foreach scene $scenes {
     report_checks -path_delay min -scenes $scene -format end -group_path_count 20 >> $out/hold_$scene.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+# SRAM clock gates
+# Enable setup at SS against the gate's early clock, and hold at FF, at every gate that drives an
+# SRAM clock pin
+set sram_gates {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory == true" *] -filter "is_clock == true"] {
+    foreach driver [get_fanin -to $pin -only_cells -flat] {
+        if {[string match ICG* [get_property $driver ref_name]]} {
+            lappend sram_gates $driver
+        }
+    }
+}
+set gate_enables [get_pins -of_objects [lsort -unique $sram_gates] -filter "direction == input && name == ENA"]
+puts "SRAM clock gates: [llength $gate_enables] enable pins"
+report_checks -path_delay max -scenes func_SS -to $gate_enables -format end -group_path_count 100 \
+    > $out/sram_gates.rpt
+report_checks -path_delay max -scenes func_SS -to $gate_enables -group_path_count 1 >> $out/sram_gates.rpt
+report_checks -path_delay min -scenes func_FF -to $gate_enables -format end -group_path_count 100 \
+    >> $out/sram_gates.rpt
+report_checks -path_delay min -scenes func_FF -to $gate_enables -group_path_count 1 >> $out/sram_gates.rpt
