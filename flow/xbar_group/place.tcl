@@ -16,11 +16,11 @@ set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 
 # First placement
-# Timing-driven placement buffers high-fanout nets on its own, so the scan enable net is held
-# until its tree is built below.
-set_dont_touch [get_nets $scan_enable_port]
+# Timing-driven placement buffers high-fanout nets on its own, so the scan enable and test mode
+# nets are held until their trees are built below.
+set_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
 global_placement -timing_driven -density $place_density
-unset_dont_touch [get_nets $scan_enable_port]
+unset_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
 
 # Scan chains by location
 puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width]"
@@ -31,6 +31,10 @@ set block [ord::get_db_block]
 set enable_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
 set enable_net [[$enable_buffer findITerm Y] getNet]
 puts "scan enable tree: [scan_enable_tree $enable_net $scan_enable_fanout $scan_enable_buffer scan_enable] buffers by level"
+# test_mode reaches the test enable of all 72 clock gates, spread over the partition.
+set mode_buffer [[lindex [[[$block findBTerm $test_mode_port] getNet] getITerms] 0] getInst]
+set mode_net [[$mode_buffer findITerm Y] getNet]
+puts "test mode tree: [scan_enable_tree $mode_net $scan_enable_fanout $scan_enable_buffer test_mode_tree] buffers by level"
 global_placement -incremental -timing_driven -density $place_density
 
 # Repair and legalize

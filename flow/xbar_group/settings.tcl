@@ -71,6 +71,7 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Scan
 set scan_enable_port scan_en
+set test_mode_port test_mode
 # 4,046 SE pins in 256 clusters of at most 16, then 16 buffers in front of them
 set scan_enable_fanout 16
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
