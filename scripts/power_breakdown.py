@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Power of each sign-off level split by what the cells do, and the SRAM clock activity."""
+"""Power of each sign-off level by group and its SRAM clock activity, against an earlier release."""
 
 import argparse
+import csv
 import json
 import re
+import subprocess
 import sys
 import tomllib
 from pathlib import Path
@@ -12,28 +14,37 @@ from rst_tables import heading, literal, paragraph, table
 
 SRAM_KIND = {"fakeregfile_128x64": "VOQ", "fakeregfile_64x64": "output buffer"}
 CLOCK_SIDE = {"wclk": ("write", "wen_in"), "rclk": ("read", "ren_in")}
-# At full load a port writes and reads its VOQ once a cycle. An output takes one cell a cycle
-# from four groups, so each group's buffer for it is written and read once in four cycles.
-NEEDED_PER_CYCLE = {"VOQ": 1.0, "output buffer": 0.25}
+SIDES = [f"{kind} {side}" for kind in ("VOQ", "output buffer") for side in ("write", "read")]
 TOLERANCE_MW = 0.01
 
-GROUPS = [f"SRAM clock, {kind} {side}" for kind in ("VOQ", "output buffer") for side in ("write", "read")]
+GROUPS = [f"SRAM clock, {side}" for side in SIDES]
 GROUPS += ["SRAM data pins", "SRAM leakage", "SRAM allowance", "partitions", "clock tree",
-           "clock gates", "registers", "hold cells", "data path", "rest"]
+           "SRAM clock gates", "clock gates", "registers", "hold cells", "data path", "rest"]
 SRAM_RULE = "SRAM macro, split by Liberty clock-pin energy"
 PARTITION_RULE = "hardened partition, at its own run's power"
+SRAM_GATE_RULE = "ICG master inside an SRAM macro's wrapper"
+GATE_RULE = "ICG master, other"
+REGISTER_RULE = "register (GROUP sequential in clocks.log)"
+LEAF_RULE = "drives a clock (GROUP clock), leaf buffer clkbuf_leaf*"
+CLOCK_RULE = "drives a clock (GROUP clock), other"
+HOLD_RULE = "hold* or an HB master outside the RTL hierarchy"
+FILLER_RULE = "filler, tap or decap master"
+TIE_RULE = "TIEHI or TIELO master"
+PORT_RULE = "port buffer input* or output*"
+OTHER_RULE = "any other cell"
 RULES = {
     SRAM_RULE: "SRAM",
     PARTITION_RULE: "partitions",
-    "ICG master": "clock gates",
-    "register (GROUP sequential in clocks.log)": "registers",
-    "drives a clock (GROUP clock), leaf buffer clkbuf_leaf* or sram_clock_tap*": "clock tree",
-    "drives a clock (GROUP clock), other": "clock tree",
-    "hold* or an HB master outside the RTL hierarchy": "hold cells",
-    "filler, tap or decap master": "rest",
-    "TIEHI or TIELO master": "rest",
-    "port buffer input* or output*": "rest",
-    "any other cell": "data path",
+    SRAM_GATE_RULE: "SRAM clock gates",
+    GATE_RULE: "clock gates",
+    REGISTER_RULE: "registers",
+    LEAF_RULE: "clock tree",
+    CLOCK_RULE: "clock tree",
+    HOLD_RULE: "hold cells",
+    FILLER_RULE: "rest",
+    TIE_RULE: "rest",
+    PORT_RULE: "rest",
+    OTHER_RULE: "data path",
 }
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw",
@@ -205,27 +216,30 @@ def clock_pin_energy(paths, cells):
 
 # Classification
 
-def rule_of(name, cell, clock_cells, sequential, allowance, partitions):
-    labels = list(RULES)
+def in_wrapper(name, wrappers):
+    return any(name[:index] in wrappers for index, letter in enumerate(name) if letter == ".")
+
+
+def rule_of(name, cell, clock_cells, sequential, allowance, partitions, sram_wrappers):
     if cell in allowance:
         return SRAM_RULE
     if cell in partitions:
         return PARTITION_RULE
     if cell.startswith("ICG"):
-        return labels[2]
+        return SRAM_GATE_RULE if in_wrapper(name, sram_wrappers) else GATE_RULE
     if name in sequential:
-        return labels[3]
+        return REGISTER_RULE
     if name in clock_cells:
-        return labels[4] if re.match(r"(clkbuf_leaf_|sram_clock_tap)", name) else labels[5]
+        return LEAF_RULE if name.startswith("clkbuf_leaf_") else CLOCK_RULE
     if name.startswith("hold") or cell.startswith("HB") and "." not in name:
-        return labels[6]
+        return HOLD_RULE
     if re.match(r"(FILLER|DECAP|TAPCELL)", cell):
-        return labels[7]
+        return FILLER_RULE
     if re.match(r"TIE(HI|LO)", cell):
-        return labels[8]
+        return TIE_RULE
     if re.match(r"(input|output)\d+$", name):
-        return labels[9]
-    return labels[10]
+        return PORT_RULE
+    return OTHER_RULE
 
 
 def split_level(folder, allowance, partition_power):
@@ -246,6 +260,7 @@ def split_level(folder, allowance, partition_power):
     for cell in set(srams.values()):
         if cell not in SRAM_KIND:
             raise Failure(f"{folder}: {cell} has an allowance but no kind (VOQ or output buffer)")
+    sram_wrappers = {name.rpartition(".")[0] for name in srams}
     activity = read_activity(folder / "activity" / "activity.tcl") if srams else {}
     energy = clock_pin_energy(libraries, set(srams.values())) if srams else {}
 
@@ -253,7 +268,7 @@ def split_level(folder, allowance, partition_power):
     rules = {label: [0, 0.0] for label in RULES}
     sram_pins = []
     for name, (cell, internal, switching, leakage) in instances.items():
-        rule = rule_of(name, cell, clock_cells, sequential, allowance, partition_power)
+        rule = rule_of(name, cell, clock_cells, sequential, allowance, partition_power, sram_wrappers)
         rules[rule][0] += 1
         if rule == PARTITION_RULE:
             rules[rule][1] += partition_power[cell]
@@ -279,7 +294,7 @@ def split_level(folder, allowance, partition_power):
             clock_mw += pin_mw
             rows[f"SRAM clock, {kind} {side}"][0] += pin_mw
             rows[f"SRAM clock, {kind} {side}"][3] += pin_mw
-            sram_pins.append((kind, side, rate / 2 * period, activity[f"{name}.{enable}"][1], pin_mw))
+            sram_pins.append((f"{kind} {side}", rate / 2 * period, activity[f"{name}.{enable}"][1], pin_mw))
         if clock_mw > internal + 1e-6:
             raise Failure(f"{folder}: the clock pins of {name} take more than its internal power")
         rows["SRAM data pins"][0] += internal - clock_mw
@@ -291,11 +306,11 @@ def split_level(folder, allowance, partition_power):
 
     # Sums against the report
     sums = [sum(row[index] for group, row in rows.items()) for index in range(4)]
-    macros = sum(rows[group][3] for group in GROUPS[:8])
+    macros = sum(rows[group][3] for group in GROUPS[:GROUPS.index("clock tree")])
     total = {group: row[3] for group, row in rows.items()}
     checks = [("power_mw", sums[3]), ("internal_power_mw", sums[0]), ("switching_power_mw", sums[1]),
               ("leakage_power_mw", sums[2]), ("macro_power_mw", macros),
-              ("clock_power_mw", total["clock tree"] + total["clock gates"]),
+              ("clock_power_mw", total["clock tree"] + total["SRAM clock gates"] + total["clock gates"]),
               ("sequential_power_mw", total["registers"]),
               ("combinational_power_mw", total["hold cells"] + total["data path"] + total["rest"])]
     classified = sum(count for count, _ in rules.values())
@@ -307,6 +322,122 @@ def split_level(folder, allowance, partition_power):
 
     return {"folder": folder, "top": top, "report": report, "notes": notes, "status": status,
             "rows": rows, "rules": rules, "sram_pins": sram_pins, "clock": clock, "cells": len(instances)}
+
+
+# Earlier release
+
+BEFORE_FIELDS = ["level", "record", "name", "mw", "macros", "edges_min", "edges_max",
+                 "accesses_min", "accesses_max"]
+
+
+def page_tables(text):
+    """{caption: rows} of the simple tables of a generated page, header row first."""
+    lines = text.splitlines()
+    tables = {}
+    for index, line in enumerate(lines):
+        if not line.startswith(".. table:: "):
+            continue
+        rule = lines[index + 2]
+        spans = [match.span() for match in re.finditer(r"=+", rule)]
+        starts = [start for start, _ in spans] + [None]
+        rows = []
+        for row in lines[index + 3:]:
+            if row == rule:
+                continue
+            if not row.strip():
+                break
+            rows.append([row[start:end].strip() for start, end in zip(starts, starts[1:])])
+        tables[line[len(".. table:: "):]] = rows
+    return tables
+
+
+def extract_before(source, output):
+    if ":" not in source:
+        raise Failure(f"--extract {source}: expected REVISION:PATH")
+    shown = subprocess.run(["git", "show", source], capture_output=True, text=True)
+    if shown.returncode:
+        raise Failure(f"git show {source}: {shown.stderr.strip()}")
+    tables = page_tables(shown.stdout)
+
+    figures = next((rows for caption, rows in tables.items() if caption.startswith("Power figures")), None)
+    if not figures:
+        raise Failure(f"{source}: no table of report figures")
+    levels = figures[0][1:]
+    power = next((row[1:] for row in figures if row[0] == "power_mw"), None)
+    if not power:
+        raise Failure(f"{source}: no power_mw among the report figures")
+    records = []
+    for level, power_mw in zip(levels, power):
+        records.append({"level": level, "record": "report", "name": "power_mw", "mw": power_mw})
+        groups = tables.get(f"Power of {level} by group")
+        if not groups:
+            raise Failure(f"{source}: no group table for {level}")
+        for row in groups[1:]:
+            if row[0] in GROUPS:
+                records.append({"level": level, "record": "group", "name": row[0], "mw": row[4]})
+            elif row[0] not in ("top's own cells", "total (report power_mw)"):
+                raise Failure(f"{source}: unknown group {row[0]!r} of {level}")
+        activity = [rows for caption, rows in tables.items()
+                    if caption.startswith(f"SRAM clock activity of {level} ")]
+        for row in activity[0][1:] if activity else []:
+            edges = row[2].split(" to ")
+            accesses = row[3].split(" to ")
+            records.append({"level": level, "record": "sram", "name": row[0], "mw": row[5], "macros": row[1],
+                            "edges_min": edges[0], "edges_max": edges[-1],
+                            "accesses_min": accesses[0], "accesses_max": accesses[-1]})
+
+    with open(output, "w", newline="") as file:
+        file.write(f"# Generated by scripts/power_breakdown.py --extract {source} --output {output}\n")
+        writer = csv.DictWriter(file, BEFORE_FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(records)
+    return read_before(Path(output))
+
+
+def read_before(path):
+    """{level: {"power_mw", "groups", "srams"}} from a before-file, checked to add up."""
+    try:
+        lines = need(path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Failure(f"{path}: unreadable ({error})") from None
+    if not lines or not lines[0].startswith("# Generated by "):
+        raise Failure(f"{path}: no line saying how it was generated")
+    reader = csv.DictReader(lines[1:])
+    if reader.fieldnames != BEFORE_FIELDS:
+        raise Failure(f"{path}: header is not {','.join(BEFORE_FIELDS)}")
+    levels = {}
+    for number, row in enumerate(reader, 3):
+        level = levels.setdefault(row["level"], {"power_mw": None, "groups": {}, "srams": {}})
+        try:
+            mw = float(row["mw"])
+            if row["record"] == "report" and row["name"] == "power_mw" and level["power_mw"] is None:
+                level["power_mw"] = mw
+            elif row["record"] == "group" and row["name"] in GROUPS and row["name"] not in level["groups"]:
+                level["groups"][row["name"]] = mw
+            elif row["record"] == "sram" and row["name"] in SIDES and row["name"] not in level["srams"]:
+                level["srams"][row["name"]] = {
+                    "macros": int(row["macros"]), "mw": mw,
+                    "edges": (float(row["edges_min"]), float(row["edges_max"])),
+                    "accesses": (float(row["accesses_min"]), float(row["accesses_max"]))}
+            else:
+                raise ValueError
+        except (ValueError, TypeError):
+            record = ",".join(str(value) for value in row.values())
+            raise Failure(f"{path}:{number}: unexpected or repeated record {record}") from None
+
+    for name, level in levels.items():
+        if level["power_mw"] is None:
+            raise Failure(f"{path}: no power_mw for {name}")
+        groups = sum(level["groups"].values())
+        if abs(groups - level["power_mw"]) > TOLERANCE_MW:
+            raise Failure(f"{path}: groups of {name} give {groups:.3f} mW, its power_mw {level['power_mw']:.3f}")
+        for side in SIDES:
+            group = level["groups"].get(f"SRAM clock, {side}", 0.0)
+            pins = level["srams"].get(side, {"mw": 0.0})["mw"]
+            if abs(group - pins) > TOLERANCE_MW:
+                raise Failure(f"{path}: {side} clock pins of {name} give {pins:.3f} mW, "
+                              f"the group {group:.3f}")
+    return levels
 
 
 # Output
@@ -344,19 +475,57 @@ def figure_table(levels):
     return header, [[figure] + [fixed(level["report"][figure]) for level in levels] for figure in FIGURES]
 
 
-def activity_table(level):
+def change_table(level, release, before):
+    now = {group: values[3] for group, values in level["rows"].items()}
     rows = []
-    for kind in ("VOQ", "output buffer"):
-        for side in ("write", "read"):
-            pins = [pin for pin in level["sram_pins"] if pin[:2] == (kind, side)]
-            if not pins:
-                continue
-            edges = [pin[2] for pin in pins]
-            duty = [pin[3] for pin in pins]
-            rows.append([f"{kind} {side}", len(pins), f"{min(edges):.3f} to {max(edges):.3f}",
-                         f"{min(duty):.3f} to {max(duty):.3f}", fixed(NEEDED_PER_CYCLE[kind], 2),
-                         fixed(sum(pin[4] for pin in pins))])
-    header = ["clock pin", "macros", "rising edges per cycle", "enable duty", "accesses per cycle at full load",
+    for group in GROUPS:
+        if not now[group] and group not in before["groups"]:
+            continue
+        earlier = before["groups"].get(group)
+        rows.append(change_row(group, earlier, now[group]))
+    if now["partitions"] or "partitions" in before["groups"]:
+        own = [sum(values.get(group) or 0.0 for group in GROUPS if group != "partitions")
+               for values in (before["groups"], now)]
+        rows.append(change_row("top's own cells", *own))
+    rows.append(change_row("total (report power_mw)", before["power_mw"], level["report"]["power_mw"]))
+    return ["group", f"release {release} mW", "this run mW", "change mW", "change %"], rows
+
+
+def change_row(label, earlier, now):
+    if earlier is None:
+        return [label, "none", fixed(now), signed(now), ""]
+    percent = signed(100 * (now - earlier) / earlier, 1) if earlier else ""
+    return [label, fixed(earlier), fixed(now), signed(now - earlier), percent]
+
+
+def signed(value, digits=3):
+    return f"{round(value, digits) + 0.0:+.{digits}f}"
+
+
+def spread(low, high):
+    return f"{low:.3f} to {high:.3f}"
+
+
+def activity_table(level, release, before):
+    rows = []
+    for side in SIDES:
+        pins = [pin for pin in level["sram_pins"] if pin[0] == side]
+        earlier = before["srams"].get(side)
+        if not pins and not earlier:
+            continue
+        if earlier:
+            rows.append([side, release, earlier["macros"], spread(*earlier["edges"]),
+                         spread(*earlier["accesses"]), fixed(earlier["mw"])])
+        else:
+            rows.append([side, release, 0, "", "", ""])
+        if pins:
+            edges = [pin[1] for pin in pins]
+            accesses = [pin[2] for pin in pins]
+            rows.append([side, "this run", len(pins), spread(min(edges), max(edges)),
+                         spread(min(accesses), max(accesses)), fixed(sum(pin[3] for pin in pins))])
+        else:
+            rows.append([side, "this run", 0, "", "", ""])
+    header = ["clock pin", "release", "macros", "rising edges per cycle per pin", "accesses per cycle per pin",
               "clock pin mW"]
     return header, rows
 
@@ -367,7 +536,7 @@ def plain(header, rows):
     return "\n".join("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in cells)
 
 
-def write_page(path, levels, command):
+def write_page(path, levels, command, release, before_path):
     sources = ", ".join(f"``{level['folder']}`` ({level['name']})" for level in levels)
     text = heading("Kassel-XBAR power baseline", "=", over=True)
     text += paragraph(f"Generated by ``scripts/power_breakdown.py`` from the sign-off runs in {sources}, "
@@ -380,19 +549,32 @@ def write_page(path, levels, command):
         "top's instance table with 0 W, and the power check counts each copy at its own run's power_mw, "
         "which the top's macro_power_mw shows. The groups must add up to the report's power_mw, its internal, "
         "switching and leakage parts, and its clock, sequential, combinational and macro parts, or the script fails.")
+    text += paragraph(
+        f"Release {release} figures come from ``{before_path}``, which holds the groups and the SRAM clock "
+        "activity of that release's page. Its header line names the command that extracted them. Its "
+        "groups must add up to its power_mw and its SRAM clock pins to their groups, or the script fails.")
     text += heading("Report figures", "=")
     text += table("Power figures of the sign-off reports (mW, workload ns, energy nJ)", *figure_table(levels))
     for level in levels:
+        earlier = level["before"]
         text += heading(level["name"], "=")
         text += paragraph(
             "SRAM clock rows are the Liberty energy of each clock pin times its transition rate from the "
             "workload. SRAM data pins are the rest of the macro's internal and switching power. The rule "
             "table below says which rule put each instance in its group.")
         text += table(f"Power of {level['name']} by group", *group_table(level))
+        text += table(f"Power of {level['name']} by group, release {release} and this run",
+                      *change_table(level, release, earlier))
         text += table(f"Classification rules of {level['name']}", *rule_table(level))
-        if level["sram_pins"]:
+        if level["sram_pins"] or earlier["srams"]:
+            text += paragraph(
+                "A clock pin that is gated by its enable rises once per access, so its rising edges per cycle "
+                "should match its accesses per cycle (the share of cycles with the enable high). At full "
+                "load a port writes and reads its VOQ once a cycle. An output takes one cell a cycle from "
+                "four groups, so each group's buffer for it is written and read once in four cycles. The "
+                "workload run includes reset and a paused start, so the shares over the run are lower.")
             text += table(f"SRAM clock activity of {level['name']} (clock {level['clock'][0]}, "
-                          f"{1e-6 / level['clock'][1]:.0f} MHz)", *activity_table(level))
+                          f"{1e-6 / level['clock'][1]:.0f} MHz)", *activity_table(level, release, earlier))
         for note in level["notes"]:
             text += paragraph(f"Power check note: {note}.")
     Path(path).write_text(text.rstrip() + "\n")
@@ -400,21 +582,48 @@ def write_page(path, levels, command):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", action="append", required=True, metavar="NAME=FOLDER",
+    parser.add_argument("--run", action="append", metavar="NAME=FOLDER",
                         help="a whole sign-off run folder; a top needs its partitions' runs too")
     parser.add_argument("--limits", action="append", type=Path, default=[],
                         help="limits file with [power] macro_mw")
+    parser.add_argument("--before", metavar="RELEASE=FILE",
+                        help="an earlier release's figures, as --extract writes them")
     parser.add_argument("--rst", type=Path, help="write the reStructuredText page here")
+    parser.add_argument("--extract", metavar="REVISION:PATH",
+                        help="read an earlier release's generated page from git and write its figures to --output")
+    parser.add_argument("--output", type=Path, help="the figures file that --extract writes")
     arguments = parser.parse_args()
+
+    if arguments.extract:
+        if not arguments.output or arguments.run:
+            parser.error("--extract takes --output and no --run")
+        try:
+            extracted = extract_before(arguments.extract, arguments.output)
+        except Failure as failure:
+            print(f"FAIL  {failure}")
+            return 1
+        for name, level in extracted.items():
+            print(f"{name}: {len(level['groups'])} groups, {len(level['srams'])} SRAM clock pin rows, "
+                  f"{level['power_mw']:.3f} mW")
+        print(f"wrote {arguments.output}")
+        return 0
+    if not arguments.run or not arguments.before:
+        parser.error("--run and --before are needed")
 
     levels = []
     try:
+        release, separator, before_path = arguments.before.partition("=")
+        if not separator:
+            raise Failure(f"--before {arguments.before}: expected RELEASE=FILE")
+        before = read_before(Path(before_path))
         allowance = read_allowance(arguments.limits)
         runs = []
         for run in arguments.run:
             name, separator, folder = run.partition("=")
             if not separator:
                 raise Failure(f"--run {run}: expected NAME=FOLDER")
+            if name not in before:
+                raise Failure(f"{before_path} has no figures for {name}")
             runs.append((name, Path(folder)))
         partition_power = {}
         for name, folder in runs:
@@ -423,6 +632,7 @@ def main():
         for name, folder in runs:
             level = split_level(folder, allowance, partition_power)
             level["name"] = name
+            level["before"] = before[name]
             if level["status"] != "pass":
                 print(f"note: the power check of {name} says {level['status']}")
             levels.append(level)
@@ -436,12 +646,15 @@ def main():
         print(f"\n{level['name']} ({level['folder']})")
         print(plain(*group_table(level)))
         print()
+        print(plain(*change_table(level, release, level["before"])))
+        print()
         print(plain(*rule_table(level)))
-        if level["sram_pins"]:
+        if level["sram_pins"] or level["before"]["srams"]:
             print()
-            print(plain(*activity_table(level)))
+            print(plain(*activity_table(level, release, level["before"])))
     if arguments.rst:
-        write_page(arguments.rst, levels, "python3 scripts/power_breakdown.py " + " ".join(sys.argv[1:]))
+        write_page(arguments.rst, levels, "python3 scripts/power_breakdown.py " + " ".join(sys.argv[1:]),
+                   release, before_path)
         print(f"\nwrote {arguments.rst}")
     print("POWER BREAKDOWN PASS")
     return 0
