@@ -85,12 +85,17 @@ SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-
 	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate sram-activity \
 	power-baseline
 
-# Power of each level by group, from the whole sign-off runs; doc/power_baseline.rst is a copy
+# Power of each level by group against release 1.2, from the whole sign-off runs;
+# doc/power_baseline.rst is a copy. The partition can be run alone with POWER_LEVELS=xbar_group.
+POWER_LEVELS ?= $(LEVELS)
+POWER_RUNS ?= build/signoff
+POWER_DIR ?= build/power
+POWER_BEFORE ?= 1.2=doc/power_1_2.csv
 .PHONY: power-baseline
 power-baseline:
-	mkdir -p build/power
-	$(PYTHON) scripts/power_breakdown.py $(foreach level,$(LEVELS),--run $(level)=build/signoff/$(level) \
-	    --limits signoff/$(level).limits.toml) --rst build/power/power_baseline.rst
+	mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/power_breakdown.py $(foreach level,$(POWER_LEVELS),--run $(level)=$(POWER_RUNS)/$(level) \
+	    --limits signoff/$(level).limits.toml) --before $(POWER_BEFORE) --rst $(POWER_DIR)/power_baseline.rst
 
 signoff:
 	STEP_LOG_DIR=build/signoff-steps $(PYTHON) scripts/run_steps.py $(SIGNOFF_STEPS)
