@@ -452,13 +452,21 @@ settles before the edge cannot make a glitch.
                                                                      register
    spine egress register    16      ``read_valid_q[4]``              64-bit egress data    release 1.0
                                                                      register
+   cell counter upper bits  32      carry out of the counter's low   upper 28 bits of one  release 1.3
+                                    four bits, or core reset         cell counter
    ======================== ======= ================================ ==================== ============
 
-The register gates clock wide data registers that have no reset, so none
-of them needs to open for a reset. The control registers that load rarely
-(VOQ pointers and counts, buffer pointers) stay on the free clock, because
-their saving is under 1 mW per core against the cost of another gated
-branch each (see Power).
+The slice and spine data register gates clock wide data registers that
+have no reset, so none of them needs to open for a reset. Each of the
+spine's 32 cell counters (``ING_CELLS`` and ``EGR_CELLS`` of every port)
+counts its low four bits on the free clock. Its upper 28 bits take a new
+value only when the low bits wrap, in one increment out of sixteen, so their
+gate is enabled by that carry. The gate also opens while ``core_rst_n`` is
+low, because the counters clear synchronously with the core reset. The
+counter's value and timing are those of a plain 32-bit counter.
+The partition's control registers that load rarely (VOQ pointers and
+counts, buffer pointers) stay on the free clock, because their measured
+saving is too small to pay for 96 more gated branches (see Power).
 
 The test enable of every gate, old and new, is ``test_mode``. It is 1
 through the whole of a test, shift and capture, so every gate is open in
@@ -1018,8 +1026,9 @@ them has been built or measured.
    sizing and threshold voltage     under 0.1 mW leakage is 0.01 mW of standard cells at TT
    ================================ ============ ===================================================
 
-Release 1.3 gates the 40 SRAM clock pins of each partition (see SRAM
-clocking and Clock gates) and adds no register gate. Sign-off's power run
+Release 1.3 gates the 40 SRAM clock pins of each partition and the upper
+bits of the spine's cell counters (see SRAM clocking and Clock gates).
+Sign-off's power run
 counts the whole workload run, in which the VOQ enables are high in 92% of
 the cycles and the output buffer enables in 22 to 24%, so the estimates
 below use those shares.
@@ -1038,10 +1047,20 @@ below use those shares.
 The gates' own clock pins and the wires to them add a fraction of a
 milliwatt, and the 20 tap buffers of release 1.2 go away. The partition
 should then draw about 73 mW and the core about 306 mW, against the
-goals of 80 mW and 330 mW. The register gates of the levers table would
-save under 1 mW per core at full load. Each would add a gated branch that
-the tree must balance, so they are left out until a measured figure shows
-that they pay.
+goals of 80 mW and 330 mW.
+
+Register gates were judged on the instance power of the first release 1.3
+layouts. In a partition, the 832 flops of the VOQ pointers and counts and
+the buffer pointers draw 1.010 mW. Gating them would take 96 gates (one per
+VOQ and per pointer pair) and save at most about 0.75 mW per partition,
+while each gate adds a branch that the tree must balance, and gated
+branches are what deepened the partition's tree (see Clock distribution).
+They stay on the free clock. At the top, that first layout put the top's
+own cells at 13.16 mW against the 13.0 mW goal (12.89 mW in release 1.2),
+0.17 mW of the rise in the data path and 0.09 mW in the clock tree. The 32
+cell counters are 1,024 flops and draw 1.33 mW. Their upper 896 bits load
+in one increment out of sixteen, so gating them saves an estimated 0.8 mW
+for 32 gates.
 
 The rules for any clock gate added for power:
 
