@@ -187,16 +187,64 @@ module xbar_spine (
     assign egress_valid = egress_valid_q;
 
     // cell counters
-    always_ff @(posedge clk) begin
-        if (!core_rst_n) begin
-            ing_cells_q <= '0;
-            egr_cells_q <= '0;
-        end else begin
-            for (int port = 0; port < 16; port++) begin
-                ing_cells_q[port] <= ing_cells_q[port] + 32'(ing_accept_q[port]);
-                egr_cells_q[port] <= egr_cells_q[port] + 32'(egress_valid_q[port]);
+    // The low four bits of each counter run on the free clock. The upper 28 bits take a new value
+    // only when the low bits wrap, so their clock is gated by that carry, and the gate opens
+    // during a core reset to clear them.
+    for (genvar port = 0; port < 16; port++) begin : gen_counter
+        logic [3:0]  ing_low_q;
+        logic [27:0] ing_high_q;
+        logic        ing_high_enable;
+        logic        ing_high_clk;
+        logic [3:0]  egr_low_q;
+        logic [27:0] egr_high_q;
+        logic        egr_high_enable;
+        logic        egr_high_clk;
+
+        always_ff @(posedge clk) begin
+            if (!core_rst_n) begin
+                ing_low_q <= 4'd0;
+                egr_low_q <= 4'd0;
+            end else begin
+                ing_low_q <= ing_low_q + 4'(ing_accept_q[port]);
+                egr_low_q <= egr_low_q + 4'(egress_valid_q[port]);
             end
         end
+
+        assign ing_high_enable = ~core_rst_n | (ing_accept_q[port] & (ing_low_q == 4'hf));
+        assign egr_high_enable = ~core_rst_n | (egress_valid_q[port] & (egr_low_q == 4'hf));
+
+        xbar_clock_gate u_ing_high_gate (
+            .clk         (clk),
+            .enable      (ing_high_enable),
+            .test_enable (test_mode),
+            .gated_clk   (ing_high_clk)
+        );
+
+        xbar_clock_gate u_egr_high_gate (
+            .clk         (clk),
+            .enable      (egr_high_enable),
+            .test_enable (test_mode),
+            .gated_clk   (egr_high_clk)
+        );
+
+        always_ff @(posedge ing_high_clk) begin
+            if (!core_rst_n) begin
+                ing_high_q <= 28'd0;
+            end else begin
+                ing_high_q <= ing_high_q + 28'd1;
+            end
+        end
+
+        always_ff @(posedge egr_high_clk) begin
+            if (!core_rst_n) begin
+                egr_high_q <= 28'd0;
+            end else begin
+                egr_high_q <= egr_high_q + 28'd1;
+            end
+        end
+
+        assign ing_cells_q[port] = {ing_high_q, ing_low_q};
+        assign egr_cells_q[port] = {egr_high_q, egr_low_q};
     end
 
     assign ing_cells = ing_cells_q;

@@ -286,6 +286,9 @@ module xbar_spine_tb;
             fail("outputs in reset");
         end
         check_counters("in reset");
+        // The design releases core_rst_n from a flop, so the bench does it away from the rising
+        // edge, where it would race the gated counter clocks.
+        @(negedge clk);
         core_rst_n = 1'b1;
         wait_idle(2);
         axi_sync_rst_n = 1'b1;
@@ -395,6 +398,9 @@ module xbar_spine_tb;
             fail("egress or rd_en active in a core reset");
         end
         check_counters("in a core reset");
+        // The design releases core_rst_n from a flop, so the bench does it away from the rising
+        // edge, where it would race the gated counter clocks.
+        @(negedge clk);
         core_rst_n = 1'b1;
         traffic_on = 1'b1;
         wait_idle(500);
