@@ -479,14 +479,18 @@ they have no effect while ``test_mode`` is 1. Each of them is functional
 logic that the testbench covers, and a gate held open by a fault only
 costs power, which the SRAM activity check sees (see Power).
 
-An SRAM gate stands beside its macro's clock pin and drives only that pin.
-Its enable is launched by a partition flop about 85 ps after the gate's
-own clock edge at SS (the pin's 40 to 55 ps lead over the flops, see Clock
-distribution, plus the gate's delay), so it has a cycle less that lead, the
-gate's setup and the uncertainty: about 840 ps for a path of a few
-hundred. The same lead makes its hold easy, since the launching flop is
-clocked later than the gate. At FF the enable arrives about 60 ps after
-the gate's edge, against a hold requirement near zero.
+An SRAM gate stands beside its macro's clock pin. The kit's smallest gate
+is too weak for the pin's 25 fF, so the tree builder puts one buffer
+between the gate and the pin, and the gate drives nothing else. Its enable
+is launched by a partition flop about 135 ps after the gate's own clock
+edge at SS (the pin's 40 to 55 ps lead over the flops, see Clock
+distribution, plus the gate and its buffer), so the enable path has a cycle
+less that lead, the gate's setup and the uncertainty, about 760 ps. On the
+partition's final layout the worst enable, a VOQ write enable through its
+ready and overflow terms, meets setup by 206.0 ps at SS. The same lead
+makes the enable's hold easy, since the launching flop is clocked later
+than the gate, and every gate enable meets hold at FF by 121.6 ps or more
+(``sram_gates.rpt`` of the final stage, Release 1.3 run).
 
 Modes
 -----
@@ -821,15 +825,24 @@ counts as one sink whose insertion comes from the partition's timing view.
 The SRAM clock pins must arrive about 40 to 55 ps before the mean of the
 flops (see Memories), and each now sits behind its own clock gate. The gate
 is placed beside the pin and the tree builder balances the pin, through the
-gate, against the flops. During the build a lead cell (HB1xp67, about
-50 ps at SS and 27 ps at FF) stands in front of each gate's clock input.
-Taking it out afterwards taps the gate earlier by exactly its delay, so the
-pin keeps its lead over the flops, and the gate's own delay is paid inside
-the balanced tree instead of out of the SRAM inputs' hold margin at FF.
-Release 1.2 used the same lead cell in front of one tap buffer per macro,
-and its pins sat 46 to 54 ps before the flops. The sinks of a partition
-then occupy about 61 ps of the 80 ps skew limit, and the gated pins, being
-early, stay far inside the 595 ps cap.
+gate and the buffer that it adds behind the gate, against the flops. During
+the build a lead cell (HB1xp67, about 50 ps at SS and 27 ps at FF) stands in
+front of each gate's clock input. Taking it out afterwards taps the gate
+earlier by exactly its delay, so the pin keeps its lead over the flops.
+Release 1.2 used the same lead cell in front of one tap buffer per macro.
+On the release 1.3 partition the 40 gated pins sit 41.7 to 55.6 ps before
+the flops' mean at SS (23.7 to 38.2 ps at FF), and the sinks of a
+partition occupy 65.9 ps of the 80 ps skew limit.
+
+The gated branch (lead, gate and buffer) is about 30 ps deeper than the
+tap buffer was, and the tree builder balances every other sink to it, so
+the partition's mean flop latency rose from 206.3 to 228.3 ps on the final
+layout. The top absorbs that in its trunk (see the table above), and both
+sides of each partition-to-spine pair carry about 25 ps more clock path
+that is not shared (design review R40 and R41). More unshared path also
+means more OCV in the partition's own hold checks, and the partition's hold
+cells rose from 5.63% to 6.09% of its cell area, mostly on flop-to-flop
+paths (design review R39).
 
 The divider's clock pin is taken off the tree and hung on the start of the
 trunk, behind a delay chain of its own that is built like the branch
@@ -905,6 +918,13 @@ capture end is OCV on the unshared clock path (5% of about 300 ps at SS on
 both sides, 30 ps, and 15 ps at FF), the pair skew (20 ps) and the spine
 flop's own hold (5 ps). The 10 ps hold uncertainty comes on top in the
 constraints.
+
+The SRAM clock gates of release 1.3 deepened the partition's tree by about
+25 ps (see Clock distribution), so the unshared path is now nearer 325 ps,
+and the OCV term 32.5 ps at SS and 16.4 ps at FF. The budgets below keep
+their values, which are therefore 2.5 ps and 1.4 ps optimistic. The flat
+hold check on sign-off's extraction of both levels measures those pairs as
+built and covers the difference (design review R41).
 
 .. table:: Partition port budgets (func)
 
