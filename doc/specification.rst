@@ -463,7 +463,9 @@ counts its low four bits on the free clock. Its upper 28 bits take a new
 value only when the low bits wrap, in one increment out of sixteen, so their
 gate is enabled by that carry. The gate also opens while ``core_rst_n`` is
 low, because the counters clear synchronously with the core reset. The
-counter's value and timing are those of a plain 32-bit counter.
+carry is the upper bits' load enable as well, so a counter counts right
+with its gate held open, as it is in ``test_mode``. The counter's value and
+timing are those of a plain 32-bit counter.
 The partition's control registers that load rarely (VOQ pointers and
 counts, buffer pointers) stay on the free clock, because their measured
 saving is too small to pay for 96 more gated branches (see Power).

@@ -187,16 +187,19 @@ module xbar_spine (
     assign egress_valid = egress_valid_q;
 
     // cell counters
-    // The low four bits of each counter run on the free clock. The upper 28 bits take a new value
-    // only when the low bits wrap, so their clock is gated by that carry, and the gate opens
-    // during a core reset to clear them.
+    // The low four bits of each counter run on the free clock. The upper 28 bits take the carry
+    // out of the low bits, so their clock is gated by that carry, and the gate opens during a
+    // core reset to clear them. The carry is also their load enable, so a gate held open changes
+    // no count.
     for (genvar port = 0; port < 16; port++) begin : gen_counter
         logic [3:0]  ing_low_q;
         logic [27:0] ing_high_q;
+        logic        ing_carry;
         logic        ing_high_enable;
         logic        ing_high_clk;
         logic [3:0]  egr_low_q;
         logic [27:0] egr_high_q;
+        logic        egr_carry;
         logic        egr_high_enable;
         logic        egr_high_clk;
 
@@ -210,8 +213,10 @@ module xbar_spine (
             end
         end
 
-        assign ing_high_enable = ~core_rst_n | (ing_accept_q[port] & (ing_low_q == 4'hf));
-        assign egr_high_enable = ~core_rst_n | (egress_valid_q[port] & (egr_low_q == 4'hf));
+        assign ing_carry = ing_accept_q[port] & (ing_low_q == 4'hf);
+        assign egr_carry = egress_valid_q[port] & (egr_low_q == 4'hf);
+        assign ing_high_enable = ~core_rst_n | ing_carry;
+        assign egr_high_enable = ~core_rst_n | egr_carry;
 
         xbar_clock_gate u_ing_high_gate (
             .clk         (clk),
@@ -231,7 +236,7 @@ module xbar_spine (
             if (!core_rst_n) begin
                 ing_high_q <= 28'd0;
             end else begin
-                ing_high_q <= ing_high_q + 28'd1;
+                ing_high_q <= ing_high_q + 28'(ing_carry);
             end
         end
 
@@ -239,7 +244,7 @@ module xbar_spine (
             if (!core_rst_n) begin
                 egr_high_q <= 28'd0;
             end else begin
-                egr_high_q <= egr_high_q + 28'd1;
+                egr_high_q <= egr_high_q + 28'(egr_carry);
             end
         end
 

@@ -14,10 +14,12 @@ SPINE_BENCH_FILES_xbar_spine_tb := tests/spine/xbar_spine_tb.sv rtl/xbar_spine.s
 
 SPINE_BENCHES := xbar_regfile_tb xbar_clock_reset_tb xbar_spine_tb
 
-# Each bench in the simulator, then in Verilator from a random start
+# Each bench in the simulator, the spine also with every clock gate held open, then in Verilator
+# from a random start
 .PHONY: test-spine
 test-spine:
 	$(foreach bench,$(SPINE_BENCHES),$(MAKE) sim SIM_TOP=$(bench) SIM_FILES="$(SPINE_BENCH_FILES_$(bench))" &&) true
+	$(MAKE) sim SIM_TOP=xbar_spine_tb SIM_FILES="$(SPINE_BENCH_FILES_xbar_spine_tb)" SIM_ARGS=+gates_open
 	mkdir -p build/spine/verilator
 	$(foreach bench,$(SPINE_BENCHES), \
 		verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \

@@ -9,7 +9,9 @@ module xbar_spine_tb;
     logic                 clk = 1'b0;
     logic                 core_rst_n;
     logic                 axi_sync_rst_n;
-    logic                 test_mode = 1'b0;
+    // +gates_open runs every check with test_mode at 1, where every clock gate passes every edge.
+    // A register whose gate is its only load enable then shows a wrong value.
+    logic                 test_mode = $test$plusargs("gates_open") ? 1'b1 : 1'b0;
     logic [15:0]          register_port_enable;
     logic [3:0][15:0]     buf_wr;
     logic [3:0][3:0]      ing_accept;
