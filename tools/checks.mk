@@ -103,9 +103,10 @@ design_value = $(shell python3 -c "import json; value = json.load(open('designs/
 CORE_BENCH_FILES = $(SRAM_MODELS) $(wildcard tb/cells/*.sv) $(call rtl_files,xbar_core) \
 	$(call design_value,xbar_core,['bench']['files'])
 
-# $(call core_bench_run,TEST,LOG): one run of the bench, its output in LOG
+# $(call core_bench_run,TEST,LOG,MORE_FILES): one run of the bench, its output in LOG. MORE_FILES
+# are compiled after the bench's own, for monitors that are bound into it.
 core_bench_run = timeout $(call design_value,xbar_core,['bench']['seconds']) \
 	$(POPPY) sim --threads 1 --seed $(SIM_SEED) --top $(call design_value,xbar_core,['bench']['top']) \
 	--timescale $(call design_value,xbar_core,['bench']['timescale']) -DFUNCTIONAL -DUNIT_DELAY= \
-	$(CORE_BENCH_FILES) +test=$(1) +period_ns=$(call design_value,xbar_core,['clocks'][0]['period_ns']) \
+	$(CORE_BENCH_FILES) $(3) +test=$(1) +period_ns=$(call design_value,xbar_core,['clocks'][0]['period_ns']) \
 	> $(2) 2>&1
