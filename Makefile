@@ -39,13 +39,15 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 
 # SRAM clock activity of the workload on the RTL
 # The testbench lets an SRAM clock pin rise in a cycle that does not access its side, so a clock
-# gate held open passes every bench run. This check fails it on the edges it adds.
+# gate held open passes every bench run. This check fails it on the edges it adds. The monitor is
+# bound into the SRAM models here only, because sign-off's bench check refuses a bind.
 SRAM_ACTIVITY_DIR := build/sram_activity
+SRAM_ACTIVITY_MONITOR := tests/activity/xbar_sram_monitor.sv
 .PHONY: sram-activity
 sram-activity:
 	mkdir -p $(SRAM_ACTIVITY_DIR)
 	rm -f $(SRAM_ACTIVITY_DIR)/workload.log
-	$(call core_bench_run,workload,$(SRAM_ACTIVITY_DIR)/workload.log) \
+	$(call core_bench_run,workload,$(SRAM_ACTIVITY_DIR)/workload.log,$(SRAM_ACTIVITY_MONITOR)) \
 	    || { tail -20 $(SRAM_ACTIVITY_DIR)/workload.log; echo "workload run failed"; exit 1; }
 	$(PYTHON) scripts/sram_activity.py $(SRAM_ACTIVITY_DIR)/workload.log
 
