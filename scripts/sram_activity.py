@@ -10,13 +10,17 @@ SIDES = ("VOQ write", "VOQ read", "output buffer write", "output buffer read")
 ACTIVITY = re.compile(r"SRAM activity (?P<side>[^:]+): (?P<edges>\d+\.\d{3}) edges, "
                       r"(?P<accesses>\d+\.\d{3}) accesses per cycle per macro")
 SIDE_NAME = re.compile(r"SRAM activity (?P<side>[^:]+):")
-PIN_ACTIVITY = re.compile(r"SRAM pin activity (?P<macro>\S+) (?P<pin>wclk|rclk): (?P<edges>\d+) edges, "
-                          r"(?P<accesses>\d+) accesses in (?P<cycles>\d+) cycles")
+PIN_ACTIVITY = re.compile(r"SRAM pin activity (?P<macro>\S+) (?P<pin>wclk|rclk): "
+                          r"(?P<edges>\d+) edges, (?P<accesses>\d+) accesses in (?P<cycles>\d+) cycles, "
+                          r"then (?P<after_edges>\d+) edges, (?P<after_accesses>\d+) accesses in (?P<after_cycles>\d+) cycles")
 PIN_NAME = re.compile(r"SRAM pin activity (?P<macro>\S+) (?P<pin>\S+):")
 # Both figures of a line are counts over the same macros and cycles, printed to three decimals.
 # Rounding keeps their order, so edges that are no more than the accesses never print higher, and
 # no excess is allowed. A margin of 0.001 would pass a VOQ gate held open, which adds about 0.001.
 ALLOWED_EXCESS_MILLI = 0
+
+# Spans of a pin line: the measuring window, and the rest of the run after it
+SPANS = ("in the window", "after the window")
 
 
 def expected_pins():
@@ -91,7 +95,7 @@ def read_log(path):
 
 
 def read_pin_line(path, line, pins, counts, problems):
-    """Edges, accesses and cycles of one clock pin."""
+    """Edges, accesses and cycles of one clock pin, for each span."""
     named = PIN_NAME.match(line)
     if named:
         pin = (named["macro"], named["pin"])
@@ -104,28 +108,32 @@ def read_pin_line(path, line, pins, counts, problems):
     if pin not in PINS:
         problems.append(f"{path}: unknown SRAM pin in '{line}'")
         return
-    pins.setdefault(pin, (int(match["edges"]), int(match["accesses"]), int(match["cycles"])))
+    spans = ((int(match["edges"]), int(match["accesses"]), int(match["cycles"])),
+             (int(match["after_edges"]), int(match["after_accesses"]), int(match["after_cycles"])))
+    pins.setdefault(pin, spans)
 
 
 def check_pins(path, figures, pins):
     """Each pin against its own accesses, and each side's pins against its summary line."""
     failures = []
-    windows = sorted({cycles for _, _, cycles in pins.values()})
-    if not windows:
+    if not pins:
         return failures, {}
-    if len(windows) > 1:
-        failures.append(f"{path}: the pin lines do not share one measured window "
-                        f"({', '.join(str(cycles) for cycles in windows)} cycles)")
-        return failures, {}
-    if windows == [0]:
-        failures.append(f"{path}: the pin lines measured no cycle")
+    for index, span in enumerate(SPANS):
+        lengths = sorted({spans[index][2] for spans in pins.values()})
+        if len(lengths) > 1:
+            failures.append(f"{path}: the pin lines do not agree on the cycles {span} "
+                            f"({', '.join(str(cycles) for cycles in lengths)})")
+        elif lengths == [0]:
+            failures.append(f"{path}: the pin lines count no cycle {span}")
+    if failures:
         return failures, {}
 
-    for (macro, pin), (edges, accesses, _) in sorted(pins.items()):
-        if edges > accesses:
-            failures.append(f"{macro} {pin}: {edges} edges exceed {accesses} accesses ({path})")
-        elif edges < accesses:
-            failures.append(f"{macro} {pin}: {edges} edges, fewer than its {accesses} accesses ({path})")
+    for (macro, pin), spans in sorted(pins.items()):
+        for span, (edges, accesses, _) in zip(SPANS, spans):
+            if edges > accesses:
+                failures.append(f"{macro} {pin}: {edges} edges exceed {accesses} accesses {span} ({path})")
+            elif edges < accesses:
+                failures.append(f"{macro} {pin}: {edges} edges, fewer than its {accesses} accesses {span} ({path})")
 
     # The summary line of a side must follow from its own pins, or the two counts disagree on
     # the window or on the macros.
@@ -133,14 +141,15 @@ def check_pins(path, figures, pins):
     for pin, side in PINS.items():
         if pin not in pins:
             continue
-        edges, accesses, _ = pins[pin]
-        count, edge_sum, access_sum = totals.get(side, (0, 0, 0))
-        totals[side] = (count + 1, edge_sum + edges, access_sum + accesses)
-    for side, (count, edge_sum, access_sum) in totals.items():
+        (edges, accesses, _), (after_edges, after_accesses, _) = pins[pin]
+        count, edge_sum, access_sum, after_edge_sum, after_access_sum = totals.get(side, (0, 0, 0, 0, 0))
+        totals[side] = (count + 1, edge_sum + edges, access_sum + accesses, after_edge_sum + after_edges,
+                        after_access_sum + after_accesses)
+    window = next(iter(pins.values()))[0][2]
+    for side, (count, edge_sum, access_sum, _, _) in totals.items():
         if side not in figures or count != list(PINS.values()).count(side):
             continue
-        per_macro = (milli(f"{edge_sum / (count * windows[0]):.3f}"),
-                     milli(f"{access_sum / (count * windows[0]):.3f}"))
+        per_macro = (milli(f"{edge_sum / (count * window):.3f}"), milli(f"{access_sum / (count * window):.3f}"))
         if per_macro != figures[side]:
             failures.append(f"{side}: the pin lines give {per_macro[0] / 1000:.3f} edges and {per_macro[1] / 1000:.3f} "
                             f"accesses per cycle per macro, against {figures[side][0] / 1000:.3f} and "
@@ -176,8 +185,8 @@ def main():
         for side in SIDES:
             if side not in totals:
                 continue
-            unequal = sum(1 for pin, (edges, accesses, _) in pins.items()
-                          if PINS[pin] == side and edges != accesses)
+            unequal = sum(1 for pin, spans in pins.items()
+                          if PINS[pin] == side and any(edges != accesses for edges, accesses, _ in spans))
             pin_rows.append((str(path), side, *totals[side], unequal, "FAIL" if unequal else "pass"))
 
     if rows:
@@ -188,9 +197,11 @@ def main():
                   f"{excess / 1000:6.3f}  {result}")
     if pin_rows:
         log_width = max(len("log"), *(len(row[0]) for row in pin_rows))
-        print(f"{'log':<{log_width}}  {'side':<19}  {'pins':>4}  {'edges':>7}  {'accesses':>8}  {'unequal':>7}  result")
-        for log, side, count, edges, accesses, unequal, result in pin_rows:
-            print(f"{log:<{log_width}}  {side:<19}  {count:4d}  {edges:7d}  {accesses:8d}  {unequal:7d}  {result}")
+        print(f"{'log':<{log_width}}  {'side':<19}  {'pins':>4}  {'edges':>7}  {'accesses':>8}  "
+              f"{'then edges':>10}  {'accesses':>8}  {'unequal':>7}  result")
+        for log, side, count, edges, accesses, after_edges, after_accesses, unequal, result in pin_rows:
+            print(f"{log:<{log_width}}  {side:<19}  {count:4d}  {edges:7d}  {accesses:8d}  "
+                  f"{after_edges:10d}  {after_accesses:8d}  {unequal:7d}  {result}")
     for failure in failures:
         print("FAIL  " + failure)
     print("SRAM ACTIVITY " + ("FAIL" if failures else "PASS"))
