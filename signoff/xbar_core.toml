@@ -96,10 +96,10 @@ patch = "tests/faults/sram_voq_gate_open.patch"
 command = "make sram-activity"
 says = "VOQ read: 1.000 edges exceed 0.999 accesses"
 
-# One VOQ SRAM's gates held open in every partition copy, which leaves the summary lines as they are
-# and is seen only in the per-pin lines
+# One VOQ SRAM's gates held open in every partition copy, which leaves the summary lines as they are.
+# Group 0's write pin is accessed in every cycle of the window, so only the cycles after it show.
 [[fault]]
 name = "sram_one_gate_open"
 patch = "tests/faults/sram_one_gate_open.patch"
 command = "make sram-activity"
-says = "u_group2.u_ingress3.u_voq_sram wclk: 4000 edges exceed 3997 accesses"
+says = "u_group0.u_ingress3.u_voq_sram wclk: 374 edges exceed 2 accesses after the window"
