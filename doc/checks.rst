@@ -178,22 +178,56 @@ accepts an edge in a cycle without an access. A gate whose enable is held at
 1 therefore passes every bench run and costs only power. ``make
 sram-activity`` covers this case. It runs the testbench's ``workload`` on
 the RTL of the whole core with the files, defines and plusargs that
-sign-off uses, and then ``scripts/sram_activity.py`` reads the four ``SRAM
-activity`` lines of the log. Each line gives the clock edges and the
-accesses per cycle and macro of one side, over the 4,000 measured cycles.
+sign-off uses, and then ``scripts/sram_activity.py`` reads the log.
 
-The edges of a side must not exceed its accesses as printed. The rounding
-needs no margin, because both figures are counts over the same macros and
-cycles, and rounding to three decimals keeps their order. A margin would
-also hide an open VOQ gate. The VOQ sides are accessed in 0.999 of the
-cycles, so such a gate adds only about 0.001 (1.000 edges against 0.999
-accesses).
+The log has two kinds of figures:
 
-The check also fails when the log is missing, when a side's line is
-missing, doubled or cannot be read, and when the run has no ``BENCH PASS``
-line. Fewer edges than accesses are left to the testbench, which fails at
-the first access without an edge. The check takes about 4 s and runs in CI
-and in ``make signoff``. On the gated design it prints:
+* four ``SRAM activity`` lines of the testbench, one for each side, with the
+  clock edges and the accesses per cycle and macro over the 4,000 cycles in
+  which the testbench's ``activity_on`` is set, to three decimals,
+* 160 ``SRAM pin activity`` lines, one for each clock pin, with its own
+  edges and accesses as counts, in those 4,000 cycles and in the rest of the
+  run after them.
+
+The pin lines come from ``tests/activity/xbar_sram_monitor.sv``, which is
+compiled only in this run. It is bound into both SRAM models, so every macro
+gets its own copy, and it reads ``clk`` and ``activity_on`` from the
+testbench by name. An access is an enable (``wen_in`` or ``ren_in``) at 1 at
+a rising edge of ``clk``. The monitor is not part of the bench's files,
+because sign-off's bench check refuses a ``bind``. A line reads, for
+example::
+
+   SRAM pin activity u_group2.u_ingress3.u_voq_sram wclk: 3997 edges, 3997 accesses in 4000 cycles, then 5 edges, 5 accesses in 374 cycles
+
+The rules are these:
+
+* every pin must have exactly as many edges as accesses, both in the window
+  and after it,
+* the edges of a side on its summary line must not exceed its accesses,
+* the sums of a side's pins in the window must give the figures on its
+  summary line,
+* all 160 pins must be found once, and they must agree on both cycle
+  counts, neither of which may be 0.
+
+The summary lines alone miss a single open gate, because they average over
+16 or 64 macros. One VOQ gate held open adds only a few edges in 4,000
+cycles (about 0.00006 per cycle and macro), which does not show in the
+third decimal. The summary lines are still checked without a margin, since
+rounding keeps the order of two counts over the same macros and cycles.
+
+A gate held open adds edges only in cycles that do not access its side. In
+the window, 11 of the 16 VOQ write pins are accessed in every cycle, so
+their gates can only be judged after the window. The cycles after it hold
+the drain and the final register reads, in which the ingress ports send
+nothing, and a VOQ write pin is accessed there in only 2 to 16 of 374
+cycles.
+
+Fewer edges than accesses on a pin is also a failure, though the testbench
+would already fail at the first access without an edge. The check fails as
+well when the log is missing, when a line is missing, doubled, cannot be
+read or names an unknown pin, and when the run has no ``BENCH PASS`` line.
+It takes about 4 s and runs in CI and in ``make signoff``. On the gated
+design it prints:
 
 .. code-block:: text
 
@@ -202,11 +236,19 @@ and in ``make signoff``. On the gated design it prints:
    build/sram_activity/workload.log  VOQ read              0.999     0.999   0.000  pass
    build/sram_activity/workload.log  output buffer write   0.250     0.250   0.000  pass
    build/sram_activity/workload.log  output buffer read    0.248     0.248   0.000  pass
+   log                               side                 pins    edges  accesses  then edges  accesses  unequal  result
+   build/sram_activity/workload.log  VOQ write              16    63964     63964          68        68        0  pass
+   build/sram_activity/workload.log  VOQ read               16    63906     63906         258       258        0  pass
+   build/sram_activity/workload.log  output buffer write    64    63906     63906         290       290        0  pass
+   build/sram_activity/workload.log  output buffer read     64    63372     63372        1216      1216        0  pass
    SRAM ACTIVITY PASS
 
-Two sign-off faults of the top hold a gate open, and the testbench passes
-both. ``sram_gate_open`` opens the write gate of every output buffer, and
-this check fails with ``output buffer write: 1.000 edges exceed 0.250
-accesses per cycle per macro``. ``sram_voq_gate_open`` opens the read gate
-of every VOQ SRAM, which gives ``VOQ read: 1.000 edges exceed 0.999
-accesses``, so it would pass a check with a margin of 0.001.
+Three sign-off faults of the top hold gates open, and the testbench passes
+all of them. ``sram_gate_open`` opens the write gate of every output buffer
+(``output buffer write: 1.000 edges exceed 0.250 accesses per cycle per
+macro``). ``sram_voq_gate_open`` opens the read gate of every VOQ SRAM,
+which gives ``VOQ read: 1.000 edges exceed 0.999 accesses`` and would pass
+a margin of 0.001. ``sram_one_gate_open`` opens both gates of the VOQ SRAM
+of ingress port 3 in every partition copy. Its summary lines do not change,
+and the pin lines fail it with ``u_group0.u_ingress3.u_voq_sram wclk: 374
+edges exceed 2 accesses after the window``, among seven other pins.

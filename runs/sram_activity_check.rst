@@ -109,17 +109,105 @@ the gated design's log edited by hand:
    no log named                              usage message, exit 2
    ========================================= ==================================================
 
+Per-pin lines
+-------------
+
+The figures above average over every macro of a side. A gate held open in
+one macro alone adds 0.75 / 64 = 0.012 to the output buffer write figure,
+which fails, but only about 0.00006 to a VOQ side, which prints no change.
+The partition's mutant run had such a survivor, the test enable of one VOQ
+write gate inverted. We therefore added a monitor
+(``tests/activity/xbar_sram_monitor.sv``) that is bound into both SRAM
+models in this run only and prints one line for each of the 160 clock pins.
+``scripts/sram_activity.py`` now also requires each pin's edges to equal
+its accesses, every pin to be found once, and each side's pins to add up to
+its summary line.
+
+The first version counted the 4,000 window cycles only. To show the gap,
+``tests/faults/sram_one_gate_open.patch`` inverts the test_mode of ingress
+port 3 in the partition, which opens both gates of its VOQ SRAM in all four
+copies. All 12 bench runs pass on it in the simulator, and the summary
+lines are those of the clean design. The window counts failed five of the
+eight pins::
+
+   FAIL  u_group0.u_ingress3.u_voq_sram rclk: 4000 edges exceed 3996 accesses
+   FAIL  u_group2.u_ingress3.u_voq_sram wclk: 4000 edges exceed 3997 accesses
+
+The write pins of groups 0, 1 and 3 passed, because their VOQs are written
+in all 4,000 cycles. So are 11 of the 16 VOQ write pins of the clean
+design, and a gate that is open in an accessed cycle adds no edge. The
+monitor now also counts the cycles after the window (374 in this run: the
+drain and the final counter reads), where a VOQ write pin is accessed in 2
+to 16 cycles. The fault then fails on all eight pins, and the patch is the
+fault ``sram_one_gate_open`` of ``signoff/xbar_core.toml``::
+
+   FAIL  u_group0.u_ingress3.u_voq_sram wclk: 374 edges exceed 2 accesses after the window
+
+To check the mutant's own case, we held the write gate latch of
+``u_groupG.u_ingress3.u_voq_sram`` at 1 with a force in a scratch file, in
+one group at a time. The bench passed all four runs, the summary lines did
+not change, and the check failed each of them on that pin alone. With the
+window counts only, it would have passed groups 0, 1 and 3.
+
+.. table:: One VOQ write gate held open, ``workload``, seed 1, simulator
+
+   ======== ===================== ===================== =================
+   Group    Window edges /        After edges /         Check
+            accesses              accesses
+   ======== ===================== ===================== =================
+   0        4000 / 4000           374 / 2               FAIL (after)
+   1        4000 / 4000           374 / 2               FAIL (after)
+   2        **4000 / 3997**       374 / 5               FAIL (both)
+   3        4000 / 4000           374 / 2               FAIL (after)
+   ======== ===================== ===================== =================
+
+On the clean design all 160 pins have as many edges as accesses in both
+spans, and the pins of each side give its summary figures:
+
+.. table:: Pin sums of the clean design, ``make sram-activity``
+
+   ==================== ===== ============== ==============
+   Side                 Pins  Window         After window
+   ==================== ===== ============== ==============
+   VOQ write            16    63964 / 63964  68 / 68
+   VOQ read             16    63906 / 63906  258 / 258
+   output buffer write  64    63906 / 63906  290 / 290
+   output buffer read   64    63372 / 63372  1216 / 1216
+   ==================== ===== ============== ==============
+
+``signoff run signoff/xbar_core.toml --only faults -j 2`` passed the clean
+copy and all three faults (``PASS  faults  3 of 3 items passed, 13 s``).
+``make sram-activity`` still takes about 4.0 s.
+
+The new lines were seen to fail once on each kind of bad input, again on
+hand-edited copies of the clean log:
+
+.. table:: Bad pin lines
+
+   ============================================ ===============================================
+   Input                                        Result
+   ============================================ ===============================================
+   one pin line removed                         ``no SRAM pin activity line for ...``, exit 1
+   one pin line twice                           ``2 SRAM pin activity lines for ...``, exit 1
+   edges not a number                           ``cannot read``, exit 1
+   slice index 44                               ``unknown SRAM pin``, exit 1
+   accesses raised above the edges              ``fewer than its 9999 accesses``, exit 1
+   edges after the window raised to 999         ``999 edges exceed 2 accesses``, exit 1
+   one pin with 3999 window cycles              ``do not agree on the cycles``, exit 1
+   0 cycles after the window                    ``count no cycle after the window``, exit 1
+   summary line changed to 0.249                ``the pin lines give 0.248 edges ...``, exit 1
+   all pin lines removed                        160 missing lines, exit 1
+   ============================================ ===============================================
+
 What was not checked
 --------------------
 
-The check judges each side over all of its macros, so a gate held open in
-one macro alone adds 0.75 / 64 = 0.012 to the output buffer write figure
-and 0.001 / 16 to a VOQ side. The first fails the check. The second prints
-no change and passes, and so would any gate that opens in fewer extra
-cycles than the rounding shows. Such a single open VOQ gate costs an
-estimated 0.003 mW on the typical view. Only the workload is judged, and
-only on the RTL. The netlists were not run, and neither were the other 11
-tests, which print no activity figures.
+Only the workload is judged, and only on the RTL. The netlists were not
+run, and neither were the other 11 tests. A gate that opens only in cycles
+that access its side costs no power and is not seen. The partition's
+mutant run was not repeated, because sign-off's mutant check runs the
+bench alone and does not run this check, so the mutant still counts as a
+survivor there.
 
 The two older SRAM clock faults of ``signoff/xbar_group.toml``
 (``sram_clock_low_phase`` and ``sram_clock_dropped``) were written against
