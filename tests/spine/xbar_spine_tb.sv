@@ -70,6 +70,17 @@ module xbar_spine_tb;
     int          streak [16];
     int          longest_streak [16];
 
+    // counter gate model state, ingress counters 0-15 and egress counters 16-31
+    logic [15:0]       accept_model = '0;
+    logic [31:0][3:0]  low_model = '0;
+    logic [31:0]       gate_expected = '0;
+    logic              gate_check_on = 1'b0;
+    int                gate_edges [32];
+    int                gate_edges_seen [32];
+    int                gate_edges_checked [32];
+    int                gate_edges_expected [32];
+    int                gate_first_difference [32];
+
     task automatic fail(input string what);
         errors++;
         $error("%s (cycle %0d)", what, cycle);
@@ -190,6 +201,76 @@ module xbar_spine_tb;
         egress_credit <= credits;
     end
 
+    // counter clock gates
+    for (genvar port = 0; port < 16; port++) begin : gen_gate_edges
+        always @(posedge dut.gen_counter[port].ing_high_clk) begin
+            gate_edges[port]++;
+        end
+
+        always @(posedge dut.gen_counter[port].egr_high_clk) begin
+            gate_edges[port + 16]++;
+        end
+    end
+
+    // The gates are sampled 2 time units after the falling edge, because the bench releases
+    // core_rst_n at the falling edge and the gated clocks rise with clk.
+    always @(negedge clk) begin
+        #2;
+
+        // edges since the last sample against the prediction made there
+        for (int counter = 0; counter < 32; counter++) begin
+            int edges;
+            edges = gate_edges[counter] - gate_edges_seen[counter];
+            gate_edges_seen[counter] = gate_edges[counter];
+            if (gate_check_on) begin
+                gate_edges_checked[counter] += edges;
+                gate_edges_expected[counter] += int'(gate_expected[counter]);
+                if (edges != int'(gate_expected[counter]) && gate_first_difference[counter] < 0) begin
+                    gate_first_difference[counter] = cycle;
+                end
+            end
+        end
+
+        // prediction for the next rising edge
+        // With +gates_open every gate must pass every edge, so only test_enable is checked there.
+        for (int port = 0; port < 16; port++) begin
+            gate_expected[port] = test_mode || core_rst_n !== 1'b1
+                                  || (accept_model[port] && low_model[port] == 4'hf);
+            gate_expected[port + 16] = test_mode || core_rst_n !== 1'b1
+                                       || (egress_valid[port] === 1'b1 && low_model[port + 16] == 4'hf);
+        end
+
+        // counters after that edge
+        for (int port = 0; port < 16; port++) begin
+            if (core_rst_n !== 1'b1) begin
+                low_model[port] = 4'd0;
+                low_model[port + 16] = 4'd0;
+                accept_model[port] = 1'b0;
+            end else begin
+                low_model[port] = low_model[port] + 4'(accept_model[port]);
+                low_model[port + 16] = low_model[port + 16] + 4'(egress_valid[port] === 1'b1);
+                accept_model[port] = ing_accept[port / 4][port % 4] === 1'b1;
+            end
+        end
+        gate_check_on = 1'b1;
+    end
+
+    task automatic check_gates();
+        int total;
+        total = 0;
+        for (int counter = 0; counter < 32; counter++) begin
+            string name;
+            name = $sformatf("%s_CELLS[%0d]", (counter < 16) ? "ING" : "EGR", counter % 16);
+            if (gate_first_difference[counter] >= 0) begin
+                fail($sformatf("%s clock gate: %0d rising edges, expected %0d, first difference in cycle %0d", name,
+                               gate_edges_checked[counter], gate_edges_expected[counter],
+                               gate_first_difference[counter]));
+            end
+            total += gate_edges_checked[counter];
+        end
+        $display("counter gates: %0d rising edges on 32 gates", total);
+    endtask
+
     task automatic wait_idle(input int cycles);
         repeat (cycles) @(posedge clk);
     endtask
@@ -272,6 +353,13 @@ module xbar_spine_tb;
             accepted_total[egress] = 0;
             streak[egress] = 0;
             longest_streak[egress] = 0;
+        end
+        for (int counter = 0; counter < 32; counter++) begin
+            gate_edges[counter] = 0;
+            gate_edges_seen[counter] = 0;
+            gate_edges_checked[counter] = 0;
+            gate_edges_expected[counter] = 0;
+            gate_first_difference[counter] = -1;
         end
         for (int group = 0; group < 4; group++) begin
             for (int egress = 0; egress < 16; egress++) begin
@@ -410,6 +498,7 @@ module xbar_spine_tb;
         drain();
         wait_idle(4);
         check_counters("after a core reset");
+        check_gates();
 
         if (errors == 0) begin
             $display("BENCH PASS");
