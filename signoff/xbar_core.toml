@@ -103,3 +103,11 @@ name = "sram_one_gate_open"
 patch = "tests/faults/sram_one_gate_open.patch"
 command = "make sram-activity"
 says = "u_group0.u_ingress3.u_voq_sram wclk: 374 edges exceed 2 accesses after the window"
+
+# The top's mutant 23 as a fault: one cell counter's upper-bits gate held open. The carry still loads
+# the upper bits, so no port changes, and only the counter gate check of the spine bench sees it.
+[[fault]]
+name = "counter_gate_open"
+patch = "tests/faults/counter_gate_open.patch"
+command = "make test-spine"
+says = "ING_CELLS[2] clock gate:"
