@@ -9,7 +9,9 @@ count hold cells or SLVT cells, judge the partition's outline and the
 channels between the copies, or add up the IR drop of the two levels. Five
 short checks of our own cover these targets of the specification. A sixth
 check simulates the workload and holds the SRAM clock edges to the accesses
-(see SRAM clock activity), since the testbench accepts extra edges.
+(see SRAM clock activity), since the testbench accepts extra edges. The
+spine's unit bench does the same for the cell counters' clock gates (see
+Cell counter clock gates).
 
 Running them
 ============
@@ -252,3 +254,35 @@ a margin of 0.001. ``sram_one_gate_open`` opens both gates of the VOQ SRAM
 of ingress port 3 in every partition copy. Its summary lines do not change,
 and the pin lines fail it with ``u_group0.u_ingress3.u_voq_sram wclk: 374
 edges exceed 2 accesses after the window``, among seven other pins.
+
+Cell counter clock gates
+========================
+
+Each of the spine's 32 cell counters clocks its upper 28 bits through a
+gate that must open only for a carry out of the low four bits or in a core
+reset. The carry is also the load enable of those bits, so a gate held open
+counts right and changes no port. The testbench can't see it, and the top's
+mutant run left one such mutant as a survivor (mutant 23, ``~core_rst_n``
+held at 0 in ``gen_counter[2].ing_high_enable``). The spine's unit bench
+(``make test-spine``) now covers every mutant of this kind. It counts the
+rising edges of each gated clock (``ing_high_clk`` and ``egr_high_clk`` of
+every ``gen_counter`` block) and predicts each edge from its own copy of the
+low bits, fed by the accept pulses that it drives and the ``egress_valid``
+that it receives. It never reads a gate's enable. An edge is expected when
+``core_rst_n`` is low or when the low bits are at 15 and the increment is 1.
+We sample two time units after the falling edge of ``clk``, because the
+bench releases the core reset at that edge. Every counter whose edges
+differ from the prediction in any cycle fails at the end of the run with
+its totals and the first cycle that differed. In the ``+gates_open`` run
+every gate must pass every edge instead. On the clean design the normal run
+counts about 4,400 edges on the 32 gates and the ``+gates_open`` run
+145,056, and both simulators of the target pass.
+
+The sign-off fault ``counter_gate_open`` holds the enable of port 2's
+ingress gate at 1 with ``tests/faults/counter_gate_open.patch``. The unit
+bench then fails in both simulators, for example::
+
+   ING_CELLS[2] clock gate: 4533 rising edges, expected 54, first difference in cycle 5 (cycle 4534)
+
+The top's mutant run still uses only the testbench, so it keeps listing
+mutant 23 as a survivor.

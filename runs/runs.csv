@@ -31,3 +31,4 @@ release_1_2,xbar_group,e2ac4eb,routed,66.8,0.0,9.7,none,0,2949.0,"make signoff f
 release_1_2,xbar_core,e2ac4eb,routed,46.6,0.0,7.2,none,0,3137.0,"top built from the RTL with PORT_ENABLE reset 0: SIGNOFF PASS; own checks, scan shift and four-state run pass"
 sram_activity_check,xbar_core,03e0fbf,bench,,,,,,,"SRAM activity check of the workload: gated RTL passes; write gate of the output buffers held open (1.000 edges, 0.250 accesses) and VOQ read gate held open (1.000, 0.999) fail it while the bench passes; top faults 2 of 2"
 sram_activity_check,xbar_core,d8fc410,bench,,,,,,,"SRAM activity check per pin: 160 pins equal on the gated RTL in the window and after it; one VOQ write gate held open fails in each of the four groups while the bench and the summary lines pass; top faults 3 of 3"
+counter_gate_check,xbar_core,9763440,bench,,,,,,,"spine bench counts the 32 counter gates' edges against its own carry and reset model: clean design passes in both simulators and with +gates_open; port 2 ingress gate held open (mutant 23) fails it (4533 edges for 54), which the bench before passed; top faults 4 of 4"
