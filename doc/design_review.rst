@@ -11,7 +11,9 @@ R21 by the first whole sign-off runs of both levels and the project's own
 checks. R22 to R28 come from a reading of release 1.0 and its mutant
 survivors, R29 to R34 from the review of the PORT_ENABLE change of
 release 1.1, and R35 to R38 from release 1.1's mutant survivors, its hold
-cells and the power work that follows release 1.2. S is
+cells and the power work that follows release 1.2. R39 to R41 come from the
+review of the SRAM clock gating of release 1.3, R42 from the review of its
+cell counter gates, and R43 and R44 from its mutant survivors. S is
 ``ARB_SLOTS``.
 
 .. table:: Findings
@@ -153,8 +155,8 @@ cells and the power work that follows release 1.2. S is
        overflow, so only the timing of credits moves (top          Output buffer room), and the bench     egress_backpressure, hotspot and
        mutant 34 survived release 1.1).                            keeps a column model of every buffer   mixed
                                                                    from the credits and buffer reads.
-   R29 With only the register file's reset value changed, serious  The copy resets to 0 too, so all 32   bench run ``axi_reset``
-       an AXI reset alone in mid-traffic forces the                registers change.     
+   R29 With only the register file's reset value changed, serious  The copy resets to 0 too, so all 32    bench run ``axi_reset``
+       an AXI reset alone in mid-traffic forces the                registers change.
        spine's clk-domain copy of PORT_ENABLE to 0xFFFF,
        so every port runs until the reset ends.
    R30 Firmware written for 1.0 never writes PORT_ENABLE. serious  The integration notes give the write   bench run
@@ -177,8 +179,8 @@ cells and the power work that follows release 1.2. S is
    R35 The bench asks both clock pins of every SRAM to    serious  The SRAM clocking is specified: one    SRAM clock check in every run,
        rise in every cycle. Power work that gates them by          rise while clk is high in each cycle   fault entries
        their enables, worth about 260 mW of the core's             that accesses that side, at most one   sram_clock_low_phase and
-       580 mW, would fail a bench that is locked from              otherwise, none while clk is low. The  sram_clock_dropped, gated case
-       release 1.2 on.                                             models publish their enables, which    passing
+       580 mW, would fail a bench that is locked from              otherwise, none while clk is low. The  sram_clock_dropped, the gated
+       release 1.2 on.                                             models publish their enables, which    design of release 1.3 passing
                                                                    the bench samples at clk.
    R36 Release 1.1's top holds 1,891 hold cells (3.52%),  minor    None in the flow. With no endpoint     make hold-paths-xbar_core, run
        1,034 of them in front of egress data outputs that          under its 5 ps margin the route        record hold_cells_top
@@ -194,8 +196,50 @@ cells and the power work that follows release 1.2. S is
        and the argument that no port changes had no                given that the arbiter grants nothing  arbiter_idle_grant,
        proof.                                                      when idle and a core reset lasts two   reset_chain), in CI
                                                                    edges, both proved.
+   R39 With every SRAM clock pin behind its own gate, the minor    The lead cell stays in front of every  tree-stage hold at the SRAM
+       macro and the registers that launch into it no              gate. Moving late gates up the tree by inputs and final hold_cells.rpt
+       longer share a leaf buffer (common path credit 3.6          one buffer ended at 6.78%, a trim cell of the partition, run record
+       ps instead of 8.6), and the lead cell gives only            at the moved tap made the pins later,  power_recovery
+       27 ps at FF. On the first gated layout, hold cells          and a stronger gate gave 6.24%. On the
+       whose fanout reaches only SRAM inputs rose from             release layout every SRAM input meets
+       271 to 761, and the partition's share from 5.63%            hold at FF by 10.1 ps or more before
+       to 6.57%.                                                   repair (5.2 in 1.2), and the share is
+                                                                   6.09%, most of the rise on flop-to-
+                                                                   flop paths.
+   R40 The tree builder puts a buffer behind each gate,   minor    The top is built again on the new      clock report (block mean,
+       so the gated branch is about 30 ps deeper than the          partition views. Its trunk is measured pairs), flat timing at SS and FF
+       tap buffer and the partition's mean flop latency            from the partition's latency, so it
+       rises by about 25 ps. Dropped into the release 1.2          shrinks by that much.
+       top, the block mean lands near 568 ps and the
+       rd_en pairs about 35 ps apart.
+   R41 Both sides of each partition-to-spine pair carry   minor    None in the budgets. The specification flat timing on sign-off's
+       about 25 ps more unshared clock path, so the OCV            states the difference, and the flat    extraction of both levels, hold
+       term of the interface hold budget is 32.5 ps at SS          hold check measures the pairs as       at FF
+       and 16.4 ps at FF, not 30 and 15, and the budgets           built.
+       are 2.5 and 1.4 ps optimistic.
+   R42 The upper 28 bits of each cell counter took high + serious  The carry out of the low bits is the   spine unit bench with every gate
+       1 at every edge that their gate passed, so the              upper bits' load enable as well as     open (+gates_open), which fails
+       gate was their only load enable. With test_mode at          their gate enable, so a gate held open on the earlier counters
+       1 the counters gain 16 a cycle, and a gate enable           changes no count.
+       held at 1 by a fault changes what the AXI bus
+       reads, while scan, with every gate open, cannot
+       see it.
+   R43 Mutant 5 of both levels inverts the test enable of minor    None in the design. The SRAM activity  make sram-activity in CI and
+       one VOQ clock gate (a write gate in the partition,          check counts edges and accesses per    make signoff, fault
+       a read gate at the top), so that gate passes every          pin, in the workload's window and      sram_one_gate_open of the top
+       edge. No port changes and the testbench, which              after it, and fails on any pin with
+       allows an edge in a cycle without an access,                more edges than accesses.
+       passes. The SRAM activity lines average over 16
+       VOQ macros and do not see one.
+   R44 Top mutant 23 holds one cell counter's gate enable minor    None in the design. The spine's unit   make test-spine in CI, fault
+       at 1. Since R42 the count stays right, so no port           bench counts each counter gate's edges counter_gate_open of the top
+       changes and only power rises, which no functional           against the cycles that its own model
+       test sees.                                                  expects (core reset or carry).
    === ================================================== ======== ====================================== ================================
 
-Each finding has a fix, except R14, which asks for none, and R36, which
-the flow leaves as it is. The figures in R5 and R6 rest on the typical-only
+Each finding has a fix, except R14, which asks for none, R36, which
+the flow leaves as it is, and R41, where the flat hold check stands in for a
+new budget. The release 1.3 mutant runs draw the survivors of R37 again
+(partition mutant 103) and of R38 under a new number (top mutant 94, the
+same change), and the proofs of those rows settle them. The figures in R5 and R6 rest on the typical-only
 SRAM view and are estimates until the clock-tree run measures them.
