@@ -11,9 +11,10 @@ supply nets. What the block does at each port is specified in the
 *Kassel-XBAR interface* document, and this page covers what the chip has to
 provide around it.
 
-Unless a figure says otherwise, it comes from the partition's layout of
-commit 8253a4e and the top's layout built from the sources of commit 0b94d3b
-(release 1.2), timed at SS (0.63 V, 100 C) with 5% OCV.
+Unless a figure says otherwise, it comes from the partition's layout built
+from the sources of commit c1af1bf and the top's layout built from the
+sources of commit 15de72c (release 1.3), timed at SS (0.63 V, 100 C) with 5%
+OCV.
 
 Pins
 ====
@@ -167,7 +168,7 @@ x 144.180 um each, with the spine of about 60 um between the west and east
 pairs. The east pair is the west pair mirrored about the vertical axis, so
 each copy has its ingress pins on the block's outer edge.
 
-.. table:: Placement of the partitions (DEF of the release 1.2 top)
+.. table:: Placement of the partitions (DEF of the release 1.3 top)
 
    ========== ========== ==================== =========== =======================
    Instance   Ports      Origin (um)          Orientation Corner
@@ -198,9 +199,9 @@ is static in either mode.
    ======================= ========================== =========================== ==================
    Chains                  ``scan_in``, ``scan_out``  Lengths (flops)             Layout
    ======================= ========================== =========================== ==================
-   ``u_group``\ g, chain k bit 4g+k                   1011, 1012, 1011, 1012 for  partition, 8253a4e
+   ``u_group``\ g, chain k bit 4g+k                   1011, 1012, 1011, 1012 for  partition, c1af1bf
                                                       k = 0 to 3, in each copy
-   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, release 1.2
+   spine, chain k          bit 16+k                   1044, 1045, 1044, 1045      top, release 1.3
    ======================= ========================== =========================== ==================
 
 A whole load takes 1,045 shift cycles, 10.45 us at 100 MHz. The flops of
@@ -271,5 +272,5 @@ allowances of 1.0 mW per 64x64 and 1.5 mW per 128x64 SRAM, not on a power
 model. The kit's SRAMs have no layout either, so they stay empty cells in
 both GDS files and must be replaced before tape-out.
 
-The block is not signed off yet. The *Kassel-XBAR switch core* overview,
-section Status, lists what is still open.
+Release 1.3 is signed off at both levels. The *Kassel-XBAR switch core*
+overview, section Status, lists what is still open.
