@@ -32,3 +32,12 @@ release_1_2,xbar_core,e2ac4eb,routed,46.6,0.0,7.2,none,0,3137.0,"top built from 
 sram_activity_check,xbar_core,03e0fbf,bench,,,,,,,"SRAM activity check of the workload: gated RTL passes; write gate of the output buffers held open (1.000 edges, 0.250 accesses) and VOQ read gate held open (1.000, 0.999) fail it while the bench passes; top faults 2 of 2"
 sram_activity_check,xbar_core,d8fc410,bench,,,,,,,"SRAM activity check per pin: 160 pins equal on the gated RTL in the window and after it; one VOQ write gate held open fails in each of the four groups while the bench and the summary lines pass; top faults 3 of 3"
 counter_gate_check,xbar_core,9763440,bench,,,,,,,"spine bench counts the 32 counter gates' edges against its own carry and reset model: clean design passes in both simulators and with +gates_open; port 2 ingress gate held open (mutant 23) fails it (4533 edges for 54), which the bench before passed; top faults 4 of 4"
+power_recovery,xbar_group,5d8b77d,routed,46.2,0.0,9.5,none,0,2995.7,"SRAM gates with a lead cell each: hold cells 6.57% (5.63% in 1.2); 81 SRAM write-data inputs under 0 ps at FF on the tree; mean flop latency +25 ps"
+power_recovery,xbar_group,5d8b77d,routed,32.8,0.0,3.3,none,0,3012.6,"uncommitted variant, late SRAM gates moved up the tree by one buffer: hold cells 6.78%, every flop 11 ps later; not kept"
+power_recovery,xbar_group,5d8b77d,cts,,,,,,,"uncommitted variant, moved gates behind a trim cell at the bypassed buffer: moved pins later than before (slice 9 wclk hold 10.1 to -3.0 ps); not kept"
+power_recovery,xbar_group,bfe3b73,routed,42.6,0.0,4.2,none,0,2993.6,"uncommitted variant, ICGx5 SRAM gates and test_mode tree: hold cells 6.24%, a spine output register 11.4 ps past the mean; not kept"
+power_recovery,xbar_group,c1af1bf,routed,22.8,0.0,9.6,none,0,2982.5,"lead cell per SRAM gate and test_mode tree, the release layout: hold cells 6.09%, every SRAM input at least 10.1 ps at FF on the tree"
+power_recovery,xbar_core,c1af1bf,power,,,,,,,"power-only sign-off run on the top of c1af1bf: core 305.42 mW, own cells 13.16 mW against 13.0"
+power_recovery,xbar_core,992cb47,power,,,,,,,"counters' upper bits gated: core 304.21 mW, own cells 11.949 mW"
+release_1_3,xbar_group,c584b83,routed,58.4,0.0,8.8,none,0,2982.5,"make signoff from a clean checkout: SIGNOFF PASS, power 73.029 mW (goal 80.0); layout of c1af1bf"
+release_1_3,xbar_core,c584b83,routed,56.4,0.0,8.8,none,0,3157.8,"SIGNOFF PASS, power 303.67 mW (330.0), own cells 11.559 mW (13.0); own checks, scan shift, four-state run and SRAM activity pass; layout of 15de72c"

@@ -14,110 +14,122 @@ review.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
-Release 1.2 is signed off at both levels. One `make signoff` from a clean
-checkout of commit e2ac4eb (the Release 1.2 run) rebuilt the partition and
-the top from the RTL to GDS and gave SIGNOFF PASS for `xbar_group` and
-`xbar_core`, and every check of the project's own passed. The release bars
+Release 1.3 is signed off at both levels, with the power goals of the
+power recovery. One `make signoff` from a clean checkout of commit c584b83
+(the Release 1.3 run) rebuilt the partition and the top from the RTL to GDS
+and gave SIGNOFF PASS for `xbar_group` and `xbar_core`, and every check of
+the project's own passed. The release bars
 (`signoff run signoff/NAME.toml --release`) then passed on both. The figures
 below come from that run unless a row says otherwise.
 
 ## Targets and measured results
 
-| target | limit | measured |
-|---|---|---|
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 (bench run `workload`) |
-| latency without contention | at most 16 cycles | 15, 12 at best (bench run `latency`) |
-| setup at SS, partition / top, sign-off | met | +66.8 ps / +46.6 ps |
-| hold at FF, partition / top, sign-off, both modes | met | +9.7 ps / +7.2 ps |
-| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +46.0 ps at SS, hold +9.2 ps at FF, on sign-off's SPEF of both levels |
-| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 491.4 to 564.1 ps, AXI 548.6 to 553.0 ps |
-| block mean insertion (the tree's aim) | 545 ps | 549.2 ps over every register, 547.8 ps over the spine's |
-| port registers | 495 to 595 ps | 536.9 to 561.8 ps |
-| skew within a partition / across the block | 80 ps / 100 ps | 61.2 ps / 72.7 ps |
-| interface pairs (design review R6) | at most 20 ps | 15.0 ps |
-| ingress input and credit output delay | 400 ps | met at the top, partition budgets 446/456 ps with the top's derates |
-| hold buffers | under 10% of cell area | 5.63% partition, 1.20% top, 4.70% block |
-| SLVT | at most 35% of cells | 0.05% of the block (50 clock delay cells, 0.22% of the top) |
-| partition outline | about 1.2 tall to 1 wide, 47% | 120.096 x 144.180 um (1.20), 47.4% |
-| channels between partitions | at most 10 um | 2.70 um |
-| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.671 / 1.542 / 2.213%, VSS 0.625 / 1.933 / 2.558% |
-| partition cells | about 21,000 | 15,595 synthesized, 21,426 placed with taps and hold cells |
-| top cells | about 15,000 | 16,928 synthesized, 22,293 placed |
-| coverage, mutants killed | 90% lines and branches | 100% and 100%; partition 29 of 30 and 19 of 20, top 30 of 30 and 19 of 20 |
+| target | limit | release 1.2 | release 1.3 |
+|---|---|---|---|
+| power at TT on the workload, partition | at most 80.0 mW | 141.633 mW | 73.029 mW |
+| power at TT on the workload, core | at most 330.0 mW | 579.419 mW | 303.675 mW |
+| power of the top's own cells | at most 13.0 mW | 12.888 mW | 11.559 mW |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 | 0.990 (bench run `workload`) |
+| latency without contention | at most 16 cycles | 15 | 15, 12 at best (bench run `latency`) |
+| setup at SS, partition / top, sign-off | met | +66.8 / +46.6 ps | +58.4 / +56.4 ps |
+| hold at FF, partition / top, sign-off, both modes | met | +9.7 / +7.2 ps | +8.8 / +8.8 ps |
+| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +46.0, hold +9.2 ps | setup +56.3 ps at SS, hold +8.8 ps at FF |
+| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 491.4 to 564.1 ps | flops 539.1 to 562.4 ps, gated SRAM pins 492.5 to 509.8 ps, AXI 525.2 to 528.5 ps |
+| block mean insertion (the tree's aim) | 545 +-10 ps | 549.2 ps | 548.2 ps over every register, 545.1 ps over the spine's |
+| port registers | 495 to 595 ps | 536.9 to 561.8 ps | 539.1 to 553.9 ps, AXI 549.3 to 552.6 ps in shift |
+| skew within a partition / across the block | 80 ps / 100 ps | 61.2 / 72.7 ps | 65.4 / 69.9 ps |
+| interface pairs (design review R6) | at most 20 ps | 15.0 ps | 17.0 ps |
+| ingress input and credit output delay | 400 ps | met | met at the top, partition budgets 446/456 ps with the top's derates |
+| hold buffers | under 10% of cell area | 5.63% / 1.20% / 4.70% | 6.09% partition, 1.15% top, 5.06% block |
+| SLVT | at most 35% of cells | 0.05% | 0.02% of the block (23 clock delay cells, 0.10% of the top) |
+| partition outline | about 1.2 tall to 1 wide, 47% | 47.4% | 120.096 x 144.180 um (1.20), 47.6% |
+| channels between partitions | at most 10 um | 2.70 um | 2.70 um |
+| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.671 / 1.542 / 2.213%, VSS 0.625 / 1.933 / 2.558% | VDD 0.303 / 1.118 / 1.421%, VSS 0.303 / 1.132 / 1.435% |
+| partition cells | about 21,000 | 15,595 / 21,426 | 15,700 synthesized, 21,854 placed with taps and hold cells |
+| top cells | about 15,000 | 16,928 / 22,293 | 16,982 synthesized, 22,180 placed |
+| coverage, mutants killed | 90% lines and branches; 85% and 70% | partition 29/30, 19/20; top 30/30, 19/20 | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 |
 
 Timing, IR and power figures rest on the typical-only SRAM view with a 10%
 derate, and IR and power count each SRAM with its Liberty power and the
 specification's allowance, so they are estimates. The run record *Release
-1.2 run* in `runs/` holds the verdict lines, the own checks and the
-hand-off checksums; `runs/runs.csv` lists every run.
+1.3 run* in `runs/` holds the verdict lines, the own checks and the
+hand-off checksums, and *Power recovery* the gating work; `runs/runs.csv`
+lists every run.
 
 ## Power
 
 Sign-off's power on the uniform full-load `workload` run at the typical
 corner, split by `scripts/power_breakdown.py` (*Kassel-XBAR power baseline*,
-`doc/power_baseline.rst`, from the Release 1.2 run):
+`doc/power_baseline.rst`, from the Release 1.3 run, against release 1.2):
 
-| group | partition (mW) | core (mW) |
-|---|---|---|
-| SRAM clock pins, VOQ write and read | 21.5 | 86.1 |
-| SRAM clock pins, output buffer write and read | 86.1 | 344.3 |
-| SRAM data pins and leakage | 3.9 | 15.5 |
-| SRAM allowance of the specification | 22.0 | 88.0 |
-| clock tree and clock gates | 2.6 | 12.5 |
-| registers | 3.7 | 20.3 |
-| data path, hold cells and the rest | 1.9 | 12.7 |
-| all | 141.6 | 579.4 |
+| group | partition 1.2 (mW) | partition 1.3 (mW) | core 1.2 (mW) | core 1.3 (mW) |
+|---|---|---|---|---|
+| SRAM clock pins, VOQ write and read | 21.5 | 19.7 | 86.1 | 78.9 |
+| SRAM clock pins, output buffer write and read | 86.1 | 19.7 | 344.3 | 78.9 |
+| SRAM data pins and leakage | 3.9 | 3.9 | 15.5 | 15.6 |
+| SRAM allowance of the specification | 22.0 | 22.0 | 88.0 | 88.0 |
+| clock tree and clock gates | 2.6 | 2.1 | 12.5 | 10.1 |
+| registers | 3.7 | 3.7 | 20.3 | 19.3 |
+| data path, hold cells and the rest | 1.9 | 2.0 | 12.7 | 12.9 |
+| all | 141.6 | 73.0 | 579.4 | 303.7 |
 
-Every SRAM clock pin rises in every cycle, while each output buffer is
-accessed in only one cycle in four at full load. Gating those clocks by
-their enables is worth an estimated 258 mW of the core's 579 mW; the
-specification's Power section lists the levers, their costs and the rules
-that any new clock gate must keep.
+Each SRAM clock pin now rises only in the cycles that access its side: over
+the whole power run 0.917 edges per cycle on a VOQ pin and 0.220 to 0.239 on
+an output buffer pin, against 1.000 on every pin in 1.2.
 
-## What changed since release 1.1
+## What changed since release 1.2
 
-- `PORT_ENABLE` resets to 0 in the sources, and the top is built from its
-  RTL through the whole flow. Release 1.1 made the change as an ECO on the
-  routed top; its patches, configuration and ECO stage have left main.
-  Release 1.1 is made again from its release commit:
-  `git checkout 94d015f && make signoff` (the ECO'd top is then in
-  `build/xbar_core_eco/`, signed off by `signoff/xbar_core_eco.toml`). The
-  partition's sources did not change, and its DEF, netlist, LEF and
-  Liberty views are those of release 1.1 byte for byte.
-- The testbench is ready for power work, after which it is locked. An SRAM
-  clock pin must rise once while `clk` is high in every cycle that accesses
-  its side, at most once otherwise and never while `clk` is low, so SRAM
-  clocks gated by their enables pass (run record *Testbench ready for gated
-  SRAM clocks*). Two sign-off fault entries show the check failing. A
-  column model of every output buffer checks when each arbiter column
-  closes and reopens, which catches the top's former survivor 34.
-- Proofs in `formal/` (`make formal`, in CI) show that the argued survivors
-  (partition mutants 6 and 103, top mutant 93) change no port in functional
-  mode.
-- The power baseline: `make power-baseline` splits both levels' sign-off
-  power by group.
-- Release 1.1's top held 1,891 hold cells (3.52%), most of them padding that
-  the route stage's hold repair adds when no endpoint is under its margin.
-  The rebuilt top holds 596 (1.22% by the flow, 1.20% by the shares check),
-  none at the egress data outputs (run record *Hold cells of the top*).
+- Every SRAM clock pin has a clock gate of its own inside the SRAM
+  wrapper, enabled by the signal that the macro samples at the same edge
+  (write enable for `wclk`, read enable for `rclk`). The 40 pins of a
+  partition had cost 107.6 mW of its 141.6 mW while each output buffer is
+  accessed in only one cycle in four. Their test enable is `test_mode`, like
+  the older gates', so every gate is open through a whole test.
+- The upper 28 bits of each of the spine's 32 cell counters sit behind a
+  gate enabled by the carry out of the low four bits. The first 1.3 top
+  drew 13.16 mW in its own cells against the 13.0 mW goal.
+- The partition's tree stage puts a lead cell in front of each SRAM gate
+  in place of the tap buffer of 1.2, so the gated pins keep their lead over
+  the flops, and its placement builds a `test_mode` tree by location.
+- The testbench is locked. Open items go in `tb/pending` (empty). A new
+  own check, `make sram-activity`, fails when a gated SRAM pin's edges
+  exceed its accesses on the workload, per pin, which the locked bench
+  cannot see. The spine's unit bench counts each counter gate's edges
+  against its own model and runs once with every gate open. Four sign-off
+  faults of the top plant gates held open to show these checks failing.
+- The power page compares every group with release 1.2
+  (`doc/power_1_2.csv`, extracted from the 1.2 page).
+- Release 1.2 is made again from its release commit:
+  `git checkout 9bc679f && make signoff`.
 
 ## Status
 
-Nothing is listed in `signoff/pending`. Known weaknesses, none of which
-fails a check:
+`tb/pending` is empty: nothing fails. Known weaknesses, none of which fails
+a check:
 
-- The sign-off command still counts partition mutants 6 and 103 and top
-  mutant 93 as survivors, since it does not read the proofs. The proofs
-  hold in functional mode from a core reset on, and the spine's read window
-  is proved by an observer written from the spine's RTL.
-- The top grid meets its 2.0% share by 0.07% on VSS, under sign-off's model
-  that draws each partition's whole power at its centre column.
+- The sign-off command counts five mutant survivors, since it reads no
+  project check or proof: partition mutant 5 and top mutant 5 (one VOQ
+  clock gate's test enable inverted, settled by the per-pin SRAM activity
+  check), top mutant 23 (one counter gate held open, settled by the spine
+  bench's counter gate check), partition mutant 103 and top mutant 94
+  (settled by the proofs in `formal/`, which hold in functional mode from a
+  core reset on).
+- The SRAM activity check judges only the workload on RTL, and the counter
+  gate check only the spine's unit bench. Scan does not test any gate
+  enable, since `test_mode` holds every gate open through a test.
+- The partition's hold cells rose from 5.63% to 6.09%. On this layout the
+  SRAM inputs meet hold on the tree before repair. The first gated layout
+  did not, so a later placement can bring SRAM hold cells back (design
+  review R39).
+- The interface hold budgets carry 2.5 ps (SS) and 1.4 ps (FF) less OCV
+  than the deeper partition tree asks for. Flat hold on sign-off's
+  extraction covers the pairs (design review R41).
 - The route stage's hold repair pads narrow endpoints whenever none is
-  under its margin, so the top's hold-cell count can rise again on a later
-  layout. The flow keeps its 5 ps margin rather than turn that off.
-- The budgets and clock report name both layouts 13ffc68, the last commit
-  that changed a source of either level; the partition's DEF is that of
-  8253a4e and the top was built from the sources of 0b94d3b.
+  under its margin (design review R36). It did not on this top, where 5
+  endpoints were under the margin, and the ECO stage padded 8 endpoints
+  with 2 cells.
+- The budgets and clock report name the partition layout c1af1bf and the
+  top layout 15de72c, the last commits that changed each level's sources.
 
 ## Running
 
