@@ -64,7 +64,12 @@ planted each fault in a copy of the project and caught every one::
    sram_voq_gate_open: the command exited with 2 and printed 'VOQ read: 1.000 edges exceed 0.999 accesses'
    counter_gate_open: the command exited with 2 and printed 'ING_CELLS[2] clock gate:'
 
-RELEASE_BARS
+Each configuration's release bars (``signoff run signoff/NAME.toml
+--release --out build/signoff/NAME.release``) ran on the same build once its
+whole run had passed::
+
+   SIGNOFF PASS xbar_group: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS xbar_core: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Figures
 -------
@@ -114,6 +119,29 @@ Mutant survivors
 
 Core mutant 94 is the change that release 1.2 drew as mutant 93.
 
-HANDOFF
+Hand-off
+--------
+
+``make handoff`` on the same build wrote ``build/handoff`` with its checksum
+manifest. The top's GDS is aabe65d1..., its LEF 3e67aae6..., the
+partition's GDS 6cc0c790..., its LEF 50842c37... and its netlist
+4dc8cd65.... The budget and clock report pages in ``doc/`` were generated
+from this build. They name the partition's layout c1af1bf and the top's
+15de72c, the last commits that changed a source of each level.
 
 Pictures of both final layouts are in the run record *Power recovery*.
+
+Open and unchecked
+------------------
+
+- The sign-off mutant check still counts five survivors (table above). It
+  reads no own check or proof.
+- The SRAM activity check judges only the workload on RTL, and the counter
+  gate check only the spine's unit bench. Scan does not test the gate
+  enables, since ``test_mode`` holds every gate open through a test.
+- The SRAM inputs met hold on the tree of this layout, not on the first
+  gated one (design review R39), and the interface budgets carry 2.5 and
+  1.4 ps less OCV than the deeper partition tree asks for (R41).
+- Timing and IR figures rest on the typical-only SRAM view with its 10%
+  derate and are estimates. The power figures rest on the same views and the
+  specification's allowance.
