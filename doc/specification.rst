@@ -479,7 +479,8 @@ held by case analysis in both modes, so the gates' test pins carry no
 timing path. The price is that scan does not test the gate enables, since
 they have no effect while ``test_mode`` is 1. Each of them is functional
 logic that the testbench covers, and a gate held open by a fault only
-costs power, which the SRAM activity check sees (see Power).
+costs power. The SRAM activity check sees that on every SRAM pin, and the
+spine's unit bench on every counter gate (see the checks page).
 
 An SRAM gate stands beside its macro's clock pin. The kit's smallest gate
 is too weak for the pin's 25 fF, so the tree builder puts one buffer
