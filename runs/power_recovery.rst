@@ -208,6 +208,28 @@ design review R36 did not come back there; the ECO stage padded 8 narrow
 endpoints with 2 cells. Sign-off's hold at FF is +8.8 ps at both levels and
 in flat timing.
 
+IR drop
+-------
+
+Less current means less drop. Sign-off's IR check and the project's IR
+split give, per rail and against each level's share:
+
+.. table:: Static IR drop (% of the supply)
+
+   ================ ============= ============= =============
+   Rail and level   Share         Release 1.2   Release 1.3
+   ================ ============= ============= =============
+   VDD, partition   1.0           0.671         0.303
+   VSS, partition   1.0           0.625         0.303
+   VDD, top         2.0           1.542         1.118
+   VSS, top         2.0           1.933         1.132
+   VDD, sum         3.0           2.213         1.421
+   VSS, sum         3.0           2.558         1.435
+   ================ ============= ============= =============
+
+The top's VSS margin grew from 0.07% to 0.87% of its share. The gates move
+no current between macros: each SRAM now draws less on the same pins.
+
 Pictures
 --------
 
