@@ -137,7 +137,8 @@ The test command, which CI runs from a clean checkout, is
 
     bash .ci/run
 
-It installs what it needs (pytest and Tk for the system Python) and runs `make ci`: the model's tests, the arbiter replay
+It installs what it needs (pytest and Tk for the `python3` that PATH gives: Debian's packages,
+then pip for a Python of its own) and runs `make ci`: the model's tests, the arbiter replay
 against the model, the spine's unit benches, the SRAM activity check of the
 workload (`make sram-activity`), the testbench with coverage and
 mutants at the top level and where the partition stands in it, synthesis, placement and the
