@@ -26,6 +26,11 @@ model:
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+# The project's own checks on small hand-written inputs, good and bad
+.PHONY: test-checks
+test-checks:
+	$(PYTHON) -m pytest -q tests/checks
+
 # Testbench, coverage (from RTL freeze on) and mutants through the sign-off command
 .PHONY: lock $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS))
 lock:
@@ -60,7 +65,7 @@ early-xbar_core: synth-xbar_core
 	$(SIGNOFF) run signoff/xbar_core.toml --early build/xbar_core/synth/xbar_core.v --out build/signoff/xbar_core.early
 
 # Continuous integration
-CI_STEPS := test-model arbiter-replay test-spine sram-activity mutants-xbar_core bench-xbar_group \
+CI_STEPS := test-model test-checks arbiter-replay test-spine sram-activity mutants-xbar_core bench-xbar_group \
 	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-place-xbar_group early-xbar_group \
 	synth-xbar_core early-xbar_core +formal
 
@@ -182,5 +187,7 @@ handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
 	    cmp -s $(HANDOFF)/reports/$$report.rst doc/$$report.rst \
 	        || echo "doc/$$report.rst differs from the hand-off's copy: generate it again and commit it"; \
 	done
+	$(PYTHON) scripts/view_corners.py $(HANDOFF)/xbar_group/xbar_group $(HANDOFF)/xbar_core/xbar_core \
+	    > $(HANDOFF)/reports/view_corners.txt || { cat $(HANDOFF)/reports/view_corners.txt; exit 1; }
 	cd $(HANDOFF) && sha256sum xbar_group/* xbar_core/* reports/* > manifest.sha256
 	@echo "hand-off in $(HANDOFF)"

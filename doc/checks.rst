@@ -6,8 +6,9 @@ The sign-off command times and measures each level on its own, with the
 partition standing in the top as its abstract and timing view. It does not
 time the block flat, report insertion delay at the partitions' registers,
 count hold cells or SLVT cells, judge the partition's outline and the
-channels between the copies, or add up the IR drop of the two levels. Five
-short checks of our own cover these targets of the specification. A sixth
+channels between the copies, or add up the IR drop of the two levels, and
+it takes the partition's timing views as given. Six short checks of our own
+cover these targets of the specification and the views' corner order. A sixth
 check simulates the workload and holds the SRAM clock edges to the accesses
 (see SRAM clock activity), since the testbench accepts extra edges. The
 spine's unit bench does the same for the cell counters' clock gates (see
@@ -16,7 +17,7 @@ Cell counter clock gates).
 Running them
 ============
 
-``make own-checks`` runs all five, each to the end whatever the others
+``make own-checks`` runs all six, each to the end whatever the others
 gave, and closes with a line of passed and failed checks. Each check also
 has its own target. Every check prints its figures, then one ``FAIL`` line
 for each miss and a last line that ends in ``PASS`` or ``FAIL``, and exits
@@ -46,6 +47,8 @@ from another build folder.
    ``outline-check`` both DEF files, the partition's LEF         outline, utilization, channels
    ``ir-split``      sign-off's ``report.json`` or ``ir/``       drop per level and per rail
                      results of both levels
+   ``view-corners``  the partition's Liberty views, SS, TT       clock-to-output times in the order
+                     and FF                                      FF < TT < SS, same pins and arcs
    ================= =========================================== ===========================================
 
 Flat timing
@@ -169,6 +172,31 @@ in the top), and the sum of both levels to 3% per rail. A level without a
 result fails the check. When the sign-off run was made on another DEF than
 the one in the copied inputs, the check says so but still judges its
 figures.
+
+View corners
+============
+
+The top is built and timed on the partition's Liberty views, one for each
+corner, and the fast view carries the hold side of every boundary path. A
+view written in a session with several corners loaded can carry the slow
+corner's clock-to-output times in its fast view. The top then reads hold at
+the partition's outputs about 150 ps later than it is, and a hold miss
+between the levels stays hidden until flat timing. The flow writes each view
+in a session of its own (see the flow's README, Views for the top), and
+``make view-corners`` holds the result to it: ``scripts/view_corners.py``
+reads the three views named by ``CHECK_VIEWS`` (the partition's in
+``build/xbar_group/views`` by default), and for every output pin, each
+clock-to-output table (rise and fall, early and late arc) and the clock tree
+path tables, it interpolates the FF, TT and SS tables at each grid point of
+the SS table that lies inside the other two, and requires FF < TT < SS at
+each. Each view must have the same pins and arcs, and at least one
+clock-to-output arc. A missing view, an unparsed table or a table without a
+template fails the check. ``make handoff`` runs it on the partition's and the
+top's views it hands over and writes the result to
+``reports/view_corners.txt``. ``make test-checks`` (in CI) runs it on small
+hand-written views: one in order, which passes, and four bad ones (a fast view
+with the slow times, a missing view, a view with another pin, a view without
+clock-to-output arcs), which fail.
 
 SRAM clock activity
 ===================

@@ -26,7 +26,7 @@ CHECK_SIGNOFF_xbar_group ?= build/signoff/xbar_group
 CHECK_SIGNOFF_xbar_core ?= build/signoff/xbar_core
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
-OWN_CHECKS := flat-timing clock-report shares outline-check ir-split
+OWN_CHECKS := flat-timing clock-report shares outline-check ir-split view-corners
 
 .PHONY: check-inputs check-top-netlist own-checks $(OWN_CHECKS)
 
@@ -75,6 +75,12 @@ outline-check: check-inputs
 
 ir-split: check-inputs
 	$(PYTHON) scripts/ir_split.py --dir $(CHECK_INPUTS)/signoff --layouts $(CHECK_INPUTS) --limits signoff
+
+# Corner order of the partition's timing views, on which the top is built and timed: a fast
+# view that carries slow clock-to-output times would hide hold misses at the top.
+CHECK_VIEWS ?= build/xbar_group/views/xbar_group
+view-corners:
+	$(PYTHON) scripts/view_corners.py $(CHECK_VIEWS)
 
 # Every check runs, whatever the one before it gave.
 own-checks:

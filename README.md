@@ -138,7 +138,7 @@ The test command, which CI runs from a clean checkout, is
     bash .ci/run
 
 It installs what it needs (pytest and Tk for the `python3` that PATH gives: Debian's packages,
-then pip for a Python of its own) and runs `make ci`: the model's tests, the arbiter replay
+then pip for a Python of its own) and runs `make ci`: the model's tests, the own checks' tests on small good and bad inputs, the arbiter replay
 against the model, the spine's unit benches, the SRAM activity check of the
 workload (`make sram-activity`), the testbench with coverage and
 mutants at the top level and where the partition stands in it, synthesis, placement and the
@@ -149,7 +149,7 @@ proofs in `formal/` (`make formal`). It ends with a line `N passed, N failed`.
 `make signoff` rebuilds the partition and the top to GDS, runs the whole
 sign-off command on both configurations in `signoff/`, then the project's
 own checks (`make own-checks`: flat timing, clock report, shares, outline,
-IR split; `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
+IR split, the partition views' corner order; `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
 `make xstate`, `make sram-activity`) and the power breakdown (`make power-baseline`).
 `make hold-paths-xbar_core` sorts the top's hold cells by endpoint.
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
