@@ -41,3 +41,5 @@ power_recovery,xbar_core,c1af1bf,power,,,,,,,"power-only sign-off run on the top
 power_recovery,xbar_core,992cb47,power,,,,,,,"counters' upper bits gated: core 304.21 mW, own cells 11.949 mW"
 release_1_3,xbar_group,c584b83,routed,58.4,0.0,8.8,none,0,2982.5,"make signoff from a clean checkout: SIGNOFF PASS, power 73.029 mW (goal 80.0); layout of c1af1bf"
 release_1_3,xbar_core,c584b83,routed,56.4,0.0,8.8,none,0,3157.8,"SIGNOFF PASS, power 303.67 mW (330.0), own cells 11.559 mW (13.0); own checks, scan shift, four-state run and SRAM activity pass; layout of 15de72c"
+view_corners_check,xbar_group,5fa5272,views,,,,,,,"corner order of the release 1.3 views (c584b83 hand-off): 4292 tables, FF/SS 0.478-0.691, PASS; SS copied as FF fails"
+view_corners_check,xbar_core,5fa5272,views,,,,,,,"release 1.3 top views: 4784 tables, FF/SS 0.465-0.574, PASS"

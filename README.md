@@ -97,6 +97,11 @@ an output buffer pin, against 1.000 on every pin in 1.2.
   cannot see. The spine's unit bench counts each counter gate's edges
   against its own model and runs once with every gate open. Four sign-off
   faults of the top plant gates held open to show these checks failing.
+- After the release run, a new own check, `make view-corners`, holds the
+  partition's timing views to FF < TT < SS in every clock-to-output table,
+  so that a fast view with slow times cannot hide a hold miss at the top.
+  It passes on the release 1.3 views of both levels (run record *View corner
+  check*), and `make handoff` runs it too.
 - The power page compares every group with release 1.2
   (`doc/power_1_2.csv`, extracted from the 1.2 page).
 - Release 1.2 is made again from its release commit:
