@@ -24,6 +24,11 @@ We ran the script by hand on the hand-off folder of the release 1.3 run
       late clock-to-output rise of axi_arready (first table entry) FF 368.7, TT 504.2, SS 747.6
    view corners: PASS
 
+``make handoff`` of b2ca659 on the same build (into another folder) then ran
+the check itself and passed with the same lines. Every other file of its
+manifest has the checksum of the release hand-off, and
+``reports/view_corners.txt`` is the one file added.
+
 The views of the two corners have grids of their own (for example, the slew
 index ends at 315.987 ps in the top's SS view and at 315.502 ps in its FF
 view), so the check compares interpolated values at the SS grid points and
