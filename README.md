@@ -129,6 +129,10 @@ a check:
 - The interface hold budgets carry 2.5 ps (SS) and 1.4 ps (FF) less OCV
   than the deeper partition tree asks for. Flat hold on sign-off's
   extraction covers the pairs (design review R41).
+- The view corner check came after the release run. It was run on the
+  release 1.3 views by `make handoff` of b2ca659 on that build, and it reads
+  only the clock-to-output and clock tree arcs, not the views' setup and
+  hold constraints (run record *View corner check*).
 - The route stage's hold repair pads narrow endpoints whenever none is
   under its margin (design review R36). It did not on this top, where 5
   endpoints were under the margin, and the ECO stage padded 8 endpoints
