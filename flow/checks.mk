@@ -28,7 +28,7 @@ CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 OWN_CHECKS := flat-timing clock-report shares outline-check ir-split view-corners
 
-.PHONY: check-inputs check-top-netlist own-checks $(OWN_CHECKS)
+.PHONY: check-inputs check-top-netlist own-checks path-classes $(OWN_CHECKS)
 
 check-inputs:
 	$(PYTHON) scripts/check_inputs.py --out $(CHECK_INPUTS) --group-stage $(CHECK_GROUP_STAGE) \
@@ -58,6 +58,21 @@ endef
 flat-timing: check-top-netlist
 	$(call flat_sessions,flow/checks/flat_timing.tcl,$(CHECK_DIR)/flat_timing,$(CHECK_CORNERS))
 	$(PYTHON) scripts/flat_timing.py --dir $(CHECK_DIR)/flat_timing --manifest $(CHECK_INPUTS)/manifest.json
+
+# Worst setup path of each class and the spine interface split of each copy, flat in func at
+# SS. Endpoints within PATH_SLACK_PS are read in full; the spine interface paths all are.
+PATH_SLACK_PS ?= 250
+path-classes: check-top-netlist
+	rm -rf $(CHECK_DIR)/path_classes
+	mkdir -p $(CHECK_DIR)/path_classes
+	CHECK_INPUTS=$(CHECK_INPUTS) CHECK_OUT=$(CHECK_DIR)/path_classes MODE=func CORNER=SS SLACK_LIMIT=$(PATH_SLACK_PS) \
+	    SDC_FILE=$(CHECK_SDC_DIR)/xbar_core.func.sdc \
+	    $(call pnr_stage,flow/checks/path_classes.tcl,$(CHECK_DIR)/path_classes/func_SS.log) > /dev/null \
+	    || { tail -5 $(CHECK_DIR)/path_classes/func_SS.log; exit 1; }
+	cd $(CHECK_DIR)/path_classes && $(PYTHON) $(CURDIR)/scripts/path_classes.py func_SS.json \
+	    --summary func_SS_summary.txt --csv classes.csv --means func_SS_means.csv \
+	    --spine-outputs func_SS_spine_outputs_*.json --spine-inputs func_SS_spine_inputs_*.json --split-csv split.csv
+	cat $(CHECK_DIR)/path_classes/func_SS_summary.txt
 
 # The insertion delay limits are set at SS.
 clock-report: check-top-netlist

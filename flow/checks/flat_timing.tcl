@@ -86,20 +86,8 @@ close $channel
 # alone. Both means are written, so that the difference between the two references shows.
 source [file join [file dirname [info script]] .. common report.tcl]
 set timer_scene [[lindex [sta::scenes] 0] name]
-# Clock gates and the divider drive clocks and are no sinks of the tree, so they are left out.
-proc mean_of {cells scene} {
-    set times {}
-    foreach cell [get_cells -quiet $cells -filter "is_macro == false"] {
-        set outputs [get_pins -of_objects $cell -filter "direction == output"]
-        if {1 in [lmap output $outputs {sta::is_clock $output}]} continue
-        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == true"] {
-            lappend times [clock_arrival $pin $scene]
-        }
-    }
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-set flat_mean [mean_of $registers $timer_scene]
-set spine_mean [mean_of $spine_registers $timer_scene]
+set flat_mean [mean_register_arrival $registers $timer_scene]
+set spine_mean [mean_register_arrival $spine_registers $timer_scene]
 set channel [open $out/${scene}_reference.csv w]
 puts $channel "mode,corner,all_registers_ps,spine_registers_ps,difference_ps"
 puts $channel [format "%s,%s,%.1f,%.1f,%.1f" $mode $corner $flat_mean $spine_mean [expr {$flat_mean - $spine_mean}]]

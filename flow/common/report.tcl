@@ -180,6 +180,20 @@ proc clock_arrival {pin scene} {
     expr {($early + $late) / 2.0}
 }
 
+# Mean clock arrival of the flops among some cells. Clock gates and the divider drive clocks and
+# are no sinks of the tree, so they are left out.
+proc mean_register_arrival {cells scene} {
+    set times {}
+    foreach cell [get_cells -quiet $cells -filter "is_macro == false"] {
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {1 in [lmap output $outputs {sta::is_clock $output}]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == true"] {
+            lappend times [clock_arrival $pin $scene]
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
 # Clock arrivals of named groups of clock pins in each scene, as their range and as their
 # offset from the mean of the first group
 proc report_clock_arrivals {file scenes groups} {
