@@ -1,7 +1,7 @@
 # Input group partition, functional mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -57,26 +57,33 @@ set_output_delay {*}$outside -max $output_max $ingress_outputs
 set_output_delay {*}$outside -min $ingress_min $ingress_outputs
 
 # spine interface, setup
-# Register to register across the boundary. Of the 1000 ps the partition keeps 350, the wire
-# across the spine takes 450 and the spine's register 200 (its clock-to-output or setup).
+# Register to register across the boundary, in 879 ps (the period less the setup uncertainty). The
+# split follows the delays measured flat on the 1.0 GHz layouts, with the room left over shared
+# evenly between the two sides:
+#                                     measured       budget
+#                                  inside outside  inside outside
+#   outputs (rd_data worst inside,   287    291      439    440
+#     ing_accept worst outside)
+#   inputs (rd_en worst inside,      225    441      329    550
+#     port_enable worst outside)
 set spine_outputs [get_ports {rd_data* buf_wr* ing_accept*}]
 set spine_inputs [get_ports {rd_en* port_enable*}]
-set_output_delay {*}$outside -max 650 $spine_outputs
-set_input_delay {*}$outside -max 650 $spine_inputs
+set_output_delay {*}$outside -max 440 $spine_outputs
+set_input_delay {*}$outside -max 550 $spine_inputs
 
 # spine interface, hold
 #                                          SS     FF
-#   2 x 5% OCV on 300 ps unshared clock    30     15
+#   2 x 5% OCV on 325 ps unshared clock    33     17
 #   pair skew (10 ps each side)            20     20
 #   spine flop hold                         5      5
 #   spine flop clock-to-output, early      65     32
-#   output -min = -(OCV + skew + hold)    -55    -40
-#   input -min = clk-to-Q - OCV - skew     15     -3
+#   output -min = -(OCV + skew + hold)    -58    -42
+#   input -min = clk-to-Q - OCV - skew     12     -5
 # The 10 ps hold uncertainty is added by set_clock_uncertainty. A session that times one corner
 # takes its own column, and one that times both takes the tighter value of each row.
-set boundary_hold {slow {-55 15} fast {-40 -3}}
-set output_min -55
-set input_min -3
+set boundary_hold {slow {-58 12} fast {-42 -5}}
+set output_min -58
+set input_min -5
 if {[info exists ::SIGNOFF_ROLE] && [dict exists $boundary_hold $::SIGNOFF_ROLE]} {
     lassign [dict get $boundary_hold $::SIGNOFF_ROLE] output_min input_min
 }

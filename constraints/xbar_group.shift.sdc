@@ -43,12 +43,12 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # spine interface, hold
 # Hold does not follow the period, so the boundary keeps the functional minimum output budgets of
 # each corner in place of the 0 above (derived in the functional constraints). Inputs take the fast
-# corner's -3 ps at both corners, because the shift budget of every port allows no positive minimum.
+# corner's -5 ps at both corners, because the shift budget of every port allows no positive minimum.
 set spine_outputs [get_ports {rd_data* buf_wr* ing_accept*}]
 set spine_inputs [get_ports {rd_en* port_enable*}]
-set output_min -55
+set output_min -58
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
-    set output_min -40
+    set output_min -42
 }
 set_output_delay {*}$outside -min $output_min $spine_outputs
-set_input_delay {*}$outside -min -3 $spine_inputs
+set_input_delay {*}$outside -min -5 $spine_inputs

@@ -41,12 +41,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # spine interface, register to register across the boundary; the minimum budgets carry the
-# hold margin of the clock distribution plan (OCV, pair skew, the spine flop's hold)
+# hold margin of the clock distribution plan (OCV of the deeper tree, pair skew, the spine flop's hold)
 [[timing.port]]
-name = ["rd_data*", "buf_wr*", "ing_accept*", "rd_en*", "port_enable*"]
+name = ["rd_data*", "buf_wr*", "ing_accept*"]
 modes = ["func"]
-input_ns = [0.015, 0.65]
-output_ns = [-0.04, 0.65]
+output_ns = [-0.042, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rd_en*", "port_enable*"]
+modes = ["func"]
+input_ns = [0.012, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -74,3 +80,9 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 80.0
+
+# Speed grade of 1.1 GHz: both levels close at 909 ps, while the specification's limits keep the
+# longest period at 1.0 ns (release 1.3 signed off at 1.0 ns with +58.4 ps of setup slack here)
+[[goal]]
+figure = "period_ns"
+max = 0.909
