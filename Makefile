@@ -180,9 +180,11 @@ handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
 	    || { tail -5 $(HANDOFF)/logs/core_abstract.log; exit 1; }
 	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing --out $(HANDOFF)/reports/budgets.rst
 	$(PYTHON) scripts/clock_summary.py $(handoff_layouts) --sinks $(CHECK_DIR)/clock_sinks.csv \
-	    --pairs $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json --out $(HANDOFF)/reports/clock_report.rst
+	    --pairs $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json --design designs/xbar_core.json \
+	    --out $(HANDOFF)/reports/clock_report.rst
 	cp $(CHECK_DIR)/clock_sinks.csv $(HANDOFF)/reports/
-	$(foreach mode,$(HANDOFF_MODES),cp $(CHECK_DIR)/clock/pairs_$(mode).csv $(HANDOFF)/reports/clock_pairs_$(mode).csv;)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),cp $(CHECK_DIR)/clock/pairs_$(mode)_$(corner).csv \
+	    $(HANDOFF)/reports/clock_pairs_$(mode)_$(corner).csv;))
 	@for report in budgets clock_report; do \
 	    cmp -s $(HANDOFF)/reports/$$report.rst doc/$$report.rst \
 	        || echo "doc/$$report.rst differs from the hand-off's copy: generate it again and commit it"; \

@@ -41,8 +41,9 @@ from another build folder.
    ================= =========================================== ===========================================
    ``flat-timing``   both netlists and SPEF files, the top's     no negative setup or hold slack in
                      SDC of each mode                            ``func`` and ``shift``, at SS and FF
-   ``clock-report``  the same, at SS                             insertion cap, port-register window,
-                                                                 skew, interface pair skew
+   ``clock-report``  the same, at SS and FF                      insertion cap, port-register window,
+                                                                 skew, interface pair skew at SS, port
+                                                                 registers near their mean at SS and FF
    ``shares``        both DEF files                              hold cells, SLVT cells
    ``outline-check`` both DEF files, the partition's LEF         outline, utilization, channels
    ``ir-split``      sign-off's ``report.json`` or ``ir/``       drop per level and per rail
@@ -96,12 +97,15 @@ for.
 Clock report
 ============
 
-The insertion delay of each sink is its clock arrival at SS, midway between
-the early and the late arrival, counted from the ``clk`` pin, as sign-off
+The insertion delay of each sink is its clock arrival midway between the
+early and the late arrival, counted from the ``clk`` pin, as sign-off
 measures the latency of a register. The sinks are the clock pins of every
 edge-triggered register and both clock pins (``rclk``, ``wclk``) of every
-SRAM, in both modes. The report gives a table for each instance
-(``u_group0`` to ``u_group3`` and the spine) and writes every sink to
+SRAM, in both modes. Each mode is timed at SS and at FF, and each session
+writes ``sinks_MODE_CORNER.csv`` and ``pairs_MODE_CORNER.csv`` under
+``build/checks/clock``. The report gives a table for each instance
+(``u_group0`` to ``u_group3`` and the spine) at SS, where the limits below
+are set, and writes every sink of both corners, with its corner, to
 ``build/checks/clock_sinks.csv``.
 
 .. table:: Limits of the clock report
@@ -115,6 +119,7 @@ SRAM, in both modes. The report gives a table for each instance
    skew within each partition                     at most 80 ps
    skew across the block, on ``clk``              at most 100 ps
    interface pair skew                            at most 20 ps
+   port registers from their mean, SS and FF      within 5% of the period
    ============================================== ===========================
 
 The port registers are found by tracing from the ports: in the partitions,
@@ -125,6 +130,15 @@ interface pair is the partition's register on one bit of ``rd_data``,
 register on the other side of it. Its skew is the spine register's arrival
 less the partition register's, and the worst pair of each instance is
 reported.
+
+Sign-off holds the port registers near their mean at every corner, so the
+report measures each one's arrival less the mean of the port registers at
+SS and at FF. The bar is 5% of the period of ``clk`` that
+``designs/xbar_core.json`` gives, and the report reads it from there (for
+example, 45.45 ps at a period of 909 ps). The ingress and egress port
+registers share one mean. The AXI registers are clocked by ``axi_clk`` and
+have their own cap, so they are measured from their own mean, against the
+same bar. The worst register of each group is printed.
 
 The clock divider is a clock source, not a sink of the tree, because its
 output reaches the source of ``axi_clk``. It is listed with its arrival and

@@ -252,8 +252,9 @@ layout they describe.
    ``reports``    ``budgets.rst``                    partition budgets and slack per copy
    ``reports``    ``clock_report.rst``               clock report summary
    ``reports``    ``clock_sinks.csv``                arrival of every flop and SRAM clock pin,
-                                                     both modes
-   ``reports``    ``clock_pairs_func.csv`` (shift)   both registers of every interface pair
+                                                     both modes, SS and FF
+   ``reports``    ``clock_pairs_func_SS.csv``        both registers of every interface pair,
+                  (shift, FF)                        per mode and corner
    ============== ================================== ============================================
 
 The SPEF files of the three corners are one extraction, because the kit

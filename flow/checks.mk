@@ -59,11 +59,12 @@ flat-timing: check-top-netlist
 	$(call flat_sessions,flow/checks/flat_timing.tcl,$(CHECK_DIR)/flat_timing,$(CHECK_CORNERS))
 	$(PYTHON) scripts/flat_timing.py --dir $(CHECK_DIR)/flat_timing --manifest $(CHECK_INPUTS)/manifest.json
 
-# The insertion delay limits are set at SS.
+# The insertion delay limits are set at SS. The port registers are held near their mean at
+# every corner, by a bar that follows the period of designs/xbar_core.json.
 clock-report: check-top-netlist
-	$(call flat_sessions,flow/checks/clock_sinks.tcl,$(CHECK_DIR)/clock,SS)
-	$(PYTHON) scripts/clock_report.py --dir $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json \
-	    --csv $(CHECK_DIR)/clock_sinks.csv
+	$(call flat_sessions,flow/checks/clock_sinks.tcl,$(CHECK_DIR)/clock,$(CHECK_CORNERS))
+	$(PYTHON) scripts/clock_report.py --dir $(CHECK_DIR)/clock --corners $(CHECK_CORNERS) \
+	    --manifest $(CHECK_INPUTS)/manifest.json --design designs/xbar_core.json --csv $(CHECK_DIR)/clock_sinks.csv
 
 shares: check-inputs
 	$(PYTHON) scripts/shares.py --partition $(CHECK_INPUTS)/xbar_group.def --top $(CHECK_INPUTS)/xbar_core.def \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock insertion delay at every flop and SRAM clock pin of the flat block, per instance."""
+"""Clock insertion delay at every flop and SRAM clock pin of the flat block, per instance, and
+the port registers' distance from their mean at each corner."""
 
 import argparse
 import csv
@@ -19,6 +20,9 @@ BLOCK_SKEW_PS = 100.0
 PAIR_SKEW_PS = 20.0
 INSTANCES = ("u_group0", "u_group1", "u_group2", "u_group3", "spine")
 SINK_KINDS = ("flop", "SRAM")
+LIMITS_CORNER = "SS"
+PORT_BAR_SHARE = 0.05
+PORT_GROUPS = ("ingress", "egress", "AXI")
 
 
 def read_rows(path):
@@ -43,13 +47,68 @@ def cap_of(sink):
     return AXI_CAP_PS if sink["clock"] in AXI_CLOCKS else CAP_PS
 
 
-def report_mode(mode, sinks, pairs, check):
+def core_period_ps(design_file):
+    design = json.loads(design_file.read_text())
+    periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(periods) != 1:
+        raise ValueError(f"{design_file} gives no single period for clk")
+    return 1000.0 * periods[0]
+
+
+def timed_sinks(scene, sinks, check):
     for sink in sinks:
         if sink["arrival_ps"] == "":
-            check.expect(False, f"{mode}: no clock arrives at {sink['pin']}")
+            check.expect(False, f"{scene}: no clock arrives at {sink['pin']}")
     timed = [sink for sink in sinks if sink["arrival_ps"] != ""]
     for sink in timed:
         sink["arrival"] = float(sink["arrival_ps"])
+    return timed
+
+
+def port_distances(sinks):
+    """{clock set: (mean, {port group: [(arrival less mean, sink)]})} of the port registers."""
+    # The bar is on the port registers of clk, ingress and egress together. The AXI registers
+    # run on axi_clk, which has its own tree and its own cap, so they are measured from their
+    # own mean, against the same bar.
+    sets = defaultdict(list)
+    for sink in sinks:
+        if sink["port"] and sink["kind"] in SINK_KINDS:
+            sets["axi_clk" if sink["clock"] in AXI_CLOCKS else "clk"].append(sink)
+    found = {}
+    for clock, members in sets.items():
+        mean = sum(sink["arrival"] for sink in members) / len(members)
+        groups = defaultdict(list)
+        for sink in members:
+            groups[sink["port"]].append((sink["arrival"] - mean, sink))
+        found[clock] = (mean, dict(groups))
+    return found
+
+
+def port_group_order(label):
+    return PORT_GROUPS.index(label) if label in PORT_GROUPS else len(PORT_GROUPS)
+
+
+def judge_port_distances(scene, sinks, period, check):
+    bar = PORT_BAR_SHARE * period
+    found = port_distances(sinks)
+    print(f"\n{scene}, port registers from the mean of their clock's port registers, "
+          f"bar {bar:.2f} ps ({100 * PORT_BAR_SHARE:.0f}% of {period:.0f} ps)")
+    print(f"{'group':<9} {'clock':<8} {'count':>6} {'mean':>7} {'min':>7} {'max':>7}  worst register")
+    check.expect("clk" in found, f"{scene}: no port registers on clk")
+    for clock in sorted(found, key=lambda name: name in AXI_CLOCKS):
+        mean, groups = found[clock]
+        for label in sorted(groups, key=port_group_order):
+            distances = [distance for distance, sink in groups[label]]
+            worst, sink = max(groups[label], key=lambda entry: abs(entry[0]))
+            print(f"{label:<9} {clock:<8} {len(distances):>6} {mean:7.1f} {min(distances):+7.1f} "
+                  f"{max(distances):+7.1f}  {sink['pin']} {worst:+.1f}")
+            check.expect(abs(worst) <= bar,
+                         f"{scene}: {label} port register {sink['pin']} at {sink['arrival']:.1f} ps, "
+                         f"{worst:+.1f} ps from the mean of {mean:.1f} (at most {bar:.2f})")
+    return found
+
+
+def report_mode(mode, timed, pairs, check):
     by_instance = defaultdict(list)
     for sink in timed:
         by_instance[sink["instance"]].append(sink)
@@ -121,13 +180,14 @@ def report_mode(mode, sinks, pairs, check):
     for sink in timed:
         if sink["kind"] == "clock source":
             print(f"clock source {sink['pin']} at {sink['arrival']:.1f} ps, outside the skew figures")
-    return timed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", type=Path, default=Path("build/checks/clock"))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--design", type=Path, default=Path("designs/xbar_core.json"))
     parser.add_argument("--manifest", type=Path, default=Path("build/checks/inputs/manifest.json"))
     parser.add_argument("--csv", type=Path, default=Path("build/checks/clock_sinks.csv"))
     arguments = parser.parse_args()
@@ -145,16 +205,34 @@ def main():
         print("the top has no clock tree yet, so the spine's and the block's figures are not meaningful")
         check.expect(False, "the top has no clock tree")
 
+    period = None
+    try:
+        period = core_period_ps(arguments.design)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        check.expect(False, f"no core clock period: {error}")
+
+    # The cap, window, skew and pair limits are judged at SS, and the port registers'
+    # distance from their mean at every corner.
     every_sink = []
     for mode in arguments.modes:
-        sinks_file = arguments.dir / f"sinks_{mode}.csv"
-        pairs_file = arguments.dir / f"pairs_{mode}.csv"
-        if not sinks_file.is_file() or not pairs_file.is_file():
-            check.expect(False, f"{mode}: no arrivals in {arguments.dir}")
-            continue
-        every_sink += report_mode(mode, read_rows(sinks_file), read_rows(pairs_file), check)
+        for corner in arguments.corners:
+            scene = f"{mode} {corner}"
+            sinks_file = arguments.dir / f"sinks_{mode}_{corner}.csv"
+            pairs_file = arguments.dir / f"pairs_{mode}_{corner}.csv"
+            if not sinks_file.is_file():
+                check.expect(False, f"{scene}: no arrivals in {sinks_file}")
+                continue
+            timed = timed_sinks(scene, read_rows(sinks_file), check)
+            if corner == LIMITS_CORNER:
+                if pairs_file.is_file():
+                    report_mode(mode, timed, read_rows(pairs_file), check)
+                else:
+                    check.expect(False, f"{scene}: no interface pairs in {pairs_file}")
+            if period is not None:
+                judge_port_distances(scene, timed, period, check)
+            every_sink += timed
 
-    fields = ["mode", "instance", "pin", "cell", "kind", "clock", "arrival_ps", "port"]
+    fields = ["mode", "corner", "instance", "pin", "cell", "kind", "clock", "arrival_ps", "port"]
     with open(arguments.csv, "w", newline="") as stream:
         writer = csv.DictWriter(stream, fields, extrasaction="ignore")
         writer.writeheader()

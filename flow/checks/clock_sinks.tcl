@@ -74,8 +74,8 @@ foreach sram [get_cells -hierarchical -filter "is_memory == true"] {
     lappend sinks {*}[get_pins -of_objects $sram -filter "is_clock == true"]
 }
 set arrivals {}
-set channel [open $out/sinks_$mode.csv w]
-puts $channel "mode,instance,pin,cell,kind,clock,arrival_ps,port"
+set channel [open $out/sinks_${mode}_$corner.csv w]
+puts $channel "mode,corner,instance,pin,cell,kind,clock,arrival_ps,port"
 foreach pin [lsort -unique $sinks] {
     set name [get_full_name $pin]
     if {[dict exists $arrivals $name]} continue
@@ -89,15 +89,15 @@ foreach pin [lsort -unique $sinks] {
         set kind "clock source"
     }
     set label [expr {[dict exists $role $cell_name] ? [dict get $role $cell_name] : ""}]
-    puts $channel [format "%s,%s,%s,%s,%s,%s,%s,%s" $mode [instance_of $name] $name \
+    puts $channel [format "%s,%s,%s,%s,%s,%s,%s,%s,%s" $mode $corner [instance_of $name] $name \
         [get_property $cell ref_name] $kind {*}$arrival $label]
 }
 close $channel
 
 # interface pairs
 set interfaces {rd_data output buf_wr output ing_accept output rd_en input port_enable input}
-set channel [open $out/pairs_$mode.csv w]
-puts $channel "mode,instance,interface,port,partition_pin,partition_ps,spine_pin,spine_ps"
+set channel [open $out/pairs_${mode}_$corner.csv w]
+puts $channel "mode,corner,instance,interface,port,partition_pin,partition_ps,spine_pin,spine_ps"
 foreach instance $partitions {
     foreach {interface direction} $interfaces {
         foreach port [get_pins $instance/$interface*] {
@@ -112,7 +112,7 @@ foreach instance $partitions {
             }
             foreach partition_pin $inside {
                 foreach spine_pin $outside {
-                    puts $channel [format "%s,%s,%s,%s,%s,%s,%s,%s" $mode $instance $interface \
+                    puts $channel [format "%s,%s,%s,%s,%s,%s,%s,%s,%s" $mode $corner $instance $interface \
                         [get_full_name $port] [get_full_name $partition_pin] \
                         [lindex [clock_arrival $partition_pin] 1] [get_full_name $spine_pin] \
                         [lindex [clock_arrival $spine_pin] 1]]
