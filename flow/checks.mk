@@ -74,11 +74,12 @@ path-classes: check-top-netlist
 	    --spine-outputs func_SS_spine_outputs_*.json --spine-inputs func_SS_spine_inputs_*.json --split-csv split.csv
 	cat $(CHECK_DIR)/path_classes/func_SS_summary.txt
 
-# The insertion delay limits are set at SS.
+# The insertion delay limits are set at SS. The port registers are held near their mean at
+# every corner, by a bar that follows the period of designs/xbar_core.json.
 clock-report: check-top-netlist
-	$(call flat_sessions,flow/checks/clock_sinks.tcl,$(CHECK_DIR)/clock,SS)
-	$(PYTHON) scripts/clock_report.py --dir $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json \
-	    --csv $(CHECK_DIR)/clock_sinks.csv
+	$(call flat_sessions,flow/checks/clock_sinks.tcl,$(CHECK_DIR)/clock,$(CHECK_CORNERS))
+	$(PYTHON) scripts/clock_report.py --dir $(CHECK_DIR)/clock --corners $(CHECK_CORNERS) \
+	    --manifest $(CHECK_INPUTS)/manifest.json --design designs/xbar_core.json --csv $(CHECK_DIR)/clock_sinks.csv
 
 shares: check-inputs
 	$(PYTHON) scripts/shares.py --partition $(CHECK_INPUTS)/xbar_group.def --top $(CHECK_INPUTS)/xbar_core.def \
