@@ -27,6 +27,10 @@ puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width]"
 
 # Port buffers and the scan enable tree, then placement again with the chains in
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+# Each port keeps its buffer as the only cell on its net. Hold repair otherwise puts delay cells
+# right at the spine outputs, where a delay cell drove the 10 fF port load at 323 ps of slew
+# against the 320 ps limit.
+set_dont_touch [get_nets -of_objects [get_ports [concat [all_inputs -no_clocks] [all_outputs]]]]
 set block [ord::get_db_block]
 set enable_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
 set enable_net [[$enable_buffer findITerm Y] getNet]
