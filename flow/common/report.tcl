@@ -291,3 +291,31 @@ proc report_hold_cells {file hold_masters other_masters} {
     close $channel
     puts [read_file $file]
 }
+
+# Hold slack of pin groups in one scene (min, mean and the count under 0), each group a label
+# and its pins. Every pin without a timed hold check counts as a failure of the report.
+proc report_hold_groups {file scene groups} {
+    set channel [open $file w]
+    puts $channel [format "%-24s %6s %8s %8s %6s" $scene pins min mean failing]
+    foreach {label pins} $groups {
+        with_output_to_variable text {
+            report_checks -path_delay min -scenes $scene -to $pins -format end -group_path_count 100000 \
+                -endpoint_path_count 1
+        }
+        set slacks {}
+        foreach line [split $text \n] {
+            if {[regexp {^\S+\s+\(\S+\)\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+)} $line -> slack]} {
+                lappend slacks $slack
+            }
+        }
+        if {[llength $slacks] != [llength $pins]} {
+            close $channel
+            error "$label: [llength $slacks] hold checks for [llength $pins] pins in $scene"
+        }
+        set failing [llength [lsearch -all -inline -regexp $slacks {^-}]]
+        puts $channel [format "%-24s %6d %8.1f %8.1f %6d" $label [llength $pins] \
+            [tcl::mathfunc::min {*}$slacks] [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}] $failing]
+    }
+    close $channel
+    puts [read_file $file]
+}

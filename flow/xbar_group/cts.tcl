@@ -97,6 +97,19 @@ set arrival_groups [clock_pin_groups $boundary_port_groups]
 report_clock_arrivals $out/clock_arrivals_tree.rpt $scenes $arrival_groups
 report_scene_slack $out/slack_tree.rpt $scenes
 
+# SRAM input hold at FF on the tree, before any repair
+set sram_groups {}
+foreach {label master pattern} {
+    "output buffer wdata" fakeregfile_64x64 wdata_in* "output buffer waddr" fakeregfile_64x64 waddr_in*
+    "output buffer raddr" fakeregfile_64x64 raddr_in* "output buffer enables" fakeregfile_64x64 ?en_in
+    "VOQ wdata" fakeregfile_128x64 wdata_in* "VOQ waddr" fakeregfile_128x64 waddr_in*
+    "VOQ raddr" fakeregfile_128x64 raddr_in* "VOQ enables" fakeregfile_128x64 ?en_in
+} {
+    set cells [lmap sram $srams {expr {[[$sram getMaster] getName] eq $master ? [$sram getName] : [continue]}}]
+    lappend sram_groups $label [get_pins -of_objects [get_cells $cells] -filter "name =~ $pattern"]
+}
+report_hold_groups $out/sram_hold_tree.rpt func_FF $sram_groups
+
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin
 
