@@ -379,10 +379,15 @@ def extract_before(source, output):
                 raise Failure(f"{source}: unknown group {row[0]!r} of {level}")
         activity = [rows for caption, rows in tables.items()
                     if caption.startswith(f"SRAM clock activity of {level} ")]
-        for row in activity[0][1:] if activity else []:
+        activity_rows = activity[0] if activity else []
+        if activity_rows and activity_rows[0][1] == "release":
+            # A page that compares with an earlier release lists both; this run's rows are kept.
+            activity_rows = [activity_rows[0]] + [row[:1] + row[2:] for row in activity_rows[1:]
+                                                  if row[1] == "this run"]
+        for row in activity_rows[1:]:
             edges = row[2].split(" to ")
             accesses = row[3].split(" to ")
-            records.append({"level": level, "record": "sram", "name": row[0], "mw": row[5], "macros": row[1],
+            records.append({"level": level, "record": "sram", "name": row[0], "mw": row[-1], "macros": row[1],
                             "edges_min": edges[0], "edges_max": edges[-1],
                             "accesses_min": accesses[0], "accesses_max": accesses[-1]})
 
