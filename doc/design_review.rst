@@ -13,8 +13,9 @@ survivors, R29 to R34 from the review of the PORT_ENABLE change of
 release 1.1, and R35 to R38 from release 1.1's mutant survivors, its hold
 cells and the power work that follows release 1.2. R39 to R41 come from the
 review of the SRAM clock gating of release 1.3, R42 from the review of its
-cell counter gates, and R43 and R44 from its mutant survivors. S is
-``ARB_SLOTS``.
+cell counter gates, and R43 and R44 from its mutant survivors. S alone is
+``ARB_SLOTS``. The plan for the 1.1 GHz grade of release 1.4 had a review of
+its own, whose findings S1 to S5 are in the second table.
 
 .. table:: Findings
 
@@ -243,3 +244,42 @@ new budget. The release 1.3 mutant runs draw the survivors of R37 again
 (partition mutant 103) and of R38 under a new number (top mutant 94, the
 same change), and the proofs of those rows settle them. The figures in R5 and R6 rest on the typical-only
 SRAM view and are estimates until the clock-tree run measures them.
+
+Speed grade
+===========
+
+The plan for a 909 ps core period, with the port budgets kept in absolute
+terms and the power envelope of release 1.3, was reviewed against the
+requirements, the locked limits and the release 1.3 design before any
+change was built. The layout at 909 ps needed no change of the
+microarchitecture (no stage, retimed loop or moved macro), so no later review
+was held.
+
+.. table:: Findings on the speed-grade plan
+
+   === ================================================== ======== ====================================== ================================
+   ID  Failing case                                       Severity Fix                                    Covered by
+   === ================================================== ======== ====================================== ================================
+   S1  A stage on the ingress input, credit output or VOQ serious  No stage between the ingress pins and  bench run ``permutation`` on RTL
+       request path keeps latency within 16 cycles (15 to          the credit output pins. ``ARB_SLOTS``  and both netlists of both
+       16) but makes the credit loop 9 cycles on 8                 stays 4. Release 1.4 adds no stage at  levels, model tests of the
+       credits, so a single flow gets 8/9 = 0.889 cells            all.                                   credit loop at S = 4
+       per cycle while the uniform workload still passes.
+   S2  The top's own cells keep about 0.3 mW at 1.1 GHz   serious  No new stage on the spine's wide data  power of the top in every whole
+       (11.559 x 1.1 = 12.7 of 13.0 mW). A 64-bit stage            paths, and each timing change of the   run against the ``own_power_mw``
+       on the 16 egress read paths costs about 1.7 mW,             top costed by a power run at 909 ps    goal, power runs of the top in
+       and valid gating saves nothing at 0.99 cells a              before it is kept.                     the speed-grade record
+       cycle.
+   S3  Paths captured by ``axi_clk`` lose 182 ps, not 91, minor    AXI ports and the register file are a  make path-classes (class AXI
+       because its period falls to 1.818 ns while the AXI          class of their own in the path record, ports and register file), sign-
+       budgets stay at 1.0 ns.                                     timed first.                           off timing of ``axi*``
+   S4  Sign-off holds the port registers within 5% of the minor    The specification states the 45 ps bar sign-off ``port_skew``, make
+       period of their mean, 45 ps at 909 ps. A register           at every corner.                       clock-report at SS and FF
+       at 592 ps with the mean at 545 ps is inside the
+       495 to 595 ps window and fails.
+   S5  Rescaled to 909 ps, the spine split of 320, 410    minor    The split is derived from measured     make path-classes (split of each
+       and 180 ps adds up to 910 ps and leaves out the 30          delays that add up to 879 ps, the      copy), flat timing on sign-off's
+       ps uncertainty, and the partition's configuration           configuration and constraints change   extraction at SS and FF in both
+       keeps 650 ps budgets that a tighter SDC would               together, and the hold minimums take   modes
+       fail.                                                       the OCV of the deeper tree (R41).
+   === ================================================== ======== ====================================== ================================

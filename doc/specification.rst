@@ -7,8 +7,10 @@ Overview
 
 Kassel-XBAR is the switch core of our cluster-interconnect switch chip. It
 connects 16 ports, and each port is a 64 Gb/s link that carries one 64-bit
-cell word per cycle at 1.0 GHz. The SerDes and the link layers sit outside
-the block. The core is built in ASAP7.
+cell word per cycle. The core is built in ASAP7 and runs at 1.1 GHz (a
+909 ps period) from release 1.4, and at 1.0 GHz in the base grade that
+releases 1.0 to 1.3 signed off. The SerDes and the link layers sit outside
+the block.
 
 The architecture follows "OBIG: the Architecture of an Output Buffered
 Switch with Input Groups for Large Switches" (Section III). We split the 16
@@ -336,7 +338,7 @@ plus 10 ps of hold uncertainty, so an SRAM clock pin level with the flops
 leaves about -25 ps of slack on each of the 1,568 flop-driven SRAM inputs of
 a partition (16 x 78 plus 4 x 80). We clock the SRAM pins about 40 ps ahead
 of the flops instead, which turns that into about +15 ps. Their input setup
-paths lose 40 ps of a 1,000 ps cycle, and their outputs lose nothing, since
+paths lose 40 ps of the cycle, and their outputs lose nothing, since
 read data comes 218 ps after the clock. These figures rest on the typical
 view and are estimates until the clock-tree run of ``xbar_group`` measures
 them.
@@ -348,8 +350,8 @@ Every SRAM clock pin has a clock gate of its own, inside the SRAM wrapper,
 which passes the core clock only in the cycles that access that side. The
 typical Liberty view charges 1.345 pJ for each transition of an SRAM clock
 pin, whatever the enables do, so a free-running pin costs 2.69 mW at
-1.0 GHz. Up to release 1.2 all 40 pins of a partition ran freely and cost
-107.6 mW of its 141.6 mW on the workload. Both figures rest on the typical
+1.0 GHz (2.96 mW at 1.1 GHz). Up to release 1.2 all 40 pins of a partition
+ran freely and cost 107.6 mW of its 141.6 mW on the workload. Both figures rest on the typical
 view and are estimates.
 
 A side is accessed at a rising edge of ``clk`` when its enable pin
@@ -415,11 +417,11 @@ Clocks
    =============== ===================================== ============= ======================================
    Clock           Source                                Period (func) Drives
    =============== ===================================== ============= ======================================
-   ``clk``         port ``clk``                          1.0 ns        partition registers, the spine's core
+   ``clk``         port ``clk``                          909 ps        partition registers, the spine's core
                                                                        logic
-   ``axi_clk``     divide-by-2 in the spine, defined at  2.0 ns        register file and AXI interface
+   ``axi_clk``     divide-by-2 in the spine, defined at  1.818 ns      register file and AXI interface
                    the output of the test clock mux
-   ``axi_clk_out`` forwarded copy of ``axi_clk``         2.0 ns        the AXI master
+   ``axi_clk_out`` forwarded copy of ``axi_clk``         1.818 ns      the AXI master
    =============== ===================================== ============= ======================================
 
 The divider is a toggle register in the ``clk`` domain. The test clock mux
@@ -503,7 +505,7 @@ Modes
    ========= ================================== ================================================
    Mode      Pins                               Behaviour
    ========= ================================== ================================================
-   ``func``  ``test_mode`` = 0, ``scan_en`` = 0 ``clk`` at 1.0 GHz, ``axi_clk`` divided from it,
+   ``func``  ``test_mode`` = 0, ``scan_en`` = 0 ``clk`` at 1.1 GHz, ``axi_clk`` divided from it,
                                                 reset synchronizers in use
    ``shift`` ``test_mode`` = 1, ``scan_en`` = 1 ``clk`` at 100 MHz, the AXI domain on ``clk``
                                                 through the delay cells, resets from the
@@ -903,6 +905,14 @@ arrival at the port registers.
    scan, test and reset ports, and all ports in shift    30% of their clock's period
    ===================================================== ===============================
 
+The link layers keep their own timing, so these budgets stay in absolute
+terms at 909 ps. The core-clock paths through them lose the 91 ps by which
+the period shrank, and paths captured by ``axi_clk`` lose 182 ps, because
+its period falls from 2.0 to 1.818 ns while the AXI budgets stay at 1.0 ns.
+The insertion cap, the 545 ps aim, the skews and the interface pairs do not
+follow the period. Sign-off holds the port registers within 5% of the period
+of their mean at every corner, which is 45 ps at 909 ps.
+
 We derive the partition budgets from the top's. One set has to work for all
 four placements, and it counts from the partition's mean register arrival.
 The ingress pins of a partition face the block's ingress pins across the
@@ -913,23 +923,38 @@ sees, and it centres the partition's flops on its target only to within
 10 ps. Both come off every ingress budget. The constraints take that clock
 path as 310 ps at SS and 190 ps at FF, so each ingress pin has 26 ps
 (16 + 10) less for setup and for hold at SS, and 20 ps (10 + 10) less at FF.
-The spine interfaces are registered on both sides, and we split the cycle so
-that the partition keeps 350 ps from its clock to an output pin, or from an
-input pin to its capture register, the wire across the spine takes 450 ps
-and the spine's register 200 ps.
+The spine interfaces are registered on both sides. The cycle less the setup
+uncertainty (879 ps at 909 ps) is split between the partition, from its mean
+clock arrival to an output pin or from an input pin to its capture register,
+and the outside, which holds the wire across the spine, the spine's logic and
+the spine register's clock-to-output or setup. We derive the split from the
+delays measured flat on the release 1.3 layouts timed at 909 ps, which add
+up to well under the window, and share the room left over evenly between the
+two sides.
+
+.. table:: Spine interface split at 909 ps (ps, worst over the four copies)
+
+   ================================================= ========== ========== ========== ==========
+   Direction                                         Measured   Measured   Budget     Budget
+                                                     inside     outside    inside     outside
+   ================================================= ========== ========== ========== ==========
+   outputs (``rd_data``, ``buf_wr``, ``ing_accept``) 287        291        439        440
+   inputs (``rd_en``, ``port_enable``)               225        441        329        550
+   ================================================= ========== ========== ========== ==========
+
+The largest inside figure of the outputs is a read-data register to its pin,
+and the largest outside figure an accept pulse across the spine. Of the
+inputs, a read enable takes the most inside and a port enable, whose spine
+register sits near the register file, the most outside.
 
 Hold on those interfaces is budgeted as follows. The worst case at the
-capture end is OCV on the unshared clock path (5% of about 300 ps at SS on
-both sides, 30 ps, and 15 ps at FF), the pair skew (20 ps) and the spine
-flop's own hold (5 ps). The 10 ps hold uncertainty comes on top in the
-constraints.
-
-The SRAM clock gates of release 1.3 deepened the partition's tree by about
-25 ps (see Clock distribution), so the unshared path is now nearer 325 ps,
-and the OCV term 32.5 ps at SS and 16.4 ps at FF. The budgets below keep
-their values, which are therefore 2.5 ps and 1.4 ps optimistic. The flat
-hold check on sign-off's extraction of both levels measures those pairs as
-built and covers the difference (design review R41).
+capture end is OCV on the unshared clock path, the pair skew (20 ps) and the
+spine flop's own hold (5 ps). The SRAM clock gates of release 1.3 deepened
+the partition's tree by about 25 ps (see Clock distribution), so the
+unshared path is about 325 ps at SS and 164 ps at FF, and 5% on each side
+gives 33 ps and 17 ps. The 10 ps hold uncertainty comes on top in the
+constraints. Both modes take these minimums, because hold does not follow
+the period.
 
 .. table:: Partition port budgets (func)
 
@@ -939,15 +964,15 @@ built and covers the difference (design review R41).
    ``ingK_*`` inputs and outputs           446 and 456 ps   -26 ps at SS, -20 ps at FF
                                            at SS, 440 and
                                            450 ps at FF
-   ``rd_data``, ``buf_wr``, ``ing_accept`` 650 ps           -55 ps at SS, -40 ps at FF (output must not
+   ``rd_data``, ``buf_wr``, ``ing_accept`` 440 ps           -58 ps at SS, -42 ps at FF (output must not
                                                             change until then after the clock)
-   ``rd_en``, ``port_enable``              650 ps           +15 ps at SS, -3 ps at FF (the spine's clock
+   ``rd_en``, ``port_enable``              550 ps           +12 ps at SS, -5 ps at FF (the spine's clock
                                                             to output less OCV and pair skew)
    ======================================= ================ ============================================
 
 In ``shift`` every port takes 30% of the 10 ns period, except that the
 spine outputs keep the hold budget of each corner and the spine inputs take
--3 ps at both, because hold does not follow the period. A session that
+-5 ps at both, because hold does not follow the period. A session that
 times one corner takes that corner's figures. The budgets rest on the
 partition's timing view and the top's clock as the flow estimates it, so
 they are estimates until flat timing closes.
