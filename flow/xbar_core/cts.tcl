@@ -9,7 +9,8 @@ set scenes [open_stage $build_dir/place/$design.odb $timing_modes $repair_corner
 source $flow_dir/xbar_core/clock.tcl
 
 # Tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -max_slew $clock_leaf_slew
 report_cts -out_file $out/cts.rpt
 read_scene_constraints $timing_modes $repair_corners 1
 estimate_parasitics -placement

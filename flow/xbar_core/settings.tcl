@@ -123,6 +123,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
     BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 10
+# Leaves may drive registers at up to 50 ps of slew at SS. Where the rows have room the tree
+# builder otherwise aims at 37.5 ps, and at 909 ps it found that room: 345 buffers against 167
+# in release 1.3, and 0.6 mW more clock power in the top's own cells.
+set clock_leaf_slew 50
 set trunk_buffer BUFx4_ASAP7_75t_R
 set branch_cell BUFx6f_ASAP7_75t_R
 
