@@ -178,7 +178,9 @@ handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
 	DATABASE_FILE=build/xbar_core/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
 	    $(call pnr_stage,flow/checks/core_abstract.tcl,$(HANDOFF)/logs/core_abstract.log) > /dev/null \
 	    || { tail -5 $(HANDOFF)/logs/core_abstract.log; exit 1; }
-	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing --out $(HANDOFF)/reports/budgets.rst
+	$(MAKE) --no-print-directory path-classes
+	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing \
+	    --split $(CHECK_DIR)/path_classes/split.csv --out $(HANDOFF)/reports/budgets.rst
 	$(PYTHON) scripts/clock_summary.py $(handoff_layouts) --sinks $(CHECK_DIR)/clock_sinks.csv \
 	    --pairs $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json --design designs/xbar_core.json \
 	    --out $(HANDOFF)/reports/clock_report.rst
