@@ -60,8 +60,9 @@ clocks are balanced (see Clocks).
 Clocks
 ======
 
-The core clock enters at ``clk`` on the south edge and runs at 1.0 GHz in
-``func`` and at 100 MHz in ``shift``. Inside the block, the tree aims at
+The core clock enters at ``clk`` on the south edge and runs at 1.1 GHz (a
+909 ps period) in ``func`` and at 100 MHz in ``shift``. The base grade of
+releases 1.0 to 1.3 runs it at 1.0 GHz. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
 49 ps earlier. On the release layout the flops land at about 544 to 555 ps
 on average, inside the 495 to 595 ps window in which the link layers'

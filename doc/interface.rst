@@ -64,7 +64,7 @@ bit.
    =============== === ===== ======= ========== ==============================================
    Port            Dir Width Clock   Reset      Meaning
    =============== === ===== ======= ========== ==============================================
-   ``clk``         in  1                        core clock, 1.0 GHz (100 MHz in ``shift``)
+   ``clk``         in  1                        core clock, 1.1 GHz (100 MHz in ``shift``)
    ``axi_clk_out`` out 1             see Resets ``clk`` divided by 2, the AXI master's clock
                                                 (``clk`` itself in ``shift``)
    ``rst_n``       in  1     async              core reset, active low
