@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold-cell share of cell area and SLVT share of cells, per level and for the whole block."""
+"""Hold-cell share of cell area and LVT and SLVT shares of cells, per level and for the whole block."""
 
 import argparse
 import re
@@ -15,12 +15,13 @@ PARTITION_COPIES = 4
 HOLD_MASTERS = re.compile(r"^HB[1-4]xp67_ASAP7_75t_")
 HOLD_NAME = re.compile(r"^hold\d+$")
 SLVT_MASTER = re.compile(r"_ASAP7_75t_SL$")
+LVT_MASTER = re.compile(r"_ASAP7_75t_L$")
 LEFT_OUT = ("BLOCK", "CORE SPACER", "CORE WELLTAP")
 
 
 def count(layout, macros):
-    """Cells without macros, taps, fillers and decaps, their area, and the hold and SLVT cells."""
-    figures = {"cells": 0, "area": 0.0, "hold_cells": 0, "hold_area": 0.0, "slvt_cells": 0}
+    """Cells without macros, taps, fillers and decaps, their area, and the hold, LVT and SLVT cells."""
+    figures = {"cells": 0, "area": 0.0, "hold_cells": 0, "hold_area": 0.0, "lvt_cells": 0, "slvt_cells": 0}
     unknown = set()
     for name, (master, *_) in layout.components.items():
         if master not in macros:
@@ -42,6 +43,8 @@ def count(layout, macros):
             figures["hold_area"] += area
         if SLVT_MASTER.search(master):
             figures["slvt_cells"] += 1
+        if LVT_MASTER.search(master):
+            figures["lvt_cells"] += 1
     return figures, unknown
 
 
@@ -73,12 +76,14 @@ def main():
     levels.append((f"block ({PARTITION_COPIES} partitions and top)", block, 1))
 
     print(f"{'level':<32} {'cells':>8} {'area um2':>10} {'hold':>6} {'hold um2':>9} {'hold %':>7} "
-          f"{'SLVT':>6} {'SLVT %':>7}")
+          f"{'LVT':>6} {'LVT %':>7} {'SLVT':>6} {'SLVT %':>7}")
     for label, figures, _ in levels:
         hold_share = 100 * figures["hold_area"] / figures["area"] if figures["area"] else 0.0
         slvt_share = 100 * figures["slvt_cells"] / figures["cells"] if figures["cells"] else 0.0
+        lvt_share = 100 * figures["lvt_cells"] / figures["cells"] if figures["cells"] else 0.0
         print(f"{label:<32} {figures['cells']:>8} {figures['area']:>10.1f} {figures['hold_cells']:>6} "
-              f"{figures['hold_area']:>9.1f} {hold_share:>7.2f} {figures['slvt_cells']:>6} {slvt_share:>7.2f}")
+              f"{figures['hold_area']:>9.1f} {hold_share:>7.2f} {figures['lvt_cells']:>6} {lvt_share:>7.2f} "
+              f"{figures['slvt_cells']:>6} {slvt_share:>7.2f}")
         if not figures["cells"]:
             failures.append(f"{label}: no cells")
         if hold_share >= HOLD_AREA_LIMIT:
