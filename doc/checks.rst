@@ -94,6 +94,29 @@ the whole clock path from the block's pin, where the partition's own run
 sees only its internal tree, which the partition's ingress budgets allow
 for.
 
+Path classes
+============
+
+``make path-classes`` is a report for the path record and the budgets page
+rather than a pass or fail check. It times both levels flat in ``func`` at
+SS on the same inputs as flat timing, takes the worst setup path of every
+endpoint within 250 ps of failing (``PATH_SLACK_PS``) and sorts it into a
+class by its start and end: the arbiter's occupancy loop, the crossbar's
+writes into the output buffers, read data into the spine's muxes, the other
+paths each way across the spine interface, the schedulers and credit
+counters, the cell counters, the ingress, egress, AXI and scan ports, and
+the rest of each level. For the worst path of each class it gives the
+launch and capture clock arrivals, the reconvergence credit, and the data
+path split into cell arcs (the launching register's clock-to-output
+included) and wires. It fails when the classes do not hold every failing
+endpoint that the timer counts, or on a path of a kind it does not know.
+
+Every path through the spine interface of each copy is timed as well, and
+split at the partition's pin into the share inside the partition, counted
+from the mean clock arrival of that copy's registers, and the share
+outside. The budgets page compares both with the budgets (*Kassel-XBAR
+specification*, Timing budgets). ``make handoff`` runs the report.
+
 Clock report
 ============
 
