@@ -64,27 +64,27 @@ The core clock enters at ``clk`` on the south edge and runs at 1.1 GHz (a
 909 ps period) in ``func`` and at 100 MHz in ``shift``. The base grade of
 releases 1.0 to 1.3 runs it at 1.0 GHz. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
-49 ps earlier. On the release layout the flops land at about 544 to 555 ps
-on average, inside the 495 to 595 ps window in which the link layers'
-clocks, balanced to 550 ps, meet the port registers.
+50 ps earlier. On the release 1.4 layout the flops land at 547.0 to 553.1 ps
+on average in the spine and the four copies, inside the 495 to 595 ps window
+in which the link layers' clocks, balanced to 550 ps, meet the port
+registers.
 
-.. table:: Clock arrival from the clk pin in func, top's final timing (ps)
+.. table:: Clock arrival from the clk pin in func, top's final timing of release 1.4 (ps)
 
    ========================================= ============== ==============
    Sinks                                     SS             FF
    ========================================= ============== ==============
-   spine flops (mean)                        547.8          302.7
-   spine flops                               537.1 to 561.8 291.1 to 314.4
-   egress port registers                     537.1 to 561.0 293.4 to 313.1
-   partition clock pins                      354.9 to 364.7 186.5 to 196.1
-   AXI registers                             553.9 to 557.3 275.1 to 278.6
+   spine flops (mean)                        549.3          305.8
+   spine flops                               536.5 to 563.2 292.6 to 319.6
+   egress port registers                     539.6 to 562.5 297.0 to 319.6
+   partition clock pins                      331.1 to 336.8 175.2 to 180.8
+   AXI registers                             546.5 to 548.7 272.3 to 274.7
    ========================================= ============== ==============
 
 A partition's ``clk`` pin is half-way up its spine edge. The partition's
-own tree adds about 187 ps on average at SS behind the top's buffers
-(181.9 ps with no slew on the pin), so the mean of its flops lands at 543.6
-to 555.1 ps in the four copies, and every flop and SRAM clock pin between
-491.4 and 564.1 ps. The *Kassel-XBAR clock report* shows every group of
+own tree adds about 215 ps on average at SS behind the top's buffers, so
+the mean of its flops lands at 547.1 to 553.1 ps in the four copies, and
+every flop and SRAM clock pin between 485.2 and 564.7 ps. The *Kassel-XBAR clock report* shows every group of
 sinks in each copy, and the *xbar_group budgets* page gives the arrival that
 the top must keep at the partition's pin.
 

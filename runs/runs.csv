@@ -43,3 +43,16 @@ release_1_3,xbar_group,c584b83,routed,58.4,0.0,8.8,none,0,2982.5,"make signoff f
 release_1_3,xbar_core,c584b83,routed,56.4,0.0,8.8,none,0,3157.8,"SIGNOFF PASS, power 303.67 mW (330.0), own cells 11.559 mW (13.0); own checks, scan shift, four-state run and SRAM activity pass; layout of 15de72c"
 view_corners_check,xbar_group,5fa5272,views,,,,,,,"corner order of the release 1.3 views (c584b83 hand-off): 4292 tables, FF/SS 0.478-0.691, PASS; SS copied as FF fails"
 view_corners_check,xbar_core,5fa5272,views,,,,,,,"release 1.3 top views: 4784 tables, FF/SS 0.465-0.574, PASS"
+speed_grade,xbar_core,695105c,routed,-34.7,-986.5,,,,,"release 1.3 layouts timed flat at 909 ps on sign-off's extraction (make path-classes): 104 failing endpoints, schedulers -34.7, arbiter -25.6, counters -24.9, other partition -9.1, egress port -3.4 ps; spine split inside/outside: outputs 287/291, inputs 225/441 ps"
+speed_grade,xbar_group,6b9ddd1,routed,64.6,0.0,8.9,none,0,3006.7,"first partition at 909 ps: sign-off electrical failed, two delay cells at rd_data pins at 323 ps of slew (320); hold cells 7.15%, power 77.78 mW"
+speed_grade,xbar_group,938f2c9,routed,64.2,0.0,8.6,none,0,3021.1,"port nets keep their port buffer alone: whole sign-off passes but record; hold cells 6.77%, power 77.768 mW; SRAM inputs before repair at least 5.0 ps at FF"
+speed_grade,xbar_core,6b9ddd1,routed,,,,,,3279.7,"first top at 909 ps: sign-off slack, clocks and electrical pass; own cells 13.49 mW (goal 13.0), 345 clock buffers"
+speed_grade,xbar_core,033d118,power,,,,,,,"power run, leaves up to 50 ps of slew: 189 clock buffers, own cells 12.999 mW (kept, 623358d)"
+speed_grade,xbar_core,033d118,power,,,,,,,"power run, power recovery by the repair (margin 50 ps): no cell changed, not kept"
+speed_grade,xbar_core,033d118,power,,,,,,,"power run, leaves up to 60 ps: 219 clock buffers, 13.030 mW, not kept"
+speed_grade,xbar_core,033d118,power,,,,,,,"power run, BUFx12f roots: 311 clock buffers, 13.280 mW, not kept"
+speed_grade,xbar_core,033d118,power,,,,,,,"power run, cluster diameter 80 um at 50 ps: 204 buffers, 13.131 mW; 120 um at 60 ps: 220 buffers, 13.026 mW; not kept"
+speed_grade,xbar_core,623358d,power,,,,,,,"power run of the kept top with the partition's whole run: core 324.07 mW (330.0), own cells 12.998 mW (13.0)"
+speed_grade,xbar_core,623358d,power,,,,,,,"power and electrical run, ECO slew and capacitance margins at 10% instead of 20%: 173 slew buffers instead of 263, own cells 12.986 mW, electrical passes; not kept for 0.012 mW"
+release_1_4,xbar_group,ff61b14,routed,64.2,0.0,8.6,none,0,3021.1,"make signoff from a clean checkout at 909 ps: SIGNOFF PASS, period 0.909 ns, power 77.768 mW (goal 80.0); release bars PASS; layout of 938f2c9"
+release_1_4,xbar_core,ff61b14,routed,37.6,0.0,9.8,none,0,3203.5,"SIGNOFF PASS, power 324.07 mW (330.0), own cells 12.999 mW (13.0); release bars PASS; own checks, scan shift, four-state run and SRAM activity pass; flat setup +37.6 ps, hold +8.6 ps; layout of 623358d"

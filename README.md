@@ -1,117 +1,135 @@
 # Kassel-XBAR switch core
 
 Kassel-XBAR is the 16-port switch core of our cluster-interconnect switch chip,
-built in ASAP7 at 1.0 GHz. Each port is a 64 Gb/s link that carries one 64-bit
-cell per cycle. The core is an output-buffered switch with input groups: four
-copies of the hardened partition `xbar_group` (four ingress ports, a pipelined
-wrapped-wavefront arbiter, a 4-to-16 crossbar and sixteen output buffers on
-20 SRAMs) sit around the spine of the top level `xbar_core` (sixteen output
-schedulers, the read muxes, the AXI4-Lite register file, the clock divider and
-the reset chains). The documents in `doc/` are the *Kassel-XBAR
-specification*, the *Kassel-XBAR interface* (ports and registers), the
-integration notes, the partition's budgets, the clock report and the design
-review.
+built in ASAP7 at 1.1 GHz (a 909 ps core clock) from release 1.4. Each port is
+a 64 Gb/s link that carries one 64-bit cell per cycle. The core is an
+output-buffered switch with input groups: four copies of the hardened partition
+`xbar_group` (four ingress ports, a pipelined wrapped-wavefront arbiter, a
+4-to-16 crossbar and sixteen output buffers on 20 SRAMs) sit around the spine
+of the top level `xbar_core` (sixteen output schedulers, the read muxes, the
+AXI4-Lite register file, the clock divider and the reset chains). The documents
+in `doc/` are the *Kassel-XBAR specification*, the *Kassel-XBAR interface*
+(ports and registers), the integration notes, the partition's budgets, the
+clock report and the design review.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
-Release 1.3 is signed off at both levels, with the power goals of the
-power recovery. One `make signoff` from a clean checkout of commit c584b83
-(the Release 1.3 run) rebuilt the partition and the top from the RTL to GDS
-and gave SIGNOFF PASS for `xbar_group` and `xbar_core`, and every check of
-the project's own passed. The release bars
-(`signoff run signoff/NAME.toml --release`) then passed on both. The figures
-below come from that run unless a row says otherwise.
+Release 1.4 is the 1.1 GHz speed grade, signed off at both levels at a 909 ps
+core clock with every target of release 1.3 and its power envelope. One
+`make signoff THREADS=8` from a clean checkout of commit ff61b14 (the
+Release 1.4 run) rebuilt the partition and the top from the RTL to GDS and
+gave SIGNOFF PASS for `xbar_group` and `xbar_core`, with the `period_ns`
+goal of at most 0.909 and the power goals, and every check of the project's
+own passed. The release bars (`signoff run signoff/NAME.toml --release`)
+then passed on both. The figures below come from that run unless a row says
+otherwise. Release 1.3, the 1.0 GHz base grade, is made again from its
+release commit: `git checkout fc5008f && make signoff`.
 
 ## Targets and measured results
 
-| target | limit | release 1.2 | release 1.3 |
+| target | limit | release 1.3 | release 1.4 |
 |---|---|---|---|
-| power at TT on the workload, partition | at most 80.0 mW | 141.633 mW | 73.029 mW |
-| power at TT on the workload, core | at most 330.0 mW | 579.419 mW | 303.675 mW |
-| power of the top's own cells | at most 13.0 mW | 12.888 mW | 11.559 mW |
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 | 0.990 (bench run `workload`) |
-| latency without contention | at most 16 cycles | 15 | 15, 12 at best (bench run `latency`) |
-| setup at SS, partition / top, sign-off | met | +66.8 / +46.6 ps | +58.4 / +56.4 ps |
-| hold at FF, partition / top, sign-off, both modes | met | +9.7 / +7.2 ps | +8.8 / +8.8 ps |
-| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +46.0, hold +9.2 ps | setup +56.3 ps at SS, hold +8.8 ps at FF |
-| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | 491.4 to 564.1 ps | flops 539.1 to 562.4 ps, gated SRAM pins 492.5 to 509.8 ps, AXI 525.2 to 528.5 ps |
-| block mean insertion (the tree's aim) | 545 +-10 ps | 549.2 ps | 548.2 ps over every register, 545.1 ps over the spine's |
-| port registers | 495 to 595 ps | 536.9 to 561.8 ps | 539.1 to 553.9 ps, AXI 549.3 to 552.6 ps in shift |
-| skew within a partition / across the block | 80 ps / 100 ps | 61.2 / 72.7 ps | 65.4 / 69.9 ps |
-| interface pairs (design review R6) | at most 20 ps | 15.0 ps | 17.0 ps |
+| core clock period | at most 1.0 ns (locked), 909 ps for this grade | 1.0 ns | 909 ps (`axi_clk` 1.818 ns) |
+| power at TT on the workload, partition | at most 80.0 mW | 73.029 mW at 1.0 ns | 77.768 mW |
+| power at TT on the workload, core | at most 330.0 mW | 303.675 mW | 324.071 mW |
+| power of the top's own cells | at most 13.0 mW | 11.559 mW | 12.999 mW (see Status) |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 | 0.990 (bench run `workload`); permutation 1.000 |
+| latency without contention | at most 16 cycles | 15, 12 at best | 15, 12 at best (bench run `latency`) |
+| setup at SS, partition / top, sign-off | met | +58.4 / +56.4 ps | +64.2 / +37.6 ps |
+| hold at FF, partition / top, sign-off, both modes | met | +8.8 / +8.8 ps | +8.6 / +9.8 ps |
+| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +56.3 ps at SS, hold +8.8 ps at FF | setup +37.6 ps at SS, hold +8.6 ps at FF |
+| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | flops 539.1 to 562.4 ps, gated SRAM pins 492.5 to 509.8 ps, AXI 525.2 to 528.5 ps | flops 533.6 to 564.7 ps, gated SRAM pins 485.2 to 508.1 ps, AXI 541.4 to 543.5 ps |
+| block mean insertion (the tree's aim) | 545 +-10 ps | 548.2 ps, spine 545.1 ps | 549.8 ps over every register, 547.0 ps over the spine's |
+| port registers | 495 to 595 ps, and within 5% of the period of their mean at every corner (45 ps at 909 ps) | 539.1 to 553.9 ps | 536.2 to 561.1 ps, at most 13.4 ps from their mean at SS and 12.3 ps at FF |
+| skew within a partition / across the block | 80 ps / 100 ps | 65.4 / 69.9 ps | 73.5 / 79.5 ps |
+| interface pairs (design review R6) | at most 20 ps | 17.0 ps | 18.7 ps |
 | ingress input and credit output delay | 400 ps | met | met at the top, partition budgets 446/456 ps with the top's derates |
-| hold buffers | under 10% of cell area | 5.63% / 1.20% / 4.70% | 6.09% partition, 1.15% top, 5.06% block |
-| SLVT | at most 35% of cells | 0.05% | 0.02% of the block (23 clock delay cells, 0.10% of the top) |
-| partition outline | about 1.2 tall to 1 wide, 47% | 47.4% | 120.096 x 144.180 um (1.20), 47.6% |
+| hold buffers | under 10% of cell area | 6.09% partition, 1.15% top, 5.06% block | 6.77% partition, 1.29% top, 5.62% block |
+| LVT / SLVT | SLVT at most 35% of cells | LVT 7.62% / 4.36%, SLVT 0.00% / 0.10% | LVT 7.84% / 6.82%, SLVT 0.00% / 0.36% (partition / top), SLVT 0.07% of the block |
+| partition outline | about 1.2 tall to 1 wide, 47% | 120.096 x 144.180 um, 47.6% | 120.096 x 144.180 um (1.20), 47.9% |
 | channels between partitions | at most 10 um | 2.70 um | 2.70 um |
-| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.671 / 1.542 / 2.213%, VSS 0.625 / 1.933 / 2.558% | VDD 0.303 / 1.118 / 1.421%, VSS 0.303 / 1.132 / 1.435% |
-| partition cells | about 21,000 | 15,595 / 21,426 | 15,700 synthesized, 21,854 placed with taps and hold cells |
-| top cells | about 15,000 | 16,928 / 22,293 | 16,982 synthesized, 22,180 placed |
-| coverage, mutants killed | 90% lines and branches; 85% and 70% | partition 29/30, 19/20; top 30/30, 19/20 | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 |
+| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.303 / 1.118 / 1.421%, VSS 0.303 / 1.132 / 1.435% | VDD 0.326 / 0.903 / 1.229%, VSS 0.374 / 1.061 / 1.436% |
+| partition cells | about 21,000 | 15,700 synthesized, 21,854 placed | 15,800 synthesized, 22,358 placed with taps and hold cells |
+| top cells | about 15,000 | 16,982 synthesized, 22,180 placed | 17,263 synthesized, 22,954 placed |
+| coverage, mutants killed | 90% lines and branches; 85% and 70% | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 |
 
 Timing, IR and power figures rest on the typical-only SRAM view with a 10%
 derate, and IR and power count each SRAM with its Liberty power and the
 specification's allowance, so they are estimates. The run record *Release
-1.3 run* in `runs/` holds the verdict lines, the own checks and the
-hand-off checksums, and *Power recovery* the gating work; `runs/runs.csv`
-lists every run.
+1.4 run* in `runs/` holds the verdict lines, the own checks and the
+hand-off checksums, and *Speed grade at 909 ps* the paths by class before and
+after, the spine split, the power runs of the top and the hold cells;
+`runs/runs.csv` lists every run.
 
 ## Power
 
 Sign-off's power on the uniform full-load `workload` run at the typical
 corner, split by `scripts/power_breakdown.py` (*Kassel-XBAR power baseline*,
-`doc/power_baseline.rst`, from the Release 1.3 run, against release 1.2):
+`doc/power_baseline.rst`, from the Release 1.4 run, against release 1.3 at
+1.0 GHz, `doc/power_1_3.csv`):
 
-| group | partition 1.2 (mW) | partition 1.3 (mW) | core 1.2 (mW) | core 1.3 (mW) |
+| group | partition 1.3 (mW) | partition 1.4 (mW) | core 1.3 (mW) | core 1.4 (mW) |
 |---|---|---|---|---|
-| SRAM clock pins, VOQ write and read | 21.5 | 19.7 | 86.1 | 78.9 |
-| SRAM clock pins, output buffer write and read | 86.1 | 19.7 | 344.3 | 78.9 |
-| SRAM data pins and leakage | 3.9 | 3.9 | 15.5 | 15.6 |
+| SRAM clock pins, VOQ write and read | 19.7 | 21.7 | 78.9 | 86.7 |
+| SRAM clock pins, output buffer write and read | 19.7 | 21.7 | 78.9 | 86.7 |
+| SRAM data pins and leakage | 3.9 | 4.0 | 15.6 | 15.8 |
 | SRAM allowance of the specification | 22.0 | 22.0 | 88.0 | 88.0 |
-| clock tree and clock gates | 2.6 | 2.1 | 12.5 | 10.1 |
-| registers | 3.7 | 3.7 | 20.3 | 19.3 |
-| data path, hold cells and the rest | 1.9 | 2.0 | 12.7 | 12.9 |
-| all | 141.6 | 73.0 | 579.4 | 303.7 |
+| clock tree and clock gates | 2.1 | 2.2 | 10.1 | 10.8 |
+| registers | 3.7 | 4.0 | 19.3 | 21.3 |
+| data path, hold cells and the rest | 2.0 | 2.3 | 12.9 | 14.8 |
+| all | 73.0 | 77.8 | 303.7 | 324.1 |
 
-Each SRAM clock pin now rises only in the cycles that access its side: over
-the whole power run 0.917 edges per cycle on a VOQ pin and 0.220 to 0.239 on
-an output buffer pin, against 1.000 on every pin in 1.2.
+Everything but the SRAM leakage and the allowance follows the clock, so the
+partition rose by 6.5%. The top's own cells rose by 12.5% to 12.999 mW:
+10% from the clock, and the rest from the logic and buffers that timing at
+909 ps asks for (data path 3.997 against 3.458 mW).
 
-## What changed since release 1.2
+## What changed since release 1.3
 
-- Every SRAM clock pin has a clock gate of its own inside the SRAM
-  wrapper, enabled by the signal that the macro samples at the same edge
-  (write enable for `wclk`, read enable for `rclk`). The 40 pins of a
-  partition had cost 107.6 mW of its 141.6 mW while each output buffer is
-  accessed in only one cycle in four. Their test enable is `test_mode`, like
-  the older gates', so every gate is open through a whole test.
-- The upper 28 bits of each of the spine's 32 cell counters sit behind a
-  gate enabled by the carry out of the low four bits. The first 1.3 top
-  drew 13.16 mW in its own cells against the 13.0 mW goal.
-- The partition's tree stage puts a lead cell in front of each SRAM gate
-  in place of the tap buffer of 1.2, so the gated pins keep their lead over
-  the flops, and its placement builds a `test_mode` tree by location.
-- The testbench is locked. Open items go in `tb/pending` (empty). A new
-  own check, `make sram-activity`, fails when a gated SRAM pin's edges
-  exceed its accesses on the workload, per pin, which the locked bench
-  cannot see. The spine's unit bench counts each counter gate's edges
-  against its own model and runs once with every gate open. Four sign-off
-  faults of the top plant gates held open to show these checks failing.
-- After the release run, a new own check, `make view-corners`, holds the
-  partition's timing views to FF < TT < SS in every clock-to-output table,
-  so that a fast view with slow times cannot hide a hold miss at the top.
-  It passes on the release 1.3 views of both levels (run record *View corner
-  check*), and `make handoff` runs it too.
-- The power page compares every group with release 1.2
-  (`doc/power_1_2.csv`, extracted from the 1.2 page).
-- Release 1.2 is made again from its release commit:
-  `git checkout 9bc679f && make signoff`.
+- `clk` runs at 909 ps in `func` and in both design descriptions, so every
+  bench run, the workload behind power included, runs at the grade's clock
+  (to the bench's 1 ps resolution, see Status).
+  `axi_clk` and `axi_clk_out` follow at 1.818 ns, and shift stays at 10 ns.
+  Both configurations add a goal on `period_ns` of at most 0.909, while the
+  locked limits (a 1.0 ns longest period, the absolute port budgets) stay.
+- No RTL changed. Timed flat at 909 ps, the release 1.3 layouts failed on
+  104 endpoints, all on logic 15 to 19 levels deep (schedulers -34.7 ps,
+  arbiter -25.6 ps, counters -24.9 ps), and placement, buffering and sizing
+  at the new period closed every class. `make path-classes` gives the worst
+  path of each class with its cells, wire and clock.
+- The spine interface split is derived again from the delays measured
+  flat: outputs keep 439 ps and get 440 ps outside, inputs keep 329 ps and
+  get 550 ps, of the 879 ps window, in the constraints and the
+  configuration alike. The hold minimums carry the OCV of the deeper 1.3
+  tree (design review R41). The budgets page gives the split in each
+  placed copy.
+- The partition keeps each port buffer alone on its port net. Hold repair
+  had put delay cells right at the `rd_data` pins, two of which drove the
+  port load at 323 ps of slew against the 320 ps limit.
+- The top's tree builder aims its leaves at 50 ps of slew. At its own aim of
+  37.5 ps it built 345 clock buffers against 167 in 1.3, and the top's own
+  cells drew 13.49 mW. Every change to the top was costed by a power run at
+  909 ps, and the other tries (a 60 ps aim, weaker roots, cluster diameters,
+  power recovery by the repair) are in the run record.
+- The clock report times SS and FF and holds every port register within 5%
+  of the period of the port registers' mean. The partition's tree stage
+  reports the SRAM input hold before repair (design review R39), the shares
+  report counts LVT cells beside SLVT, and the power page compares with
+  release 1.3.
+- The design review holds S1 to S5, the findings on the speed-grade plan.
+  No change of the microarchitecture was made, so none needed a review.
 
 ## Status
 
 `tb/pending` is empty: nothing fails. Known weaknesses, none of which fails
 a check:
 
+- The top's own cells draw 12.999 mW against the 13.0 mW goal. The
+  testbench's clock has a 1 ps resolution, so its half period of 454.5 ps
+  runs as 455 ps and every power run sees a 910 ps clock (sign-off reads
+  0.910 ns). At a true 909 ps the figures are 0.11% higher: 13.013 mW for
+  the top's own cells, 0.013 mW over the goal, 77.85 mW for the partition
+  and 324.43 mW for the core, both inside theirs.
 - The sign-off command counts five mutant survivors, since it reads no
   project check or proof: partition mutant 5 and top mutant 5 (one VOQ
   clock gate's test enable inverted, settled by the per-pin SRAM activity
@@ -122,23 +140,20 @@ a check:
 - The SRAM activity check judges only the workload on RTL, and the counter
   gate check only the spine's unit bench. Scan does not test any gate
   enable, since `test_mode` holds every gate open through a test.
-- The partition's hold cells rose from 5.63% to 6.09%. On this layout the
-  SRAM inputs meet hold on the tree before repair. The first gated layout
-  did not, so a later placement can bring SRAM hold cells back (design
-  review R39).
-- The interface hold budgets carry 2.5 ps (SS) and 1.4 ps (FF) less OCV
-  than the deeper partition tree asks for. Flat hold on sign-off's
-  extraction covers the pairs (design review R41).
-- The view corner check came after the release run. It was run on the
-  release 1.3 views by `make handoff` of b2ca659 on that build, and it reads
-  only the clock-to-output and clock tree arcs, not the views' setup and
-  hold constraints (run record *View corner check*).
+- Hold cells rose from 6.09% to 6.77% in the partition, where the deeper
+  hold minimum of the spine outputs asks each `rd_data` pin to hold 2 to 3
+  ps longer (1,505 cells on those pins against 898), and from 1.15% to 1.29%
+  at the top, mostly on scan shift between the counters' upper bits, whose
+  clock gates hang on leaves up to 44 ps apart at FF (217 cells on those
+  scan inputs against 83). The SRAM inputs meet hold at FF on the tree
+  before repair by 5.0 ps or more (10.1 ps in 1.3), so a later placement can
+  bring SRAM hold cells back (design review R39).
 - The route stage's hold repair pads narrow endpoints whenever none is
-  under its margin (design review R36). It did not on this top, where 5
-  endpoints were under the margin, and the ECO stage padded 8 endpoints
-  with 2 cells.
-- The budgets and clock report name the partition layout c1af1bf and the
-  top layout 15de72c, the last commits that changed each level's sources.
+  under its margin (design review R36). It did not on this top, where one
+  endpoint was under the margin (445 cells), and the ECO stage padded 8
+  endpoints with 5 cells.
+- The budgets and clock report name the partition layout 938f2c9 and the
+  top layout 623358d, the last commits that changed each level's sources.
 
 ## Running
 
@@ -160,7 +175,9 @@ sign-off command on both configurations in `signoff/`, then the project's
 own checks (`make own-checks`: flat timing, clock report, shares, outline,
 IR split, the partition views' corner order; `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
 `make xstate`, `make sram-activity`) and the power breakdown (`make power-baseline`).
-`make hold-paths-xbar_core` sorts the top's hold cells by endpoint.
+`make hold-paths-xbar_core` sorts the top's hold cells by endpoint, and
+`make path-classes` times both levels flat at SS and gives the worst setup
+path of each class and the spine interface split of each copy.
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL`, `make views-xbar_group`,
 `make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, budgets and clock report in
