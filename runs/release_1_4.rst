@@ -94,9 +94,11 @@ in ``shift``, block mean 549.8 ps over every register (547.0 ps over the
 spine's), skew 73.5 ps in a partition and 79.5 ps over the block, worst
 interface pair 18.7 ps. The port registers lie at most 13.4 ps from their
 mean at SS and 12.3 ps at FF, against 45.45 ps. Shares: hold cells 6.77% of
-the partition, 1.29% of the top and 5.62% of the block, LVT 7.84% and 6.82%
-of the cells, SLVT none in the partition and 82 cells (0.36%) at the top,
-0.07% of the block. IR split: sums 1.229% on VDD and 1.436% on VSS against
+the partition, 1.29% of the top and 5.62% of the block, SLVT none in the
+partition and 82 cells (0.36%) at the top, 0.07% of the block. The LVT
+shares, 7.84% of the partition's cells and 6.82% of the top's, come from the
+shares report of 1f6c3f8, which counts LVT cells too, run afterwards on the
+release run's check inputs. IR split: sums 1.229% on VDD and 1.436% on VSS against
 3%.
 
 Mutant survivors
