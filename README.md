@@ -45,7 +45,7 @@ release commit: `git checkout fc5008f && make signoff`.
 | interface pairs (design review R6) | at most 20 ps | 17.0 ps | 18.7 ps |
 | ingress input and credit output delay | 400 ps | met | met at the top, partition budgets 446/456 ps with the top's derates |
 | hold buffers | under 10% of cell area | 6.09% partition, 1.15% top, 5.06% block | 6.77% partition, 1.29% top, 5.62% block |
-| LVT / SLVT | SLVT at most 35% of cells | LVT 7.62% / 4.36%, SLVT 0.00% / 0.10% | LVT 7.84% / 6.82%, SLVT 0.00% / 0.36% (partition / top), SLVT 0.07% of the block |
+| LVT / SLVT | SLVT at most 35% of cells | LVT 7.62% / 4.36%, SLVT 0.00% / 0.10% | LVT 7.84% / 6.82%, SLVT 0.00% / 0.36% (partition / top), SLVT 0.07% of the block; LVT counted by the shares report of 1f6c3f8 on the release's inputs |
 | partition outline | about 1.2 tall to 1 wide, 47% | 120.096 x 144.180 um, 47.6% | 120.096 x 144.180 um (1.20), 47.9% |
 | channels between partitions | at most 10 um | 2.70 um | 2.70 um |
 | static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.303 / 1.118 / 1.421%, VSS 0.303 / 1.132 / 1.435% | VDD 0.326 / 0.903 / 1.229%, VSS 0.374 / 1.061 / 1.436% |
