@@ -213,11 +213,11 @@ its own, whose findings S1 to S5 are in the second table.
        rises by about 25 ps. Dropped into the release 1.2          shrinks by that much.
        top, the block mean lands near 568 ps and the
        rd_en pairs about 35 ps apart.
-   R41 Both sides of each partition-to-spine pair carry   minor    None in the budgets. The specification flat timing on sign-off's
-       about 25 ps more unshared clock path, so the OCV            states the difference, and the flat    extraction of both levels, hold
-       term of the interface hold budget is 32.5 ps at SS          hold check measures the pairs as       at FF
-       and 16.4 ps at FF, not 30 and 15, and the budgets           built.
-       are 2.5 and 1.4 ps optimistic.
+   R41 Both sides of each partition-to-spine pair carry   minor    Release 1.4 puts 33 ps at SS and 17 ps flat timing on sign-off's
+       about 25 ps more unshared clock path, so the OCV            at FF into the hold minimums of both   extraction of both levels, hold
+       term of the interface hold budget is 32.5 ps at SS          modes. Release 1.3 kept the old        at FF
+       and 16.4 ps at FF, not 30 and 15, and the budgets           budgets and let the flat hold check
+       are 2.5 and 1.4 ps optimistic.                              measure the pairs as built.
    R42 The upper 28 bits of each cell counter took high + serious  The carry out of the low bits is the   spine unit bench with every gate
        1 at every edge that their gate passed, so the              upper bits' load enable as well as     open (+gates_open), which fails
        gate was their only load enable. With test_mode at          their gate enable, so a gate held open on the earlier counters
@@ -238,9 +238,8 @@ its own, whose findings S1 to S5 are in the second table.
        test sees.                                                  expects (core reset or carry).
    === ================================================== ======== ====================================== ================================
 
-Each finding has a fix, except R14, which asks for none, R36, which
-the flow leaves as it is, and R41, where the flat hold check stands in for a
-new budget. The release 1.3 mutant runs draw the survivors of R37 again
+Each finding has a fix, except R14, which asks for none, and R36, which
+the flow leaves as it is. R41 was fixed in release 1.4. The release 1.3 mutant runs draw the survivors of R37 again
 (partition mutant 103) and of R38 under a new number (top mutant 94, the
 same change), and the proofs of those rows settle them. The figures in R5 and R6 rest on the typical-only
 SRAM view and are estimates until the clock-tree run measures them.
@@ -271,8 +270,8 @@ was held.
        and valid gating saves nothing at 0.99 cells a              before it is kept.                     the speed-grade record
        cycle.
    S3  Paths captured by ``axi_clk`` lose 182 ps, not 91, minor    AXI ports and the register file are a  make path-classes (class AXI
-       because its period falls to 1.818 ns while the AXI          class of their own in the path record, ports and register file), sign-
-       budgets stay at 1.0 ns.                                     timed first.                           off timing of ``axi*``
+       because its period falls to 1.818 ns while the AXI          class of their own in the path record, ports and register file),
+       budgets stay at 1.0 ns.                                     timed first.                           sign-off timing of ``axi*``
    S4  Sign-off holds the port registers within 5% of the minor    The specification states the 45 ps bar sign-off ``port_skew``, make
        period of their mean, 45 ps at 909 ps. A register           at every corner.                       clock-report at SS and FF
        at 592 ps with the mean at 545 ps is inside the
