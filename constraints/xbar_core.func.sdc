@@ -3,7 +3,7 @@
 set axi_clock_root [get_pins u_clock_reset.u_test_clock_mux.u_mux/Y]
 
 # core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 908 [get_ports clk]
 
 # AXI clock
 # The divide-by-2 clock is defined on the test clock mux output, the root of the AXI tree,
@@ -75,5 +75,5 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # reset pins
 # Both reset pins are asynchronous and reach only the reset synchronizers, so they get a bound
 # of 70% of the core period from the pin instead of an input delay, and no hold check.
-set_max_delay 636 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 635 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -1,7 +1,7 @@
 # Input group partition, functional mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 908 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -57,19 +57,19 @@ set_output_delay {*}$outside -max $output_max $ingress_outputs
 set_output_delay {*}$outside -min $ingress_min $ingress_outputs
 
 # spine interface, setup
-# Register to register across the boundary, in 879 ps (the period less the setup uncertainty). The
+# Register to register across the boundary, in 878 ps (the period less the setup uncertainty). The
 # split follows the delays measured flat on the 1.0 GHz layouts, with the room left over shared
 # evenly between the two sides:
 #                                     measured       budget
 #                                  inside outside  inside outside
-#   outputs (rd_data worst inside,   287    291      439    440
+#   outputs (rd_data worst inside,   287    291      439    439
 #     ing_accept worst outside)
-#   inputs (rd_en worst inside,      225    441      329    550
+#   inputs (rd_en worst inside,      225    441      329    549
 #     port_enable worst outside)
 set spine_outputs [get_ports {rd_data* buf_wr* ing_accept*}]
 set spine_inputs [get_ports {rd_en* port_enable*}]
-set_output_delay {*}$outside -max 440 $spine_outputs
-set_input_delay {*}$outside -max 550 $spine_inputs
+set_output_delay {*}$outside -max 439 $spine_outputs
+set_input_delay {*}$outside -max 549 $spine_inputs
 
 # spine interface, hold
 #                                          SS     FF

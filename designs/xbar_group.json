@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.908,
+      "target_ns": 0.908
     }
   ],
   "reset": {

@@ -112,8 +112,9 @@ patch = "tests/faults/counter_gate_open.patch"
 command = "make test-spine"
 says = "ING_CELLS[2] clock gate:"
 
-# Speed grade of 1.1 GHz: both levels close at 909 ps, while the specification's limits keep the
-# longest period at 1.0 ns (release 1.3 signed off at 1.0 ns with +56.4 ps of setup slack here)
+# Speed grade of 1.1 GHz (909 ps at most): both levels close at 908 ps, the nearest period whose
+# half is a whole picosecond, so the bench clock runs no slower than the grade. The
+# specification's limits keep the longest period at 1.0 ns.
 [[goal]]
 figure = "period_ns"
 max = 0.909

@@ -45,14 +45,14 @@ load_ff = 10
 [[timing.port]]
 name = ["rd_data*", "buf_wr*", "ing_accept*"]
 modes = ["func"]
-output_ns = [-0.042, 0.44]
+output_ns = [-0.042, 0.439]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = ["rd_en*", "port_enable*"]
 modes = ["func"]
-input_ns = [0.012, 0.55]
+input_ns = [0.012, 0.549]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -81,8 +81,9 @@ fails = "bench"
 figure = "power_mw"
 max = 80.0
 
-# Speed grade of 1.1 GHz: both levels close at 909 ps, while the specification's limits keep the
-# longest period at 1.0 ns (release 1.3 signed off at 1.0 ns with +58.4 ps of setup slack here)
+# Speed grade of 1.1 GHz (909 ps at most): both levels close at 908 ps, the nearest period whose
+# half is a whole picosecond, so the bench clock runs no slower than the grade. The
+# specification's limits keep the longest period at 1.0 ns.
 [[goal]]
 figure = "period_ns"
 max = 0.909
