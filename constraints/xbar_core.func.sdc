@@ -31,6 +31,16 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# spare clock gates
+# Each spare cluster's gate has its enable tied low until a metal change re-ties it, so the
+# timer would find the spare flops unclocked. Their enables are taken as unknown, so that the
+# spare flops are clocked and timed as a change will use them. The netlist before layout has
+# no spare cells, and the partitions' own are seen only when the block is timed flat.
+set spare_enables [get_pins -quiet {spare_*_gate0/ENA u_group*/spare_*_gate0/ENA}]
+if {[llength $spare_enables]} {
+    set_logic_dc $spare_enables
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

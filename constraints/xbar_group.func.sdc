@@ -20,6 +20,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# spare clock gates
+# Each spare cluster's gate has its enable tied low until a metal change re-ties it, so the
+# timer would find the spare flops unclocked. Their enables are taken as unknown, so that the
+# spare flops are clocked and timed as a change will use them. The netlist before layout has
+# no spare cells.
+set spare_enables [get_pins -quiet spare_*_gate0/ENA]
+if {[llength $spare_enables]} {
+    set_logic_dc $spare_enables
+}
+
 # drivers and loads
 # The partition's timing views are written with timing_view set to 1, because a driving cell
 # on the ports would be counted into every arc of the view.

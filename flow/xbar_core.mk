@@ -10,7 +10,7 @@ PARTITION_VIEWS ?= build/xbar_group/views
 export FLOW_HOME
 
 core_build := build/xbar_core
-core_scripts := $(addprefix flow/,common/setup.tcl common/scan.tcl common/report.tcl \
+core_scripts := $(addprefix flow/,common/setup.tcl common/scan.tcl common/spares.tcl common/report.tcl \
     xbar_core/setup.tcl xbar_core/settings.tcl)
 core_views := $(PARTITION_VIEWS)/xbar_group.lef $(PARTITION_VIEWS)/xbar_group_SS.lib
 core_env := BUILD_DIR=$(core_build) SDC_FILE=constraints/xbar_core.func.sdc PARTITION_VIEWS=$(PARTITION_VIEWS)

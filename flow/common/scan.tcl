@@ -89,8 +89,8 @@ proc scan_serpentine {flops direction stripe_dbu} {
 # Chains of equal length in bands from north to south. Chain k leaves the pin
 # scan_in[first_port + k], runs away from it through one half of its band and back
 # through the other, and ends on scan_out[first_port + k]. SDFH has only QN, so every
-# chain inverts.
-proc scan_stitch {chain_count stripe_um {first_port 0}} {
+# chain inverts. No chain ends on a flop whose name matches spare_pattern.
+proc scan_stitch {chain_count stripe_um {first_port 0} {spare_pattern {}}} {
     set block [ord::get_db_block]
     set stripe_dbu [expr {$stripe_um * [$block getDbUnitsPerMicron]}]
     set flops {}
@@ -121,6 +121,20 @@ proc scan_stitch {chain_count stripe_um {first_port 0}} {
         set order [concat \
             [scan_serpentine [lrange $band 0 [expr {$half - 1}]] $outward $stripe_dbu] \
             [scan_serpentine [lrange $band $half end] $homeward $stripe_dbu]]
+
+        # A spare flop never clocks in functional mode and holds an unknown value, which must not
+        # reach scan_out. Spare flops at the end of the order go in front of the last register.
+        if {$spare_pattern ne ""} {
+            set last [expr {[llength $order] - 1}]
+            while {$last >= 0 && [string match $spare_pattern [[lindex $order $last] getName]]} {
+                incr last -1
+            }
+            if {$last < 0} {
+                error "chain $port holds spare flops only"
+            }
+            set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] \
+                [list [lindex $order $last]]]
+        }
 
         set net [$scan_in getNet]
         foreach inst $order {

@@ -161,6 +161,43 @@ foreach inst [$block getInsts] {
 }
 puts "midline band: $members cells"
 
+# Spare clusters
+# Four on axi_clk beside the register file, which lies by the AXI pins at the south edge, and
+# the rest on clk in columns along the spine, numbered from the north.
+set axi_x {}
+foreach bterm [$block getBTerms] {
+    if {[string match $spare_axi_pins [$bterm getName]]} {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend axi_x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+}
+set axi_middle [expr {[tcl::mathop::+ {*}$axi_x] / [llength $axi_x]}]
+set spare_sites {}
+foreach {x y} $spare_axi_offsets {
+    lappend spare_sites [list [expr {$axi_middle + $x}] [expr {$edge_gap + $y}]]
+}
+set axi_sites [llength $spare_sites]
+set spine_length [expr {$die_height - 2 * $edge_gap}]
+for {set k 0} {$k < $spare_spine_rows} {incr k} {
+    foreach share $spare_spine_columns {
+        lappend spare_sites [list [expr {$spine_left + $share * $spine_width}] \
+            [expr {$die_height - $edge_gap - ($k + 0.5) * $spine_length / $spare_spine_rows}]]
+    }
+}
+if {[llength $spare_sites] != $spare_clusters} {
+    error "[llength $spare_sites] spare sites, not $spare_clusters"
+}
+set flop_master [most_common_master SDFH*]
+set gate_master [most_common_master ICG*]
+set axi_net [$block findNet [get_full_name [get_nets -of_objects [get_pins $axi_clock_root]]]]
+set clock_net [[$block findBTerm clk] getNet]
+set index 0
+foreach site $spare_sites {
+    spare_cluster $index {*}$site [expr {$index < $axi_sites ? $axi_net : $clock_net}] $flop_master $gate_master
+    incr index
+}
+puts "spare clusters: $index, $axi_sites of them on [$axi_net getName], with $flop_master and $gate_master"
+
 # Power grid
 source $flow_dir/xbar_core/pdn.tcl
 

@@ -19,7 +19,7 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets $scan_enable_port]
 
 # Scan chains by location
-puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width $scan_first_port]"
+puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width $scan_first_port $spare_pattern]"
 
 # Port buffers and the scan enable tree, then placement again with the chains in
 # The ingress ports' buffers land in the strips, between their pins and the partition pins.

@@ -59,6 +59,16 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Floorplan: spare cells
+# 16 clusters: four on axi_clk in a square beside the AXI pins (um from their mean x and from the
+# core's south edge), and two columns on clk along the spine (shares of its width) with six
+# clusters each.
+set spare_clusters 16
+set spare_axi_pins axi_*
+set spare_axi_offsets {-7.0 8.0 7.0 8.0 -7.0 26.0 7.0 26.0}
+set spare_spine_columns {0.25 0.75}
+set spare_spine_rows 6
+
 # Power grid
 # The M5, M6 and M7 pitches are the largest allowed. Each stretch of rows is cut into equal
 # shares with an M5 pair in each, the core height likewise for M6, and the M7 pairs stand over
@@ -104,6 +114,7 @@ set egress_registers {u_spine.gen_egress*.egress_data_q*}
 # Scan
 # The spine's chains are 16 to 19. The clock and reset block keeps its plain flops.
 set scan_enable_port scan_en
+set test_mode_port test_mode
 # The SE pins of the spine and the four partition scan_en pins, in clusters of at most 16
 set scan_enable_fanout 16
 set scan_enable_buffer BUFx4f_ASAP7_75t_R

@@ -4,6 +4,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 source $flow_dir/xbar_core/settings.tcl
 source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/report.tcl
 
 set build_dir $::env(BUILD_DIR)

@@ -202,6 +202,49 @@ place_pins -hor_layers $pin_layer -ver_layers $pin_layer_vertical -exclude top:*
 # Scan flops
 puts "scan flops: [scan_swap_flops $scan_enable_port]"
 
+# Spare clusters
+# Numbered along the data flow: beside each VOQ from port 0, then the arbiter's span between
+# the VOQ column and the output buffers, then the channel of buffer columns 0 and 1 and that of
+# columns 2 and 3. Each column of clusters runs from the north.
+set core_height [expr {$core_top - $core_margin}]
+set voq_width [micron [[[dict get $voqs 0] getMaster] getWidth]]
+set span_start [expr {$voq_outer_gap + $voq_width + $macro_halo_x}]
+set span_end [expr {$die_width - $column_distance(0) - $buffer_width - $macro_halo_x}]
+set spare_sites {}
+foreach port [lsort -integer [dict keys $voqs]] {
+    set box [[dict get $voqs $port] getBBox]
+    set middle [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [edge_x $outer_side [expr {$span_start + $spare_ingress_gap}] 0]
+    foreach offset $spare_ingress_offsets {
+        lappend spare_sites [list $x [expr {$middle + $offset}]]
+    }
+}
+foreach {share count height_share} $spare_arbiter_columns {
+    set x [edge_x $outer_side [expr {$span_start + $share * ($span_end - $span_start)}] 0]
+    set height [expr {$height_share * $core_height}]
+    for {set k 0} {$k < $count} {incr k} {
+        lappend spare_sites [list $x [expr {$middle_y + $height / 2.0 - ($k + 0.5) * $height / $count}]]
+    }
+}
+foreach column {1 3} {
+    set x [edge_x $spine_side [expr {$column_distance($column) + $buffer_width + $buffer_channel / 2.0}] 0]
+    for {set k 0} {$k < $spare_channel_clusters} {incr k} {
+        lappend spare_sites [list $x [expr {$core_top - ($k + 0.5) * $core_height / $spare_channel_clusters}]]
+    }
+}
+if {[llength $spare_sites] != $spare_clusters} {
+    error "[llength $spare_sites] spare sites, not $spare_clusters"
+}
+set flop_master [most_common_master SDFH*]
+set gate_master [most_common_master ICG*]
+set clock_net [[$block findBTerm clk] getNet]
+set index 0
+foreach site $spare_sites {
+    spare_cluster $index {*}$site $clock_net $flop_master $gate_master
+    incr index
+}
+puts "spare clusters: $index with $flop_master and $gate_master"
+
 # Power grid
 source $flow_dir/xbar_group/pdn.tcl
 

@@ -23,7 +23,7 @@ global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets [list $scan_enable_port $test_mode_port]]
 
 # Scan chains by location
-puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width]"
+puts "scan chain lengths: [scan_stitch $scan_chain_count $scan_stripe_width 0 $spare_pattern]"
 
 # Port buffers and the scan enable tree, then placement again with the chains in
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
@@ -35,7 +35,8 @@ set block [ord::get_db_block]
 set enable_buffer [[lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0] getInst]
 set enable_net [[$enable_buffer findITerm Y] getNet]
 puts "scan enable tree: [scan_enable_tree $enable_net $scan_enable_fanout $scan_enable_buffer scan_enable] buffers by level"
-# test_mode reaches the test enable of all 72 clock gates, spread over the partition.
+# test_mode reaches the test enable of all 100 clock gates (72 and the spare clusters' 28), spread
+# over the partition.
 set mode_buffer [[lindex [[[$block findBTerm $test_mode_port] getNet] getITerms] 0] getInst]
 set mode_net [[$mode_buffer findITerm Y] getNet]
 puts "test mode tree: [scan_enable_tree $mode_net $scan_enable_fanout $scan_enable_buffer test_mode_tree] buffers by level"

@@ -48,6 +48,16 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set top_routing_layer M6
 
+# Floorplan: spare cells
+# 28 clusters: two beside each VOQ (um from its centre, and from the halo toward the spine),
+# two columns in the arbiter's span (share of the span from the VOQ side, clusters, share of
+# the core height around the middle) and a column in each buffer channel.
+set spare_clusters 28
+set spare_ingress_offsets {9.0 -9.0}
+set spare_ingress_gap 3.0
+set spare_arbiter_columns {0.45 2 0.25 0.8 6 1.0}
+set spare_channel_clusters 6
+
 # Power grid
 set supply_pin_layer M6
 set rail_width 0.018
