@@ -66,7 +66,8 @@ early-xbar_core: synth-xbar_core
 
 # Continuous integration
 CI_STEPS := test-model test-checks arbiter-replay test-spine sram-activity mutants-xbar_core bench-xbar_group \
-	synth-xbar_group place-xbar_group check-floorplan-xbar_group eq-place-xbar_group early-xbar_group \
+	synth-xbar_group place-xbar_group check-floorplan-xbar_group spare-distance-xbar_group eq-place-xbar_group \
+	early-xbar_group \
 	synth-xbar_core early-xbar_core +formal
 
 .PHONY: ci
@@ -89,7 +90,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
-	signoff-run-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate sram-activity \
+	signoff-run-xbar_core spare-distance-xbar_group spare-distance-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate sram-activity \
 	power-baseline
 
 # Power of each level by group against release 1.3, from the whole sign-off runs;

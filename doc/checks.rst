@@ -163,6 +163,13 @@ registers share one mean. The AXI registers are clocked by ``axi_clk`` and
 have their own cap, so they are measured from their own mean, against the
 same bar. The worst register of each group is printed.
 
+The spare flops of the spare cell clusters are sinks of the tree like the
+other flops and count in every skew, with a row of their own for each
+instance (``u_group0 spare``, ``spine AXI spare``). A metal change may put
+one of them on a port path, so each is held to the bar around the mean of
+its own clock's port registers, those on ``axi_clk`` around the AXI port
+registers' mean.
+
 The clock divider is a clock source, not a sink of the tree, because its
 output reaches the source of ``axi_clk``. It is listed with its arrival and
 held to the cap, but left out of skew and windows. The AXI registers have
@@ -351,3 +358,43 @@ bench then fails in both simulators, for example::
 
 The top's mutant run still uses only the testbench, so it keeps listing
 mutant 23 as a survivor.
+
+Spare cell distance
+===================
+
+A metal-only change can use a spare cell only where one lies close to the
+logic that it changes. ``make spare-distance-xbar_group`` and
+``make spare-distance-xbar_core`` (``scripts/spare_distance.py``) read the
+placed DEF of each level and measure two distances between cell centres, in
+a straight line:
+
+* from every register to the nearest spare flop of its own clock, and
+* from every logic cell to the nearest spare cluster, whose place is the
+  mean of its cells' centres.
+
+The clock of a register is the port or cell output at the root of its clock
+net, followed back through buffers, inverters and clock gates. At the top
+the register file's flops trace back to the test clock mux output (the AXI
+clock root) and every other flop to ``clk``, so an AXI register must find
+one of the four AXI clusters' flops. Layout's own buffers and delay cells,
+ties, taps and fill do not count as logic. The check prints the worst
+register of each clock and the worst logic cell, and fails when either is
+more than 30 um away (``SPARE_LIMIT_UM``), when a clock has registers but
+no spare flop, when spare flops sit on a clock that drives no register, and
+when the DEF holds no registers or no spare cells. CI runs it on the placed
+partition.
+
+.. table:: Spare distances on the placed layouts of the spare cell clusters
+
+   ============ ============ ================ ===================== ===================
+   level        clusters     registers        worst register (um)   worst logic (um)
+   ============ ============ ================ ===================== ===================
+   xbar_group   28           4,046            16.8                  20.4
+   xbar_core    16           4,113 and 83     27.5 and 9.6 (AXI)    28.3
+   ============ ============ ================ ===================== ===================
+
+``tests/checks/test_spare_distance.py`` runs the script on a small
+hand-written placement with two clocks. It passes as written, and fails on
+a register 45 um from its spare flop, on an AXI register that has only a
+core clock spare flop nearby, on a logic cell far from every cluster and on
+a layout without spare cells.

@@ -98,6 +98,20 @@ CHECK_VIEWS ?= build/xbar_group/views/xbar_group
 view-corners:
 	$(PYTHON) scripts/view_corners.py $(CHECK_VIEWS)
 
+# Spare cells on the placed base: every register near a spare flop of its own clock, and every
+# logic cell near a spare cluster
+SPARE_LIMIT_UM ?= 30
+spare_lefs_xbar_group = $(KIT_LEFS) $(foreach macro,$(LAYOUT_MACROS_xbar_group),$(ASAP7)/lef/$(macro).lef)
+spare_lefs_xbar_core = $(KIT_LEFS) $(PARTITION_VIEWS)/xbar_group.lef
+
+define spare_distance_rule
+.PHONY: spare-distance-$(1)
+spare-distance-$(1): build/$(1)/place/$(1).odb
+	$(PYTHON) scripts/spare_distance.py --def build/$(1)/place/$(1).def --limit $(SPARE_LIMIT_UM) \
+	    $$(addprefix --lef ,$$(spare_lefs_$(1)))
+endef
+$(foreach level,xbar_group xbar_core,$(eval $(call spare_distance_rule,$(level))))
+
 # Every check runs, whatever the one before it gave.
 own-checks:
 	@passed=0; failed=0; \

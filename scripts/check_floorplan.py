@@ -17,6 +17,7 @@ BUFFER_BITS = 64
 MIDDLE_PINS = ("rd_en[", "buf_wr[", "ing_accept[", "port_enable[", "scan_in[", "scan_out[",
                "scan_en", "test_mode", "core_rst_n", "clk")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+SPARE = re.compile(r"^spare_(\d+)_")
 FLIPS_X = {"N": False, "FN": True, "S": True, "FS": False}
 
 
@@ -269,7 +270,7 @@ def main():
     scan_flops = {name for name, component in components.items() if component[0].startswith("SDFH")}
     plain_flops = [name for name, component in components.items() if component[0].startswith("DFFHQN")]
     check.expect(not plain_flops, "every rising-edge flop swapped for a scan flop (%d left)" % len(plain_flops))
-    lengths, stitched = [], set()
+    lengths, stitched, spare_ends = [], set(), []
     for chain in range(chain_count):
         start = connections.get(("PIN", "scan_in[%d]" % chain))
         flops, problem = trace_chain(start, "scan_out[%d]" % chain, nets, components, connections)
@@ -277,9 +278,22 @@ def main():
                      % (chain, chain, chain, len(flops), "" if problem is None else ", but " + problem))
         lengths.append(len(flops))
         stitched.update(flops)
+        if flops and SPARE.match(flops[-1]):
+            spare_ends.append(flops[-1])
     check.expect(stitched == scan_flops, "chains hold all %d scan flops once each" % len(scan_flops))
     check.expect(max(lengths) - min(lengths) <= max(1, sum(lengths) // 100 // chain_count),
                  "chain lengths balanced (%s)" % ", ".join(map(str, lengths)))
+    check.expect(not spare_ends, "no chain ends on a spare flop%s" % (" (%s)" % ", ".join(spare_ends) if spare_ends else ""))
+
+    # Spare cells
+    clusters = {}
+    for name in components:
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(name)
+    sizes = {len(names) for names in clusters.values()}
+    check.expect(sorted(clusters) == list(range(int(settings.getvar("spare_clusters")))) and len(sizes) == 1,
+                 "spare clusters 0-%d of %s cells each" % (len(clusters) - 1, "/".join(map(str, sorted(sizes)))))
 
     print("%d checks failed" % check.failures if check.failures else "all checks passed")
     return 1 if check.failures else 0

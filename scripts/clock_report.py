@@ -19,7 +19,8 @@ PARTITION_SKEW_PS = 80.0
 BLOCK_SKEW_PS = 100.0
 PAIR_SKEW_PS = 20.0
 INSTANCES = ("u_group0", "u_group1", "u_group2", "u_group3", "spine")
-SINK_KINDS = ("flop", "SRAM")
+SINK_KINDS = ("flop", "spare flop", "SRAM")
+FLOP_KINDS = ("flop", "spare flop")
 LIMITS_CORNER = "SS"
 PORT_BAR_SHARE = 0.05
 PORT_GROUPS = ("ingress", "egress", "AXI")
@@ -84,6 +85,18 @@ def port_distances(sinks):
     return found
 
 
+def spare_distances(sinks, found):
+    """{clock set: [(arrival less the mean of that clock's port registers, sink)]} of the spare flops.
+    A spare flop that a change uses may land on a port path, so it is held to the same bar."""
+    spares = defaultdict(list)
+    for sink in sinks:
+        if sink["kind"] == "spare flop":
+            clock = "axi_clk" if sink["clock"] in AXI_CLOCKS else "clk"
+            mean = found[clock][0] if clock in found else None
+            spares[clock].append((None if mean is None else sink["arrival"] - mean, sink))
+    return dict(spares)
+
+
 def port_group_order(label):
     return PORT_GROUPS.index(label) if label in PORT_GROUPS else len(PORT_GROUPS)
 
@@ -105,6 +118,17 @@ def judge_port_distances(scene, sinks, period, check):
             check.expect(abs(worst) <= bar,
                          f"{scene}: {label} port register {sink['pin']} at {sink['arrival']:.1f} ps, "
                          f"{worst:+.1f} ps from the mean of {mean:.1f} (at most {bar:.2f})")
+    for clock, members in sorted(spare_distances(sinks, found).items(), key=lambda item: item[0] in AXI_CLOCKS):
+        if clock not in found:
+            check.expect(False, f"{scene}: {len(members)} spare flops on {clock}, which has no port registers")
+            continue
+        distances = [distance for distance, sink in members]
+        worst, sink = max(members, key=lambda entry: abs(entry[0]))
+        print(f"{'spare':<9} {clock:<8} {len(distances):>6} {found[clock][0]:7.1f} {min(distances):+7.1f} "
+              f"{max(distances):+7.1f}  {sink['pin']} {worst:+.1f}")
+        check.expect(abs(worst) <= bar,
+                     f"{scene}: spare flop {sink['pin']} at {sink['arrival']:.1f} ps, "
+                     f"{worst:+.1f} ps from the mean of {found[clock][0]:.1f} (at most {bar:.2f})")
     return found
 
 
@@ -124,6 +148,7 @@ def report_mode(mode, timed, pairs, check):
     print(f"\nmode {mode}, SS, arrival from the clk pin in ps")
     print(f"{'instance':<14} {'flops':>6} {'SRAM':>5} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6} "
           f"{'ports':>6} {'port min':>8} {'port max':>8} {'pair':>6}  worst pair")
+    # The spare flops count among the sinks of their instance and get a row of their own as well.
     rows = []
     for instance in INSTANCES:
         members = [sink for sink in by_instance[instance] if sink["kind"] in SINK_KINDS]
@@ -132,13 +157,17 @@ def report_mode(mode, timed, pairs, check):
         rows.append((instance, instance, core))
         if register_file:
             rows.append((instance, instance + " AXI", register_file))
+        for label, group in ((instance + " spare", core), (instance + " AXI spare", register_file)):
+            spares = [sink for sink in group if sink["kind"] == "spare flop"]
+            if spares:
+                rows.append((instance, label, spares))
     for instance, label, members in rows:
         if not members:
             check.expect(False, f"{mode}: {label} has no clock sinks")
             continue
         times = [sink["arrival"] for sink in members]
         ports = [sink["arrival"] for sink in members if sink["port"]]
-        flops = sum(1 for sink in members if sink["kind"] == "flop")
+        flops = sum(1 for sink in members if sink["kind"] in FLOP_KINDS)
         pair_text, pair_skew = "", ""
         if instance in worst_pair and label == instance:
             skew, pair = worst_pair[instance]
@@ -146,14 +175,14 @@ def report_mode(mode, timed, pairs, check):
             pair_text = f"{pair['interface']} {pair['port']}"
             check.expect(abs(skew) <= PAIR_SKEW_PS,
                          f"{mode}: {instance} pair {pair['port']} skew {skew:.1f} ps (at most {PAIR_SKEW_PS:.0f})")
-        elif instance != "spine":
+        elif label == instance and instance != "spine":
             check.expect(False, f"{mode}: {instance} has no interface pairs")
         port_min = f"{min(ports):8.1f}" if ports else f"{'':>8}"
         port_max = f"{max(ports):8.1f}" if ports else f"{'':>8}"
         print(f"{label:<14} {flops:>6} {len(members) - flops:>5} {min(times):7.1f} "
               f"{sum(times) / len(times):7.1f} {max(times):7.1f} {spread(times):6.1f} {len(ports):>6} "
               f"{port_min} {port_max} {pair_skew:>6}  {pair_text}")
-        if instance != "spine":
+        if label == instance and instance != "spine":
             check.expect(spread(times) <= PARTITION_SKEW_PS,
                          f"{mode}: {instance} skew {spread(times):.1f} ps (at most {PARTITION_SKEW_PS:.0f})")
 

@@ -9,7 +9,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from clock_report import AXI_CLOCKS, PORT_BAR_SHARE, core_period_ps, port_distances, port_group_order
+from clock_report import AXI_CLOCKS, PORT_BAR_SHARE, core_period_ps, port_distances, port_group_order, \
+    spare_distances
 from rst_tables import heading, paragraph, table
 
 MODES = ("func", "shift")
@@ -24,6 +25,7 @@ BLOCK_SKEW_PS = 100.0
 PAIR_SKEW_PS = 20.0
 SRAM_OFFSET_PS = -40.0
 PAIR_INTERFACES = ("rd_data", "buf_wr", "ing_accept", "rd_en", "port_enable")
+CORE_SINKS = ("flops", "spare flops", "SRAM clock pins")
 
 
 def read_csv(path):
@@ -59,6 +61,9 @@ def sink_groups(sinks, pairs):
         instance = sink["instance"]
         if sink["kind"] == "clock source":
             groups[instance, "AXI divider"].append(arrival)
+            continue
+        if sink["kind"] == "spare flop":
+            groups[instance, "AXI spare flops" if sink["clock"] == "axi_clk" else "spare flops"].append(arrival)
             continue
         if sink["clock"] == "axi_clk":
             groups[instance, "AXI registers"].append(arrival)
@@ -132,9 +137,11 @@ def main():
         "interface registers": "pairs, see below",
         "AXI registers": f"{WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f}",
         "AXI divider": "clock source",
+        "spare flops": f"at most {CAP_PS:.0f}, near the port registers",
+        "AXI spare flops": "near the AXI port registers",
     }
     order = ["flops", "ingress port registers", "egress port registers", "interface registers",
-             "SRAM clock pins", "AXI registers", "AXI divider"]
+             "SRAM clock pins", "spare flops", "AXI registers", "AXI spare flops", "AXI divider"]
     insertion_rows = []
     for instance in (*PARTITIONS, "spine"):
         for group in order:
@@ -154,9 +161,9 @@ def main():
     cap_met = axi_met = window_met = True
     for mode in MODES:
         core = [value for (instance, group), values in groups[mode].items()
-                if group in ("flops", "SRAM clock pins") for value in values]
-        axi = [value for (instance, group), values in groups[mode].items() if group == "AXI registers"
-               for value in values]
+                if group in CORE_SINKS for value in values]
+        axi = [value for (instance, group), values in groups[mode].items()
+               if group in ("AXI registers", "AXI spare flops") for value in values]
         ports = [value for (instance, group), values in groups[mode].items()
                  if group in ("ingress port registers", "egress port registers", "AXI registers")
                  for value in values]
@@ -172,7 +179,7 @@ def main():
 
     skew_rows = []
     for instance in PARTITIONS:
-        figures = [spread(groups[mode][instance, "flops"] + groups[mode][instance, "SRAM clock pins"])
+        figures = [spread([value for group in CORE_SINKS for value in groups[mode].get((instance, group), [])])
                    for mode in MODES]
         skew_rows.append([instance, *[f"{figure:.1f}" for figure in figures], f"{PARTITION_SKEW_PS:.0f}",
                           "met" if max(figures) <= PARTITION_SKEW_PS else "missed"])
@@ -180,7 +187,7 @@ def main():
     judge("skew within a partition", f"at most {PARTITION_SKEW_PS:.0f}",
           [f"{figure:.1f}" for figure in worst_partition], max(worst_partition) <= PARTITION_SKEW_PS)
     block = [spread([value for (instance, group), values in groups[mode].items()
-                     if group in ("flops", "SRAM clock pins") for value in values]) for mode in MODES]
+                     if group in CORE_SINKS for value in values]) for mode in MODES]
     skew_rows.append(["whole block on ``clk``", *[f"{figure:.1f}" for figure in block], f"{BLOCK_SKEW_PS:.0f}",
                       "met" if max(block) <= BLOCK_SKEW_PS else "missed"])
     judge("skew across the block", f"at most {BLOCK_SKEW_PS:.0f}", [f"{figure:.1f}" for figure in block],
@@ -241,6 +248,20 @@ def main():
                     port_rows.append([corner, mode, label, len(distances), f"{mean_arrival:.1f}",
                                       f"{min(distances):+.1f}", f"{max(distances):+.1f}", f"{bar:.2f}",
                                       "met" if passed else "missed"])
+            for clock, members in sorted(spare_distances(sinks, found).items(),
+                                         key=lambda item: item[0] in AXI_CLOCKS):
+                label = "AXI spare flops" if clock in AXI_CLOCKS else "spare flops"
+                distances = [distance for distance, sink in members]
+                if clock not in found:
+                    port_misses.add(corner)
+                    port_rows.append([corner, mode, label, len(distances), "", "", "", f"{bar:.2f}", "missed"])
+                    continue
+                passed = max(abs(distance) for distance in distances) <= bar
+                if not passed:
+                    port_misses.add(corner)
+                port_rows.append([corner, mode, label, len(distances), f"{found[clock][0]:.1f}",
+                                  f"{min(distances):+.1f}", f"{max(distances):+.1f}", f"{bar:.2f}",
+                                  "met" if passed else "missed"])
 
     # document
     text = heading("Kassel-XBAR clock report", "=", over=True)
@@ -262,7 +283,8 @@ def main():
     text += paragraph(
         "The flops of a group include its port and interface registers. The divider of the AXI clock "
         "is a clock source, whose output is the root of the AXI tree, so it is left out of every skew "
-        "and window. The AXI registers have a cap of their own and are left out of the block's skew.")
+        "and window. The AXI registers have a cap of their own and are left out of the block's skew. "
+        "The spare flops of the spare cell clusters are sinks like the flops and count in the skew.")
     unclocked = missing["func"] + missing["shift"]
     if unclocked:
         text += paragraph(f"No clock arrives at {len(unclocked)} sinks, for example ``{unclocked[0]}``.")
@@ -274,8 +296,9 @@ def main():
         f"``clk`` in ``designs/xbar_core.json``, so at {period:.0f} ps it is {bar:.2f} ps, and it moves "
         f"with any change of the period. The ingress and egress port registers on ``clk`` share one mean. "
         f"The AXI registers are clocked by ``axi_clk`` from the divider's own tree, so they are measured "
-        f"from their own mean, against the same bar. The insertion, skew and pair figures on this page "
-        f"are at SS, where their limits are set.")
+        f"from their own mean, against the same bar. The spare flops are held to the bar around the mean "
+        f"of their own clock's port registers, because a metal change may put one on a port path. The "
+        f"insertion, skew and pair figures on this page are at SS, where their limits are set.")
     text += table("Port registers, arrival less the mean of their clock's port registers (ps)",
                   ["Corner", "Mode", "Registers", "Sinks", "Mean", "Min", "Max", "Bar", "Result"], port_rows)
 

@@ -87,6 +87,8 @@ foreach pin [lsort -unique $sinks] {
         set kind SRAM
     } elseif {[dict exists $clock_sources $cell_name]} {
         set kind "clock source"
+    } elseif {[string match spare_*_flop* [get_property $cell name]]} {
+        set kind "spare flop"
     }
     set label [expr {[dict exists $role $cell_name] ? [dict get $role $cell_name] : ""}]
     puts $channel [format "%s,%s,%s,%s,%s,%s,%s,%s,%s" $mode $corner [instance_of $name] $name \

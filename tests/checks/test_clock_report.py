@@ -1,5 +1,6 @@
 """The clock report's bar on the port registers, on small hand-written sinks at FF: passes with
-every port register near the mean, fails with one 50 ps from it, and follows the period."""
+every port register and spare flop near the mean, fails with either 50 ps from it, and follows
+the period."""
 
 import json
 import subprocess
@@ -24,6 +25,8 @@ SINKS = [
     ("spine", "u_regfile.rdata_q[1]/CLK", "axi_clk", 515.0, "AXI"),
     ("spine", "u_spine.sched_pointer_q[0]/CLK", "clk", 420.0, ""),
     ("spine", "u_clock_reset.divider_q/CLK", "clk", 300.0, ""),
+    ("spine", "spare_04_flop0/CLK", "clk", "spare", ""),
+    ("spine", "spare_00_flop1/CLK", "axi_clk", 512.0, ""),
 ]
 
 MANIFEST = {
@@ -33,14 +36,14 @@ MANIFEST = {
 }
 
 
-def run(folder, last_ingress, period_ns=0.909, write_sinks=True):
+def run(folder, last_ingress, period_ns=0.909, write_sinks=True, spare=555.0):
     clock = folder / "clock"
     clock.mkdir()
     if write_sinks:
         lines = [HEADER]
         for instance, pin, clock_name, arrival, port in SINKS:
-            arrival = last_ingress if arrival is None else arrival
-            kind = "clock source" if "divider" in pin else "flop"
+            arrival = {None: last_ingress, "spare": spare}.get(arrival, arrival)
+            kind = "clock source" if "divider" in pin else "spare flop" if "spare" in pin else "flop"
             lines.append(f"func,FF,{instance},{pin},DFFHQNx1_ASAP7_75t_R,{kind},{clock_name},{arrival:.2f},{port}\n")
         (clock / "sinks_func_FF.csv").write_text("".join(lines))
     manifest = folder / "manifest.json"
@@ -64,6 +67,14 @@ def test_port_register_50_ps_from_the_mean_fails(tmp_path):
     assert result.returncode == 1, result.stdout
     assert "FAIL  func FF: ingress port register u_group1/u_ingress2.port_data_q[7]/CLK at 600.0 ps, " \
            "+50.0 ps from the mean of 550.0 (at most 45.45)" in result.stdout
+    assert result.stdout.count("FAIL  ") == 1
+
+
+def test_spare_flop_far_from_its_clocks_port_registers_fails(tmp_path):
+    result = run(tmp_path, last_ingress=590.0, spare=600.0)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL  func FF: spare flop spare_04_flop0/CLK at 600.0 ps, +51.7 ps from the mean of 548.3 " \
+           "(at most 45.45)" in result.stdout
     assert result.stdout.count("FAIL  ") == 1
 
 
