@@ -56,3 +56,5 @@ speed_grade,xbar_core,623358d,power,,,,,,,"power run of the kept top with the pa
 speed_grade,xbar_core,623358d,power,,,,,,,"power and electrical run, ECO slew and capacitance margins at 10% instead of 20%: 173 slew buffers instead of 263, own cells 12.986 mW, electrical passes; not kept for 0.012 mW"
 release_1_4,xbar_group,ff61b14,routed,64.2,0.0,8.6,none,0,3021.1,"make signoff from a clean checkout at 909 ps: SIGNOFF PASS, period 0.909 ns, power 77.768 mW (goal 80.0); release bars PASS; layout of 938f2c9"
 release_1_4,xbar_core,ff61b14,routed,37.6,0.0,9.8,none,0,3203.5,"SIGNOFF PASS, power 324.07 mW (330.0), own cells 12.999 mW (13.0); release bars PASS; own checks, scan shift, four-state run and SRAM activity pass; flat setup +37.6 ps, hold +8.6 ps; layout of 623358d"
+spare_cells,xbar_group,e69bfaa,routed,31.2,0.0,6.0,none,0,3062.4,"28 spare clusters, 448 cells, 58.8 um2, utilization 48.1%; flow's own extraction at 908 ps; main 100eea9 on the same flow: +73.2 ps, hold +8.8 ps, 3,034.7 um2"
+spare_cells,xbar_core,e69bfaa,routed,40.9,0.0,8.4,none,0,3294.0,"16 spare clusters (4 on axi_clk), 256 cells, 33.6 um2; flow's own extraction; main 100eea9: +37.2 ps, hold +10.4 ps, 3,257.8 um2; sign-off constrained fails on the spare gates' enables"
