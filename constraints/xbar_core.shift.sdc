@@ -35,6 +35,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# spare clock gates
+# The test enable opens every gate in shift, whatever its enable. The timer still reads a gate
+# whose enable is tied low as closed, so the spare gates' enables are held at 1 here and the
+# chains through the spare flops are timed.
+set spare_enables [get_pins -quiet {spare_*_gate0/ENA u_group*/spare_*_gate0/ENA}]
+if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+}
+
 # budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

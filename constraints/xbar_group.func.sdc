@@ -20,14 +20,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# spare clock gates
-# Each spare cluster's gate has its enable tied low until a metal change re-ties it, so the
-# timer would find the spare flops unclocked. Their enables are taken as unknown, so that the
-# spare flops are clocked and timed as a change will use them. The netlist before layout has
-# no spare cells.
-set spare_enables [get_pins -quiet spare_*_gate0/ENA]
-if {[llength $spare_enables]} {
-    set_logic_dc $spare_enables
+# spare flops
+# A spare cluster's gate keeps its enable on the cluster's tie-low net until a metal change
+# re-ties it, so the flops behind such a gate never clock here and their outputs are static.
+# They reach only the next flop's scan input.
+foreach spare_gate [get_cells -quiet {spare_*_gate0}] {
+    set gate_name [get_full_name $spare_gate]
+    set enable_net [get_full_name [get_nets -of_objects [get_pins $gate_name/ENA]]]
+    if {[string match *_low $enable_net]} {
+        # outputs of flops that never clock in this mode
+        set_case_analysis 0 [get_pins [string range $gate_name 0 end-5]flop*/QN]
+    }
 }
 
 # drivers and loads

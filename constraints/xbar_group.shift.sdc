@@ -29,6 +29,15 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 10 [all_outputs]
 
+# spare clock gates
+# The test enable opens every gate in shift, whatever its enable. The timer still reads a gate
+# whose enable is tied low as closed, so the spare gates' enables are held at 1 here and the
+# chains through the spare flops are timed.
+set spare_enables [get_pins -quiet {spare_*_gate0/ENA}]
+if {[llength $spare_enables]} {
+    set_case_analysis 1 $spare_enables
+}
+
 # budgets against the mean clock arrival, alike in all four placed copies
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
