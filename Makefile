@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/flow.mk
 -include flow/xbar_core.mk
+-include flow/eco.mk
 include flow/checks.mk
 include tests/spine/spine.mk
 include formal/formal.mk
