@@ -7,7 +7,7 @@ ifndef pnr_stage
 include tools/pnr.mk
 endif
 
-# The base is a copy of the frozen top's final files (odb, DEF, GDS), which no rule here rebuilds.
+# The base is a copy of the frozen top's final database and DEF, which no rule here rebuilds.
 ECO_BUILD ?= build/xbar_core_eco
 ECO_BASE ?= build/xbar_core_base
 ECO_TOP_LAYER ?= M5
@@ -49,14 +49,24 @@ $(ECO_BUILD)/final/xbar_core.def: $(eco_routing)/spliced.def flow/eco/check_patc
 	mkdir -p $(@D)
 	$(eco_env) ECO_PATCHED_DEF=$< ECO_OUT_DIR=$(@D) $(call pnr_stage,flow/eco/check_patch.tcl,$(@D)/check.log)
 
-$(ECO_BUILD)/final/xbar_core.gds: $(ECO_BUILD)/final/xbar_core.def $(PARTITION_GDS) scripts/merge_gds.py
+# Both GDS files are streamed here from their DEFs with the same partition GDS, so that the
+# comparison sees only the top's own changes.
+define eco_merge_gds
+	mkdir -p $(@D)
 	$(GDS_PYTHON) scripts/merge_gds.py --def $< --tech $(ASAP7)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(KIT_LEFS) $(abspath $(PARTITION_VIEWS)/xbar_group.lef)) \
 		$(addprefix --gds ,$(KIT_GDS) $(abspath $(PARTITION_GDS))) --allow-empty 'fakeregfile_.*' --out $@ \
 		> $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
 	cat $(@D)/gds.log
+endef
+
+$(ECO_BUILD)/final/xbar_core.gds: $(ECO_BUILD)/final/xbar_core.def $(PARTITION_GDS) scripts/merge_gds.py
+	$(eco_merge_gds)
+
+$(ECO_BUILD)/base/xbar_core.gds: $(ECO_BASE)/xbar_core.def $(PARTITION_GDS) scripts/merge_gds.py
+	$(eco_merge_gds)
 
 # Masks of the change: the layers whose shapes differ from the base's GDS
-eco-masks-xbar_core: $(ECO_BUILD)/final/xbar_core.gds
+eco-masks-xbar_core: $(ECO_BUILD)/base/xbar_core.gds $(ECO_BUILD)/final/xbar_core.gds
 	$(GDS_PYTHON) scripts/gds_compare.py --tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --frozen ,$(ECO_FROZEN_LAYERS)) \
-	    $(ECO_BASE)/xbar_core.gds $< > $(ECO_BUILD)/final/masks.rpt; status=$$?; cat $(ECO_BUILD)/final/masks.rpt; exit $$status
+	    $^ > $(ECO_BUILD)/final/masks.rpt; status=$$?; cat $(ECO_BUILD)/final/masks.rpt; exit $$status
