@@ -68,10 +68,10 @@ class Technology:
                 self.vias[via].append(words[1])
             elif layer and level(layer) and words[0] == "WIDTH" and layer not in self.widths:
                 self.widths[layer] = round(float(words[1]) * units)
+        in_vias = False
         for line in def_lines:
-            if line.startswith("END VIAS"):
-                break
-            match = re.match(r"\s*- (\S+) ", line)
+            in_vias = (in_vias or line.startswith("VIAS ")) and not line.startswith("END VIAS")
+            match = in_vias and re.match(r"\s*- (\S+) ", line)
             if match:
                 layers = [word for word in re.findall(r"\b(M\d+)\b", line)]
                 self.vias[match.group(1)] = sorted(set(layers), key=level)
