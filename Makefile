@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/checks.mk
 include tests/spine/spine.mk
 include formal/formal.mk
+include eco/eco.mk
 
 # Reference model
 .PHONY: model test-model
