@@ -26,8 +26,8 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
 +effect. When a refused response and a clear fall on one edge, the bit is
 +set, so that an error that firmware has not yet read is never lost. Like
 +PORT_ENABLE, STATUS is reset by the AXI reset and kept through a core
-+reset. The register is one flop and about twenty gates, which the ECO on
-+the routed top takes from the spare cells next to the register file.
++reset. The register is one flop and 18 gates, which the ECO on the routed
++top takes from the spare cells next to the register file.
 +
  Memories
  ========
