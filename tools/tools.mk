@@ -101,3 +101,28 @@ eq-place-xbar_group: build/xbar_group/place/xbar_group.odb
 	    -e 's|@THREADS@|$(THREADS)|' tools/eq/job.yaml > build/eq/place_xbar_group/job.yaml
 	cd "$$(cd build/eq/place_xbar_group && pwd -P)" && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
 	    tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+
+# Gate map of the STATUS change applied to a routed top, proved equal to the patched RTL. The
+# map's flop takes the name of the RTL register, and the job lets it hold the complement.
+ECO_BASE_NETLIST ?= build/xbar_core/final/xbar_core.v
+ECO_MAP ?= eco/status_map.csv
+ECO_EQ_DIR := build/eq/eco_xbar_core
+ECO_EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS) \
+    $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*),'$(lib)'))
+
+.PHONY: eq-eco-map
+eq-eco-map: eco-sources
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	python3 scripts/eco_map.py $(ECO_BASE_NETLIST) $(ECO_MAP) --register 'u_regfile.access_error_q$$_SDFFE_PP0P_' \
+	    --out $(ECO_EQ_DIR)/mapped.v
+	python3 scripts/strip_ports.py $(ECO_EQ_DIR)/mapped.v $(ECO_EQ_DIR)/in/xbar_core.v --port scan_out
+	$(GATESYN) ref --top xbar_core $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(BLACKBOX_xbar_core)) \
+	    --remove-port scan_out --findings $(ECO_EQ_DIR)/in/ref.findings -o $(ECO_EQ_DIR)/in/ref.v \
+	    $(addprefix $(ECO_SRC)/,$(call rtl_files,xbar_core)) > $(ECO_EQ_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(ECO_EQ_DIR)/ref.log; exit 1; }
+	sed -e 's|@TOP@|xbar_core|g' -e "s|@LIBS@|$(ECO_EQ_LIBS)|" -e "s|@CLOCKS@|'$(EQ_CLOCKS_xbar_core)'|" \
+	    -e 's|@CONTROL_RULE@|$(EQ_CONTROL_RULE_xbar_core)|' -e 's|@WALL@|$(EQ_WALL_SECONDS)|' \
+	    -e 's|@THREADS@|$(THREADS)|' tools/eq/eco_job.yaml > $(ECO_EQ_DIR)/job.yaml
+	cd "$$(cd $(ECO_EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
+	    tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
