@@ -56,3 +56,5 @@ speed_grade,xbar_core,623358d,power,,,,,,,"power run of the kept top with the pa
 speed_grade,xbar_core,623358d,power,,,,,,,"power and electrical run, ECO slew and capacitance margins at 10% instead of 20%: 173 slew buffers instead of 263, own cells 12.986 mW, electrical passes; not kept for 0.012 mW"
 release_1_4,xbar_group,ff61b14,routed,64.2,0.0,8.6,none,0,3021.1,"make signoff from a clean checkout at 909 ps: SIGNOFF PASS, period 0.909 ns, power 77.768 mW (goal 80.0); release bars PASS; layout of 938f2c9"
 release_1_4,xbar_core,ff61b14,routed,37.6,0.0,9.8,none,0,3203.5,"SIGNOFF PASS, power 324.07 mW (330.0), own cells 12.999 mW (13.0); release bars PASS; own checks, scan shift, four-state run and SRAM activity pass; flat setup +37.6 ps, hold +8.6 ps; layout of 623358d"
+eco_status,xbar_core,11827a1,bench,,,,,,,"STATUS patches: patched bench 12 of 12 on the patched RTL; 0 of 12 on the release 1.4 RTL, 11 of 12 with the clear winning, 9 of 12 with STATUS kept through an AXI reset"
+eco_status,xbar_core,d34eedb,equivalence,,,,,,,"STATUS gate map, 19 cells in 3 clusters, on the release 1.4 routed top: taps proved, equal to the patched RTL; a missing cut and a wrong read source not equal"
