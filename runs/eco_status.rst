@@ -55,10 +55,8 @@ release 1.4 routed top and proved its function over its cone (``proved over
 5 variables`` for ``write_execute``, for example). The map counts 19 cells,
 which need three of the four clusters. ``make eq-eco-map`` then wrote the
 routed netlist with the change and proved it equal to the patched RTL in
-10 s::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-   registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+10 s, with registers paired freely and ``scan_en`` held at 0. The verdict
+line is kept in ``tools/logs/eco_map_equivalence.txt``.
 
 .. table:: Wrong maps
 
@@ -67,8 +65,8 @@ routed netlist with the change and proved it equal to the patched RTL in
    =============================================== ===================================================
    ``read_word_low_1_n`` taken from ``_21728_``    tap check FAIL: ``_08738_ differs from ... in 2 of
    (the decode of word 2)                          16 cases``
-   the cut at ``_33323_/A`` left out               NOT-EQUIVALENT, first at ``axi_bresp[1]``
-   ``rdata_0`` reads ``status_next``               NOT-EQUIVALENT, first at ``axi_rdata[0]``
+   the cut at ``_33323_/A`` left out               not equal, first difference at ``axi_bresp[1]``
+   ``rdata_0`` reads ``status_next``               not equal, first difference at ``axi_rdata[0]``
    ``status_set`` without ``r_accept``             map FAIL: ``r_accept is never used``
    =============================================== ===================================================
 
