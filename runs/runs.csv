@@ -59,3 +59,5 @@ release_1_4,xbar_core,ff61b14,routed,37.6,0.0,9.8,none,0,3203.5,"SIGNOFF PASS, p
 spare_cells,xbar_group,e69bfaa,routed,31.2,0.0,6.0,none,0,3062.4,"28 spare clusters, 448 cells, 58.8 um2, utilization 48.1%; flow's own extraction at 908 ps; main 100eea9 on the same flow: +73.2 ps, hold +8.8 ps, 3,034.7 um2"
 spare_cells,xbar_core,e69bfaa,routed,40.9,0.0,8.4,none,0,3294.0,"16 spare clusters (4 on axi_clk), 256 cells, 33.6 um2; flow's own extraction; main 100eea9: +37.2 ps, hold +10.4 ps, 3,257.8 um2"
 eco_routing_trial,xbar_core,04585ee,routed,,,,none,0,,"stand-in pin moves on the release 1.4 top, branches routed in a scratch session: masks M1-M5 and V1-V4, frozen 14 of 14 and routing pass; plain incremental routing changed M6, M7, V5 and V6"
+eco_status,xbar_core,11827a1,bench,,,,,,,"STATUS patches: patched bench 12 of 12 on the patched RTL; 0 of 12 on the release 1.4 RTL, 11 of 12 with the clear winning, 9 of 12 with STATUS kept through an AXI reset"
+eco_status,xbar_core,d34eedb,equivalence,,,,,,,"STATUS gate map, 19 cells in 3 clusters, on the release 1.4 routed top: taps proved, equal to the patched RTL; a missing cut and a wrong read source not equal"
