@@ -34,11 +34,16 @@ set_case_analysis 0 [get_ports scan_en]
 # spare flops
 # A spare cluster's gate keeps its enable on the cluster's tie-low net until a metal change
 # re-ties it, so the flops behind such a gate never clock here and their outputs are static.
-# They reach only the next flop's scan input.
+# They reach only the next flop's scan input. The layout flow sets clock_spare_flops and takes
+# those enables as unknown instead, so that the tree and its reports treat the spare flops as
+# clocked registers of their clock.
 foreach spare_gate [get_cells -quiet {spare_*_gate0 u_group*/spare_*_gate0}] {
     set gate_name [get_full_name $spare_gate]
-    set enable_net [get_full_name [get_nets -of_objects [get_pins $gate_name/ENA]]]
-    if {[string match *_low $enable_net]} {
+    set enable [get_pins $gate_name/ENA]
+    if {![string match *_low [get_full_name [get_nets -of_objects $enable]]]} continue
+    if {[info exists ::clock_spare_flops] && $::clock_spare_flops} {
+        set_logic_dc $enable
+    } else {
         # outputs of flops that never clock in this mode
         set_case_analysis 0 [get_pins [string range $gate_name 0 end-5]flop*/QN]
     }

@@ -1,5 +1,7 @@
 # Clock arrival at every flop and SRAM clock pin, and at both registers of each interface pair
 
+# The spare flops are reported where their tree clocks them once a change opens their gate.
+set ::clock_spare_flops 1
 source [file join [file dirname [info script]] flat_design.tcl]
 set out $::env(CHECK_OUT)
 

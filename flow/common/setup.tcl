@@ -62,6 +62,7 @@ proc extract_kit_parasitics {spef} {
 # when it is read for a timing view.
 proc read_constraints {sdc tree_built {timing_view 0}} {
     global corner
+    set ::clock_spare_flops 1
     set ::clock_tree_built $tree_built
     set ::timing_view $timing_view
     set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
@@ -116,6 +117,7 @@ proc read_kit_scenes {modes corners macros tree_built} {
 
 # Reads each mode's SDC again into its scenes, for example once the tree is built
 proc read_scene_constraints {modes corners tree_built} {
+    set ::clock_spare_flops 1
     set ::clock_tree_built $tree_built
     set ::timing_view 0
     foreach {mode sdc} $modes {
