@@ -105,7 +105,6 @@ eq-place-xbar_group: build/xbar_group/place/xbar_group.odb
 # Gate map of the STATUS change applied to a routed top, proved equal to the patched RTL. The
 # map's flop takes the name of the RTL register, and the job lets it hold the complement.
 ECO_BASE_NETLIST ?= build/xbar_core/final/xbar_core.v
-ECO_MAP ?= eco/status_map.csv
 ECO_EQ_DIR := build/eq/eco_xbar_core
 ECO_EQ_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS) \
     $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*),'$(lib)'))
@@ -126,3 +125,16 @@ eq-eco-map: eco-sources
 	    -e 's|@THREADS@|$(THREADS)|' tools/eq/eco_job.yaml > $(ECO_EQ_DIR)/job.yaml
 	cd "$$(cd $(ECO_EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
 	    tail -5 eq.log; echo "eqcheck exit $$status"; exit $$status
+
+# Synthesis of the ECO's patched sources, the netlist that sign-off proves the routed ECO equal to
+ECO_DESIGN := build/eco/src/designs/xbar_core.json
+
+.PHONY: synth-xbar_core_eco
+synth-xbar_core_eco: build/xbar_core_eco/synth/xbar_core.v
+
+build/xbar_core_eco/synth/xbar_core.v: $(ECO_DESIGN) constraints/xbar_core.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl -top xbar_core -out $(@D) -sdc constraints/xbar_core.func.sdc -threads $(THREADS) \
+	    $(addprefix -lib ,$(SYNTH_LIBS)) $(addprefix -blackbox ,$(BLACKBOX_xbar_core)) \
+	    $$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))") \
+	    > $(@D)/xbar_core.log 2>&1 || { tail -30 $(@D)/xbar_core.log; exit 1; }
