@@ -7,9 +7,12 @@ ifndef pnr_stage
 include tools/pnr.mk
 endif
 
-# The base is a copy of the frozen top's final database and DEF, which no rule here rebuilds.
+# The base is the top's final database, DEF and netlist. A clean build makes it again from the
+# sources, exactly as it was frozen, before the change is applied.
 ECO_BUILD ?= build/xbar_core_eco
-ECO_BASE ?= build/xbar_core_base
+ECO_BASE ?= build/xbar_core/final
+ECO_EDIT ?= flow/eco/status.tcl
+ECO_MAP ?= eco/status_map.csv
 ECO_TOP_LAYER ?= M5
 ECO_FROZEN_LAYERS ?= M6 M7 M8 M9 V5 V6 V7 V8
 eco_routing := $(ECO_BUILD)/route
@@ -22,10 +25,16 @@ eco-edit-xbar_core: $(ECO_BUILD)/edit/xbar_core.def
 eco-route-xbar_core: $(ECO_BUILD)/final/xbar_core.def
 eco-gds-xbar_core: $(ECO_BUILD)/final/xbar_core.gds
 
-$(ECO_BUILD)/edit/xbar_core.def: $(ECO_BASE)/xbar_core.odb $(ECO_EDIT)
-	test -n "$(ECO_EDIT)" || { echo "ECO_EDIT names no edit script"; exit 1; }
+# The map's taps are proved on the base's netlist and written as instance pins for the edit.
+$(ECO_BUILD)/edit/anchors.tcl: $(ECO_BASE)/xbar_core.v $(ECO_MAP) scripts/eco_map.py
 	mkdir -p $(@D)
-	ECO_BASE_DATABASE=$< ECO_EDITED_DEF=$@ $(call pnr_stage,$(ECO_EDIT),$(@D)/edit.log)
+	$(PYTHON) scripts/eco_map.py $< $(ECO_MAP) --anchors $@ > $(@D)/map.rpt || { cat $(@D)/map.rpt; exit 1; }
+	cat $(@D)/map.rpt
+
+$(ECO_BUILD)/edit/xbar_core.def: $(ECO_BASE)/xbar_core.odb $(ECO_BUILD)/edit/anchors.tcl $(ECO_EDIT)
+	mkdir -p $(@D)
+	ECO_BASE_DATABASE=$< ECO_ANCHORS=$(ECO_BUILD)/edit/anchors.tcl ECO_EDITED_DEF=$@ \
+	    $(call pnr_stage,$(ECO_EDIT),$(@D)/edit.log)
 
 $(eco_routing)/scratch.def: $(ECO_BUILD)/edit/xbar_core.def $(ECO_BASE)/xbar_core.def \
 		scripts/eco_splice.py scripts/def_wiring.py

@@ -242,6 +242,119 @@ def check_taps(cones, taps):
     return errors
 
 
+def check_cuts(cones, cuts):
+    """A cut whose meaning starts with 'leaves:' names the function of the net that its pin leaves."""
+    errors = []
+    for row in cuts:
+        if not row["meaning"].startswith("leaves:"):
+            continue
+        try:
+            net = cones.resolve(row["item"])
+        except LookupError as problem:
+            errors.append(str(problem))
+            continue
+        python, names = expected_function(row["meaning"][len("leaves:"):])
+        variables = sorted(cones.variables(net) | names)
+        if len(variables) > MAX_LEAVES:
+            errors.append(f"{row['item']}: {len(variables)} variables, too many to check")
+            continue
+        for bits in itertools.product((False, True), repeat=len(variables)):
+            values = dict(zip(variables, bits))
+            if cones.value(net, values, {}) != bool(eval(python, {"values": values})):
+                errors.append(f"{row['item']}: {net} differs from the function that the cut expects")
+                break
+        else:
+            print(f"cut {row['item']:24} {net:16} proved over {len(variables)} variables")
+    return errors
+
+
+def odb_name(name):
+    """Instance name in the layout database, which escapes the brackets of a flattened name."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def anchor(cones, locator):
+    """An instance pin on the net that a tap or cut names, as instance and pin of the database."""
+    kind, _, where = locator.partition(":")
+    if kind in ("cell", "register"):
+        instance, _, pin = where.rpartition("/")
+        if kind == "register":
+            instance = [name for name in cones.netlist.instances if register_name(name) == instance][0]
+        return odb_name(instance), pin
+    if kind == "port":
+        net = cones.resolve(locator)
+        if net not in cones.driver:
+            raise LookupError(f"{locator}: no port buffer")
+        return cones.driver[net]
+    buffer, _ = cones.driver[where]
+    return buffer, "A"
+
+
+def write_anchors(path, cones, taps, cells, cuts, source):
+    """The map as Tcl lists for the layout's edit script, each tap and cut at an instance pin."""
+    lines = [f"# Written by scripts/eco_map.py from {source}; do not edit"]
+    lines.append("set eco_taps {")
+    for name, row in taps.items():
+        instance, pin = anchor(cones, row["connections"])
+        lines.append(f"    {name} {{{{{instance}}} {pin}}}")
+    lines.append("}")
+    lines.append("set eco_cells {")
+    for name, row in cells.items():
+        pins = " ".join(f"{pin} {source}" for pin, source in connections(row).items())
+        lines.append(f"    {name} {{{row['kind']} {{{pins}}}}}")
+    lines.append("}")
+    lines.append("set eco_cuts {")
+    for row in cuts:
+        instance, pin = anchor(cones, row["item"])
+        lines.append(f"    {{{{{instance}}} {pin}}} {row['connections']}")
+    lines.append("}")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def support_within(cones, net, names, limit=64):
+    """The variables of a net's cone if all of them are among names, else None."""
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen or current in ("1'b0", "1'b1"):
+            continue
+        seen.add(current)
+        if len(seen) > limit:
+            return None
+        leaf = cones.leaf(current)
+        if leaf is not None:
+            if leaf[0] not in names:
+                return None
+            found.add(leaf[0])
+            continue
+        instance, _ = cones.driver[current]
+        master, pins = cones.netlist.instances[instance]
+        stack.extend(net for pin, net in pins.items() if cones.library.directions[master].get(pin) != "output")
+    return found
+
+
+def find_taps(cones, taps, failed):
+    """Nets of the netlist with the function that a failed tap asks for, named by their driving pin."""
+    for name in failed:
+        row = taps[name]
+        python, names = expected_function(row["meaning"])
+        variables = sorted(names)
+        matches = []
+        for net, (instance, pin) in cones.driver.items():
+            if cones.leaf(net) is not None:
+                continue
+            support = support_within(cones, net, names)
+            if not support:
+                continue
+            if all(cones.value(net, dict(zip(variables, bits)), {}) == bool(eval(python, {"values": dict(zip(variables, bits))}))
+                   for bits in itertools.product((False, True), repeat=len(variables))):
+                matches.append(f"cell:{instance}/{pin}")
+        print(f"find {name:24} {' '.join(sorted(matches)) or 'no net of the netlist has this function'}")
+
+
 def count(cells):
     kinds = {}
     for row in cells.values():
@@ -304,6 +417,8 @@ def main():
     parser.add_argument("--lib", action="append", help="Liberty files, by default the kit's slow RVT and LVT ones")
     parser.add_argument("--out", help="write the netlist with the change made")
     parser.add_argument("--register", help="instance name of the map's flop in the written netlist")
+    parser.add_argument("--anchors", help="write the map's taps and cuts as instance pins for the edit script")
+    parser.add_argument("--find", action="store_true", help="search the netlist for the function of each failing tap")
     parser.add_argument("--reference", default="u_regfile.read_error_q",
                         help="register whose clock and scan enable the map's flop shares")
     options = parser.parse_args()
@@ -317,11 +432,16 @@ def main():
     cones = Cones(netlist, Library(libraries))
     _, taps, cells, cuts = read_map(options.map)
 
-    errors = check_structure(taps, cells, cuts) + check_taps(cones, taps)
+    errors = check_structure(taps, cells, cuts) + check_taps(cones, taps) + check_cuts(cones, cuts)
     count(cells)
+    if errors and options.find:
+        find_taps(cones, taps, [name for name in taps if any(error.startswith((f"{name}:", taps[name]["connections"]))
+                                                              for error in errors) and taps[name]["meaning"]])
     if errors:
         print("\n".join(f"FAIL {error}" for error in errors))
         return 1
+    if options.anchors:
+        write_anchors(options.anchors, cones, taps, cells, cuts, options.map)
     if options.out:
         with open(options.out, "w") as handle:
             handle.write(apply(netlist, cones, taps, cells, cuts, options.register, options.reference))

@@ -349,7 +349,8 @@ def scratch(arguments):
     routed = []
     pins = []
     for number, name in enumerate(sorted(added)):
-        connections = list(added[name])
+        # A net whose cut left it no wire is routed whole, from every pin it keeps.
+        connections = list(added[name]) if taps[name] else list(nets[name].connections)
         if taps[name]:
             tap = f"eco_tap_{number}"
             connections.append(("PIN", tap))

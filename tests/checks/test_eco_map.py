@@ -68,18 +68,20 @@ state_n,tap,register:u_block.state_q/QN,not u_block.state_q
 b,tap,port:b,b
 either,NOR2,A=both_n B=state_n,
 both,NAND2,A=either B=b,
-{extra}cell:_2_/A,cut,both,
+{extra}cell:_2_/A,cut,both,{cut}
 """
 
 
-def run(folder, function="not (a and b)", both_n="cell:_1_/Y", extra="", out=None):
+def run(folder, function="not (a and b)", both_n="cell:_1_/Y", extra="", out=None, cut="", anchors=None):
     (folder / "cells.lib").write_text(LIBERTY)
     (folder / "tiny.v").write_text(NETLIST)
-    (folder / "map.csv").write_text(MAP.format(function=function, both_n=both_n, extra=extra))
+    (folder / "map.csv").write_text(MAP.format(function=function, both_n=both_n, extra=extra, cut=cut))
     command = [sys.executable, str(SCRIPT), str(folder / "tiny.v"), str(folder / "map.csv"),
                "--lib", str(folder / "cells.lib"), "--reference", "u_block.state_q"]
     if out:
         command += ["--out", str(out)]
+    if anchors:
+        command += ["--anchors", str(anchors)]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -114,3 +116,35 @@ def test_written_netlist_moves_the_cut_pin(tmp_path):
     text = (tmp_path / "changed.v").read_text()
     assert "INVx1_ASAP7_75t_R _2_ (.A(eco_both)," in text
     assert "NOR2xp33_ASAP7_75t_R eco_either_cell (.A(both_n), .B(state_n), .Y(eco_either));" in text
+
+
+def test_cut_of_the_expected_net_passes(tmp_path):
+    result = run(tmp_path, cut="leaves: not u_block.state_q")
+    assert result.returncode == 0, result.stdout
+    assert "cut cell:_2_/A" in result.stdout and "proved over 1 variables" in result.stdout
+
+
+def test_cut_of_another_net_fails(tmp_path):
+    result = run(tmp_path, cut="leaves: u_block.state_q")
+    assert result.returncode == 1
+    assert "FAIL cell:_2_/A: state_n differs from the function that the cut expects" in result.stdout
+
+
+def test_failed_tap_is_found_by_function(tmp_path):
+    (tmp_path / "cells.lib").write_text(LIBERTY)
+    result = run(tmp_path, both_n="cell:_2_/Y")
+    assert result.returncode == 1
+    command = [sys.executable, str(SCRIPT), str(tmp_path / "tiny.v"), str(tmp_path / "map.csv"),
+               "--lib", str(tmp_path / "cells.lib"), "--reference", "u_block.state_q", "--find"]
+    found = subprocess.run(command, capture_output=True, text=True)
+    assert "find both_n                   cell:_1_/Y" in found.stdout
+
+
+def test_anchors_name_instance_pins(tmp_path):
+    result = run(tmp_path, anchors=tmp_path / "anchors.tcl")
+    assert result.returncode == 0, result.stdout
+    text = (tmp_path / "anchors.tcl").read_text()
+    assert "both_n {{_1_} Y}" in text
+    assert "state_n {{u_block.state_q$_DFF_P_} QN}" in text
+    assert "b {{input2} Y}" in text
+    assert "{{_2_} A} both" in text
