@@ -282,3 +282,45 @@ was held.
        keeps 650 ps budgets that a tighter SDC would               together, and the hold minimums take   modes
        fail.                                                       the OCV of the deeper tree (R41).
    === ================================================== ======== ====================================== ================================
+
+Spare cells and metal-only ECO
+==============================
+
+The plan for release 1.5, a new base of the 1.1 GHz grade with spare cell
+clusters at both levels and a STATUS register added on that base's routed
+top by metal and via changes alone, was reviewed against the requirements
+and the rest of the plan before any of it was built. E6 and later rows come
+from the review of the ECO's own netlist change.
+
+.. table:: Findings on the spare-cell and metal-only ECO plan
+
+   === ================================================== ======== ====================================== ================================
+   ID  Failing case                                       Severity Fix                                    Covered by
+   === ================================================== ======== ====================================== ================================
+   E1  The change has no power room. A top brought back   serious  The base aims at 12.98 mW or less for  power run of the trial change on
+       to 13.000 mW, plus two flops clocked at 550 MHz,            the top's own cells, and a trial of    the placed base, ``own_power_mw``
+       the gate's output and about 20 new gates, comes             the change on the base sizes the       goal of the ECO's configuration
+       to about 13.002 mW, and the frozen base layers              reserve.
+       rule out every remedy (Vt swaps, sizing, tree
+       buffers).
+   E2  Rerouting a touched net changes frozen layers. An  serious  Existing wires of touched nets are     sign-off ``frozen`` with
+       incremental router reroutes a changed net whole,            kept, taps and cuts lie on M5 or       ``layers`` on the ECO, the
+       so an AXI address bit with M6 or M7 wires loses             below, and only new branches are       per-layer GDS comparison that
+       or moves them and the ``layers`` comparison fails.          routed. A script lists each candidate  names the masks
+                                                                   net's layers on the base.
+   E3  Equivalence pairs registers by name. STATUS is a   serious  The change is tried on the base before sign-off ``equiv`` and ``rtl`` on
+       register of the register file in the patched RTL            the base is frozen, and the trial      the trial and on the ECO, the
+       but a spare flop named by the layout script in the          settles the pairing of the used flop   CI equivalence job on the placed
+       ECO netlist, and the unused spare flops have no             and the declaration of the unused      partition
+       RTL register at all.                                        ones.
+   E4  The flop that becomes STATUS sits on AXI port      serious  Spare gates and flops are built to the clock report of the base with the
+       paths, so sign-off holds it to the port-register            aim of their clock's registers, those  spare flops, sign-off ``clocks``
+       window and the bar around the mean. A spare flop            on ``axi_clk`` to the AXI port         and ``port_skew`` on the ECO
+       left anywhere up to the 714 ps AXI cap fails, and           registers' aim, and the clock report
+       the frozen tree cannot move it.                             lists them.
+   E5  The recovery was understated. A cluster costs its  minor    16 clusters at the top (30 um bar),    power runs of the base for each
+       gate's clock pin and its share of the tree, about           the bench clock at 908 ps, and the     change, with the bench period
+       1.8 uW, and at 908 ps the release 1.4 top draws             recovery aimed at the top's largest    named in the record
+       about 13.028 mW, so the top must recover about              groups.
+       0.07 mW.
+   === ================================================== ======== ====================================== ================================

@@ -884,6 +884,98 @@ stay within 10 ps of that partition's mean arrival, and the spine registers
 they talk to stay within 10 ps of 545 ps, so a pair is at most 20 ps apart.
 The clock report shows each pair per instance.
 
+Spare cells
+===========
+
+A change after tape-out is cheapest when it keeps the base layer masks and
+changes only metal and vias. That needs unused cells of the right kinds near
+the logic that changes, so both levels carry spare cell clusters from
+release 1.5 on. A cluster holds 16 cells of the kit's RVT flavour, about
+2.1 um\ :sup:`2`.
+
+.. table:: One spare cluster
+
+   ================= ======================== ===== ===================================
+   Kind              Cell                     Count Use
+   ================= ======================== ===== ===================================
+   inverter          ``INVx1_ASAP7_75t_R``    2     polarity
+   buffer            ``BUFx2_ASAP7_75t_R``    2     a long wire, hold delay
+   NAND2             ``NAND2x1_ASAP7_75t_R``  2     decodes and enables
+   NOR2              ``NOR2x1_ASAP7_75t_R``   2     decodes and enables
+   AO22              ``AO22x1_ASAP7_75t_R``   2     a mux bit of read data or next state
+   XOR2              ``XOR2x1_ASAP7_75t_R``   1     compare
+   scan flop         ``SDFHx1_ASAP7_75t_R``   2     state, in the scan chains
+   clock gate        ``ICGx1_ASAP7_75t_R``    1     clocks the cluster's two flops
+   tie high, low     ``TIEHIx1``, ``TIELOx1`` 1, 1  the inputs, re-tied by metal
+   ================= ======================== ===== ===================================
+
+AO22 rather than AOI22 is used because a mux bit needs the true polarity,
+and that leaves the inverters free. Every input sits on the cluster's tie-low
+net and every data output is open. The flops take D from the tie cell, their
+scan input and output in the chains of their level, and their clock from the
+cluster's gate. The gate's enable is on the tie-low net, its test enable is
+``test_mode`` like every other gate, and its clock input is on the level's
+clock net, so the tree builder clocks it at the aim of that clock's
+registers. No chain ends on a spare flop, since a flop that never clocks in
+``func`` holds an unknown value from power-up and must reach nothing but the
+next scan input.
+
+The partition holds 28 clusters in the logic between its SRAM columns, more
+of them near the arbiter and the ingress logic. The top holds 16 along the
+spine: four beside the register file with their gates on the AXI clock root,
+and twelve on ``clk`` in two columns along the spine's length. Every
+register must lie within 30 um of a spare flop of its own clock, and every
+logic cell within 30 um of a cluster, on the placed base
+(``make spare-distance-LEVEL``). The script ``flow/common/spares.tcl``
+creates, places and fixes the clusters before global placement, from counts
+and positions in each level's settings.
+
+In ``func`` a spare gate is closed, so the constraints hold the outputs of
+its flops at a constant and sign-off finds them static. In ``shift`` the test
+enable opens the gate anyway, and the constraints hold its enable at 1, since
+the timer would otherwise read the tie-low enable as a closed gate and leave
+the chains through the spares untimed. The layout flow takes the enables as
+unknown instead (``clock_spare_flops``), so that the tree builder and the
+stage reports treat the spare flops as registers of their clock, and the
+clock report lists them where a change would clock them.
+
+A cluster costs its leakage and its gate's clock pin with a share of the
+tree, about 1.8 uW at 1.1 GHz, because its flops never clock in ``func``.
+The spares add 448 cells and 58.8 um\ :sup:`2` to the partition and 256 cells
+and 33.6 um\ :sup:`2` to the top.
+
+Metal-only changes
+==================
+
+A change after tape-out is made on the routed database of the base, which
+is frozen. The base's sources and scripts stay as they are, so ``make``
+rebuilds the base exactly, and the change is applied on top of it:
+
+#. The specification, interface, model, RTL and testbench changes are
+   patches in ``eco/``, which ``make eco-sources`` applies to a copy of the
+   sources, and the patched bench runs through sign-off on that copy.
+#. The change is written as gates of the spare kinds in a gate map
+   (``eco/status_map.csv``). Its taps are named by the pins that drive them,
+   and each tap's function is proved on the base's netlist before it is
+   used. A tap that a new synthesis renamed is found again by its function.
+#. A spare table in the stage script names the spare cell that takes each
+   gate of the map. The script only moves pins, onto existing nets, new nets
+   or the cluster's tie nets, and the flop's cluster gate gets its enable on
+   the tie-high net.
+#. Each moved pin's old wire is cut back to the nearest branch point, on M5
+   or below. Every other wire stays. The new branches are routed on M1 to M5
+   in a scratch session in which every other net is held as fixed metal, and
+   they are spliced back into the base's DEF. The router's check and the
+   antenna check then run on the result. An antenna would be mended by a
+   layer jump, because a diode is a new cell.
+#. The change has its own sign-off configuration, with the same limits and
+   a frozen table whose start is the base's routed top. It keeps the base
+   layers (the same cells in the same places, fill included), ports, pins,
+   pin order, outline and clock tree, and every layer above M5 with its
+   vias, and bounds cells added, removed, resized and moved at 0.
+#. The masks of the change are the layers whose shapes differ between the
+   base's and the change's GDS (``make eco-masks-xbar_core``).
+
 Timing budgets
 ==============
 

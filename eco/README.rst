@@ -81,18 +81,22 @@ Taps are taken from register outputs, port buffers and synthesis cells,
 whose names layout keeps. Each tap's function is checked on the netlist by
 ``scripts/eco_map.py``, which evaluates the tap's cone back to registers and
 ports over every input combination. The map relies on five internal nets of
-synthesis, and the check proves each of them:
+synthesis, and the check proves each of them. The names below are those of
+the release 1.5 base. After a new synthesis of the top, ``scripts/eco_map.py
+--find`` names the nets that now have each failing tap's function, and the
+cut of the write decode states the function of the net that its pin leaves,
+so a renamed cell cannot take the cut.
 
 ============================== =========================== ============================================
 Tap                            Driver                      Function
 ============================== =========================== ============================================
-``write_execute``              ``_22333_/Y``               ``aw_held_q & w_held_q & (!bvalid_q |
+``write_execute``              ``_23174_/Y``               ``aw_held_q & w_held_q & (!bvalid_q |
                                                            output_enable & axi_bready)``
-``write_word_high_zero``       ``_22334_/Y``               ``write_word_q[9:6] == 0``
-``write_word_middle_zero``     ``_22335_/Y``               ``write_word_q[5:2] == 0``
-``ar_accept_n``                ``_21752_/Y``               ``!(axi_arvalid & output_enable & !rvalid_q)``
-``read_word_low_1_n``          ``_21725_/Y``               ``!(axi_araddr[5:2] == 1)``
-``read_address_high``          ``_21711_/Y``               ``axi_araddr[6] | [7] | [10] | [11]``
+``write_word_high_zero``       ``_23175_/Y``               ``write_word_q[9:6] == 0``
+``write_word_middle_zero``     ``_23176_/Y``               ``write_word_q[5:2] == 0``
+``ar_accept_n``                ``_22577_/Y``               ``!(axi_arvalid & output_enable & !rvalid_q)``
+``read_word_low_1_n``          ``_22523_/Y``               ``!(axi_araddr[5:2] == 1)``
+``read_address_high``          ``_22515_/Y``               ``axi_araddr[6] | [7] | [10] | [11]``
 ``axi_reset_n``                ``u_clock_reset.``          the synchronized AXI reset (active low)
                                ``u_axi_reset_bypass.``
                                ``u_mux/Y``
@@ -118,12 +122,12 @@ them.
                                                                                            executes
    ``lane_0_set``               NOR2  ``write_strobe_0_n``, ``write_data_0_n``
    ``clear_lane_n``             NAND2 ``write_status_word``, ``lane_0_set``
-   ``status_hold``              AO22  ``status``, ``clear_lane_n``, ``status``,            ACCESS_ERROR and no clear
-                                      ``write_word_0_n``
+   ``status_hold``              AO22  ``status``, ``clear_lane_n``, ``write_word_0_n``,    ACCESS_ERROR and no clear
+                                      ``status``
    ``b_accept``                 AO22  ``bvalid``, ``bready``, low, low
    ``r_accept``                 AO22  ``rvalid``, ``rready``, low, low
-   ``status_set``               AO22  ``b_accept``, ``write_error``, ``r_accept``,         a SLVERR handshake
-                                      ``read_error``
+   ``status_set``               AO22  ``b_accept``, ``write_error``, ``read_error``,       a SLVERR handshake
+                                      ``r_accept``
    ``status_next_n``            NOR2  ``status_set``, ``status_hold``
    ``status_next``              INV   ``status_next_n``
    ``status_d``                 NAND2 ``axi_reset_n``, ``status_next``                     flop D, the inverse of the
@@ -139,7 +143,7 @@ them.
                                       ``read_error_next``, ``read_address_9``
    ============================ ===== ==================================================== ============================
 
-Three pins of the base move. The inverter ``_33323_`` in front of
+Three pins of the base move. The inverter ``_34958_`` in front of
 ``write_error_q`` takes ``write_status_word`` in place of the write decode of
 word 0, so a write to word 1 gets OKAY, and ``rdata_q[0]`` and
 ``read_error_q`` take ``rdata_0`` and ``read_error_d`` on their D pins. Their

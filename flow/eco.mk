@@ -79,3 +79,13 @@ $(ECO_BUILD)/base/xbar_core.gds: $(ECO_BASE)/xbar_core.def $(PARTITION_GDS) scri
 eco-masks-xbar_core: $(ECO_BUILD)/base/xbar_core.gds $(ECO_BUILD)/final/xbar_core.gds
 	$(GDS_PYTHON) scripts/gds_compare.py --tech $(ASAP7)/KLayout/asap7.lyt $(addprefix --frozen ,$(ECO_FROZEN_LAYERS)) \
 	    $^ > $(ECO_BUILD)/final/masks.rpt; status=$$?; cat $(ECO_BUILD)/final/masks.rpt; exit $$status
+
+# Timing views of the changed top for chip integration, one corner a session
+.PHONY: views-xbar_core_eco
+views-xbar_core_eco: $(foreach corner,SS TT FF,$(ECO_BUILD)/views/xbar_core_$(corner).lib)
+
+$(ECO_BUILD)/views/xbar_core_%.lib: $(ECO_BUILD)/final/xbar_core.def $(PARTITION_VIEWS)/xbar_group_%.lib \
+		flow/xbar_core/views.tcl
+	mkdir -p $(@D)
+	CORNER=$* BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/xbar_core.func.sdc PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    $(call pnr_stage,flow/xbar_core/views.tcl,$(@D)/views_$*.log)

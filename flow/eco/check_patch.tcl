@@ -21,3 +21,11 @@ if {$router_violations > 0} {
 
 write_db $out/$design.odb
 write_def $out/$design.def
+
+# Parasitics for the timing views, as the base's final stage extracts them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$design.spef
+
+# Netlist for the own checks, without taps and fillers, as the base's final stage writes it
+source [file join [file dirname [info script]] .. $design settings.tcl]
+write_verilog -remove_cells [concat $tap_master $filler_cells] $out/$design.v
