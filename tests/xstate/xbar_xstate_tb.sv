@@ -258,6 +258,9 @@ module xbar_xstate_tb;
     int    cells_delivered;
     int    axi_responses;
     bit    traffic_done;
+    bit    netlist;
+    bit    draining;
+    int    scan_out_unknown_until;
 
     // clock and cycle count
     initial begin
@@ -308,14 +311,18 @@ module xbar_xstate_tb;
 
     // AXI handshakes and the scan outputs are checked from time 0, the core's outputs
     // and the AXI clock from the cycle in which the power-up reset has taken effect.
+    // In a laid-out netlist each scan output is the last flop of its chain, which is not
+    // reset, so with +netlist the scan outputs are checked only from the drain on.
     task automatic check_pins();
         check_control("axi_awready", axi_awready, !axi_rst_n);
         check_control("axi_wready", axi_wready, !axi_rst_n);
         check_control("axi_bvalid", axi_bvalid, !axi_rst_n);
         check_control("axi_arready", axi_arready, !axi_rst_n);
         check_control("axi_rvalid", axi_rvalid, !axi_rst_n);
-        if ($isunknown(scan_out)) begin
+        if ($isunknown(scan_out) && (!netlist || draining)) begin
             report("scan_out", reset_state(), $sformatf("%b", scan_out));
+        end else if ($isunknown(scan_out)) begin
+            scan_out_unknown_until = cycle;
         end
         if (axi_bvalid === 1'b1) begin
             check_data("axi_bresp", 64'(axi_bresp), "axi_bvalid");
@@ -365,6 +372,9 @@ module xbar_xstate_tb;
         cells_delivered = 0;
         axi_responses = 0;
         traffic_done = 1'b0;
+        draining = 1'b0;
+        netlist = $test$plusargs("netlist");
+        scan_out_unknown_until = -1;
         rst_n = 1'b0;
         axi_rst_n = 1'b0;
         scan_en = 1'b0;
@@ -409,6 +419,8 @@ module xbar_xstate_tb;
             send_cells();
             access_registers();
         join
+        $display("cycle %0d: traffic and register accesses done", cycle);
+        draining = 1'b1;
         repeat (DRAIN_CYCLES) @(negedge clk);
         finish_run();
     end
@@ -459,6 +471,9 @@ module xbar_xstate_tb;
         cells = ROUNDS * PORTS;
         $display("%0d credits and %0d cells of %0d seen, %0d of 5 AXI responses as expected, %0d cycles",
                  credits_seen, cells_delivered, cells, axi_responses, cycle);
+        if (netlist) begin
+            $display("scan_out last unknown in cycle %0d, before the drain", scan_out_unknown_until);
+        end
         if (credits_seen != cells || cells_delivered != cells || axi_responses != 5 || axi.errors != 0) begin
             findings++;
             $display("FINDING: the traffic after reset did not complete");
