@@ -1,5 +1,6 @@
 # Simulator checks outside sign-off: scan shift through the laid-out netlists, the four-state
-# reset run of the RTL top, and the top-level testbench's runs for the project's own checks.
+# reset run of the RTL top and of the netlists, and the top-level testbench's runs for the
+# project's own checks.
 # Include after tools.mk, which gives rtl_files.
 
 THREADS ?= 4
@@ -92,6 +93,43 @@ xstate:
 	    grep -E '^(FINDING|ERROR)' $$log; \
 	    echo "$$release: $$(tail -n 1 $$log)"; \
 	    tail -n 1 $$log | grep -q '^XSTATE PASS' || status=1; \
+	done; \
+	exit $$status
+
+# four-state reset run of the laid-out netlists
+# The top's netlist runs with the partition's in all four instances, on the kit's cell models
+# as in the scan shift run. A probe bound into the flop models fails the run when a flop is
+# known before the first clock edge or a spare flop ever becomes known.
+# XSTATE_NETLIST_EDIT is a command run on the copy of the top's netlist, for a fault.
+XSTATE_NETLIST_xbar_core ?= build/xbar_core/final/xbar_core.v
+XSTATE_NETLIST_xbar_group ?= build/xbar_group/final/xbar_group.v
+XSTATE_NETLIST_OUT ?= build/xstate_netlist
+XSTATE_NETLIST_EDIT ?=
+XSTATE_NETLIST_SIM_OPTIONS ?=
+XSTATE_NETLISTS = $(XSTATE_NETLIST_OUT)/xbar_core.v $(XSTATE_NETLIST_OUT)/xbar_group.v
+XSTATE_NETLIST_FILES = $(KIT_CELL_MODELS) $(XSTATE_NETLIST_OUT)/kit_cell_aliases.v $(SRAM_MODELS) \
+	$(XSTATE_NETLISTS) tb/xbar_axi_master.sv tests/xstate/xbar_xstate_tb.sv tests/xstate/xbar_xstate_flops.sv
+
+.PHONY: xstate-netlist
+xstate-netlist:
+	@test -f "$(XSTATE_NETLIST_xbar_core)" || { echo "no laid-out netlist of xbar_core"; exit 1; }
+	@test -f "$(XSTATE_NETLIST_xbar_group)" || { echo "no laid-out netlist of xbar_group"; exit 1; }
+	rm -rf $(XSTATE_NETLIST_OUT)
+	mkdir -p $(XSTATE_NETLIST_OUT)
+	cp $(XSTATE_NETLIST_xbar_core) $(XSTATE_NETLIST_OUT)/xbar_core.v
+	cp $(XSTATE_NETLIST_xbar_group) $(XSTATE_NETLIST_OUT)/xbar_group.v
+	$(if $(XSTATE_NETLIST_EDIT),$(XSTATE_NETLIST_EDIT) $(XSTATE_NETLIST_OUT)/xbar_core.v)
+	$(PYTHON) scripts/kit_cell_aliases.py --models $(KIT_CELL_MODEL_DIR) \
+	    --output $(XSTATE_NETLIST_OUT)/kit_cell_aliases.v $(XSTATE_NETLISTS)
+	@status=0; \
+	for release in $(XSTATE_RELEASES); do \
+	    log=$(XSTATE_NETLIST_OUT)/$$release.log; \
+	    $(POPPY) sim --threads $(THREADS) --top xbar_xstate_tb --top xbar_xstate_flops -nospecify \
+	        $(XSTATE_NETLIST_SIM_OPTIONS) $(XSTATE_NETLIST_FILES) +release=$$release +netlist \
+	        > $$log 2>&1 || status=1; \
+	    grep -E '^(FINDING|ERROR|flops|spare flops|cycle|scan_out last|[0-9]+ credits)|: [0-9]+ samples$$' $$log; \
+	    echo "$$release: $$(grep -E '^(XSTATE|FLOPS) (PASS|FAIL)' $$log | tr '\n' ' ')"; \
+	    grep -q '^XSTATE PASS' $$log && grep -q '^FLOPS PASS' $$log || status=1; \
 	done; \
 	exit $$status
 
