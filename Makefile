@@ -92,7 +92,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
-	signoff-run-xbar_core spare-distance-xbar_group spare-distance-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate sram-activity \
+	signoff-run-xbar_core spare-distance-xbar_group spare-distance-xbar_core own-checks scan-shift-xbar_group scan-shift-xbar_core xstate xstate-netlist sram-activity \
 	power-baseline
 
 # Power of each level by group against release 1.3, from the whole sign-off runs;

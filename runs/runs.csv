@@ -61,3 +61,4 @@ spare_cells,xbar_core,e69bfaa,routed,40.9,0.0,8.4,none,0,3294.0,"16 spare cluste
 eco_routing_trial,xbar_core,04585ee,routed,,,,none,0,,"stand-in pin moves on the release 1.4 top, branches routed in a scratch session: masks M1-M5 and V1-V4, frozen 14 of 14 and routing pass; plain incremental routing changed M6, M7, V5 and V6"
 eco_status,xbar_core,11827a1,bench,,,,,,,"STATUS patches: patched bench 12 of 12 on the patched RTL; 0 of 12 on the release 1.4 RTL, 11 of 12 with the clear winning, 9 of 12 with STATUS kept through an AXI reset"
 eco_status,xbar_core,d34eedb,equivalence,,,,,,,"STATUS gate map, 19 cells in 3 clusters, on the release 1.4 routed top: taps proved, equal to the patched RTL; a missing cut and a wrong read source not equal"
+xstate_netlist,xbar_core,d96d2dc,final,,,,,,,"four-state reset bench on the release 1.5 final netlists, partition in all four instances: 3 of 3 orders pass, 20,629 flops unknown before the first edge, 256 spare flops unknown throughout; scan_out (chain ends, not reset) known after cycle 36 to 42 and checked in the drain; a spare flop gating egr0_valid fails all 3 orders"

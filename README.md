@@ -174,7 +174,7 @@ proofs in `formal/` (`make formal`). It ends with a line `N passed, N failed`.
 sign-off command on both configurations in `signoff/`, then the project's
 own checks (`make own-checks`: flat timing, clock report, shares, outline,
 IR split, the partition views' corner order; `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
-`make xstate`, `make sram-activity`) and the power breakdown (`make power-baseline`).
+`make xstate`, `make xstate-netlist`, `make sram-activity`) and the power breakdown (`make power-baseline`).
 `make hold-paths-xbar_core` sorts the top's hold cells by endpoint, and
 `make path-classes` times both levels flat at SS and gives the worst setup
 path of each class and the spine interface split of each copy.
