@@ -93,7 +93,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
 	signoff-run-xbar_core spare-distance-xbar_group spare-distance-xbar_core own-checks scan-shift-xbar_group \
-	scan-shift-xbar_core xstate sram-activity power-baseline \
+	scan-shift-xbar_core xstate xstate-netlist sram-activity power-baseline \
 	eco-masks-xbar_core synth-xbar_core_eco signoff-run-xbar_core_eco own-checks-eco test-spine-eco test-model-eco
 
 # Power of each level by group against release 1.3, from the whole sign-off runs;
