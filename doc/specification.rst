@@ -910,8 +910,10 @@ release 1.5 on. A cluster holds 16 cells of the kit's RVT flavour, about
    ================= ======================== ===== ===================================
 
 AO22 rather than AOI22 is used because a mux bit needs the true polarity,
-and that leaves the inverters free. Every input sits on the cluster's tie-low
-net and every data output is open. The flops take D from the tie cell, their
+and that leaves the inverters free. The buffers' inputs sit on the cluster's
+tie-high net and every other input on its tie-low net, so both tie cells
+have loads in the base and a change only moves pins between nets. Every data
+output is open. The flops take D from the tie cell, their
 scan input and output in the chains of their level, and their clock from the
 cluster's gate. The gate's enable is on the tie-low net, its test enable is
 ``test_mode`` like every other gate, and its clock input is on the level's
@@ -1282,7 +1284,11 @@ document places them in time, and fails any grant into a closed column.
 Beside the bench, the arbiter is replayed against the model's grants cycle
 by cycle, a unit test covers the reset chains, a four-state simulation
 checks that no control output is unknown after reset, and a scan shift
-simulation passes a pattern through each chain. The sign-off command runs
+simulation passes a pattern through each chain. The four-state run is made
+on the RTL and on the laid-out netlists of both levels, in which every flop
+starts unknown. The spare flops must stay unknown there and reach no
+output, and ``scan_out``, which the chains drive from registers without a
+reset, is judged only once the run has drained. The sign-off command runs
 the bench on RTL and netlists, coverage, mutants, equivalence, clock-domain
 crossings, timing in both modes at both corners and the layout checks. Flat
 timing across both levels with extracted parasitics and the clock report of

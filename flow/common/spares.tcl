@@ -46,15 +46,20 @@ proc spare_cluster {index x y clock_net flop_master gate_master} {
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie_low] ${prefix}_tielo0]
     [$tie findITerm L] connect $low
     lappend held $tie
-    lappend held [odb::dbInst_create $block [$db findMaster $spare_tie_high] ${prefix}_tiehi0]
+    set high [odb::dbNet_create $block ${prefix}_high]
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie_high] ${prefix}_tiehi0]
+    [$tie findITerm H] connect $high
+    lappend held $tie
 
     # Logic
+    # The buffers' inputs are tied high, so that the tie-high cell has loads in the base and a
+    # change that re-ties a pin high only moves that pin.
     foreach {kind master count} $spare_logic {
         for {set n 0} {$n < $count} {incr n} {
             set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind$n]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
-                    $iterm connect $low
+                    $iterm connect [expr {$kind eq "buf" ? $high : $low}]
                 }
             }
             lappend held $inst
@@ -84,6 +89,7 @@ proc spare_cluster {index x y clock_net flop_master gate_master} {
         $inst setDoNotTouch 1
     }
     $low setDoNotTouch 1
+    $high setDoNotTouch 1
 
     spare_place [concat $held [list $gate] $flops] $x $y
 }
