@@ -59,10 +59,11 @@ KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(ASAP7
 KIT_GDS = $(foreach flavor,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 define partition_rules
-.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) vt-$(1) final-$(1)
 cts-$(1): build/$(1)/cts/$(1).odb
 route-$(1): build/$(1)/route/$(1).odb
 eco-$(1): build/$(1)/eco/$(1).odb
+vt-$(1): build/$(1)/vt/$(1).odb
 final-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).png
 
 build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb constraints/$(1).shift.sdc flow/$(1)/cts.tcl \
@@ -80,10 +81,15 @@ build/$(1)/eco/$(1).odb: build/$(1)/route/$(1).odb constraints/$(1).shift.sdc fl
 	mkdir -p $$(@D)
 	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/eco.tcl,$$(@D)/eco.log)
 
+build/$(1)/vt/$(1).odb: build/$(1)/eco/$(1).odb constraints/$(1).shift.sdc flow/$(1)/vt.tcl flow/common/resize.tcl \
+		$(call flow_common,$(1))
+	mkdir -p $$(@D)
+	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/vt.tcl,$$(@D)/vt.log)
+
 # The final database and netlist are written with the DEF.
 build/$(1)/final/$(1).odb: build/$(1)/final/$(1).def
 
-build/$(1)/final/$(1).def: build/$(1)/eco/$(1).odb constraints/$(1).shift.sdc flow/$(1)/finish.tcl \
+build/$(1)/final/$(1).def: build/$(1)/vt/$(1).odb constraints/$(1).shift.sdc flow/$(1)/finish.tcl \
 		$(call flow_common,$(1))
 	mkdir -p $$(@D)
 	$(call modes_env,$(1)) $$(call pnr_stage,flow/$(1)/finish.tcl,$$(@D)/final.log)

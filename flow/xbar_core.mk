@@ -40,10 +40,11 @@ core_modes_env := $(core_env) SHIFT_SDC_FILE=constraints/xbar_core.shift.sdc
 core_timing_views := $(foreach corner,SS FF,$(PARTITION_VIEWS)/xbar_group_$(corner).lib) \
     $(PARTITION_VIEWS)/xbar_group_clock_arrivals.rpt
 
-.PHONY: cts-xbar_core route-xbar_core eco-xbar_core final-xbar_core
+.PHONY: cts-xbar_core route-xbar_core eco-xbar_core vt-xbar_core final-xbar_core
 cts-xbar_core: $(core_build)/cts/xbar_core.odb
 route-xbar_core: $(core_build)/route/xbar_core.odb
 eco-xbar_core: $(core_build)/eco/xbar_core.odb
+vt-xbar_core: $(core_build)/vt/xbar_core.odb
 final-xbar_core: $(core_build)/final/xbar_core.gds $(core_build)/final/xbar_core.png
 
 $(core_build)/cts/xbar_core.odb: $(core_build)/place/xbar_core.odb constraints/xbar_core.shift.sdc \
@@ -60,10 +61,15 @@ $(core_build)/eco/xbar_core.odb: $(core_build)/route/xbar_core.odb flow/xbar_cor
 	mkdir -p $(@D)
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/eco.tcl,$(@D)/eco.log)
 
+$(core_build)/vt/xbar_core.odb: $(core_build)/eco/xbar_core.odb flow/xbar_core/vt.tcl flow/common/resize.tcl \
+		$(core_timing_views) $(core_scripts)
+	mkdir -p $(@D)
+	$(core_modes_env) $(call pnr_stage,flow/xbar_core/vt.tcl,$(@D)/vt.log)
+
 # The final database and netlist are written with the DEF.
 $(core_build)/final/xbar_core.odb: $(core_build)/final/xbar_core.def
 
-$(core_build)/final/xbar_core.def: $(core_build)/eco/xbar_core.odb flow/xbar_core/finish.tcl $(core_scripts)
+$(core_build)/final/xbar_core.def: $(core_build)/vt/xbar_core.odb flow/xbar_core/finish.tcl $(core_scripts)
 	mkdir -p $(@D)
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/finish.tcl,$(@D)/final.log)
 

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir final]
 
 # Database and scenes
-set scenes [open_stage $build_dir/eco/$design.odb [list func $sdc shift $::env(SHIFT_SDC_FILE)] \
+set scenes [open_stage $build_dir/vt/$design.odb [list func $sdc shift $::env(SHIFT_SDC_FILE)] \
     $repair_corners 1 0]
 
 report_floorplan $out/utilization.rpt

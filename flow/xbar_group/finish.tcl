@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir final]
 
-read_db $build_dir/eco/$design.odb
+read_db $build_dir/vt/$design.odb
 set timing_modes [list func $sdc shift $::env(SHIFT_SDC_FILE)]
 set scenes [read_kit_scenes $timing_modes $repair_corners $macro_masters 1]
 set_kit_parasitics

@@ -108,6 +108,14 @@ set eco_hold_margin 1
 set eco_slew_margin 20
 set eco_cap_margin 20
 
+# Power recovery on the routed database
+# Setup margin at SS in ps, kept on every path through a changed cell. The slew limit is 80% of
+# the kit's 320 ps, the margin of the ECO's slew repair, because sign-off's extraction reads more.
+set recovery_setup_margin 25
+set recovery_hold_margin 5
+set recovery_slew_limit 256
+set recovery_steps {200 100 50 25 0}
+
 # Final layout
 set filler_cells {}
 foreach flavor {R L} {
