@@ -57,7 +57,7 @@ $(core_build)/route/xbar_core.odb: $(core_build)/cts/xbar_core.odb flow/xbar_cor
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/route.tcl,$(@D)/route.log)
 
 $(core_build)/eco/xbar_core.odb: $(core_build)/route/xbar_core.odb flow/xbar_core/eco.tcl flow/xbar_core/clock.tcl \
-		$(core_timing_views) $(core_scripts)
+		flow/common/resize.tcl $(core_timing_views) $(core_scripts)
 	mkdir -p $(@D)
 	$(core_modes_env) $(call pnr_stage,flow/xbar_core/eco.tcl,$(@D)/eco.log)
 

@@ -38,6 +38,36 @@ proc threshold_twins {} {
     return $twins
 }
 
+# Cells off the clock and the smallest size of their kind and flavor, as a dict of instance and
+# master. Sizes that match a pattern of dont_use are left out.
+proc smallest_sizes {dont_use} {
+    set pattern {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(R|L|SL)$}
+    set smallest {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set name [$master getName]
+            if {![regexp $pattern $name -> base whole fraction fast flavor]} continue
+            if {1 in [lmap used $dont_use {string match $used $name}]} continue
+            set drive [expr {$whole + ($fraction eq "" ? 0 : "0.[string range $fraction 1 end]")}]
+            set kind $base/$flavor
+            if {![dict exists $smallest $kind] || $drive < [lindex [dict get $smallest $kind] 0]} {
+                dict set smallest $kind [list $drive $name]
+            }
+        }
+    }
+    set sizes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp $pattern $name -> base whole fraction fast flavor]} continue
+        if {![dict exists $smallest $base/$flavor]} continue
+        set target [lindex [dict get $smallest $base/$flavor] 1]
+        if {$target ne $name && [may_resize $inst]} {
+            dict set sizes [$inst getName] $target
+        }
+    }
+    return $sizes
+}
+
 # Worst setup and hold slack through a cell, and the worst slew on the nets that it drives
 proc cell_timing {name} {
     set setup Inf

@@ -78,11 +78,30 @@ puts [format "block mean flop latency %.1f ps before centring, %.1f ps after (ta
     $mean_before $mean $clock_target]
 set_dont_touch [get_cells -quiet {clock_trunk* spine_clock* partition_clock* *_eco* *_delay_*}]
 
-# Slew and hold repair
+# Slew repair
 # Some gate enables are driven from the middle of the spine to clock gates that the tree stage
 # moved next to their registers, 150 um away. Design repair on the extracted wires buffers those,
 # with the same margins as in the partition, ahead of the last hold repair.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Sizes by slack
+# Logic and repair buffers off the clock take the smallest size of their kind, and the port
+# buffers a delay cell, wherever the paths through them keep the margins. Most port buffers
+# drive a partition pin or a port, whose power does not grow with a slower edge. This comes
+# after design repair, which would buffer the slower nets over the partitions again against
+# switching neighbours, though no limit asks for that.
+source $flow_dir/common/resize.tcl
+set changes [smallest_sizes $dont_use_cells]
+foreach inst [$block getInsts] {
+    if {[regexp {^(input|output)\d+$} [$inst getName]] && [may_resize $inst]} {
+        dict set changes [$inst getName] $eco_port_buffer_cell
+    }
+}
+puts "cells that may take a smaller size: [dict size $changes]"
+set sized [resize_by_slack $changes $recovery_setup_margin $recovery_hold_margin $recovery_slew_limit \
+    $recovery_steps]
+
+# Hold repair
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set_dont_use $hold_cells

@@ -165,6 +165,8 @@ set recovery_setup_margin 25
 set recovery_hold_margin 5
 set recovery_slew_limit 256
 set recovery_steps {200 100 50 25 0}
+# The port buffers' own energy is half that of BUFx2.
+set eco_port_buffer_cell HB1xp67_ASAP7_75t_R
 
 # Final layout
 set ingress_ports ing*
