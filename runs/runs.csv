@@ -56,3 +56,5 @@ speed_grade,xbar_core,623358d,power,,,,,,,"power run of the kept top with the pa
 speed_grade,xbar_core,623358d,power,,,,,,,"power and electrical run, ECO slew and capacitance margins at 10% instead of 20%: 173 slew buffers instead of 263, own cells 12.986 mW, electrical passes; not kept for 0.012 mW"
 release_1_4,xbar_group,ff61b14,routed,64.2,0.0,8.6,none,0,3021.1,"make signoff from a clean checkout at 909 ps: SIGNOFF PASS, period 0.909 ns, power 77.768 mW (goal 80.0); release bars PASS; layout of 938f2c9"
 release_1_4,xbar_core,ff61b14,routed,37.6,0.0,9.8,none,0,3203.5,"SIGNOFF PASS, power 324.07 mW (330.0), own cells 12.999 mW (13.0); release bars PASS; own checks, scan shift, four-state run and SRAM activity pass; flat setup +37.6 ps, hold +8.6 ps; layout of 623358d"
+power_908,xbar_group,7520a9b,routed,34.7,0.0,5.6,,,3034.7,"threshold recovery at 908 ps: LVT 8.42% to 2.23%, power 77.973 to 77.971 mW (power-only run); sign-off timing passes"
+power_908,xbar_core,b3a0d6a,routed,29.4,0.0,7.9,,,3197.0,"ECO sizing by slack and threshold recovery at 908 ps: own cells 13.132 to 12.850 mW on one routed top (13.138 on the first rebuild); LVT 4.29% to 2.93%; sign-off timing passes"
