@@ -62,3 +62,5 @@ eco_routing_trial,xbar_core,04585ee,routed,,,,none,0,,"stand-in pin moves on the
 eco_status,xbar_core,11827a1,bench,,,,,,,"STATUS patches: patched bench 12 of 12 on the patched RTL; 0 of 12 on the release 1.4 RTL, 11 of 12 with the clear winning, 9 of 12 with STATUS kept through an AXI reset"
 eco_status,xbar_core,d34eedb,equivalence,,,,,,,"STATUS gate map, 19 cells in 3 clusters, on the release 1.4 routed top: taps proved, equal to the patched RTL; a missing cut and a wrong read source not equal"
 xstate_netlist,xbar_core,d96d2dc,final,,,,,,,"four-state reset bench on the release 1.5 final netlists, partition in all four instances: 3 of 3 orders pass, 20,629 flops unknown before the first edge, 256 spare flops unknown throughout; scan_out (chain ends, not reset) known after cycle 36 to 42 and checked in the drain; a spare flop gating egr0_valid fails all 3 orders"
+power_908,xbar_group,7520a9b,routed,34.7,0.0,5.6,,,3034.7,"threshold recovery at 908 ps: LVT 8.42% to 2.23%, power 77.973 to 77.971 mW (power-only run); sign-off timing passes"
+power_908,xbar_core,b3a0d6a,routed,29.4,0.0,7.9,,,3197.0,"ECO sizing by slack and threshold recovery at 908 ps: own cells 13.132 to 12.850 mW on one routed top (13.138 on the first rebuild); LVT 4.29% to 2.93%; sign-off timing passes"
