@@ -34,9 +34,17 @@ $(ECO_BUILD)/edit/anchors.tcl: $(ECO_BASE)/xbar_core.v $(ECO_MAP) scripts/eco_ma
 $(ECO_BUILD)/edit/xbar_core.def: $(ECO_BASE)/xbar_core.odb $(ECO_BUILD)/edit/anchors.tcl $(ECO_EDIT)
 	mkdir -p $(@D)
 	ECO_BASE_DATABASE=$< ECO_ANCHORS=$(ECO_BUILD)/edit/anchors.tcl ECO_EDITED_DEF=$@ \
-	    $(call pnr_stage,$(ECO_EDIT),$(@D)/edit.log)
+	    ECO_CANDIDATES=$(@D)/candidates.txt $(call pnr_stage,$(ECO_EDIT),$(@D)/edit.log)
 
-$(eco_routing)/scratch.def: $(ECO_BUILD)/edit/xbar_core.def $(ECO_BASE)/xbar_core.def \
+# Layers of every net that the edit taps or cuts, on the base. A tap or a cut that would need a
+# layer above the change stops the stage.
+$(ECO_BUILD)/edit/net_layers.rpt: $(ECO_BUILD)/edit/xbar_core.def scripts/net_layers.py
+	$(PYTHON) scripts/net_layers.py $(ECO_BASE)/xbar_core.def --candidates $(@D)/candidates.txt $(eco_lefs) \
+	    --top-layer $(ECO_TOP_LAYER) > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+$(eco_routing)/scratch.def: $(ECO_BUILD)/edit/xbar_core.def $(ECO_BUILD)/edit/net_layers.rpt $(ECO_BASE)/xbar_core.def \
 		scripts/eco_splice.py scripts/def_wiring.py
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_splice.py scratch --base $(ECO_BASE)/xbar_core.def --edited $< $(eco_lefs) \

@@ -111,7 +111,7 @@ class Cones:
             return pins[pin]
         if kind == "port":
             loads = self.loads.get(where, [])
-            if len(loads) == 1 and self.netlist.instances[loads[0][0]][0].startswith("BUF"):
+            if len(loads) == 1 and self.netlist.instances[loads[0][0]][0].startswith(("BUF", "HB")):
                 return self.netlist.instances[loads[0][0]][1]["Y"]
             return where
         if kind == "output":
@@ -119,7 +119,7 @@ class Cones:
                 raise LookupError(f"{locator}: output not driven")
             instance, _ = self.driver[where]
             master, pins = self.netlist.instances[instance]
-            if not master.startswith("BUF"):
+            if not master.startswith(("BUF", "HB")):
                 raise LookupError(f"{locator}: driven by {master}, not a port buffer")
             return pins["A"]
         raise LookupError(f"{locator}: unknown kind of place")

@@ -27,14 +27,19 @@ def wire_lengths(net, technology):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="base DEF")
-    parser.add_argument("candidates", nargs="+",
+    parser.add_argument("candidates", nargs="*",
                         help="NET for its layers, NET:INST/PIN for a tap of NET at that pin, INST/PIN for a cut")
+    parser.add_argument("--candidates", dest="candidate_file", help="a file of candidates, one a line")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
     parser.add_argument("--top-layer", default="M5")
     parser.add_argument("--reach", type=float, default=10.0, help="longest new branch to a tap, um")
     arguments = parser.parse_args()
 
+    if arguments.candidate_file:
+        arguments.candidates += [line.strip() for line in open(arguments.candidate_file) if line.strip()]
+    if not arguments.candidates:
+        parser.error("no candidate")
     lines = open(arguments.def_file).readlines()
     technology = Technology(arguments.tech_lef, lines)
     nets = read_nets(lines, technology)

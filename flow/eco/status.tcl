@@ -45,7 +45,18 @@ proc eco_net {name} {
 
 # The base keeps its spares and tie nets dont_touch against repair. A metal change rewires them
 # by hand, so the flag comes off the cells and nets that it touches.
+# Every moved pin is a candidate for the layer listing of the base: a cut of its old net, and a
+# tap of its new net where that net has wires in the base.
+set candidates {}
 proc move_pin {iterm net} {
+    global candidates
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm getNet] ne "NULL"} {
+        lappend candidates $pin
+    }
+    if {[$net getWire] ne "NULL"} {
+        lappend candidates "[$net getName]:$pin"
+    }
     [$iterm getInst] setDoNotTouch 0
     foreach touched [list [$iterm getNet] $net] {
         if {$touched ne "NULL"} {
@@ -138,5 +149,8 @@ foreach {place source} $eco_cuts {
     incr moved
 }
 puts "$moved pins moved"
+set channel [open $::env(ECO_CANDIDATES) w]
+puts $channel [join $candidates "\n"]
+close $channel
 
 write_def $::env(ECO_EDITED_DEF)
