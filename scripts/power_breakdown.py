@@ -231,14 +231,15 @@ def rule_of(name, cell, clock_cells, sequential, allowance, partitions, sram_wra
         return REGISTER_RULE
     if name in clock_cells:
         return LEAF_RULE if name.startswith("clkbuf_leaf_") else CLOCK_RULE
+    # A port buffer stays one, whatever size or delay cell it takes later.
+    if re.match(r"(input|output)\d+$", name):
+        return PORT_RULE
     if name.startswith("hold") or cell.startswith("HB") and "." not in name:
         return HOLD_RULE
     if re.match(r"(FILLER|DECAP|TAPCELL)", cell):
         return FILLER_RULE
     if re.match(r"TIE(HI|LO)", cell):
         return TIE_RULE
-    if re.match(r"(input|output)\d+$", name):
-        return PORT_RULE
     return OTHER_RULE
 
 

@@ -14,6 +14,8 @@ PARTITION_COPIES = 4
 # The delay cells that only hold repair may use, and the name it gives its buffers
 HOLD_MASTERS = re.compile(r"^HB[1-4]xp67_ASAP7_75t_")
 HOLD_NAME = re.compile(r"^hold\d+$")
+# Port buffers keep the names that buffering the ports gives them, whatever size they take later
+PORT_BUFFER_NAME = re.compile(r"^(input|output)\d+$")
 SLVT_MASTER = re.compile(r"_ASAP7_75t_SL$")
 LVT_MASTER = re.compile(r"_ASAP7_75t_L$")
 LEFT_OUT = ("BLOCK", "CORE SPACER", "CORE WELLTAP")
@@ -21,7 +23,8 @@ LEFT_OUT = ("BLOCK", "CORE SPACER", "CORE WELLTAP")
 
 def count(layout, macros):
     """Cells without macros, taps, fillers and decaps, their area, and the hold, LVT and SLVT cells."""
-    figures = {"cells": 0, "area": 0.0, "hold_cells": 0, "hold_area": 0.0, "lvt_cells": 0, "slvt_cells": 0}
+    figures = {"cells": 0, "area": 0.0, "hold_cells": 0, "hold_area": 0.0, "lvt_cells": 0, "slvt_cells": 0,
+               "delay_port_buffers": 0}
     unknown = set()
     for name, (master, *_) in layout.components.items():
         if master not in macros:
@@ -35,9 +38,13 @@ def count(layout, macros):
         figures["area"] += area
         # Delay cells that the RTL instantiates carry its hierarchy in their names, and those on
         # a clock net balance the tree. Neither kind is a hold cell.
+        # A port buffer that became a delay cell, by hold repair or by the top's sizing for power,
+        # is counted apart from the hold cells.
         plain = name.replace("\\", "")
         rtl = "." in plain
-        if (HOLD_NAME.match(plain) or HOLD_MASTERS.match(master) and not rtl) \
+        if HOLD_MASTERS.match(master) and PORT_BUFFER_NAME.match(plain):
+            figures["delay_port_buffers"] += 1
+        elif (HOLD_NAME.match(plain) or HOLD_MASTERS.match(master) and not rtl) \
                 and plain not in layout.clock_components:
             figures["hold_cells"] += 1
             figures["hold_area"] += area
@@ -76,14 +83,14 @@ def main():
     levels.append((f"block ({PARTITION_COPIES} partitions and top)", block, 1))
 
     print(f"{'level':<32} {'cells':>8} {'area um2':>10} {'hold':>6} {'hold um2':>9} {'hold %':>7} "
-          f"{'LVT':>6} {'LVT %':>7} {'SLVT':>6} {'SLVT %':>7}")
+          f"{'LVT':>6} {'LVT %':>7} {'SLVT':>6} {'SLVT %':>7} {'delay port buffers':>18}")
     for label, figures, _ in levels:
         hold_share = 100 * figures["hold_area"] / figures["area"] if figures["area"] else 0.0
         slvt_share = 100 * figures["slvt_cells"] / figures["cells"] if figures["cells"] else 0.0
         lvt_share = 100 * figures["lvt_cells"] / figures["cells"] if figures["cells"] else 0.0
         print(f"{label:<32} {figures['cells']:>8} {figures['area']:>10.1f} {figures['hold_cells']:>6} "
               f"{figures['hold_area']:>9.1f} {hold_share:>7.2f} {figures['lvt_cells']:>6} {lvt_share:>7.2f} "
-              f"{figures['slvt_cells']:>6} {slvt_share:>7.2f}")
+              f"{figures['slvt_cells']:>6} {slvt_share:>7.2f} {figures['delay_port_buffers']:>18}")
         if not figures["cells"]:
             failures.append(f"{label}: no cells")
         if hold_share >= HOLD_AREA_LIMIT:

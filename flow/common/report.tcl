@@ -271,6 +271,7 @@ proc report_hold_cells {file hold_masters other_masters} {
     set block [ord::get_db_block]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
     set count 0
+    set port_delay_cells 0
     set hold_area 0.0
     set cell_area 0.0
     foreach inst [$block getInsts] {
@@ -278,13 +279,19 @@ proc report_hold_cells {file hold_masters other_masters} {
         if {[$master isBlock] || [$master getName] in $other_masters} continue
         set area [expr {[$master getWidth] / $unit * [$master getHeight] / $unit}]
         set cell_area [expr {$cell_area + $area}]
-        if {[$master getName] in $hold_masters || [regexp {^hold\d+$} [$inst getName]]} {
+        # Port buffers that became delay cells are counted apart.
+        if {[regexp {^(input|output)\d+$} [$inst getName]]} {
+            if {[$master getName] in $hold_masters} {
+                incr port_delay_cells
+            }
+        } elseif {[$master getName] in $hold_masters || [regexp {^hold\d+$} [$inst getName]]} {
             incr count
             set hold_area [expr {$hold_area + $area}]
         }
     }
     set channel [open $file w]
     puts $channel [format "hold cells       %d" $count]
+    puts $channel [format "port buffers     %d of them delay cells" $port_delay_cells]
     puts $channel [format "hold cell area   %.1f um2" $hold_area]
     puts $channel [format "cell area        %.1f um2 without taps and fillers" $cell_area]
     puts $channel [format "hold share       %.2f %%" [expr {100.0 * $hold_area / $cell_area}]]
