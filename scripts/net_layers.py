@@ -88,9 +88,13 @@ def main():
             result = "tap " + (f"at {near_low / 1000:.2f} um on M2-{arguments.top_layer}" if low else "none on the low layers")
             if high:
                 result += f", {near_high / 1000:.2f} um to the wire above"
-            if near_low is None or near_low / 1000 > arguments.reach:
-                result += f": NEEDS M{top_level + 1} or a longer branch"
+            # A net with wires above the change but none below can be reached only from above. A net
+            # with no wire left at all is routed whole from its pins.
+            if near_low is None and high:
+                result += f": NEEDS M{top_level + 1}"
                 failed += 1
+            elif near_low is not None and near_low / 1000 > arguments.reach:
+                result += f", a branch longer than {arguments.reach:.0f} um"
         print(f"{candidate:50s} {wire_lengths(net, technology):60s} {result}")
     return 1 if failed else 0
 
