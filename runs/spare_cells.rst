@@ -3,96 +3,148 @@ Spare cell clusters
 
 The base of release 1.5 holds spare cells for metal-only changes: 28
 clusters in the partition and 16 along the spine of the top, four of them on
-``axi_clk`` beside the register file (``flow/README.rst``, *Spare cells*).
-We built both levels from synthesis to GDS with ``make final-xbar_group
-views-xbar_group final-xbar_core THREADS=4`` on the sources of the spare
-cells, and the same targets on main before them (100eea9), both at 908 ps.
-All figures are the flow's own, on its extraction.
+``axi_clk`` beside the register file (specification, *Spare cells*;
+``flow/README.rst``, *Spare cells*). ``flow/common/spares.tcl`` creates them
+in the floorplan stage, before global placement, and fixes them there. Both
+levels were built from synthesis to GDS with ``make final-xbar_group
+views-xbar_group final-xbar_core THREADS=8`` at 908 ps. Figures are the
+flow's own unless a line says sign-off.
 
-Unclocked spare flops
----------------------
+Placement
+---------
 
-The first timing of a tiny netlist with one cluster showed that the timer
-takes the tie cell's output as a constant. With the enable at 0 and
-``test_mode`` held at 0 in ``func``, the gate's output is constant, the
-spare flops are unclocked, and the scan inputs behind them are unconstrained
-endpoints, which stops every stage of the flow::
+.. figure:: images/xbar_group_spares.png
+   :width: 360
 
-   Warning: There are 2 unclocked register/latch pins.
-     spare_flop0/CLK
-   Warning: There are 3 unconstrained endpoints.
-     reg1/D
+   Partition, placed: SRAMs grey, registers blue, clusters red with a 30 um
+   circle. The clusters sit between the SRAM columns and in the arbiter and
+   ingress logic, more of them in the west half.
 
-The functional SDC of each level now takes the spare gates' enables as
-unknown (``set_logic_dc``), so the tree builder and the timer clock the
-spare flops as a change will use them. The top's SDC also names the
-partitions' gates, because the flat checks read it with the partition's
-netlist in each instance.
+.. figure:: images/xbar_core_spares.png
+   :width: 360
 
-Results
--------
+   Top, placed: the partitions grey, the spine's registers blue. Twelve
+   clusters on ``clk`` stand in two columns along the spine, and the four on
+   ``axi_clk`` in a square beside the AXI pins at the south.
 
-.. table:: Stage reports before and after the spare cells
+``make spare-distance-LEVEL`` measures, on the placed DEF, the distance from
+every register to the nearest spare flop of its own clock (traced back
+through buffers and clock gates to its root) and from every logic cell to
+the nearest cluster. Its test fails on a register too far from a spare flop,
+on a register whose only near spare flop is on another clock, on a logic cell
+too far from a cluster and on a DEF without spares.
 
-   ============================================ ==================== ====================
-   figure                                       main (100eea9)       spare cells
-   ============================================ ==================== ====================
-   partition utilization, placed / final        46.3 / 47.9 %        46.7 / 48.1 %
-   partition cell area with taps, final         3,160.0 um2          3,187.6 um2
-   partition setup at SS / hold at FF, final    +73.2 / +8.8 ps      +31.2 / +6.0 ps
-   partition hold cells, tree / final           2,286 / 3,356        1,307 / 2,809
-                                                (7.29 %)             (5.95 %)
-   partition flop mean at SS on the tree        260.5 ps             243.6 ps
-   partition scan chains                        1,011 or 1,012       1,025 or 1,026
-   top cell area with taps, final               3,477.9 um2          3,514.1 um2
-   top setup at SS / hold at FF, final          +37.2 / +10.4 ps     +40.9 / +8.4 ps
-   top hold cells, tree / final                 227 / 720 (1.48 %)   192 / 898 (1.83 %)
-   top scan chains 16 to 19                     1,044 or 1,045       1,052 or 1,053
-   ============================================ ==================== ====================
+.. table:: Worst distances on the placed base (bar 30 um)
 
-The spare cells are 448 in the partition (58.8 um2) and 256 at the top
-(33.6 um2), every one of them still FIXED and of its first master in the
-final DEF. The partition's worst setup path changed with the placement
-(``u_ingress2.port_dest_q[1]`` to ``u_ingress2.count_q[39]``, 15 levels,
-1,035 ps in cells), and it stays positive.
+   ========= ================================== ===================== =====================
+   level     registers to a spare flop          logic to a cluster    spares
+   ========= ================================== ===================== =====================
+   partition 16.5 um (``clk``, 4,046 registers) 20.2 um               448 cells, 58.8 um2
+   top       27.4 um (``clk``, 4,113), 11.6 um  27.9 um               256 cells, 33.6 um2
+             (``axi_clk``, 83)
+   ========= ================================== ===================== =====================
+
+Constraints
+-----------
+
+A gate whose enable sits on a tie cell is a constant to the timer. The first
+builds took the enables as unknown (``set_logic_dc``) in ``func``, which
+clocked the spare flops, but sign-off's ``constrained`` check then found the
+28 enables of the partition unconstrained, since a tie cell starts no path::
+
+   fail endpoints/func 28 endpoints are unconstrained: spare_00_gate0/ENA, ...
+
+Left as tied, the spare flops are unclocked and the scan inputs behind them
+are unconstrained in both modes (30 endpoints in the partition). A false path
+to the enables matched no path, and an input delay on an inner pin fails the
+``sdc`` check. The SDCs now hold the outputs of the flops behind a gate that
+is still on its tie-low net at 0 in ``func`` (they never clock and reach only
+a scan input), and the spare enables at 1 in ``shift``, where the test enable
+opens the gate anyway. The early check of the placed partition then passed.
+The layout flow sets ``clock_spare_flops`` and keeps the enables unknown, so
+that the tree builder, the stage reports and the clock report treat the spare
+flops as registers of their clock.
+
+The first trial ECO counted two cells added: the tie-high cells of the two
+clusters whose pins it re-tied high had no load in the base, so they entered
+the netlist with the change. The buffers' inputs now sit on the tie-high net,
+and the next trial counted none.
+
+Cost and timing
+---------------
+
+.. table:: Before (release 1.4 at 909 ps) and after (spares, threshold recovery and the top's sizing, 908 ps)
+
+   ============================================ =================== ===================
+   figure                                       release 1.4         release 1.5 base
+   ============================================ =================== ===================
+   partition utilization, final                 47.9 %              48.2 %
+   partition setup SS / hold FF, final stage    +56.2 / +8.1 ps     +18.4 / +8.5 ps
+   partition hold cells (share of cell area)    6.77 %              6.78 % (3,106)
+   partition port buffers that are delay cells  (counted as hold)   230
+   partition LVT / SLVT                         7.84 % / 0 %        1.96 % / 0 %
+   top setup SS / hold FF, final stage          +30.5 / +10.7 ps    +25.9 / +9.0 ps
+   top hold cells (share of cell area)          1.29 %              1.72 % (819)
+   top port buffers that are delay cells        none                1,993
+   top LVT / SLVT                               6.82 % / 0.36 %     3.22 % / 0.06 %
+   top's own cells, power at TT                 12.999 mW (910 ps)  12.947 mW (908 ps)
+   ============================================ =================== ===================
+
+The partition's setup at the final stage fell from +31.2 ps with the first
+spare placement to +18.5 ps once the buffers' ties changed the placement,
+before any threshold recovery, and the recovery kept every path at that
+slack. The spares' own cells draw 5.3 uW at the top in the first sign-off run
+(instances named ``spare_*``); with their gates' clock pins and the tree's
+share the plan's estimate is 1.8 uW a cluster.
+
+The top's power was recovered at cause (run record *Power of the top at 908
+ps*). Threshold recovery gives almost nothing at TT, since leakage there is
+small. The port buffers and the data path's cells take their smallest sizes
+where slack allows, and the port buffers become HB1xp67 cells, whose own
+energy is half that of a BUFx2. On the spare base the top's own cells draw
+12.947 mW against 13.31 mW before the sizing, with a clock tree of 2.36 mW
+that the spares' gates and clusters made larger than release 1.4's.
 
 SRAM input hold at FF on the partition's tree, before repair (minimum slack
-in ps, ``sram_hold_tree.rpt``; no pin fails in either build):
+in ps, ``sram_hold_tree.rpt``; no pin fails):
 
 .. table:: SRAM input hold before repair
 
-   ========================= ======== ============
-   pins                      main     spare cells
-   ========================= ======== ============
-   output buffer wdata       6.5      3.8
-   output buffer waddr       15.7     8.6
-   output buffer raddr       15.8     8.3
-   output buffer enables     26.6     21.0
-   VOQ wdata                 9.2      7.2
-   VOQ waddr                 13.4     7.1
-   VOQ raddr                 17.1     14.2
-   VOQ enables               28.6     21.9
-   ========================= ======== ============
+   ========================= ============= ==============
+   pins                      release 1.4   release 1.5
+   ========================= ============= ==============
+   output buffer wdata       5.0           5.6
+   output buffer waddr       5.9           11.9
+   output buffer raddr       5.6           12.1
+   VOQ wdata                 11.1          16.5
+   ========================= ============= ==============
 
-The flat clock report (``make clock-report CHECK_PARASITICS=flow``) passes.
-At SS in ``func`` the spare flops on ``clk`` arrive at 539.3 to 561.4 ps,
-against 542.0 to 565.3 ps for the other flops and a port register mean of
-551.3 ps, and the eight on ``axi_clk`` at 546.6 to 547.0 ps, against 547.0
-to 548.8 ps for the AXI port registers. The worst spare flop is 12.1 ps from
-its clock's port register mean at SS and 13.1 ps at FF, against a bar of
-45.4 ps. The spare distance check gives 16.8 um (registers) and 20.4 um
-(logic) in the partition and 27.5 um, 9.6 um (AXI) and 28.3 um at the top.
-The floorplan check, the scan shift runs of both levels, the equivalence
-job of the placed partition and sign-off's ``equiv`` and ``rtl`` on both
-final netlists pass with no new declaration. Every spare flop output
-reaches only the scan input of the next flop in its chain.
+Trial ECO
+---------
 
-Open
-----
+The STATUS change (run record *Metal-only ECO: STATUS register*) was tried
+on the first routed spare base before the base was frozen, through sign-off's
+whole run of the ECO configuration. It settled the following.
 
-Sign-off's ``constrained`` check (``make early-xbar_group``) fails on the 28
-spare gates' enables in ``func``: an enable taken as unknown has no arrival,
-so it counts as an unconstrained endpoint. Without the SDC lines it fails
-instead on the 30 scan inputs behind the spare flops, in both modes. An
-input delay on the enables passes ``constrained`` but fails ``sdc``, which
-refuses an input delay on an inner pin. Power was not measured.
+* Equivalence: sign-off's ``equiv`` and ``rtl`` paired the spare flop that
+  holds the inverse of ACCESS_ERROR with the RTL's ``access_error_q`` and
+  proved every point, with no declaration. The unused spare flops need none
+  either, in sign-off or in the CI equivalence job of the placed partition,
+  because both compare with ``scan_en`` at 0, where a spare flop reaches
+  nothing.
+* Frozen: base layers, ports, pins, pin order, outline, clock tree and
+  M6 to M9 with V5 to V8 showed 0 changes. The trial counted 2 cells added
+  (the tie-high cells above), which the base now avoids.
+* Clocks and timing: setup +52.1 ps, hold +8.2 ps, port skew 13.4 ps, the
+  same as the base's.
+* Power: the change's own cells (the four AXI clusters) drew 2.8 uW against
+  0.7 uW in the base. The ECO's whole top read 13.253 mW against the base's
+  13.310 mW, because the patched bench's workload differs from the base's,
+  so the reserve that the change needs is its own few microwatts, far inside
+  the 0.05 mW that the base keeps under 13.0 mW.
+
+Not run
+-------
+
+Sign-off's DRC was run only in the whole runs. The picture shows the placed
+base; the routed base looks the same at this scale.
