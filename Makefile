@@ -96,12 +96,12 @@ SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-
 	scan-shift-xbar_core xstate xstate-netlist sram-activity power-baseline \
 	eco-masks-xbar_core synth-xbar_core_eco signoff-run-xbar_core_eco own-checks-eco test-spine-eco test-model-eco
 
-# Power of each level by group against release 1.3, from the whole sign-off runs;
+# Power of each level by group against release 1.4, from the whole sign-off runs;
 # doc/power_baseline.rst is a copy. The partition can be run alone with POWER_LEVELS=xbar_group.
 POWER_LEVELS ?= $(LEVELS)
 POWER_RUNS ?= build/signoff
 POWER_DIR ?= build/power
-POWER_BEFORE ?= 1.3=doc/power_1_3.csv
+POWER_BEFORE ?= 1.4=doc/power_1_4.csv
 .PHONY: power-baseline
 power-baseline:
 	mkdir -p $(POWER_DIR)
