@@ -8,8 +8,11 @@ Overview
 Kassel-XBAR is the switch core of our cluster-interconnect switch chip. It
 connects 16 ports, and each port is a 64 Gb/s link that carries one 64-bit
 cell word per cycle. The core is built in ASAP7 and runs at 1.1 GHz (a
-909 ps period) from release 1.4, and at 1.0 GHz in the base grade that
-releases 1.0 to 1.3 signed off. The SerDes and the link layers sit outside
+period of 909 ps at most) from release 1.4, and at 1.0 GHz in the base grade
+that releases 1.0 to 1.3 signed off. From release 1.5 both levels are timed
+at 908 ps, the nearest period whose half is a whole picosecond, because the
+testbench's clock has a resolution of 1 ps and every power and throughput
+run must see a clock no slower than the grade's. The SerDes and the link layers sit outside
 the block.
 
 The architecture follows "OBIG: the Architecture of an Output Buffered
@@ -417,11 +420,11 @@ Clocks
    =============== ===================================== ============= ======================================
    Clock           Source                                Period (func) Drives
    =============== ===================================== ============= ======================================
-   ``clk``         port ``clk``                          909 ps        partition registers, the spine's core
+   ``clk``         port ``clk``                          908 ps        partition registers, the spine's core
                                                                        logic
-   ``axi_clk``     divide-by-2 in the spine, defined at  1.818 ns      register file and AXI interface
+   ``axi_clk``     divide-by-2 in the spine, defined at  1.816 ns      register file and AXI interface
                    the output of the test clock mux
-   ``axi_clk_out`` forwarded copy of ``axi_clk``         1.818 ns      the AXI master
+   ``axi_clk_out`` forwarded copy of ``axi_clk``         1.816 ns      the AXI master
    =============== ===================================== ============= ======================================
 
 The divider is a toggle register in the ``clk`` domain. The test clock mux
@@ -1000,12 +1003,13 @@ arrival at the port registers.
    ===================================================== ===============================
 
 The link layers keep their own timing, so these budgets stay in absolute
-terms at 909 ps. The core-clock paths through them lose the 91 ps by which
-the period shrank, and paths captured by ``axi_clk`` lose 182 ps, because
-its period falls from 2.0 to 1.818 ns while the AXI budgets stay at 1.0 ns.
-The insertion cap, the 545 ps aim, the skews and the interface pairs do not
-follow the period. Sign-off holds the port registers within 5% of the period
-of their mean at every corner, which is 45 ps at 909 ps.
+terms at the faster grade. At 908 ps the core-clock paths through them lose
+the 92 ps by which the period shrank, and paths captured by ``axi_clk`` lose
+184 ps, because its period falls from 2.0 to 1.816 ns while the AXI budgets
+stay at 1.0 ns. The insertion cap, the 545 ps aim, the skews and the
+interface pairs do not follow the period. Sign-off holds the port registers
+within 5% of the period of their mean at every corner, which is 45.4 ps at
+908 ps.
 
 We derive the partition budgets from the top's. One set has to work for all
 four placements, and it counts from the partition's mean register arrival.
@@ -1018,22 +1022,23 @@ sees, and it centres the partition's flops on its target only to within
 path as 310 ps at SS and 190 ps at FF, so each ingress pin has 26 ps
 (16 + 10) less for setup and for hold at SS, and 20 ps (10 + 10) less at FF.
 The spine interfaces are registered on both sides. The cycle less the setup
-uncertainty (879 ps at 909 ps) is split between the partition, from its mean
+uncertainty (878 ps at 908 ps) is split between the partition, from its mean
 clock arrival to an output pin or from an input pin to its capture register,
 and the outside, which holds the wire across the spine, the spine's logic and
 the spine register's clock-to-output or setup. We derive the split from the
 delays measured flat on the release 1.3 layouts timed at 909 ps, which add
 up to well under the window, and share the room left over evenly between the
-two sides.
+two sides. At 908 ps each outside budget gave up the picosecond by which the
+window shrank.
 
-.. table:: Spine interface split at 909 ps (ps, worst over the four copies)
+.. table:: Spine interface split at 908 ps (ps, worst over the four copies)
 
    ================================================= ========== ========== ========== ==========
    Direction                                         Measured   Measured   Budget     Budget
                                                      inside     outside    inside     outside
    ================================================= ========== ========== ========== ==========
-   outputs (``rd_data``, ``buf_wr``, ``ing_accept``) 287        291        439        440
-   inputs (``rd_en``, ``port_enable``)               225        441        329        550
+   outputs (``rd_data``, ``buf_wr``, ``ing_accept``) 287        291        439        439
+   inputs (``rd_en``, ``port_enable``)               225        441        329        549
    ================================================= ========== ========== ========== ==========
 
 The largest inside figure of the outputs is a read-data register to its pin,
@@ -1346,3 +1351,17 @@ are listed in ``tb/pending``, and the gate mutants that no functional test
 can see are settled by the SRAM activity check and the spine bench's counter
 gate check (see the checks page). Release 1.2 is made again from its
 release commit, 9bc679f.
+
+Release 1.4 is the 1.1 GHz speed grade, signed off at 909 ps at both levels
+with no change of the RTL. Release 1.3 is made again from its release
+commit, fc5008f.
+
+Release 1.5 is a new base of the 1.1 GHz grade with spare cells at both
+levels (see Spare cells), timed at 908 ps, with the LVT cells that setup
+slack allows recovered to RVT and the top's cells sized for power by slack.
+On the base's routed top, STATUS is added to the register file by a change
+of M1 to M5 and V1 to V4 alone (see Metal-only changes). The base's sources
+are the release's, STATUS and its model, interface and testbench changes
+are patches in ``eco/``, and the layout that is handed over is the ECO's top
+on the base partition. Release 1.4 is made again from its release commit,
+0ded8a9.
