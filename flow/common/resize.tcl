@@ -180,3 +180,20 @@ proc report_thresholds {file label skipped} {
         [dict get $counts SLVT] [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
     close $channel
 }
+
+# Cells in the fan-in of a clock's registers and of a group of output ports, as a dict of names.
+# The cones stop at registers and ports.
+proc cone_cells {clock ports} {
+    set ends [concat [all_registers -clock [get_clocks $clock] -data_pins] \
+        [get_ports -quiet $ports -filter "direction == output"]]
+    set cells {}
+    foreach cell [get_cells -quiet [get_fanin -to $ends -flat -only_cells]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    return $cells
+}
+
+# Changes without the cells of a dict
+proc without {changes cells} {
+    dict filter $changes script {name master} {expr {![dict exists $cells $name]}}
+}

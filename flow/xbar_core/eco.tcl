@@ -97,7 +97,9 @@ foreach inst [$block getInsts] {
         dict set changes [$inst getName] $eco_port_buffer_cell
     }
 }
-puts "cells that may take a smaller size: [dict size $changes]"
+set kept_cells [cone_cells $recovery_kept_clock $recovery_kept_ports]
+set changes [without $changes $kept_cells]
+puts "cells that may take a smaller size: [dict size $changes], [dict size $kept_cells] kept in the register file"
 set sized [resize_by_slack $changes $recovery_setup_margin $recovery_hold_margin $recovery_slew_limit \
     $recovery_steps]
 

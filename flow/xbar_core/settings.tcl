@@ -176,6 +176,11 @@ set recovery_setup_margin 25
 set recovery_hold_margin 5
 set recovery_slew_limit 256
 set recovery_steps {200 100 50 25 0}
+# The register file and the AXI ports keep their sizes and flavours, so that a metal-only change
+# there has the room that release 1.4 left. A first sizing that took them too left the STATUS
+# change 24.9 ps short on a read-data path.
+set recovery_kept_clock axi_clk
+set recovery_kept_ports axi_*
 # The port buffers' own energy is half that of BUFx2.
 set eco_port_buffer_cell HB1xp67_ASAP7_75t_R
 

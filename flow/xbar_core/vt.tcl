@@ -13,8 +13,8 @@ report_thresholds $out/thresholds.rpt before $tap_master
 
 # Swaps
 # The twins share the footprint and the pins, so no cell moves and no wire changes.
-set candidates [threshold_twins]
-puts "LVT cells off the clock: [dict size $candidates]"
+set candidates [without [threshold_twins] [cone_cells $recovery_kept_clock $recovery_kept_ports]]
+puts "LVT cells off the clock and outside the register file: [dict size $candidates]"
 set swaps [resize_by_slack $candidates $recovery_setup_margin $recovery_hold_margin \
     $recovery_slew_limit $recovery_steps]
 report_thresholds $out/thresholds.rpt after $tap_master
