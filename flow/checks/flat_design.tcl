@@ -31,7 +31,23 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_propagated_clock [all_clocks]
 
 # register groups
+# The flops behind a spare gate that is still on its tie-low net are static in sign-off's view and
+# have no clock arrival, so they count only where the session clocks them.
 set registers [all_registers]
+if {![info exists ::clock_spare_flops] || !$::clock_spare_flops} {
+    set static {}
+    foreach gate [get_cells -quiet {spare_*_gate0 u_group*/spare_*_gate0}] {
+        set name [get_full_name $gate]
+        if {[string match *_low [get_full_name [get_nets -of_objects [get_pins $name/ENA]]]]} {
+            foreach flop [get_cells [string range $name 0 end-5]flop*] {
+                dict set static [get_full_name $flop] 1
+            }
+        }
+    }
+    set registers [get_cells [lmap cell $registers {
+        expr {[dict exists $static [get_full_name $cell]] ? [continue] : [get_full_name $cell]}
+    }]]
+}
 foreach instance $partitions {
     set partition_registers($instance) [get_cells -quiet $registers -filter "full_name =~ $instance/*"]
 }
