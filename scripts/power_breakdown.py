@@ -31,6 +31,7 @@ HOLD_RULE = "hold* or an HB master outside the RTL hierarchy"
 FILLER_RULE = "filler, tap or decap master"
 TIE_RULE = "TIEHI or TIELO master"
 PORT_RULE = "port buffer input* or output*"
+SPARE_RULE = "spare cell spare_* that carries no clock and is no register"
 OTHER_RULE = "any other cell"
 RULES = {
     SRAM_RULE: "SRAM",
@@ -44,6 +45,7 @@ RULES = {
     FILLER_RULE: "rest",
     TIE_RULE: "rest",
     PORT_RULE: "rest",
+    SPARE_RULE: "rest",
     OTHER_RULE: "data path",
 }
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
@@ -225,6 +227,10 @@ def rule_of(name, cell, clock_cells, sequential, allowance, partitions, sram_wra
         return SRAM_RULE
     if cell in partitions:
         return PARTITION_RULE
+    # A spare gate's enable is tied low, so no clock passes it and sign-off counts it outside the
+    # clock's power.
+    if name.startswith("spare_") and name not in clock_cells and name not in sequential:
+        return SPARE_RULE
     if cell.startswith("ICG"):
         return SRAM_GATE_RULE if in_wrapper(name, sram_wrappers) else GATE_RULE
     if name in sequential:
