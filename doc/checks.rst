@@ -183,7 +183,10 @@ cells, as sign-off's cell area does. Hold cells are the delay cells
 HB1xp67 to HB4xp67, which only hold repair may use, and the buffers it names
 ``hold`` with a number. Delay cells that the RTL instantiates (the shift
 clock delay) and those on a clock net (the divider's balancing cells) are
-not counted. Hold cells must stay
+not counted. Port buffers (``input`` and ``output`` with a number) stay port
+buffers whatever cell they take, so those that hold repair or the top's
+sizing for power turned into delay cells are counted in a column of their
+own and not as hold cells. Hold cells must stay
 under 10% of the cell area. SLVT cells are counted by number and may be at
 most 35% of the cells. Both shares are given for each level and for the
 whole block, which counts the partition four times and the top once.
@@ -389,8 +392,8 @@ partition.
    ============ ============ ================ ===================== ===================
    level        clusters     registers        worst register (um)   worst logic (um)
    ============ ============ ================ ===================== ===================
-   xbar_group   28           4,046            16.8                  20.4
-   xbar_core    16           4,113 and 83     27.5 and 9.6 (AXI)    28.3
+   xbar_group   28           4,046            16.5                  20.2
+   xbar_core    16           4,113 and 83     27.4 and 11.6 (AXI)   27.9
    ============ ============ ================ ===================== ===================
 
 ``tests/checks/test_spare_distance.py`` runs the script on a small
@@ -398,3 +401,39 @@ hand-written placement with two clocks. It passes as written, and fails on
 a register 45 um from its spare flop, on an AXI register that has only a
 core clock spare flop nearby, on a logic cell far from every cluster and on
 a layout without spare cells.
+
+Four-state run of the netlists
+==============================
+
+The spare flops never clock in ``func`` and hold an unknown value from
+power-up, which the RTL's four-state run cannot see. ``make xstate-netlist``
+runs the same testbench on the final netlists of both levels, the
+partition's in all four instances, in every reset order, with every flop
+starting unknown. It passes when no control output is unknown after reset
+and none of the spare flops ever becomes known, and it judges ``scan_out``,
+which the chains drive from registers without a reset, only once the run has
+drained. A netlist in which a spare flop's output gates ``egr0_valid``
+(``tests/faults/spare_flop_on_egress_valid.sh``) fails it in all three
+orders (``tests/xstate/README.rst``).
+
+Metal-only ECO
+==============
+
+The ECO stage checks its own inputs before it edits anything.
+
+* ``scripts/eco_map.py`` proves each tap of the gate map on the base's
+  netlist: the net that the tap names must have the function that the map
+  gives, over every combination of the registers and ports in its cone, and
+  a cut whose map row says ``leaves:`` must leave a net of that function.
+  With ``--find`` it names the nets that have a failing tap's function. Its
+  test fails on a wrong function, an unused item, a missing instance and a
+  cut of the wrong net.
+* ``scripts/net_layers.py`` lists the layers of every net that the edit taps
+  or cuts, on the base's DEF, and fails where a cut's stub climbs above M5
+  or a tapped net has wire above M5 and none below. Its test fails on an
+  M7-only net and on a stub that climbs above M5.
+* ``scripts/gds_compare.py --layers`` compares the base's and the ECO's GDS
+  layer by layer and names the masks of the change. It fails when a layer
+  given with ``--frozen`` differs. Its test names M1, M2 and V1 for an added
+  wire and via and fails on an M6 change.
+
