@@ -15,7 +15,9 @@ cells and the power work that follows release 1.2. R39 to R41 come from the
 review of the SRAM clock gating of release 1.3, R42 from the review of its
 cell counter gates, and R43 and R44 from its mutant survivors. S alone is
 ``ARB_SLOTS``. The plan for the 1.1 GHz grade of release 1.4 had a review of
-its own, whose findings S1 to S5 are in the second table.
+its own, whose findings S1 to S5 are in the second table, and the plan for the
+spare cells and the metal-only ECO of release 1.5 another, whose findings E1
+to E9 are in the third.
 
 .. table:: Findings
 
@@ -289,8 +291,8 @@ Spare cells and metal-only ECO
 The plan for release 1.5, a new base of the 1.1 GHz grade with spare cell
 clusters at both levels and a STATUS register added on that base's routed
 top by metal and via changes alone, was reviewed against the requirements
-and the rest of the plan before any of it was built. E6 and later rows come
-from the review of the ECO's own netlist change.
+and the rest of the plan before any of it was built. E6 to E9 come from the review of the ECO's own
+netlist change and its trials on the spare base.
 
 .. table:: Findings on the spare-cell and metal-only ECO plan
 
@@ -323,4 +325,22 @@ from the review of the ECO's own netlist change.
        1.8 uW, and at 908 ps the release 1.4 top draws             recovery aimed at the top's largest    named in the record
        about 13.028 mW, so the top must recover about              groups.
        0.07 mW.
+   E6  The gate map names its taps by synthesis cells,    minor    Each tap and the write decode cut      ``scripts/eco_map.py`` in the
+       and a new synthesis of the top renames them. All            carry their function, which is proved  ECO stage, its tests of a wrong
+       eight internal taps and the cut of the release              on the base's netlist over every input function, a wrong cut and the
+       1.4 netlist named other nets on the 1.5 base, so            before the edit. ``--find`` names the  finder
+       a map applied by name would have tapped the wrong           nets that have a failing tap's
+       functions.                                                  function.
+   E7  The top's power sizing takes every path down to    serious  The cells in the fan-in of the         sign-off ``slack`` on the ECO's
+       its 25 ps margin, the register file's too. The              ``axi_clk`` registers and of the AXI   configuration
+       change puts an AO22 in front of ``rdata_q[0]``,             output ports keep their sizes and
+       and on the first sized base it missed setup by              flavours.
+       24.9 ps from ``axi_araddr[5]``.
+   E8  A tie-high cell with no load is not in the base's  minor    The spare buffers' inputs sit on the   ``cells_added`` goal of 0 on the
+       netlist, so a change that re-ties a pin high adds           tie-high net, so both tie cells have   ECO's configuration
+       it. The trial counted 2 cells added.                        loads in the base.
+   E9  Two AO22s whose B1 and B2 both take new branches   minor    The scratch routing may use M1 for pin router check of the spliced
+       kept an end-of-line spacing fault on M2 when the            access, which the change's masks       layout in the ECO stage, masks
+       branches were routed on M2 to M5 only, because              include anyway.                        by ``make eco-masks-xbar_core``
+       both met their pins on one track.
    === ================================================== ======== ====================================== ================================
