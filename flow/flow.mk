@@ -44,7 +44,8 @@ define view_rules
 views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_clock_arrivals.rpt $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 
 # The abstract and the clock arrivals are written in the slow corner's session.
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_clock_arrivals.rpt: build/$(1)/views/$(1)_SS.lib
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_clock_arrivals.rpt build/$(1)/views/$(1)_port_arrivals.rpt: \
+		build/$(1)/views/$(1)_SS.lib
 
 build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1).odb flow/$(1)/views.tcl $(call flow_common,$(1))
 	mkdir -p $$(@D)

@@ -38,7 +38,7 @@ $(core_build)/place/xbar_core.png: $(core_build)/place/xbar_core.odb flow/common
 PARTITION_GDS ?= build/xbar_group/final/xbar_group.gds
 core_modes_env := $(core_env) SHIFT_SDC_FILE=constraints/xbar_core.shift.sdc
 core_timing_views := $(foreach corner,SS FF,$(PARTITION_VIEWS)/xbar_group_$(corner).lib) \
-    $(PARTITION_VIEWS)/xbar_group_clock_arrivals.rpt
+    $(PARTITION_VIEWS)/xbar_group_clock_arrivals.rpt $(PARTITION_VIEWS)/xbar_group_port_arrivals.rpt
 
 .PHONY: cts-xbar_core route-xbar_core eco-xbar_core vt-xbar_core final-xbar_core
 cts-xbar_core: $(core_build)/cts/xbar_core.odb

@@ -60,6 +60,18 @@ proc delay_chain {load_pin master delay pins name {rounding floor} {estimate 1}}
 
 # Partition latency
 # The partition's views report the mean insertion delay from its clk pin to its flops at SS.
+# Arrival of each spine port's register against the partition's flop mean, from the views stage
+proc port_offsets {report} {
+    set offsets {}
+    set channel [open $report]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        dict set offsets [lindex $line 0] [lindex $line 1]
+    }
+    close $channel
+    return $offsets
+}
+
 proc partition_latency {report} {
     set channel [open $report]
     set text [read $channel]
@@ -196,23 +208,22 @@ proc spine_boundary_pins {} {
 # Clock arrival that each spine register meeting the partitions register to register should
 # have: the mean, over the partitions it meets, of their clock pin's arrival at SS plus their own
 # mean flop latency. Returns a dictionary from the register's clock pin to that arrival.
-proc partner_targets {inside} {
+proc partner_targets {inside {port_offsets {}}} {
     set partners {}
     foreach partition [get_cells -filter "ref_name == $::partition_master" *] {
         set name [get_full_name $partition]
         set clock_pin [get_pins -of_objects $partition -filter "is_register_clock == true"]
         set arrival [expr {[clock_arrival $clock_pin func_SS] + $inside}]
-        set interface [get_pins [lmap pattern $::partition_boundary_pins {string cat $name/ $pattern}]]
-        set cells {}
-        foreach pin [concat [get_fanout -from $interface -endpoints_only] \
-                [get_fanin -to $interface -startpoints_only]] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {[llength $cell] && [get_property $cell ref_name] ne $::partition_master} {
-                dict set cells [get_full_name $cell] 1
+        foreach interface [get_pins [lmap pattern $::partition_boundary_pins {string cat $name/ $pattern}]] {
+            set port [lindex [split [get_full_name $interface] /] end]
+            set offset [expr {[dict exists $port_offsets $port] ? [dict get $port_offsets $port] : 0.0}]
+            foreach pin [concat [get_fanout -from $interface -endpoints_only] \
+                    [get_fanin -to $interface -startpoints_only]] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {[llength $cell] && [get_property $cell ref_name] ne $::partition_master} {
+                    dict lappend partners [get_full_name $cell] [expr {$arrival + $offset}]
+                }
             }
-        }
-        foreach cell [dict keys $cells] {
-            dict lappend partners $cell $arrival
         }
     }
     set targets {}

@@ -40,7 +40,8 @@ if {$spine_mean < $partition_mean} {
     delay_chain [get_pins -of_objects [get_cells partition_clock*] -filter "direction == input"] $finest \
         [expr {$spine_mean - $partition_mean}] $partition_pins partition_delay_eco round 0
 }
-balance_leaves [partner_targets $inside] 0
+balance_leaves [partner_targets $inside \
+    [port_offsets $::env(PARTITION_VIEWS)/${partition_master}_port_arrivals.rpt]] 0
 
 # Block centring
 # The tree stage aims at the target on estimated wires, so the routed block's mean flop latency
