@@ -61,7 +61,8 @@ Clocks
 ======
 
 The core clock enters at ``clk`` on the south edge and runs at 1.1 GHz (a
-909 ps period) in ``func`` and at 100 MHz in ``shift``. The base grade of
+period of 909 ps at most, timed at 908 ps from release 1.5) in ``func`` and
+at 100 MHz in ``shift``. The base grade of
 releases 1.0 to 1.3 runs it at 1.0 GHz. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
 50 ps earlier. On the release 1.4 layout the flops land at 547.0 to 553.1 ps
@@ -256,7 +257,19 @@ layout they describe.
                                                      both modes, SS and FF
    ``reports``    ``clock_pairs_func_SS.csv``        both registers of every interface pair,
                   (shift, FF)                        per mode and corner
+   ``reports``    ``masks.rpt``                      shapes that differ between the base top's
+                                                     GDS and the ECO's, by layer, and the masks
+                                                     of the change
+   ``reports``    ``view_corners.txt``               corner order of both levels' views
    ============== ================================== ============================================
+
+From release 1.5 the top that is handed over is the base top with the
+STATUS change, made by metal and vias alone, on the base partition. Its GDS,
+netlist, timing views, SPEF and abstract are the ECO's, and the base top's
+layers below M1 and above M5 are those of the base. The patched interface
+document (``make eco-sources``, ``build/eco/src/doc/interface.rst``) gives
+STATUS at 0x004. Both levels hold spare cell clusters for later changes of
+the same kind (specification, *Spare cells*).
 
 The SPEF files of the three corners are one extraction, because the kit
 has a single set of extraction rules. The top's SPEF covers its own wires
@@ -274,5 +287,6 @@ allowances of 1.0 mW per 64x64 and 1.5 mW per 128x64 SRAM, not on a power
 model. The kit's SRAMs have no layout either, so they stay empty cells in
 both GDS files and must be replaced before tape-out.
 
-Release 1.3 is signed off at both levels. The *Kassel-XBAR switch core*
-overview, section Status, lists what is still open.
+Release 1.5 is signed off at both levels and with the STATUS change. The
+*Kassel-XBAR switch core* overview, section Status, lists what is still
+open.
