@@ -52,7 +52,7 @@ def clock_period(path):
 SDC_STANDINS = r"""
 proc source {args} {}
 foreach command {set_clock_uncertainty set_timing_derate set_driving_cell set_load get_clocks
-        get_lib_cells} {
+        get_lib_cells get_cells get_pins get_nets get_full_name set_logic_dc} {
     proc $command {args} {}
 }
 set clock_ports {}
