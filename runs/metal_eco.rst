@@ -11,7 +11,7 @@ pins onto the spare cells of its table, ``scripts/net_layers.py`` lists the
 layers of every net that it taps or cuts, the new branches are routed in a
 scratch session and spliced into the base's DEF, and the result is checked
 and streamed. The partitions are not touched. Figures below are those of the
-development build of the release 1.5 base, whose sources equal the release's.
+Release 1.5 run unless a paragraph names the trial.
 
 The netlist change
 ------------------
@@ -53,9 +53,10 @@ Layers of the candidate nets
 
 ``scripts/net_layers.py`` lists, on the base's DEF, each net that the edit
 cuts or taps and its wire by layer. No candidate needs a layer above M5: the
-nearest M2 to M5 segment of every tapped net with wire is 8.3 to 19.0 um from
-its new pin, and two nets (``rdata_q[0]``'s and ``read_error_q``'s old next
-state) lose all their wire to the cut and are routed whole from their
+nearest M2 to M5 segment of every tapped net with wire is 3.3 to 35.4 um from
+its new pin (the longest is the STATUS flop's own output to the read-data
+AO22 of cluster 2), and two nets (``rdata_q[0]``'s and ``read_error_q``'s old
+next state) lose all their wire to the cut and are routed whole from their
 drivers. An example from ``net_layers.rpt``::
 
    _21151_:spare_02_ao1/A1        M2 0.1 M3 0.2 V1 1 V2 2       tap none on the low layers
@@ -68,8 +69,8 @@ Routing
 The cuts remove only the stub from each moved pin back to the nearest
 branch point. In the scratch session every other net is held as fixed metal,
 and each tapped net gets a pin over its nearest low-layer segment. The
-branches are routed with the layers limited to M1 to M5 (615 um of wire, 385
-vias: M2 78 um, M3 249 um, M4 228 um, M5 58 um) and spliced back into the
+branches are routed with the layers limited to M1 to M5 (613 um of wire, 381
+vias: M2 65 um, M3 256 um, M4 239 um, M5 52 um) and spliced back into the
 base's DEF. The router's check of the spliced layout finds no violation, and
 the antenna check none.
 
@@ -92,15 +93,15 @@ both streamed from their DEFs with the same partition GDS:
    ====== =================== ====================
    layer  only in the base    only in the ECO
    ====== =================== ====================
-   M1     42                  76
-   M2     77                  318
-   M3     7                   427
-   M4     0                   256
-   M5     0                   51
+   M1     42                  74
+   M2     78                  338
+   M3     8                   439
+   M4     0                   230
+   M5     0                   36
    V1     42                  60
-   V2     5                   151
-   V3     0                   134
-   V4     0                   34
+   V2     6                   164
+   V3     0                   128
+   V4     0                   24
    ====== =================== ====================
 
 The masks of the change are M1, M2, M3, M4, M5, V1, V2, V3 and V4, nine
@@ -127,7 +128,22 @@ The two cells added were the tie-high cells of clusters 1 and 2, which had
 no load in that base (run record *Spare cell clusters*). The base now ties
 the spare buffers' inputs high. Sign-off paired the spare flop with the RTL's
 ``access_error_q`` and proved every point, the inverted storage included,
-with no declaration. The release run's figures are in the release record.
+with no declaration. In the Release 1.5 run::
+
+   PASS  frozen       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed    (4,214 registers, 1,178 outputs, 1,216 macro inputs)
+   PASS  rtl          6 of 6 items passed
+   goals: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 (at most 0 each),
+          own_power_mw 12.917 (at most 13), period_ns 0.908 (at most 0.909)
+   figures: nets_rerouted 47
+   SIGNOFF PASS xbar_core_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Setup is +37.0 ps against the base's +37.6 ps and hold +1.8 ps as in the
+base, and the STATUS flop sits among the AXI port registers at 538.7 ps,
+1.1 ps from their mean. The top's own cells draw 12.917 mW on the patched
+bench's workload against the base's 12.974 mW on its own, and the four AXI
+clusters 2.8 uW against 0.8 uW in the base, so the change costs about 2 uW
+of its own and the patched workload's other traffic the rest.
 
 What was not run
 ----------------

@@ -64,3 +64,12 @@ eco_status,xbar_core,d34eedb,equivalence,,,,,,,"STATUS gate map, 19 cells in 3 c
 xstate_netlist,xbar_core,d96d2dc,final,,,,,,,"four-state reset bench on the release 1.5 final netlists, partition in all four instances: 3 of 3 orders pass, 20,629 flops unknown before the first edge, 256 spare flops unknown throughout; scan_out (chain ends, not reset) known after cycle 36 to 42 and checked in the drain; a spare flop gating egr0_valid fails all 3 orders"
 power_908,xbar_group,7520a9b,routed,34.7,0.0,5.6,,,3034.7,"threshold recovery at 908 ps: LVT 8.42% to 2.23%, power 77.973 to 77.971 mW (power-only run); sign-off timing passes"
 power_908,xbar_core,b3a0d6a,routed,29.4,0.0,7.9,,,3197.0,"ECO sizing by slack and threshold recovery at 908 ps: own cells 13.132 to 12.850 mW on one routed top (13.138 on the first rebuild); LVT 4.29% to 2.93%; sign-off timing passes"
+power_908,xbar_core,100eea9,power,,,,,,,"release 1.4 layouts, power-only runs on a 908 ps bench clock: top's own cells 13.028 mW (12.999 at 910 ps), partition 77.885 mW"
+spare_cells,xbar_core,2aeae7f,routed,52.6,0.0,8.2,none,0,3294.0,"first spare base at 908 ps, whole sign-off: all passed but own_power_mw 13.310 (13.0); partition 29 passed, setup +43.4 ps"
+eco_trial,xbar_core,12912ab,routed,52.1,0.0,8.2,none,0,3294.0,"trial ECO on the first spare base: frozen 14 of 14, equiv and rtl pass with no declaration, cells_added 2 (tie-high cells without load), own cells 13.253 mW on the patched bench"
+spare_cells,xbar_core,0102363,routed,,,,none,0,3245.2,"spare base with threshold recovery and the top's sizing, power-only run: own cells 12.947 mW; the ECO on it missed setup by 24.9 ps (axi_araddr[5] to rdata_q[0])"
+eco_trial,xbar_core,fc7d27a,routed,,,,none,0,3248.7,"register file kept from the sizing: base own cells 12.949 mW, ECO 12.892 mW, ECO slack, frozen and power pass"
+release_1_5_first,xbar_core,b06bd5c,routed,37.5,0.0,8.8,none,0,3248.7,"first release run: SIGNOFF PASS on all three configurations, own checks fail on four interface pairs (21.8 to 24.0 ps against 20) on both tops; not the release"
+release_1_5,xbar_group,d1c4ffa,routed,27.6,0.0,8.3,none,0,3086.0,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS, power 78.114 mW (goal 80.0); 28 spare clusters; LVT 7.81% to 1.96%; release bars PASS"
+release_1_5,xbar_core,d1c4ffa,routed,37.6,0.0,1.8,none,0,3250.5,"base top: SIGNOFF PASS, power 325.43 mW (330.0), own cells 12.974 mW (13.0, aim 12.98); 16 spare clusters; own checks, spare distances, scan shift, four-state runs of RTL and netlists, SRAM activity pass; flat setup +22.2 ps, hold +1.7 ps; block mean insertion 560.2 ps against 545 +-10 (tb/pending)"
+release_1_5,xbar_core_eco,d1c4ffa,routed,37.0,0.0,1.8,none,0,3250.5,"STATUS by metal-only ECO: SIGNOFF PASS, frozen 14 of 14, 0 cells added, removed, resized or moved, 47 nets rerouted, masks M1-M5 and V1-V4; own cells 12.917 mW; equiv and rtl pass; own checks on the ECO's top pass"

@@ -73,7 +73,7 @@ and the next trial counted none.
 Cost and timing
 ---------------
 
-.. table:: Before (release 1.4 at 909 ps) and after (spares, threshold recovery and the top's sizing, 908 ps)
+.. table:: Release 1.4 at 909 ps against the release 1.5 base at 908 ps (Release 1.5 run)
 
    ============================================ =================== ===================
    figure                                       release 1.4         release 1.5 base
@@ -83,11 +83,13 @@ Cost and timing
    partition hold cells (share of cell area)    6.77 %              6.78 % (3,106)
    partition port buffers that are delay cells  (counted as hold)   230
    partition LVT / SLVT                         7.84 % / 0 %        1.96 % / 0 %
-   top setup SS / hold FF, final stage          +30.5 / +10.7 ps    +25.9 / +9.0 ps
-   top hold cells (share of cell area)          1.29 %              1.72 % (819)
-   top port buffers that are delay cells        none                1,993
-   top LVT / SLVT                               6.82 % / 0.36 %     3.22 % / 0.06 %
-   top's own cells, power at TT                 12.999 mW (910 ps)  12.947 mW (908 ps)
+   top setup SS / hold FF, final stage          +30.5 / +10.7 ps    +25.8 / +3.2 ps
+   top hold cells (share of cell area)          1.29 %              1.74 % (830)
+   top port buffers that are delay cells        none                1,932
+   top LVT / SLVT                               6.82 % / 0.36 %     3.73 % / 0.12 %
+   sign-off setup / hold, partition             +64.2 / +8.6 ps     +27.6 / +8.3 ps
+   sign-off setup / hold, top                   +37.6 / +9.8 ps     +37.6 / +1.8 ps
+   top's own cells, power at TT                 12.999 mW (910 ps)  12.974 mW (908 ps)
    ============================================ =================== ===================
 
 The partition's setup at the final stage fell from +31.2 ps with the first
@@ -101,9 +103,12 @@ The top's power was recovered at cause (run record *Power of the top at 908
 ps*). Threshold recovery gives almost nothing at TT, since leakage there is
 small. The port buffers and the data path's cells take their smallest sizes
 where slack allows, and the port buffers become HB1xp67 cells, whose own
-energy is half that of a BUFx2. On the spare base the top's own cells draw
-12.947 mW against 13.31 mW before the sizing, with a clock tree of 2.36 mW
-that the spares' gates and clusters made larger than release 1.4's.
+energy is half that of a BUFx2. On the first spare base the top's own cells
+drew 13.310 mW, with a clock tree of 2.36 mW that the spares' gates and
+clusters made larger than release 1.4's. With the sizing they drew 12.947 mW,
+12.949 mW once the register file kept its sizes (see the STATUS record), and
+12.974 mW in the Release 1.5 run, whose top also delays 14 spine leaves for
+the interface pairs.
 
 SRAM input hold at FF on the partition's tree, before repair (minimum slack
 in ps, ``sram_hold_tree.rpt``; no pin fails):
