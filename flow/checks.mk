@@ -74,8 +74,9 @@ path-classes: check-top-netlist
 	    --spine-outputs func_SS_spine_outputs_*.json --spine-inputs func_SS_spine_inputs_*.json --split-csv split.csv
 	cat $(CHECK_DIR)/path_classes/func_SS_summary.txt
 
-# The insertion delay limits are set at SS. The port registers are held near their mean at
-# every corner, by a bar that follows the period of designs/xbar_core.json.
+# The insertion delay limits are set at SS. The interface pairs, the partitions' boundary
+# registers and the port registers' distance from their mean are judged at every corner, the
+# last by a bar that follows the period of designs/xbar_core.json.
 clock-report: check-top-netlist
 	$(call flat_sessions,flow/checks/clock_sinks.tcl,$(CHECK_DIR)/clock,$(CHECK_CORNERS))
 	$(PYTHON) scripts/clock_report.py --dir $(CHECK_DIR)/clock --corners $(CHECK_CORNERS) \

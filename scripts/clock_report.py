@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Clock insertion delay at every flop and SRAM clock pin of the flat block, per instance, and
-the port registers' distance from their mean at each corner."""
+"""Clock insertion delay at every flop and SRAM clock pin of the flat block, per instance, the
+spine interface's registers and the port registers' distance from their mean at each corner."""
 
 import argparse
 import csv
@@ -18,17 +18,34 @@ WINDOW_PS = (495.0, 595.0)
 PARTITION_SKEW_PS = 80.0
 BLOCK_SKEW_PS = 100.0
 PAIR_SKEW_PS = 20.0
-INSTANCES = ("u_group0", "u_group1", "u_group2", "u_group3", "spine")
+BOUNDARY_PS = 10.0
+PARTITIONS = ("u_group0", "u_group1", "u_group2", "u_group3")
+INSTANCES = (*PARTITIONS, "spine")
 SINK_KINDS = ("flop", "spare flop", "SRAM")
 FLOP_KINDS = ("flop", "spare flop")
 LIMITS_CORNER = "SS"
 PORT_BAR_SHARE = 0.05
 PORT_GROUPS = ("ingress", "egress", "AXI")
+SINK_FIELDS = ("mode", "corner", "instance", "pin", "cell", "kind", "clock", "arrival_ps", "port")
+PAIR_FIELDS = ("instance", "interface", "port", "partition_pin", "partition_ps", "spine_pin", "spine_ps")
 
 
-def read_rows(path):
+def read_rows(path, fields, check):
     with open(path, newline="") as stream:
-        return list(csv.DictReader(stream))
+        reader = csv.DictReader(stream)
+        rows = list(reader)
+        header = reader.fieldnames or []
+    missing = [field for field in fields if field not in header]
+    if missing:
+        check.expect(False, f"{path} has no column {', '.join(missing)}")
+        return []
+    whole = []
+    for number, row in enumerate(rows, 2):
+        if None in row or None in row.values():
+            check.expect(False, f"{path} line {number} does not have the {len(header)} fields of the header")
+        else:
+            whole.append(row)
+    return whole
 
 
 def spread(values):
@@ -57,13 +74,49 @@ def core_period_ps(design_file):
 
 
 def timed_sinks(scene, sinks, check):
+    timed = []
     for sink in sinks:
         if sink["arrival_ps"] == "":
             check.expect(False, f"{scene}: no clock arrives at {sink['pin']}")
-    timed = [sink for sink in sinks if sink["arrival_ps"] != ""]
-    for sink in timed:
-        sink["arrival"] = float(sink["arrival_ps"])
+            continue
+        try:
+            sink["arrival"] = float(sink["arrival_ps"])
+        except ValueError:
+            check.expect(False, f"{scene}: arrival {sink['arrival_ps']!r} of {sink['pin']} is not a number")
+            continue
+        timed.append(sink)
     return timed
+
+
+def timed_pairs(scene, pairs, check):
+    timed = []
+    for pair in pairs:
+        try:
+            pair["skew"] = float(pair["spine_ps"]) - float(pair["partition_ps"])
+        except ValueError:
+            check.expect(False, f"{scene}: no clock arrival at one end of the pair "
+                                f"{pair['partition_pin']}, {pair['spine_pin']}")
+            continue
+        timed.append(pair)
+    return timed
+
+
+def boundary_offsets(sinks, pairs):
+    """{partition: (flop mean, [(arrival less the mean, sink)], [pins not among the sinks])} of the
+    partition registers of the interface pairs."""
+    by_pin = {sink["pin"]: sink for sink in sinks}
+    found = {}
+    for instance in PARTITIONS:
+        flops = [sink["arrival"] for sink in sinks if sink["instance"] == instance and sink["kind"] in FLOP_KINDS]
+        mean = sum(flops) / len(flops) if flops else None
+        pins = sorted({pair["partition_pin"] for pair in pairs if pair["instance"] == instance})
+        unknown = [pin for pin in pins if pin not in by_pin]
+        offsets = []
+        if mean is not None:
+            offsets = [(by_pin[pin]["arrival"] - mean, by_pin[pin]) for pin in pins
+                       if pin in by_pin and by_pin[pin]["kind"] in FLOP_KINDS]
+        found[instance] = (mean, offsets, unknown)
+    return found
 
 
 def port_distances(sinks):
@@ -132,22 +185,50 @@ def judge_port_distances(scene, sinks, period, check):
     return found
 
 
-def report_mode(mode, timed, pairs, check):
+def judge_interfaces(scene, sinks, pairs, check):
+    print(f"\n{scene}, interface pairs, spine register less partition register, at most {PAIR_SKEW_PS:.0f} ps")
+    print(f"{'instance':<9} {'pairs':>6} {'min':>7} {'max':>7}  worst pair")
+    for instance in PARTITIONS:
+        members = [pair for pair in pairs if pair["instance"] == instance]
+        if not members:
+            check.expect(False, f"{scene}: {instance} has no interface pairs")
+            continue
+        skews = [pair["skew"] for pair in members]
+        worst = max(members, key=lambda pair: abs(pair["skew"]))
+        print(f"{instance:<9} {len(members):>6} {min(skews):+7.1f} {max(skews):+7.1f}  "
+              f"{worst['interface']} {worst['port']} {worst['skew']:+.1f}")
+        check.expect(abs(worst["skew"]) <= PAIR_SKEW_PS,
+                     f"{scene}: {instance} pair {worst['port']} skew {worst['skew']:+.1f} ps, "
+                     f"{worst['spine_pin']} against {worst['partition_pin']} (at most {PAIR_SKEW_PS:.0f})")
+
+    # The boundary registers are the partition registers of the pairs. The partition's port
+    # budgets count from the mean of its own flops, so each one is held near that mean.
+    print(f"\n{scene}, boundary registers from their instance's flop mean, at most {BOUNDARY_PS:.0f} ps")
+    print(f"{'instance':<9} {'count':>6} {'mean':>7} {'min':>7} {'max':>7}  worst register")
+    for instance, (mean, offsets, unknown) in boundary_offsets(sinks, pairs).items():
+        if unknown:
+            check.expect(False, f"{scene}: {len(unknown)} boundary registers of {instance} have no clock "
+                                f"arrival among the sinks, such as {unknown[0]}")
+        if not offsets:
+            check.expect(False, f"{scene}: {instance} has no boundary registers")
+            continue
+        distances = [offset for offset, sink in offsets]
+        worst, sink = max(offsets, key=lambda entry: abs(entry[0]))
+        print(f"{instance:<9} {len(distances):>6} {mean:7.1f} {min(distances):+7.1f} {max(distances):+7.1f}  "
+              f"{sink['pin']} {worst:+.1f}")
+        check.expect(abs(worst) <= BOUNDARY_PS,
+                     f"{scene}: {instance} boundary register {sink['pin']} at {sink['arrival']:.1f} ps, "
+                     f"{worst:+.1f} ps from the instance's flop mean of {mean:.1f} (at most {BOUNDARY_PS:.0f})")
+
+
+def report_mode(mode, timed, check):
     by_instance = defaultdict(list)
     for sink in timed:
         by_instance[sink["instance"]].append(sink)
 
-    # worst pair of each instance, by the spine partner's arrival less the partition register's
-    worst_pair = {}
-    for pair in pairs:
-        skew = float(pair["spine_ps"]) - float(pair["partition_ps"])
-        instance = pair["instance"]
-        if instance not in worst_pair or abs(skew) > abs(worst_pair[instance][0]):
-            worst_pair[instance] = (skew, pair)
-
     print(f"\nmode {mode}, SS, arrival from the clk pin in ps")
-    print(f"{'instance':<14} {'flops':>6} {'SRAM':>5} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6} "
-          f"{'ports':>6} {'port min':>8} {'port max':>8} {'pair':>6}  worst pair")
+    print(f"{'instance':<15} {'flops':>6} {'SRAM':>5} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6} "
+          f"{'ports':>6} {'port min':>8} {'port max':>8}")
     # The spare flops count among the sinks of their instance and get a row of their own as well.
     rows = []
     for instance in INSTANCES:
@@ -168,20 +249,11 @@ def report_mode(mode, timed, pairs, check):
         times = [sink["arrival"] for sink in members]
         ports = [sink["arrival"] for sink in members if sink["port"]]
         flops = sum(1 for sink in members if sink["kind"] in FLOP_KINDS)
-        pair_text, pair_skew = "", ""
-        if instance in worst_pair and label == instance:
-            skew, pair = worst_pair[instance]
-            pair_skew = f"{skew:6.1f}"
-            pair_text = f"{pair['interface']} {pair['port']}"
-            check.expect(abs(skew) <= PAIR_SKEW_PS,
-                         f"{mode}: {instance} pair {pair['port']} skew {skew:.1f} ps (at most {PAIR_SKEW_PS:.0f})")
-        elif label == instance and instance != "spine":
-            check.expect(False, f"{mode}: {instance} has no interface pairs")
         port_min = f"{min(ports):8.1f}" if ports else f"{'':>8}"
         port_max = f"{max(ports):8.1f}" if ports else f"{'':>8}"
-        print(f"{label:<14} {flops:>6} {len(members) - flops:>5} {min(times):7.1f} "
+        print(f"{label:<15} {flops:>6} {len(members) - flops:>5} {min(times):7.1f} "
               f"{sum(times) / len(times):7.1f} {max(times):7.1f} {spread(times):6.1f} {len(ports):>6} "
-              f"{port_min} {port_max} {pair_skew:>6}  {pair_text}")
+              f"{port_min} {port_max}")
         if label == instance and instance != "spine":
             check.expect(spread(times) <= PARTITION_SKEW_PS,
                          f"{mode}: {instance} skew {spread(times):.1f} ps (at most {PARTITION_SKEW_PS:.0f})")
@@ -240,8 +312,8 @@ def main():
     except (OSError, ValueError, KeyError, TypeError) as error:
         check.expect(False, f"no core clock period: {error}")
 
-    # The cap, window, skew and pair limits are judged at SS, and the port registers'
-    # distance from their mean at every corner.
+    # The cap, window and skew limits are judged at SS. The pairs, the boundary registers and
+    # the port registers' distance from their mean are judged at every corner.
     every_sink = []
     for mode in arguments.modes:
         for corner in arguments.corners:
@@ -251,12 +323,14 @@ def main():
             if not sinks_file.is_file():
                 check.expect(False, f"{scene}: no arrivals in {sinks_file}")
                 continue
-            timed = timed_sinks(scene, read_rows(sinks_file), check)
+            timed = timed_sinks(scene, read_rows(sinks_file, SINK_FIELDS, check), check)
             if corner == LIMITS_CORNER:
-                if pairs_file.is_file():
-                    report_mode(mode, timed, read_rows(pairs_file), check)
-                else:
-                    check.expect(False, f"{scene}: no interface pairs in {pairs_file}")
+                report_mode(mode, timed, check)
+            if pairs_file.is_file():
+                pairs = timed_pairs(scene, read_rows(pairs_file, PAIR_FIELDS, check), check)
+                judge_interfaces(scene, timed, pairs, check)
+            else:
+                check.expect(False, f"{scene}: no interface pairs in {pairs_file}")
             if period is not None:
                 judge_port_distances(scene, timed, period, check)
             every_sink += timed
