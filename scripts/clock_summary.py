@@ -9,8 +9,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from clock_report import AXI_CLOCKS, PORT_BAR_SHARE, core_period_ps, port_distances, port_group_order, \
-    spare_distances
+from clock_report import AXI_CLOCKS, BOUNDARY_PS, PORT_BAR_SHARE, boundary_offsets, core_period_ps, \
+    port_distances, port_group_order, spare_distances
 from rst_tables import heading, paragraph, table
 
 MODES = ("func", "shift")
@@ -98,7 +98,7 @@ def main():
               f"--core-layout {arguments.core_layout}"
 
     # inputs
-    inputs = [arguments.sinks] + [arguments.pairs / f"pairs_{mode}_{LIMITS_CORNER}.csv" for mode in MODES]
+    inputs = [arguments.sinks] + [arguments.pairs / f"pairs_{mode}_{corner}.csv" for mode in MODES for corner in CORNERS]
     for path in inputs:
         if not path.is_file():
             print(f"FAIL  no {path}; make clock-report writes it")
@@ -121,9 +121,11 @@ def main():
     group_parasitics = sources.get(manifest.get("xbar_group", {}).get("parasitics"), "unrecorded parasitics")
     core_parasitics = sources.get(manifest.get("xbar_core", {}).get("parasitics"), "unrecorded parasitics")
 
+    every_pair = {(mode, corner): read_csv(arguments.pairs / f"pairs_{mode}_{corner}.csv")
+                  for mode in MODES for corner in CORNERS}
     groups, pairs, missing = {}, {}, {}
     for mode in MODES:
-        pairs[mode] = read_csv(arguments.pairs / f"pairs_{mode}_{LIMITS_CORNER}.csv")
+        pairs[mode] = every_pair[mode, LIMITS_CORNER]
         sinks = [sink for sink in every_sink if sink["mode"] == mode and sink["corner"] == LIMITS_CORNER]
         missing[mode] = [sink["pin"] for sink in sinks if sink["arrival_ps"] == ""]
         groups[mode] = sink_groups(sinks, pairs[mode])
@@ -194,25 +196,49 @@ def main():
           max(block) <= BLOCK_SKEW_PS)
 
     pair_rows = []
-    worst_pair = {mode: (0.0, None) for mode in MODES}
+    worst_pair = {scene: (0.0, None) for scene in every_pair}
+    pair_misses = set()
     for instance in PARTITIONS:
         for interface in PAIR_INTERFACES:
             cells = []
             count = 0
             passed = True
-            for mode in MODES:
-                members = [pair for pair in pairs[mode]
-                           if pair["instance"] == instance and pair["interface"] == interface]
-                skews = [float(pair["spine_ps"]) - float(pair["partition_ps"]) for pair in members]
-                count = len(members)
-                cells.append(span(skews))
-                for skew, pair in zip(skews, members):
-                    if abs(skew) > abs(worst_pair[mode][0]):
-                        worst_pair[mode] = (skew, pair)
-                passed &= bool(skews) and max(abs(skew) for skew in skews) <= PAIR_SKEW_PS
+            for corner in CORNERS:
+                for mode in MODES:
+                    members = [pair for pair in every_pair[mode, corner]
+                               if pair["instance"] == instance and pair["interface"] == interface]
+                    skews = [float(pair["spine_ps"]) - float(pair["partition_ps"]) for pair in members]
+                    count = len(members)
+                    cells.append(span(skews))
+                    for skew, pair in zip(skews, members):
+                        if abs(skew) > abs(worst_pair[mode, corner][0]):
+                            worst_pair[mode, corner] = (skew, pair)
+                    if not skews or max(abs(skew) for skew in skews) > PAIR_SKEW_PS:
+                        passed = False
+                        pair_misses.add(corner)
             pair_rows.append([instance, interface, count, *cells, "met" if passed else "missed"])
-    judge("interface pairs", f"within {PAIR_SKEW_PS:.0f}", [f"{worst_pair[mode][0]:.1f}" for mode in MODES],
-          all(abs(worst_pair[mode][0]) <= PAIR_SKEW_PS for mode in MODES))
+    judge("interface pairs", f"within {PAIR_SKEW_PS:.0f}",
+          [f"{worst_pair[mode, LIMITS_CORNER][0]:.1f}" for mode in MODES], LIMITS_CORNER not in pair_misses)
+
+    # boundary registers from their instance's flop mean
+    boundary_rows = []
+    boundary_misses = set()
+    for corner in CORNERS:
+        for mode in MODES:
+            sinks = [dict(sink, arrival=float(sink["arrival_ps"])) for sink in every_sink
+                     if sink["mode"] == mode and sink["corner"] == corner and sink["arrival_ps"] != ""]
+            for instance, (flop_mean, offsets, unknown) in boundary_offsets(sinks, every_pair[mode, corner]).items():
+                if not offsets or unknown:
+                    boundary_misses.add(corner)
+                    boundary_rows.append([corner, mode, instance, len(offsets), "", "", "", "none", "missed"])
+                    continue
+                distances = [offset for offset, sink in offsets]
+                worst, sink = max(offsets, key=lambda entry: abs(entry[0]))
+                passed = abs(worst) <= BOUNDARY_PS
+                if not passed:
+                    boundary_misses.add(corner)
+                boundary_rows.append([corner, mode, instance, len(offsets), f"{flop_mean:.1f}", f"{min(distances):+.1f}",
+                                      f"{max(distances):+.1f}", f"``{sink['pin']}``", "met" if passed else "missed"])
 
     offset_rows = []
     offsets = {mode: [] for mode in MODES}
@@ -298,7 +324,7 @@ def main():
         f"The AXI registers are clocked by ``axi_clk`` from the divider's own tree, so they are measured "
         f"from their own mean, against the same bar. The spare flops are held to the bar around the mean "
         f"of their own clock's port registers, because a metal change may put one on a port path. The "
-        f"insertion, skew and pair figures on this page are at SS, where their limits are set.")
+        f"insertion and skew figures on this page are at SS, where their limits are set.")
     text += table("Port registers, arrival less the mean of their clock's port registers (ps)",
                   ["Corner", "Mode", "Registers", "Sinks", "Mean", "Min", "Max", "Bar", "Result"], port_rows)
 
@@ -312,16 +338,28 @@ def main():
         "other side of it. Its skew is the spine register's arrival less the partition register's. The "
         "*Kassel-XBAR design review*, finding R6, keeps every pair within 20 ps, because about 300 ps "
         "of each side's clock path is not shared and the hold budgets of the interface allow no more.")
-    text += table("Pair skew at SS, min to max (ps, spine less partition)",
-                  ["Instance", "Interface", "Pairs", "func", "shift", "Result"], pair_rows)
-    worst = [(mode, *worst_pair[mode]) for mode in MODES if abs(worst_pair[mode][0]) > PAIR_SKEW_PS]
+    text += table("Pair skew, min to max (ps, spine less partition)",
+                  ["Instance", "Interface", "Pairs", *[f"{mode} {corner}" for corner in CORNERS for mode in MODES],
+                   "Result"], pair_rows)
+    worst = [(mode, *worst_pair[mode, LIMITS_CORNER]) for mode in MODES
+             if abs(worst_pair[mode, LIMITS_CORNER][0]) > PAIR_SKEW_PS]
     if worst:
         mode, skew, pair = worst[0]
         scope = "both modes" if len(worst) == len(MODES) and all(
             entry[2]["spine_pin"] == pair["spine_pin"] and entry[1] == skew for entry in worst) else f"``{mode}``"
         text += paragraph(
-            f"The worst pair in {scope} is ``{pair['partition_pin']}`` at {float(pair['partition_ps']):.1f} ps "
+            f"The worst pair at SS in {scope} is ``{pair['partition_pin']}`` at {float(pair['partition_ps']):.1f} ps "
             f"and ``{pair['spine_pin']}`` at {float(pair['spine_ps']):.1f} ps, {skew:.1f} ps apart.")
+
+    text += heading("Boundary registers", "-")
+    text += paragraph(
+        f"The boundary registers of a partition copy are its registers of the interface pairs. Each must "
+        f"arrive within {BOUNDARY_PS:.0f} ps of the mean of its copy's flops, spare flops included and SRAM "
+        f"clock pins left out, at SS and at FF. The partition's port budgets count from that mean, and a "
+        f"boundary register away from it takes the difference out of its path's budget.")
+    text += table("Boundary registers, arrival less their copy's flop mean (ps)",
+                  ["Corner", "Mode", "Instance", "Registers", "Flop mean", "Min", "Max", "Worst register",
+                   "Result"], boundary_rows)
 
     text += heading("SRAM clock pins", "-")
     text += paragraph(
@@ -335,6 +373,9 @@ def main():
     text += heading("Results", "=")
     text += table("Clock targets at SS (ps)", ["Figure", "Limit", "func", "shift", "Result"], results)
     misses = [row[0] for row in results if row[-1] == "missed"]
+    misses += [f"interface pairs at {corner}" for corner in CORNERS
+               if corner in pair_misses and corner != LIMITS_CORNER]
+    misses += [f"boundary registers at {corner}" for corner in CORNERS if corner in boundary_misses]
     misses += [f"port registers from their mean at {corner}" for corner in CORNERS if corner in port_misses]
     if misses:
         text += paragraph("The clock tree misses these targets: " + ", ".join(misses) + ".")
