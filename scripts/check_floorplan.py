@@ -152,6 +152,26 @@ def trace_chain(start_net, end_port, nets, components, connections):
             return chain, "flop %s drives nothing" % instance
 
 
+def connections_of(nets):
+    """{(instance, pin): net}, with PIN as the instance of a port."""
+    connections = {}
+    for net, ends in nets.items():
+        for instance, pin in ends:
+            connections[(instance, pin)] = net
+    return connections
+
+
+def scan_chains(chain_count, nets, components, connections):
+    """[(flops, problem)] of each chain from scan_in[N] to scan_out[N]."""
+    return [trace_chain(connections.get(("PIN", "scan_in[%d]" % chain)), "scan_out[%d]" % chain,
+                        nets, components, connections) for chain in range(chain_count)]
+
+
+def spare_chain_ends(chains):
+    """Last flop of every chain that ends on a spare flop."""
+    return [flops[-1] for flops, _ in chains if flops and SPARE.match(flops[-1])]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -262,27 +282,22 @@ def main():
     check.expect(all(int(layer[1:]) <= 6 for layer in routed), "no wire above M6 in the DEF")
 
     # Scan chains
-    connections = {}
-    for net, ends in nets.items():
-        for instance, pin in ends:
-            connections[(instance, pin)] = net
+    connections = connections_of(nets)
     chain_count = int(settings.getvar("scan_chain_count"))
     scan_flops = {name for name, component in components.items() if component[0].startswith("SDFH")}
     plain_flops = [name for name, component in components.items() if component[0].startswith("DFFHQN")]
     check.expect(not plain_flops, "every rising-edge flop swapped for a scan flop (%d left)" % len(plain_flops))
-    lengths, stitched, spare_ends = [], set(), []
-    for chain in range(chain_count):
-        start = connections.get(("PIN", "scan_in[%d]" % chain))
-        flops, problem = trace_chain(start, "scan_out[%d]" % chain, nets, components, connections)
+    chains = scan_chains(chain_count, nets, components, connections)
+    lengths, stitched = [], set()
+    for chain, (flops, problem) in enumerate(chains):
         check.expect(problem is None, "chain %d runs from scan_in[%d] to scan_out[%d] through %d flops%s"
                      % (chain, chain, chain, len(flops), "" if problem is None else ", but " + problem))
         lengths.append(len(flops))
         stitched.update(flops)
-        if flops and SPARE.match(flops[-1]):
-            spare_ends.append(flops[-1])
     check.expect(stitched == scan_flops, "chains hold all %d scan flops once each" % len(scan_flops))
     check.expect(max(lengths) - min(lengths) <= max(1, sum(lengths) // 100 // chain_count),
                  "chain lengths balanced (%s)" % ", ".join(map(str, lengths)))
+    spare_ends = spare_chain_ends(chains)
     check.expect(not spare_ends, "no chain ends on a spare flop%s" % (" (%s)" % ", ".join(spare_ends) if spare_ends else ""))
 
     # Spare cells
