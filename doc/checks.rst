@@ -41,9 +41,10 @@ from another build folder.
    ================= =========================================== ===========================================
    ``flat-timing``   both netlists and SPEF files, the top's     no negative setup or hold slack in
                      SDC of each mode                            ``func`` and ``shift``, at SS and FF
-   ``clock-report``  the same, at SS and FF                      insertion cap, port-register window,
-                                                                 skew, interface pair skew at SS, port
-                                                                 registers near their mean at SS and FF
+   ``clock-report``  the same, at SS and FF                      insertion cap, port-register window and
+                                                                 skew at SS, interface pairs, boundary
+                                                                 registers and port registers near their
+                                                                 mean at SS and FF
    ``shares``        both DEF files                              hold cells, SLVT cells
    ``outline-check`` both DEF files, the partition's LEF         outline, utilization, channels
    ``ir-split``      sign-off's ``report.json`` or ``ir/``       drop per level and per rail
@@ -126,24 +127,26 @@ measures the latency of a register. The sinks are the clock pins of every
 edge-triggered register and both clock pins (``rclk``, ``wclk``) of every
 SRAM, in both modes. Each mode is timed at SS and at FF, and each session
 writes ``sinks_MODE_CORNER.csv`` and ``pairs_MODE_CORNER.csv`` under
-``build/checks/clock``. The report gives a table for each instance
-(``u_group0`` to ``u_group3`` and the spine) at SS, where the limits below
-are set, and writes every sink of both corners, with its corner, to
-``build/checks/clock_sinks.csv``.
+``build/checks/clock``. The report gives the insertion delay and skew of
+each instance (``u_group0`` to ``u_group3`` and the spine) at SS, where
+their limits are set. The interface pairs, the boundary registers and the
+port registers are judged in both modes at both corners. Every sink of both
+corners is written, with its corner, to ``build/checks/clock_sinks.csv``.
 
 .. table:: Limits of the clock report
 
-   ============================================== ===========================
+   ============================================== ================================
    Figure                                         Limit
-   ============================================== ===========================
+   ============================================== ================================
    insertion delay, clocked by ``clk``            at most 595 ps
    insertion delay, clocked by ``axi_clk``        at most 714 ps
    port registers                                 495 to 595 ps
    skew within each partition                     at most 80 ps
    skew across the block, on ``clk``              at most 100 ps
-   interface pair skew                            at most 20 ps
+   interface pair skew, SS and FF                 at most 20 ps
+   boundary registers, SS and FF                  within 10 ps of their copy's mean
    port registers from their mean, SS and FF      within 5% of the period
-   ============================================== ===========================
+   ============================================== ================================
 
 The port registers are found by tracing from the ports: in the partitions,
 every register behind an ingress input and in front of a credit or ready
@@ -152,7 +155,30 @@ interface pair is the partition's register on one bit of ``rd_data``,
 ``buf_wr``, ``ing_accept``, ``rd_en`` or ``port_enable`` and the spine
 register on the other side of it. Its skew is the spine register's arrival
 less the partition register's, and the worst pair of each instance is
-reported.
+reported for each mode and corner.
+
+The partition registers of these pairs are the copy's boundary registers,
+1,064 in each copy (1,024 on ``rd_data``, 16 each on ``buf_wr`` and
+``rd_en``, and four each on ``ing_accept`` and ``port_enable``). The
+partition's port budgets count from the mean clock arrival of its flops, so
+a boundary register away from that mean takes the difference out of its
+path's budget. Each must therefore arrive within 10 ps of the mean of its
+own copy's flops, spare flops included and SRAM clock pins left out. For
+each copy, mode and corner the report prints the count, the mean, the
+smallest and largest offset and the worst register. On release 1.5's
+layouts the read-data registers miss in every copy, for example:
+
+.. code-block:: text
+
+   func SS, boundary registers from their instance's flop mean, at most 10 ps
+   instance   count    mean     min     max  worst register
+   u_group0    1064   559.2    -9.5   +14.5  u_group0/gen_slice[4].u_slice.rd_data_q[60]$_DFF_P_/CLK +14.5
+
+At FF the same copy gives -15.5 ps at ``gen_slice[3].u_slice.rd_data_q[47]``,
+and the ``ing_accept[3]`` pair of ``u_group2`` is 21.1 ps apart. A copy
+without pairs or boundary registers fails the report, and so do a boundary
+register that is not among the clocked sinks, a missing pairs file, a
+missing column and a line that cannot be read.
 
 Sign-off holds the port registers near their mean at every corner, so the
 report measures each one's arrival less the mean of the port registers at
@@ -162,6 +188,16 @@ example, 45.45 ps at a period of 909 ps). The ingress and egress port
 registers share one mean. The AXI registers are clocked by ``axi_clk`` and
 have their own cap, so they are measured from their own mean, against the
 same bar. The worst register of each group is printed.
+
+Note that sign-off's ``port_skew_ns`` is a different figure. Sign-off times
+each level alone, the partition from its own ``clk`` pin and the top with
+the partitions as macros, and measures each register on a port path of that
+level from the mean of all that level's registers on the clock. In ``shift``
+every scan flop is on a port path, and the bar there is 5% of the 10 ns
+shift period. The figure is the largest over modes and corners, so for
+release 1.5 it is the shift figure at SS, 16.0 ps at both levels. This
+report measures the flat block's ingress and egress registers from their
+own mean and gave 12.6 ps.
 
 The spare flops of the spare cell clusters are sinks of the tree like the
 other flops and count in every skew, with a row of their own for each
@@ -174,6 +210,12 @@ The clock divider is a clock source, not a sink of the tree, because its
 output reaches the source of ``axi_clk``. It is listed with its arrival and
 held to the cap, but left out of skew and windows. The AXI registers have
 their own cap, so the block's skew is taken on ``clk`` alone.
+
+``make test-checks`` runs the report on small hand-written sinks and pairs
+of the four copies and the spine. It passes as written, and fails on a
+boundary register 11 ps from its copy's mean at SS and at FF, on a copy
+without pairs, on a missing pairs file or column, on a pair 21 ps apart at
+FF, and on a port register or spare flop 50 ps from its mean.
 
 Hold cells and SLVT
 ===================
