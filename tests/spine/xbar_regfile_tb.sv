@@ -259,8 +259,12 @@ module xbar_regfile_tb;
         read(12'h103, ing_cells[0], OKAY);
         read(12'h23E, egr_cells[15], OKAY);
 
-        // unmapped reads
-        read(12'h004, 32'h0, SLVERR);
+        // unmapped reads, which set STATUS bit 0
+        read(12'h004, 32'h0, OKAY);
+        read(12'h008, 32'h0, SLVERR);
+        read(12'h004, 32'h0000_0001, OKAY);
+        write(12'h004, 32'h0000_0001, 4'h1, 0, 0, OKAY);
+        read(12'h004, 32'h0, OKAY);
         read(12'h0FC, 32'h0, SLVERR);
         read(12'h140, 32'h0, SLVERR);
         read(12'h240, 32'h0, SLVERR);
@@ -290,11 +294,68 @@ module xbar_regfile_tb;
         // writes to read-only and unmapped addresses change nothing
         write(12'h100, 32'hFFFF_FFFF, 4'hF, 0, 0, SLVERR);
         write(12'h23C, 32'hFFFF_FFFF, 4'hF, 2, 0, SLVERR);
-        write(12'h004, 32'hFFFF_FFFF, 4'hF, 0, 1, SLVERR);
+        write(12'h008, 32'hFFFF_FFFF, 4'hF, 0, 1, SLVERR);
         write(12'h800, 32'hFFFF_FFFF, 4'hF, 0, 0, SLVERR);
         read(12'h000, 32'h0000_0003, OKAY);
         read(12'h100, ing_cells[0], OKAY);
         read(12'h23C, egr_cells[15], OKAY);
+
+        // STATUS clears only on a write of 1 with strobe 0
+        read(12'h004, 32'h0000_0001, OKAY);
+        write(12'h004, 32'hFFFF_FFFE, 4'hF, 0, 0, OKAY);
+        read(12'h004, 32'h0000_0001, OKAY);
+        write(12'h004, 32'hFFFF_FFFF, 4'hE, 1, 0, OKAY);
+        read(12'h004, 32'h0000_0001, OKAY);
+        write(12'h007, 32'h0000_0001, 4'h1, 0, 2, OKAY);
+        read(12'h004, 32'h0000_0000, OKAY);
+        write(12'h004, 32'hFFFF_FFFF, 4'hF, 0, 0, OKAY);
+        read(12'h004, 32'h0000_0000, OKAY);
+        write(12'h100, 32'h0, 4'h0, 0, 0, SLVERR);
+        read(12'h004, 32'h0000_0001, OKAY);
+
+        // A clear held behind a refused write executes at that write's B handshake, and the set
+        // wins. Behind an accepted write the same clear takes effect.
+        for (int refused = 1; refused >= 0; refused--) begin
+            fork
+                begin
+                    send_aw(refused ? 12'h800 : 12'h000, 0, aw_cycle);
+                    send_aw(12'h004, 0, aw_cycle);
+                end
+                begin
+                    send_w(32'h0000_0003, 4'hF, 0, w_cycle);
+                    send_w(32'h0000_0001, 4'h1, 0, w_cycle);
+                end
+                begin
+                    take_b(3, response, b_cycle);
+                    if (response !== (refused ? SLVERR : OKAY)) begin
+                        fail("response of the write ahead of a STATUS clear");
+                    end
+                    @(negedge axi_clk);
+                    if (!axi_bvalid) begin
+                        fail("STATUS clear did not execute at the B handshake ahead of it");
+                    end
+                    take_b(0, response, b_cycle);
+                    if (response !== OKAY) begin
+                        fail("STATUS clear response");
+                    end
+                end
+            join
+            read(12'h004, 32'(refused), OKAY);
+        end
+        read(12'h000, 32'h0000_0003, OKAY);
+
+        // a refused write sets STATUS at its B handshake, not while BVALID waits for BREADY
+        fork
+            send_aw(12'h300, 0, aw_cycle);
+            send_w(32'h0, 4'hF, 0, w_cycle);
+            take_b(6, response, b_cycle);
+            begin
+                repeat (3) @(negedge axi_clk);
+                read(12'h004, 32'h0000_0000, OKAY);
+            end
+        join
+        read(12'h004, 32'h0000_0001, OKAY);
+        write(12'h004, 32'h0000_0001, 4'h1, 0, 0, OKAY);
 
         // read and write of PORT_ENABLE accepted in the same cycle: old value
         fork
@@ -364,7 +425,8 @@ module xbar_regfile_tb;
         join
         read(12'h000, 32'h0000_0022, OKAY);
 
-        // reset in the middle of a response
+        // reset in the middle of a response, which also clears STATUS
+        read(12'hFFC, 32'h0, SLVERR);
         fork
             send_ar(12'h000, 0, ar_cycle);
             begin
@@ -381,6 +443,7 @@ module xbar_regfile_tb;
             fail("response left after reset");
         end
         read(12'h000, 32'h0000_0000, OKAY);
+        read(12'h004, 32'h0000_0000, OKAY);
 
         if (errors == 0) begin
             $display("cycles %0d", cycle);
