@@ -74,12 +74,10 @@ scan-shift-xbar_core:
 	$(call scan_shift,xbar_core,$(scan_core_dir))
 
 # four-state reset run
-# Registers start unknown, which is the simulator's default. XSTATE_RTL_DIR can point at
-# a patched copy of rtl/.
-XSTATE_RTL_DIR ?= rtl
+# Registers start unknown, which is the simulator's default.
 XSTATE_OUT ?= build/xstate
 XSTATE_RELEASES := together core_first axi_first
-XSTATE_FILES = $(patsubst rtl/%,$(XSTATE_RTL_DIR)/%,$(call rtl_files,xbar_core)) $(SRAM_MODELS) \
+XSTATE_FILES = $(call rtl_files,xbar_core) $(SRAM_MODELS) \
 	$(wildcard tb/cells/*.sv) tb/xbar_axi_master.sv tests/xstate/xbar_xstate_tb.sv
 
 .PHONY: xstate
