@@ -14,11 +14,9 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/flow.mk
 -include flow/xbar_core.mk
--include flow/eco.mk
 include flow/checks.mk
 include tests/spine/spine.mk
 include formal/formal.mk
-include eco/eco.mk
 
 # Reference model
 .PHONY: model test-model
@@ -26,7 +24,7 @@ model:
 	$(PYTHON) -m model.run --slots 3 --workload all
 
 test-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_registers.py
 
 # The project's own checks on small hand-written inputs, good and bad
 .PHONY: test-checks
@@ -84,7 +82,7 @@ record-picture:
 
 # Whole sign-off of every level from its sources, then the project's own checks. The verdict
 # of each step is printed; failures are the next work.
-SIGNOFF_CONFIGS := $(LEVELS) xbar_core_eco
+SIGNOFF_CONFIGS := $(LEVELS)
 .PHONY: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) signoff
 # Each whole run records its figures in runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
@@ -93,8 +91,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 
 SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-xbar_core \
 	signoff-run-xbar_core spare-distance-xbar_group spare-distance-xbar_core own-checks scan-shift-xbar_group \
-	scan-shift-xbar_core xstate xstate-netlist sram-activity power-baseline \
-	eco-masks-xbar_core synth-xbar_core_eco signoff-run-xbar_core_eco own-checks-eco test-spine-eco test-model-eco
+	scan-shift-xbar_core xstate xstate-netlist sram-activity power-baseline
 
 # Power of each level by group against release 1.4, from the whole sign-off runs;
 # doc/power_baseline.rst is a copy. The partition can be run alone with POWER_LEVELS=xbar_group.
@@ -107,14 +104,6 @@ power-baseline:
 	mkdir -p $(POWER_DIR)
 	$(PYTHON) scripts/power_breakdown.py $(foreach level,$(POWER_LEVELS),--run $(level)=$(POWER_RUNS)/$(level) \
 	    --limits signoff/$(level).limits.toml) --before $(POWER_BEFORE) --rst $(POWER_DIR)/power_baseline.rst
-
-# Own checks of the ECO's top with the base partitions, on the ECO's sign-off extraction
-ECO_CHECK_DIR := build/checks_eco
-ECO_CHECK_VARS := CHECK_DIR=$(ECO_CHECK_DIR) CHECK_CORE_BUILD=build/xbar_core_eco CHECK_CORE_STAGE=final \
-	CHECK_SIGNOFF_xbar_core=build/signoff/xbar_core_eco
-.PHONY: own-checks-eco
-own-checks-eco:
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
 signoff:
 	STEP_LOG_DIR=build/signoff-steps $(PYTHON) scripts/run_steps.py $(SIGNOFF_STEPS)
@@ -133,18 +122,16 @@ HANDOFF_MODES := func shift
 HANDOFF_GROUP := build/xbar_group/final/xbar_group.gds build/xbar_group/final/xbar_group.v \
 	build/xbar_group/views/xbar_group.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_group/views/xbar_group_$(corner).lib)
-# The top that is handed over is the ECO's, on the base partitions.
-HANDOFF_CORE_BUILD ?= build/xbar_core_eco
-HANDOFF_CORE := $(HANDOFF_CORE_BUILD)/final/xbar_core.gds $(HANDOFF_CORE_BUILD)/final/xbar_core.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORE_BUILD)/views/xbar_core_$(corner).lib)
+HANDOFF_CORE := build/xbar_core/final/xbar_core.gds build/xbar_core/final/xbar_core.v \
+	$(foreach corner,$(HANDOFF_CORNERS),build/xbar_core/views/xbar_core_$(corner).lib)
 
 # The parasitics are sign-off's extraction of each corner. A
 # SPEF that is missing, or older than its level's final DEF, stops the target, because
 # integration would time the wrong wires.
 HANDOFF_PARASITICS_xbar_group ?= build/signoff/xbar_group/parasitics
-HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core_eco/parasitics
+HANDOFF_PARASITICS_xbar_core ?= build/signoff/xbar_core/parasitics
 HANDOFF_DEF_xbar_group := build/xbar_group/final/xbar_group.def
-HANDOFF_DEF_xbar_core := $(HANDOFF_CORE_BUILD)/final/xbar_core.def
+HANDOFF_DEF_xbar_core := build/xbar_core/final/xbar_core.def
 
 # Sources of each level's layout. The budgets and the clock report name the last commit that
 # changed them. Uncommitted changes stop the target before anything is built, because the layout
@@ -158,8 +145,7 @@ handoff_sources_xbar_group = $(call rtl_files,xbar_group) designs/xbar_group.jso
 handoff_sources_xbar_core = $(sort $(handoff_sources_xbar_group) flow/xbar_group/views.tcl \
 	$(call rtl_files,xbar_core) designs/xbar_core.json constraints/xbar_core.func.sdc \
 	constraints/xbar_core.shift.sdc \
-	$(filter-out flow/xbar_core/views.tcl,$(wildcard flow/xbar_core/*.tcl)) \
-	eco flow/eco flow/eco.mk scripts/eco_map.py scripts/eco_splice.py scripts/def_wiring.py)
+	$(filter-out flow/xbar_core/views.tcl,$(wildcard flow/xbar_core/*.tcl)))
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 handoff_changes := $(shell git status --porcelain -- $(handoff_sources_xbar_core))
 ifneq ($(handoff_changes),)
@@ -183,25 +169,24 @@ define handoff_parasitics
 endef
 
 .PHONY: handoff
-handoff: final-xbar_group views-xbar_group eco-masks-xbar_core views-xbar_core_eco
+handoff: final-xbar_group views-xbar_group final-xbar_core views-xbar_core
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/xbar_group $(HANDOFF)/xbar_core $(HANDOFF)/reports $(HANDOFF)/logs
 	cp $(HANDOFF_GROUP) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_group.$(mode).sdc) $(HANDOFF)/xbar_group/
 	$(call handoff_parasitics,xbar_group)
 	cp $(HANDOFF_CORE) $(foreach mode,$(HANDOFF_MODES),constraints/xbar_core.$(mode).sdc) $(HANDOFF)/xbar_core/
 	$(call handoff_parasitics,xbar_core)
-	DATABASE_FILE=$(HANDOFF_CORE_BUILD)/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
+	DATABASE_FILE=build/xbar_core/final/xbar_core.odb LEF_FILE=$(HANDOFF)/xbar_core/xbar_core.lef \
 	    $(call pnr_stage,flow/checks/core_abstract.tcl,$(HANDOFF)/logs/core_abstract.log) > /dev/null \
 	    || { tail -5 $(HANDOFF)/logs/core_abstract.log; exit 1; }
-	cp $(ECO_BUILD)/final/masks.rpt $(HANDOFF)/reports/masks.rpt
-	$(MAKE) --no-print-directory path-classes $(ECO_CHECK_VARS)
-	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(ECO_CHECK_DIR)/flat_timing \
-	    --split $(ECO_CHECK_DIR)/path_classes/split.csv --out $(HANDOFF)/reports/budgets.rst
-	$(PYTHON) scripts/clock_summary.py $(handoff_layouts) --sinks $(ECO_CHECK_DIR)/clock_sinks.csv \
-	    --pairs $(ECO_CHECK_DIR)/clock --manifest $(ECO_CHECK_DIR)/inputs/manifest.json --design designs/xbar_core.json \
+	$(MAKE) --no-print-directory path-classes
+	$(PYTHON) scripts/budgets.py $(handoff_layouts) --flat $(CHECK_DIR)/flat_timing \
+	    --split $(CHECK_DIR)/path_classes/split.csv --out $(HANDOFF)/reports/budgets.rst
+	$(PYTHON) scripts/clock_summary.py $(handoff_layouts) --sinks $(CHECK_DIR)/clock_sinks.csv \
+	    --pairs $(CHECK_DIR)/clock --manifest $(CHECK_INPUTS)/manifest.json --design designs/xbar_core.json \
 	    --out $(HANDOFF)/reports/clock_report.rst
-	cp $(ECO_CHECK_DIR)/clock_sinks.csv $(HANDOFF)/reports/
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),cp $(ECO_CHECK_DIR)/clock/pairs_$(mode)_$(corner).csv \
+	cp $(CHECK_DIR)/clock_sinks.csv $(HANDOFF)/reports/
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),cp $(CHECK_DIR)/clock/pairs_$(mode)_$(corner).csv \
 	    $(HANDOFF)/reports/clock_pairs_$(mode)_$(corner).csv;))
 	@for report in budgets clock_report; do \
 	    cmp -s $(HANDOFF)/reports/$$report.rst doc/$$report.rst \

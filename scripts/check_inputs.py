@@ -163,7 +163,7 @@ def main():
     parser.add_argument("--group-stage", default="final", choices=STAGES)
     parser.add_argument("--core-stage", default="current", choices=("current",) + STAGES)
     parser.add_argument("--core-build", type=Path, default=Path("build/xbar_core"),
-                        help="build folder of the top, e.g. that of an ECO")
+                        help="build folder of the top")
     parser.add_argument("--parasitics", default="signoff", choices=("signoff", "flow"),
                         help="signoff: the extraction that sign-off ran on each level's DEF, which the "
                              "hand-off carries; flow: the layout flow's own extraction")
