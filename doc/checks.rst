@@ -416,24 +416,11 @@ drained. A netlist in which a spare flop's output gates ``egr0_valid``
 (``tests/faults/spare_flop_on_egress_valid.sh``) fails it in all three
 orders (``tests/xstate/README.rst``).
 
-Metal-only ECO
-==============
+Metal-only changes
+==================
 
-The ECO stage checks its own inputs before it edits anything.
-
-* ``scripts/eco_map.py`` proves each tap of the gate map on the base's
-  netlist: the net that the tap names must have the function that the map
-  gives, over every combination of the registers and ports in its cone, and
-  a cut whose map row says ``leaves:`` must leave a net of that function.
-  With ``--find`` it names the nets that have a failing tap's function. Its
-  test fails on a wrong function, an unused item, a missing instance and a
-  cut of the wrong net.
-* ``scripts/net_layers.py`` lists the layers of every net that the edit taps
-  or cuts, on the base's DEF, and fails where a cut's stub climbs above M5
-  or a tapped net has wire above M5 and none below. Its test fails on an
-  M7-only net and on a stub that climbs above M5.
-* ``scripts/gds_compare.py --layers`` compares the base's and the ECO's GDS
-  layer by layer and names the masks of the change. It fails when a layer
-  given with ``--frozen`` differs. Its test names M1, M2 and V1 for an added
-  wire and via and fails on an M6 change.
-
+The checks of release 1.5's STATUS change proved the gate map's taps on the
+base netlist, listed the layers of every net that the change tapped or cut,
+and named the masks whose shapes differed from the base's GDS. They left
+the main line with the change and are built with it from the release commit,
+e742de4.

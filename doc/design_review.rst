@@ -292,7 +292,8 @@ The plan for release 1.5, a new base of the 1.1 GHz grade with spare cell
 clusters at both levels and a STATUS register added on that base's routed
 top by metal and via changes alone, was reviewed against the requirements
 and the rest of the plan before any of it was built. E6 to E9 come from the review of the ECO's own
-netlist change and its trials on the spare base.
+netlist change and its trials on the spare base. The ECO's checks named below left the main line
+when release 1.6 took STATUS into the sources, and they run on the release commit, e742de4.
 
 .. table:: Findings on the spare-cell and metal-only ECO plan
 

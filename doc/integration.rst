@@ -257,19 +257,16 @@ layout they describe.
                                                      both modes, SS and FF
    ``reports``    ``clock_pairs_func_SS.csv``        both registers of every interface pair,
                   (shift, FF)                        per mode and corner
-   ``reports``    ``masks.rpt``                      shapes that differ between the base top's
-                                                     GDS and the ECO's, by layer, and the masks
-                                                     of the change
    ``reports``    ``view_corners.txt``               corner order of both levels' views
    ============== ================================== ============================================
 
-From release 1.5 the top that is handed over is the base top with the
-STATUS change, made by metal and vias alone, on the base partition. Its GDS,
-netlist, timing views, SPEF and abstract are the ECO's, and the base top's
-layers below M1 and above M5 are those of the base. The patched interface
-document (``make eco-sources``, ``build/eco/src/doc/interface.rst``) gives
-STATUS at 0x004. Both levels hold spare cell clusters for later changes of
-the same kind (specification, *Spare cells*).
+The top that is handed over is built from the sources, and its register
+file holds STATUS at 0x004 (*Kassel-XBAR interface*). Release 1.5 handed
+over a top on which STATUS had been added by metal and vias alone, with a
+report of the changed masks. From release 1.6 STATUS is synthesized with
+the rest of the register file, so the hand-off has no masks report. Both
+levels hold spare cell clusters for later changes of that kind
+(specification, *Spare cells*).
 
 The SPEF files of the three corners are one extraction, because the kit
 has a single set of extraction rules. The top's SPEF covers its own wires

@@ -316,8 +316,10 @@ with ``axi_wstrb[0]`` set clears it at the edge at which the write takes
 effect. When a refused response and a clear fall on one edge, the bit is
 set, so that an error that firmware has not yet read is never lost. Like
 PORT_ENABLE, STATUS is reset by the AXI reset and kept through a core
-reset. The register is one flop and 18 gates, which the ECO on the routed
-top takes from the spare cells next to the register file.
+reset. The register is one flop (``access_error_q``) and about 20 gates of
+the register file's own logic, synthesized with the rest of it from
+release 1.6. Release 1.5 added the same logic to its routed top from spare
+cells (see Metal-only changes).
 
 Memories
 ========
@@ -968,12 +970,12 @@ is frozen. The base's sources and scripts stay as they are, so ``make``
 rebuilds the base exactly, and the change is applied on top of it:
 
 #. The specification, interface, model, RTL and testbench changes are
-   patches in ``eco/``, which ``make eco-sources`` applies to a copy of the
-   sources, and the patched bench runs through sign-off on that copy.
-#. The change is written as gates of the spare kinds in a gate map
-   (``eco/status_map.csv``). Its taps are named by the pins that drive them,
-   and each tap's function is proved on the base's netlist before it is
-   used. A tap that a new synthesis renamed is found again by its function.
+   patches, which make applies to a copy of the sources, and the patched
+   bench runs through sign-off on that copy.
+#. The change is written as gates of the spare kinds in a gate map. Its
+   taps are named by the pins that drive them, and each tap's function is
+   proved on the base's netlist before it is used. A tap that a new
+   synthesis renamed is found again by its function.
 #. A spare table in the stage script names the spare cell that takes each
    gate of the map. The script only moves pins, onto existing nets, new nets
    or the cluster's tie nets, and the flop's cluster gate gets its enable on
@@ -990,7 +992,18 @@ rebuilds the base exactly, and the change is applied on top of it:
    pin order, outline and clock tree, and every layer above M5 with its
    vias, and bounds cells added, removed, resized and moved at 0.
 #. The masks of the change are the layers whose shapes differ between the
-   base's and the change's GDS (``make eco-masks-xbar_core``).
+   base's and the change's GDS.
+
+The worked case is STATUS in release 1.5. Its five patches applied to the
+release sources, and its gate map put one flop and 18 gates on three of the
+four spare clusters beside the register file, with one cluster gate
+re-tied. The change rerouted 47 nets, added 1,493 shapes and took out 176,
+all on M1 to M5 and V1 to V4, and its sign-off configuration found no cell
+added, removed, resized or moved. The patches, the gate map, the stage
+scripts and the configuration are kept in the release commit, e742de4, and
+``git checkout e742de4 && make signoff`` builds the base and the change
+again. The next full mask set takes such a change into the sources, as
+release 1.6 did with STATUS, and gives the spare cells back to the base.
 
 Timing budgets
 ==============
@@ -1319,8 +1332,9 @@ coverage of lines and branches was above 90%, and the partition outline was
 derived from synthesis (120.096 x 144.180 um). From the freeze on, a change
 to the RTL needs a reason from a report, a review or a failing test, named
 in its commit, and CI runs coverage with the bench and the mutants. The RTL
-has changed once since, at 0b94d3b, for the reset value of PORT_ENABLE that
-release 1.1 had delivered as an ECO.
+has changed twice since, at 0b94d3b for the reset value of PORT_ENABLE that
+release 1.1 had delivered as an ECO, and at a7c2d0b for STATUS, which
+release 1.5 had delivered as a metal-only change.
 
 Releases
 --------
@@ -1370,9 +1384,17 @@ commit, fc5008f.
 Release 1.5 is a new base of the 1.1 GHz grade with spare cells at both
 levels (see Spare cells), timed at 908 ps, with the LVT cells that setup
 slack allows recovered to RVT and the top's cells sized for power by slack.
-On the base's routed top, STATUS is added to the register file by a change
+On the base's routed top, STATUS was added to the register file by a change
 of M1 to M5 and V1 to V4 alone (see Metal-only changes). The base's sources
-are the release's, STATUS and its model, interface and testbench changes
-are patches in ``eco/``, and the layout that is handed over is the ECO's top
-on the base partition. Release 1.4 is made again from its release commit,
-0ded8a9.
+were the release's, STATUS and its model, interface and testbench changes
+were patches to a copy of them, and the layout that was handed over was the
+ECO's top on the base partition. Release 1.4 is made again from its release
+commit, 0ded8a9.
+
+Release 1.6 holds STATUS in the sources. The five patches of release 1.5
+were applied as they stood, so the register file's RTL equals the patched
+copy that release 1.5 signed off, and the locked testbench is the patched
+bench. The top is built, signed off and handed over from the sources as one
+configuration, and every spare cluster is free again. Release 1.5, with its
+ECO configuration, patches, gate map and metal-only stage, is made again
+from its release commit, e742de4.

@@ -27,11 +27,16 @@ and every check of the project's own passed. The release bars
 figures below come from that run unless a row says otherwise. A first run
 on b06bd5c failed only the own clock report of both tops, on four interface
 pairs 21.8 to 24.0 ps apart against 20 ps, and d1c4ffa fixed that (run
-record *Release 1.5 run*). The base's
-sources are the release's, and STATUS, with its specification, interface,
-model and testbench changes, is a set of patches in `eco/` (see
-`eco/README.rst`); `make handoff` hands over the ECO's top on the base
-partition. Release 1.4 is made again from its release commit:
+record *Release 1.5 run*).
+
+From release 1.6 STATUS is part of the sources. The change of release 1.5,
+with its specification, interface, model, RTL and testbench parts, is
+applied to them as it stood, so STATUS is now ordinary synthesized logic in
+the register file. The top is built, signed off and handed over from the
+sources as one configuration, and `make handoff` hands over that top on the
+base partition. Release 1.5, with its ECO configuration, patches, gate map
+and metal-only stage, is built again from its release commit with
+`git checkout e742de4 && make signoff`, and release 1.4 with
 `git checkout 0ded8a9 && make signoff`.
 
 ## Targets and measured results
@@ -103,7 +108,20 @@ at each level, since leakage there is small. The run record *Power of the
 top at 908 ps* gives every attempt, and *Spare cell clusters* the top's
 power at each step.
 
-## What changed since release 1.4
+## What changed since release 1.5
+
+- STATUS is in the sources. The specification, interface, model, RTL and
+  testbench patches of release 1.5 were applied as they stood, so the
+  register file's RTL equals the patched copy that release 1.5 signed off,
+  and the locked testbench is the patched bench. `make test-model` runs the
+  register map's tests beside the model's, and the register file's unit bench
+  holds the same-edge cases of STATUS.
+- The ECO configuration, its patches, its gate map and the metal-only stage
+  with its scripts and checks left the main line. `make signoff` signs off the
+  partition and the top from their sources, and `make handoff` hands over the
+  base top with its own sign-off extraction and no masks report.
+
+## What changed in release 1.5
 
 - Both levels are timed at 908 ps, the nearest period whose half is a whole
   picosecond, so every bench run, the workload behind power included, sees a
@@ -124,14 +142,13 @@ power at each step.
   levels, in a stage of their own (`vt`), and the top's data path cells and
   port buffers take their smallest size where slack allows. The register file
   and the AXI ports keep theirs, so that a change there has room.
-- STATUS is added to the register file at 0x004 by a metal-only ECO on the
-  routed base top (specification, *Metal-only changes*; `eco/`). The ECO
-  reconnects 19 spare cells and one clock gate and changes M1 to M5 and V1 to
-  V4 only. Its own configuration, `signoff/xbar_core_eco.toml`, freezes the
-  base layers, ports, pins, pin order, outline, clock tree and every layer
-  above M5, and bounds cells added, removed, resized and moved at 0. The
-  hand-off carries the ECO's top on the base partition, with the list of its
-  masks.
+- STATUS was added to the register file at 0x004 by a metal-only ECO on
+  the routed base top (specification, *Metal-only changes*). The ECO
+  reconnected 19 spare cells and one clock gate and changed M1 to M5 and V1
+  to V4 only. Its own sign-off configuration froze the base layers, ports,
+  pins, pin order, outline, clock tree and every layer above M5, and bounded
+  cells added, removed, resized and moved at 0. The hand-off carried the
+  ECO's top on the base partition, with the list of its masks.
 - The top's ECO stage aims each spine register at the partition register
   that it talks to, from an arrival file that the partition's views stage
   writes, instead of at the partition's mean. On the spare base some
@@ -183,8 +200,9 @@ Known weaknesses, none of which fails a check:
   has drained, because 18 of the 20 chains end on data registers without a
   reset. A spare flop at a chain's end would fail that rule, but no such
   fault was planted.
-- The ECO's routes needed no antenna fix, and the kit has no antenna rules,
-  so the layer jump that the procedure prescribes was never exercised.
+- Release 1.5's ECO routes needed no antenna fix, and the kit has no
+  antenna rules, so the layer jump that the metal-only procedure prescribes
+  was never exercised.
 - The budgets and clock report name the partition layout d1c4ffa and
   the top layout d1c4ffa, the last commits that changed each level's
   sources.
@@ -210,18 +228,13 @@ own checks (`make own-checks`: flat timing, clock report, shares, outline,
 IR split, the partition views' corner order; `make spare-distance-xbar_group`, `make spare-distance-xbar_core`,
 `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
 `make xstate`, `make xstate-netlist`, `make sram-activity`) and the power breakdown (`make power-baseline`).
-It then makes the STATUS change on the routed top (`make eco-masks-xbar_core`: the gate map's proof,
-the edit, the layer listing, the routing of the new branches and the masks), synthesizes the patched
-sources, runs the whole sign-off command on `signoff/xbar_core_eco.toml`, the own checks on the
-changed top (`make own-checks-eco`) and the patched unit benches (`make test-spine-eco test-model-eco`).
 `make hold-paths-xbar_core` sorts the top's hold cells by endpoint, and
 `make path-classes` times both levels flat at SS and gives the worst setup
 path of each class and the spine interface split of each copy.
 Other targets: `make model` (reference model figures), `make synth-LEVEL`,
 `make place-LEVEL`, `make final-LEVEL`, `make views-xbar_group`,
-`make eco-sources` (the patched copy in `build/eco/src`), `make bench-xbar_core_eco`,
-`make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, budgets, clock report and the
-list of the ECO's masks in `build/handoff/` with a checksum manifest),
+`make handoff` (GDS, LEF, Liberty, netlists, SPEF, SDC, budgets and clock report
+in `build/handoff/` with a checksum manifest),
 `make arbiter-replay`, `make bench-LEVEL`. Build results go to `build/`, which
 is best made a link to a cache folder outside the checkout; after a new
 checkout beside a kept build folder, `make restore-dates` dates the sources by
@@ -236,8 +249,7 @@ whose `README.rst` names the tools, their versions and the step each one runs.
 The flow scripts in `flow/` are plain OpenROAD commands. KLayout and OpenROAD
 draw the pictures, ImageMagick converts the spare cell pictures, Verilator
 runs the testbench under the sign-off command, SymbiYosys with Yices runs the
-proofs in `formal/`, KLayout's Python module compares GDS files
-(`scripts/gds_compare.py`), and the ASAP7 platform of OpenROAD-flow-scripts
+proofs in `formal/`, and the ASAP7 platform of OpenROAD-flow-scripts
 is read from `$FLOW_HOME`.
 
 ## Layout of the repository
@@ -248,12 +260,11 @@ is read from `$FLOW_HOME`.
 | `tb/` | top-level testbench, memory models, models of the kit cells the RTL uses |
 | `model/` | Python reference model of the cell path |
 | `constraints/` | SDC per level and mode |
-| `flow/` | layout scripts per level and stage, the metal-only ECO stage in `flow/eco/`, and the layout checks in `flow/checks/` |
-| `eco/` | the STATUS change as patches to a copy of the sources, and its gate map |
+| `flow/` | layout scripts per level and stage, and the layout checks in `flow/checks/` |
 | `formal/` | proofs that the argued mutant survivors change no port |
 | `tools/` | tool recipes, synthesis script, equivalence jobs |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations (base levels and the ECO) and the locked limits |
+| `signoff/` | sign-off configurations of both levels and the locked limits |
 | `designs/` | design files of both levels for the sign-off command |
 | `doc/` | specification, interface, integration notes, budgets, clock report, power baseline, design review |
 | `runs/` | run table and records |
