@@ -15,14 +15,16 @@ SPINE_BENCH_FILES_xbar_spine_tb := tests/spine/xbar_spine_tb.sv rtl/xbar_spine.s
 SPINE_BENCHES := xbar_regfile_tb xbar_clock_reset_tb xbar_spine_tb
 
 # Each bench in the simulator, the spine also with every clock gate held open, then in Verilator
-# from a random start
+# from a random start. Verilator 5.046 splits the register file bench's long initial block into
+# several C++ functions and leaves a fork's join variable behind in another one, which does not
+# compile, so its function splitting is turned off.
 .PHONY: test-spine
 test-spine:
 	$(foreach bench,$(SPINE_BENCHES),$(MAKE) sim SIM_TOP=$(bench) SIM_FILES="$(SPINE_BENCH_FILES_$(bench))" &&) true
 	$(MAKE) sim SIM_TOP=xbar_spine_tb SIM_FILES="$(SPINE_BENCH_FILES_xbar_spine_tb)" SIM_ARGS=+gates_open
 	mkdir -p build/spine/verilator
 	$(foreach bench,$(SPINE_BENCHES), \
-		verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+		verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 -j $(THREADS) \
 			--top-module $(bench) --Mdir build/spine/verilator/$(bench) -o sim \
 			$(SPINE_BENCH_FILES_$(bench)) >/dev/null && \
 		build/spine/verilator/$(bench)/sim +verilator+rand+reset+2 +verilator+seed+$(SIM_SEED) \
