@@ -102,7 +102,7 @@ says = "VOQ read: 1.000 edges exceed 0.999 accesses"
 name = "sram_one_gate_open"
 patch = "tests/faults/sram_one_gate_open.patch"
 command = "make sram-activity"
-says = "u_group0.u_ingress3.u_voq_sram wclk: 374 edges exceed 2 accesses after the window"
+says = "u_group0.u_ingress3.u_voq_sram wclk: 398 edges exceed 2 accesses after the window"
 
 # The top's mutant 23 as a fault: one cell counter's upper-bits gate held open. The carry still loads
 # the upper bits, so no port changes, and only the counter gate check of the spine bench sees it.
