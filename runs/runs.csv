@@ -73,3 +73,8 @@ release_1_5_first,xbar_core,b06bd5c,routed,37.5,0.0,8.8,none,0,3248.7,"first rel
 release_1_5,xbar_group,d1c4ffa,routed,27.6,0.0,8.3,none,0,3086.0,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS, power 78.114 mW (goal 80.0); 28 spare clusters; LVT 7.81% to 1.96%; release bars PASS"
 release_1_5,xbar_core,d1c4ffa,routed,37.6,0.0,1.8,none,0,3250.5,"base top: SIGNOFF PASS, power 325.43 mW (330.0), own cells 12.974 mW (13.0, aim 12.98); 16 spare clusters; own checks, spare distances, scan shift, four-state runs of RTL and netlists, SRAM activity pass; flat setup +22.2 ps, hold +1.7 ps; block mean insertion 560.2 ps against 545 +-10 (tb/pending)"
 release_1_5,xbar_core_eco,d1c4ffa,routed,37.0,0.0,1.8,none,0,3250.5,"STATUS by metal-only ECO: SIGNOFF PASS, frozen 14 of 14, 0 cells added, removed, resized or moved, 47 nets rerouted, masks M1-M5 and V1-V4; own cells 12.917 mW; equiv and rtl pass; own checks on the ECO's top pass"
+status_in_sources,xbar_core,a7c2d0b,bench,,,,,,,"STATUS patches applied to the sources, rtl equal to release 1.5's patched copy; mutants and coverage through sign-off: lines 360/360, branches 128/128, mutants 28 of 30 and 19 of 20, survivors 5, 23, 94 as in release 1.5; access_error_q stuck at 1 (mutant 6) caught"
+status_in_sources,xbar_core,d578f7d,bench,,,,,,,"signoff lock PASS with the patched bench locked; bench 15 of 15, throughput 0.991, latency 15 (12 at best); spine unit benches pass in the simulator and, with function splitting off, in Verilator"
+status_in_sources,xbar_core,d578f7d,synthesis,,,,,,,"17,226 cells, 4,197 flops, LVT 4.7%; the release 1.5 sources give 18,081 cells and 4,196 flops on the same synthesis"
+status_in_sources,xbar_core,9dc7a33,bench,,,,,,,"sign-off faults 4 of 4 once sram_one_gate_open expects 398 edges after the window (3 of 4 with 374)"
+status_in_sources,xbar_group,9dc7a33,bench,,,,,,,"bench 15 of 15, faults 2 of 2; lines 155/155, branches 44/44, mutants 29 of 30 and 19 of 20, survivors 5 and 103 as in release 1.5"

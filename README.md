@@ -187,8 +187,9 @@ Known weaknesses, none of which fails a check:
 - The partition's skew is 79.6 ps against its bar of 80 ps, and its setup
   +27.6 ps (+64.2 ps in 1.4): the spare placement moved its logic, and
   threshold recovery uses setup slack down to a margin of 25 ps.
-- The sign-off command counts five mutant survivors, as in 1.4, since no RTL
-  changed: partition mutant 5 and top mutant 5 (one VOQ clock gate's test
+- The sign-off command counts five mutant survivors, the same as in 1.4 and
+  1.5 with STATUS now in the RTL (run record *STATUS in the sources*):
+  partition mutant 5 and top mutant 5 (one VOQ clock gate's test
   enable inverted, settled by the per-pin SRAM activity check), top mutant
   23 (one counter gate held open, settled by the spine bench's counter gate
   check), partition mutant 103 and top mutant 94 (settled by the proofs in
