@@ -12,7 +12,7 @@ PARTITION_LEVELS ?= xbar_group
 VIEW_CORNERS := SS TT FF
 export FLOW_HOME
 
-flow_common = $(addprefix flow/common/,setup.tcl scan.tcl spares.tcl report.tcl) flow/$(1)/setup.tcl flow/$(1)/settings.tcl
+flow_common = $(addprefix flow/common/,setup.tcl scan.tcl spares.tcl report.tcl clock.tcl) flow/$(1)/setup.tcl flow/$(1)/settings.tcl
 stage_env = BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc
 modes_env = $(call stage_env,$(1)) SHIFT_SDC_FILE=constraints/$(1).shift.sdc
 
@@ -41,11 +41,14 @@ endef
 
 define view_rules
 .PHONY: views-$(1)
-views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_clock_arrivals.rpt $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
+views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_clock_arrivals.rpt \
+	build/$(1)/views/$(1)_clock_arrivals_FF.rpt $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib)
 
-# The abstract and the clock arrivals are written in the slow corner's session.
+# The abstract is written in the slow corner's session, the clock arrivals in the slow and the
+# fast corner's.
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_clock_arrivals.rpt build/$(1)/views/$(1)_port_arrivals.rpt: \
 		build/$(1)/views/$(1)_SS.lib
+build/$(1)/views/$(1)_clock_arrivals_FF.rpt build/$(1)/views/$(1)_port_arrivals_FF.rpt: build/$(1)/views/$(1)_FF.lib
 
 build/$(1)/views/$(1)_%.lib: build/$(1)/final/$(1).odb flow/$(1)/views.tcl $(call flow_common,$(1))
 	mkdir -p $$(@D)

@@ -70,6 +70,7 @@ set_dont_touch [get_cells [concat $gate_names [lmap lead $leads {$lead getName}]
 puts "SRAM clock gates: [llength $gates] with lead cells"
 
 # Tree
+set spare_gates [spare_gates_off_tree $spare_pattern]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 report_cts -out_file $out/cts.rpt
 
@@ -93,7 +94,10 @@ read_scene_constraints $timing_modes $repair_corners 1
 estimate_parasitics -placement
 
 # Clock arrivals and slack on the tree
+spare_gates_on_leaves $spare_gates func_SS $spare_gate_reach
 set arrival_groups [clock_pin_groups $boundary_port_groups]
+report_clock_arrivals $out/clock_arrivals_builder.rpt $scenes $arrival_groups
+trim_leaves {func_SS func_FF} $leaf_trim_limit
 report_clock_arrivals $out/clock_arrivals_tree.rpt $scenes $arrival_groups
 report_scene_slack $out/slack_tree.rpt $scenes
 

@@ -12,6 +12,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $build_dir/route/$design.spef
 report_scene_slack $out/slack_before.rpt $scenes
 
+# Leaf trim on the extracted clock
+# Flavor swaps keep every wire, so the trimmed leaves count as unchanged for rerouting.
+set arrival_groups [clock_pin_groups $boundary_port_groups]
+report_clock_arrivals $out/clock_arrivals_before.rpt $scenes $arrival_groups
+trim_leaves {func_SS func_FF} $leaf_trim_limit
+report_clock_arrivals $out/clock_arrivals.rpt $scenes $arrival_groups
+
 # Repair
 set block [ord::get_db_block]
 set places {}

@@ -93,6 +93,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
     BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
+# Leaf buffers whose flops sit further than this from the flop mean (ps) at SS or FF take
+# another threshold flavor, to keep the boundary registers within 10 ps of the mean.
+set leaf_trim_limit 6
+set spare_gate_reach 30
 set sram_clock_pins {wclk rclk}
 set sram_clock_gate_pattern ICG*
 set sram_gate_gap 3.0
@@ -108,13 +112,13 @@ set boundary_port_groups {
 # Timing repair after the tree
 set repair_corners {SS FF}
 set setup_margin 0
-set hold_margin 5
+set hold_margin 6
 # Hold repair leaves this much setup slack for what routing takes.
 set hold_setup_margin 50
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database
-set eco_hold_margin 1
+set eco_hold_margin 6
 set eco_slew_margin 20
 set eco_cap_margin 20
 
@@ -122,13 +126,13 @@ set eco_cap_margin 20
 # Setup margin at SS in ps, kept on every path through a changed cell. The slew limit is 80% of
 # the kit's 320 ps, the margin of the ECO's slew repair, because sign-off's extraction reads more.
 set recovery_setup_margin 25
-set recovery_hold_margin 5
+set recovery_hold_margin 6
 set recovery_slew_limit 256
 set recovery_steps {200 100 50 25 0}
 
 # Final layout
 set filler_cells {}
-foreach flavor {R L} {
+foreach flavor {R L SL} {
     foreach filler {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend filler_cells ${filler}_ASAP7_75t_$flavor
     }
