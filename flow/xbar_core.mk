@@ -10,7 +10,7 @@ PARTITION_VIEWS ?= build/xbar_group/views
 export FLOW_HOME
 
 core_build := build/xbar_core
-core_scripts := $(addprefix flow/,common/setup.tcl common/scan.tcl common/spares.tcl common/report.tcl \
+core_scripts := $(addprefix flow/,common/setup.tcl common/scan.tcl common/spares.tcl common/report.tcl common/clock.tcl \
     xbar_core/setup.tcl xbar_core/settings.tcl)
 core_views := $(PARTITION_VIEWS)/xbar_group.lef $(PARTITION_VIEWS)/xbar_group_SS.lib
 core_env := BUILD_DIR=$(core_build) SDC_FILE=constraints/xbar_core.func.sdc PARTITION_VIEWS=$(PARTITION_VIEWS)
@@ -38,7 +38,8 @@ $(core_build)/place/xbar_core.png: $(core_build)/place/xbar_core.odb flow/common
 PARTITION_GDS ?= build/xbar_group/final/xbar_group.gds
 core_modes_env := $(core_env) SHIFT_SDC_FILE=constraints/xbar_core.shift.sdc
 core_timing_views := $(foreach corner,SS FF,$(PARTITION_VIEWS)/xbar_group_$(corner).lib) \
-    $(PARTITION_VIEWS)/xbar_group_clock_arrivals.rpt $(PARTITION_VIEWS)/xbar_group_port_arrivals.rpt
+    $(PARTITION_VIEWS)/xbar_group_clock_arrivals.rpt $(PARTITION_VIEWS)/xbar_group_port_arrivals.rpt \
+    $(PARTITION_VIEWS)/xbar_group_clock_arrivals_FF.rpt $(PARTITION_VIEWS)/xbar_group_port_arrivals_FF.rpt
 
 .PHONY: cts-xbar_core route-xbar_core eco-xbar_core vt-xbar_core final-xbar_core
 cts-xbar_core: $(core_build)/cts/xbar_core.odb

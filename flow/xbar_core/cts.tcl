@@ -41,6 +41,10 @@ puts [format "%d spine flops, %d boundary registers, %d partition clock pins, %d
     [llength $spine_pins] [llength $boundary_pins] [llength $partition_pins] [llength $axi_pins]]
 report_clock_arrivals $out/clock_arrivals_builder.rpt $scenes $arrival_groups
 
+# Partition pins get drivers of their own
+own_partition_drivers $partition_pins
+estimate_parasitics -placement
+
 # Branches
 # The builder drives the partition clock pins and the spine's tree from one buffer at the block
 # centre. Each of the two gets a branch buffer of its own there, so that delay can be put in front
@@ -103,14 +107,20 @@ set partition_branch [insert_buffer -buffer_cell $branch_cell -load_pins $partit
     -location $centre_place -buffer_name partition_clock -net_name partition_clock]
 estimate_parasitics -placement
 
+# Partition pins
+# The pins are brought to the latest of them first, so that the shortfalls below already hold
+# that delay.
+balance_partition_pins $partition_pins
+trim_partition_pins $partition_pins
+
 # Latency shortfalls
 # Both groups aim at the target at SS. The spine is measured at its boundary registers, whose
 # partition partners run register to register with them, and the partitions at their clock pins
 # plus their own mean flop latency.
 set aim $clock_target
 set inside [partition_latency $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
-set spine_short [expr {$aim - [mean_arrival $boundary_pins func_SS]}]
-set partition_short [expr {$aim - [mean_arrival $partition_pins func_SS] - $inside}]
+set spine_short [expr {$aim - [mean_arrival_of $boundary_pins func_SS]}]
+set partition_short [expr {$aim - [mean_arrival_of $partition_pins func_SS] - $inside}]
 puts [format "short of the target: spine %.1f ps, partitions %.1f ps (%.1f ps inside)" \
     $spine_short $partition_short $inside]
 
@@ -123,11 +133,11 @@ puts [format "short of the target: spine %.1f ps, partitions %.1f ps (%.1f ps in
 # the centre. The wires between the stages add some delay, so stages are taken out again, one at
 # a time from the root end, while the trunk is measured longer than its share.
 set trunk_delay [expr {min($spine_short, $partition_short)}]
-set before [mean_arrival $boundary_pins func_SS]
+set before [mean_arrival_of $boundary_pins func_SS]
 set probe [insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$root_net getName]] \
     -location $centre_place -buffer_name clock_trunk -net_name clock_trunk]
 estimate_parasitics -placement
-set stage_delay [expr {[mean_arrival $boundary_pins func_SS] - $before}]
+set stage_delay [expr {[mean_arrival_of $boundary_pins func_SS] - $before}]
 set trunk_stages [expr {max(1, int(floor($trunk_delay / $stage_delay)))}]
 set trunk [list [get_full_name $probe]]
 for {set stage 1} {$stage < $trunk_stages} {incr stage} {
@@ -139,13 +149,13 @@ set root_place [$root getLocation]
 set centre_point [$centre getLocation]
 space_stages $trunk $root_place $centre_point
 estimate_parasitics -placement
-set trunk_added [expr {[mean_arrival $boundary_pins func_SS] - $before}]
+set trunk_added [expr {[mean_arrival_of $boundary_pins func_SS] - $before}]
 while {$trunk_added > $trunk_delay && [llength $trunk] > 1} {
     remove_stage [lindex $trunk 0]
     set trunk [lrange $trunk 1 end]
     space_stages $trunk $root_place $centre_point
     estimate_parasitics -placement
-    set trunk_added [expr {[mean_arrival $boundary_pins func_SS] - $before}]
+    set trunk_added [expr {[mean_arrival_of $boundary_pins func_SS] - $before}]
 }
 puts [format "trunk: %d stages, first measured at %.1f ps, %.1f ps of %.1f ps" [llength $trunk] $stage_delay \
     $trunk_added $trunk_delay]
@@ -160,14 +170,11 @@ foreach {branch pins short name} [list $spine_branch $boundary_pins $spine_short
     branch_delay $input [expr {$short - $trunk_added}] $pins $name
 }
 
-# Partition pins
-balance_partition_pins $partition_pins
-
 # Pair balance
 # The boundary registers of the spine and of the partitions run register to register, so the
 # earlier of the two groups is brought to the later one with the finest cell.
-set spine_mean [mean_arrival $boundary_pins func_SS]
-set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
+set spine_mean [mean_arrival_of $boundary_pins func_SS]
+set partition_mean [expr {[mean_arrival_of $partition_pins func_SS] + $inside}]
 set finest [lindex [dict keys $delay_cell_estimates] end]
 if {$spine_mean < $partition_mean} {
     delay_chain [get_pins -of_objects $spine_branch -filter "direction == input"] $finest \
@@ -179,12 +186,24 @@ if {$spine_mean < $partition_mean} {
 
 # Spine leaves
 # The spine's tree leaves its boundary registers over some 20 ps. Leaf buffers whose boundary
-# registers are early against the flops of the partitions they meet get the finest cells, so
-# that each pair stays within the interface budget.
-balance_leaves [partner_targets $inside]
-set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
-puts [format "spine boundary registers %.1f ps, partition flops %.1f ps" [mean_arrival $boundary_pins func_SS] \
+# registers are early against the partition registers they meet get the finest cells, and then
+# every such leaf the flavor that brings its registers nearest their partners at SS and FF, so
+# that each pair stays within the interface budget at both corners.
+set targets [corner_targets $::env(PARTITION_VIEWS)]
+balance_leaves $targets
+trim_spine_leaves $targets
+retap_outliers $targets $retap_reach $retap_limit
+estimate_parasitics -placement
+set partition_mean [expr {[mean_arrival_of $partition_pins func_SS] + $inside}]
+puts [format "spine boundary registers %.1f ps, partition flops %.1f ps" [mean_arrival_of $boundary_pins func_SS] \
     $partition_mean]
+
+# Block centring
+# The delay cells leave the block mean up to half the finest cell off the target. The trunk
+# stages' threshold flavors move every clk sink together by a few ps each, which brings it closer.
+set partition_flop_count [partition_flops $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
+set mean [block_mean $spine_pins $partition_pins $inside $partition_flop_count]
+centre_by_flavors $trunk $clock_target $mean
 
 # Divider branch
 # The divider leaves the tree for the start of the trunk, and delay cells in front of it bring
@@ -193,9 +212,9 @@ set divider_iterm [[$block findInst [get_full_name $dividers]] findITerm [get_pr
 $divider_iterm disconnect
 $divider_iterm connect $trunk_start
 estimate_parasitics -placement
-branch_delay $divider_clock [expr {$aim - [mean_arrival $axi_pins func_SS]}] $axi_pins divider_delay
+branch_delay $divider_clock [expr {$aim - [mean_arrival_of $axi_pins func_SS]}] $axi_pins divider_delay
 detailed_placement
-set_dont_touch [get_cells {clock_trunk* spine_clock* partition_clock* *_delay_*}]
+set_dont_touch [get_cells {clock_trunk* spine_clock* partition_clock* partition_pin_driver* *_delay_*}]
 estimate_parasitics -placement
 
 # Clock arrivals and slack on the tree

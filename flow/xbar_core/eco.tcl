@@ -12,7 +12,7 @@ report_scene_slack $out/slack_before.rpt $scenes
 set block [ord::get_db_block]
 set places {}
 foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set places [$inst getName] [list [$inst getLocation] [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]]
 }
 global_route -start_incremental
 
@@ -27,10 +27,11 @@ set spine_clock_pins [get_pins -of_objects [get_cells -of_objects \
 set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master" *] \
     -filter "is_register_clock == true"]
 set inside [partition_latency $::env(PARTITION_VIEWS)/${partition_master}_clock_arrivals.rpt]
-unset_dont_touch [get_cells {spine_clock* partition_clock*}]
+unset_dont_touch [get_cells {spine_clock* partition_clock* partition_pin_driver*}]
 balance_partition_pins $partition_pins 0
-set spine_mean [mean_arrival $spine_clock_pins func_SS]
-set partition_mean [expr {[mean_arrival $partition_pins func_SS] + $inside}]
+trim_partition_pins $partition_pins
+set spine_mean [mean_arrival_of $spine_clock_pins func_SS]
+set partition_mean [expr {[mean_arrival_of $partition_pins func_SS] + $inside}]
 puts [format "spine flops %.1f ps, partition flops %.1f ps at SS" $spine_mean $partition_mean]
 set finest [lindex [dict keys $delay_cell_estimates] end]
 if {$spine_mean < $partition_mean} {
@@ -40,8 +41,10 @@ if {$spine_mean < $partition_mean} {
     delay_chain [get_pins -of_objects [get_cells partition_clock*] -filter "direction == input"] $finest \
         [expr {$spine_mean - $partition_mean}] $partition_pins partition_delay_eco round 0
 }
-balance_leaves [partner_targets $inside \
-    [port_offsets $::env(PARTITION_VIEWS)/${partition_master}_port_arrivals.rpt]] 0
+set targets [corner_targets $::env(PARTITION_VIEWS)]
+balance_leaves $targets 0
+trim_spine_leaves $targets
+set retapped_nets [retap_outliers $targets $retap_reach $retap_limit]
 
 # Block centring
 # The tree stage aims at the target on estimated wires, so the routed block's mean flop latency
@@ -77,7 +80,27 @@ if {$clock_target - $mean >= [dict get $delay_cell_estimates $finest] / 2.0} {
 }
 puts [format "block mean flop latency %.1f ps before centring, %.1f ps after (target %d ps)" \
     $mean_before $mean $clock_target]
-set_dont_touch [get_cells -quiet {clock_trunk* spine_clock* partition_clock* *_eco* *_delay_*}]
+# The flavors of the trunk stages then take it nearer. Where it is still more than 2.5 ps off,
+# one more finest cell with the flavors after it is tried, and kept if nearer.
+set mean [centre_by_flavors $trunk $clock_target $mean]
+if {abs($clock_target - $mean) > 2.5} {
+    set added [delay_chain [get_pins [lindex $trunk 0]/A] $finest [dict get $delay_cell_estimates $finest] \
+        $spine_clock_pins trunk_delay_eco round 0]
+    set flavors [lmap stage $trunk {[[$block findInst $stage] getMaster] getName}]
+    set tried [centre_by_flavors $trunk $clock_target [expr {$mean + $added}]]
+    if {$added == 0.0 || abs($tried - $clock_target) < abs($mean - $clock_target)} {
+        set mean $tried
+    } else {
+        remove_stage [get_full_name [get_cells -of_objects [get_pins -of_objects \
+            [get_nets -of_objects [get_pins [lindex $trunk 0]/A]] -filter "direction == output"]]]
+        foreach stage $trunk flavor $flavors {
+            [$block findInst $stage] swapMaster [[ord::get_db] findMaster $flavor]
+        }
+        puts "the extra trunk cell is taken out again"
+    }
+}
+puts [format "block mean flop latency %.1f ps after the trunk flavors" $mean]
+set_dont_touch [get_cells -quiet {clock_trunk* spine_clock* partition_clock* partition_pin_driver* *_eco* *_delay_*}]
 
 # Slew repair
 # Some gate enables are driven from the middle of the spine to clock gates that the tree stage
@@ -118,8 +141,9 @@ global_connect
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $places $name]
-        && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    # A flavor swap keeps the footprint and the pins, so it needs no new wires.
+    set place [list [$inst getLocation] [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -127,7 +151,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net $centring_nets {
+foreach net [concat $centring_nets $retapped_nets] {
     dict set touched [$net getName] $net
 }
 puts "nets rerouted: [dict size $touched]"

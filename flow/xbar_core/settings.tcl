@@ -145,6 +145,10 @@ set branch_cell BUFx6f_ASAP7_75t_R
 # Cells from the slowest to the fastest. Each count comes from the measured delay of the
 # chain's first cell. The estimates (ps at SS) only decide whether a first cell is placed.
 set delay_cell_estimates {HB4xp67_ASAP7_75t_R 75 HB1xp67_ASAP7_75t_R 37 BUFx2_ASAP7_75t_L 17 BUFx2_ASAP7_75t_SL 15}
+# Spine registers more than retap_limit ps off their partner after the leaf trim move to a
+# leaf within retap_reach um.
+set retap_limit 15
+set retap_reach 40
 
 # Clock tree: AXI clock
 # The divider hangs on the start of the trunk behind its own delay chain, so that the AXI
@@ -159,13 +163,13 @@ set partition_boundary_pins {rd_data* buf_wr* ing_accept* rd_en* port_enable*}
 
 # Timing repair after the tree
 set setup_margin 0
-set hold_margin 5
+set hold_margin 6
 # Hold repair leaves this much setup slack for what routing takes.
 set hold_setup_margin 50
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database
-set eco_hold_margin 1
+set eco_hold_margin 6
 set eco_slew_margin 20
 set eco_cap_margin 20
 
@@ -173,7 +177,7 @@ set eco_cap_margin 20
 # Setup margin at SS in ps, kept on every path through a changed cell. The slew limit is 80% of
 # the kit's 320 ps, the margin of the ECO's slew repair, because sign-off's extraction reads more.
 set recovery_setup_margin 25
-set recovery_hold_margin 5
+set recovery_hold_margin 6
 set recovery_slew_limit 256
 set recovery_steps {200 100 50 25 0}
 # The register file and the AXI ports keep their sizes and flavours, so that a metal-only change

@@ -6,6 +6,7 @@ source $flow_dir/common/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/clock.tcl
 
 set build_dir $::env(BUILD_DIR)
 set netlist $build_dir/synth/$design.v
