@@ -17,7 +17,9 @@ cell counter gates, and R43 and R44 from its mutant survivors. S alone is
 ``ARB_SLOTS``. The plan for the 1.1 GHz grade of release 1.4 had a review of
 its own, whose findings S1 to S5 are in the second table, and the plan for the
 spare cells and the metal-only ECO of release 1.5 another, whose findings E1
-to E9 are in the third.
+to E9 are in the third. B1 to B8 in the fourth come from the review of the
+plan for release 1.6, which takes STATUS into the sources and restores the
+clock and hold margins of the base.
 
 .. table:: Findings
 
@@ -344,4 +346,55 @@ when release 1.6 took STATUS into the sources, and they run on the release commi
        kept an end-of-line spacing fault on M2 when the            access, which the change's masks       layout in the ECO stage, masks
        branches were routed on M2 to M5 only, because              include anyway.                        by ``make eco-masks-xbar_core``
        both met their pins on one track.
+   === ================================================== ======== ====================================== ================================
+
+STATUS in the sources and the base margins
+==========================================
+
+The plan for release 1.6 takes the STATUS change into the sources, keeps the
+spare clusters at their full count and brings back the clock and hold margins
+that the 1.5 base gave away. It was read against the requirements and the
+rest of the plan, hunting faults against the budgets, at limits and at mode
+changes. Each fix is in the plan's section on release 1.6 and in the flow.
+
+.. table:: Findings on the release 1.6 plan
+
+   === ================================================== ======== ====================================== ================================
+   ID  Finding                                            Severity Fix                                    Covered by
+   === ================================================== ======== ====================================== ================================
+   B1  The tolerances do not add up to the 20 ps pair     serious  Each spine register aims at the        clock report: interface pairs
+       bar. With the block centred to 5 ps, a partition's          measured arrival of its partner (the   per instance at SS and FF; flat
+       mean may sit at 550 ps and its ``rd_en`` register           partition's clock pin, its flop mean   hold at FF in both modes
+       10 ps later, while the spine partner, held only             and that register's offset, at SS
+       near 545 ps, sits at 535 ps: 25 ps apart, against           and FF), and the pairs are judged
+       partition hold budgets that carry 20 ps.                    per instance.
+   B2  A spare gate hung below a leaf buffer clocks its   serious  The spare gates are off the clock      partition clock arrivals and
+       two flops a gate delay late. On one of the latest           while the tree is built, then each     skew in the clock report with
+       leaves that adds to the partition's skew, which             takes the input of a leaf buffer near  the spare flops; partition mean
+       passes 76 ps above about 2.5 ps and 80 ps above             it, chosen so that its flops land      flop latency against release
+       about 6.5 ps.                                               near the flop mean.                    1.4's
+   B3  The margins were said to come back to release      minor    The plan states its aims as such,      release 1.6 run figures against
+       1.4's, but the aims are looser (block skew 95               and the block skew aim is 90 ps.       the aim table
+       against 79.5 ps, hold +5 against +8.6 ps, flat
+       setup +20 against +37.6 ps), and the 1.5 base
+       already met two of them.
+   B4  Hold repaired to exactly +5 ps in each level can   minor    Both levels repair hold to +6 ps, in   flat hold at FF on the hand-off
+       leave the flat run under +5 ps, since it repairs            the tree, ECO and Vt stages.           SPEF in both modes
+       nothing itself. In release 1.5 flat hold was
+       0.1 ps under the top's.
+   B5  The 12.98 mW aim leaves 0.018 mW for STATUS and    minor    The room is measured (12.917 mW with   power-only runs of the top at
+       a larger hold repair, against 0.041 mW that the             STATUS on its workload), the +6 ps     908 ps with hold margins of 1 and
+       top's hold cells drew at a 1 ps margin.                     repair is costed by a power-only run   6 ps; ``own_power_mw`` goal in
+                                                                   before it is kept, and the 1.5 power   the whole run
+                                                                   levers stay in the flow.
+   B6  The spine interface split of the release 1.4       minor    None in the design. Release 1.5        flat timing at SS in both modes;
+       section adds up to 879 ps, but at 908 ps it must            already split 878 ps, and the split    the budgets page per context
+       add up to 878 ps.                                           stays.
+   B7  A spare flop stitched last in a chain drives a     minor    No chain ends on a spare flop, and     floorplan and scan check in CI,
+       ``scan_out`` port from a flop that never clocks in          the floorplan and scan check holds     with its test on a chain that
+       ``func``, so an output depends on a spare flop.             it.                                    ends on one; four-state run of
+                                                                                                          the netlists
+   B8  The spare share was understated: 448 cells are     minor    Figures corrected. Both levels stay    placed cell counts in the
+       about 2% of the partition's placed cells and 256            far inside the cell ceilings.          release run
+       about 1% of the top's, not under 1%.
    === ================================================== ======== ====================================== ================================
