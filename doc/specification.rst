@@ -759,50 +759,99 @@ one to the four partition clock pins (half-way up each spine edge) and one
 to the clusters of the spine. Each branch starts with a buffer of its own
 (BUFx6f), so that delay can be put in front of either.
 
-The delays are computed from what the tree builder leaves, measured at SS
-on the placed top. Let A_s be the mean arrival of the spine's boundary
-registers and A_p the mean arrival at the partition clock pins, both after
-the builder and the two branch buffers, and L_p the partition's mean flop
-latency. The partition's views stage reports L_p with no driving cell on its
-``clk`` port, as the top drives it from a clock buffer, but with a 20 ps
-input ramp. In the flat block the top's buffers give each partition pin
-about 40 ps of slew at SS, and the flops then sit 187 ps behind the pin,
-which that ramp reproduces (with no ramp the views read 182 ps, and the
-partitions landed 5 ps later than the top had aimed). With the aim
-t = 545 ps, the two shortfalls are S_s = t - A_s and S_p = t - L_p - A_p.
-The trunk takes T = min(S_s, S_p). Its stage count is T over the measured
-delay of one stage, rounded down, and the stages are spread evenly from the
-root to the centre buffer. Wire between the stages adds some delay, so while
-the trunk measures longer than T, stages are taken out again from the root
-end. What the trunk's measured delay leaves of each shortfall goes in front
-of the branch buffer as a chain of HB4, HB1, BUFx2 and BUFx2 SLVT cells. The
-counts are rounded down but the last, which is rounded to the nearest, and
-each cell's delay is measured as it is placed. A rounded cell that leaves
-the chain further from its delay than it was is taken out again, because an
-SLVT BUFx2 in front of a heavy load can add twice its 15 ps estimate.
+The delays are computed from what the tree builder leaves, measured at SS on
+the placed top. Let A_s be the mean arrival of the spine's boundary
+registers and A_p the mean arrival at the partition clock pins, both taken
+once the two branch buffers are in and the four pins are balanced (see
+below), and L_p the partition's mean flop latency. The partition's views
+stage reports L_p at SS and at FF with no driving cell on its ``clk`` port,
+as the top drives it from a clock buffer, but with a 20 ps input ramp. In
+the flat block the top's buffers give each partition pin about 40 ps of slew
+at SS, and the flops then sit 187 ps behind the pin, which that ramp
+reproduces (with no ramp the views read 182 ps, and the partitions landed 5
+ps later than the top had aimed). With the aim t = 545 ps, the two
+shortfalls are S_s = t - A_s and S_p = t - L_p - A_p. The trunk takes T =
+min(S_s, S_p). Its stage count is T over the measured delay of one stage,
+rounded down, and the stages are spread evenly from the root to the centre
+buffer. Wire between the stages adds some delay, so while the trunk measures
+longer than T, stages are taken out again from the root end. What the
+trunk's measured delay leaves of each shortfall goes in front of the branch
+buffer as a chain of HB4, HB1, BUFx2 and BUFx2 SLVT cells. The counts are
+rounded down but the last, which is rounded to the nearest, and each cell's
+delay is measured as it is placed. A rounded cell that leaves the chain
+further from its delay than it was is taken out again, because an SLVT BUFx2
+in front of a heavy load can add twice its 15 ps estimate.
 
-Three balancing steps follow, because the boundary pairs matter more than
-the target. Each partition clock pin is brought to the latest of the four
-with SLVT BUFx2 cells in front of the buffer that drives it. The earlier of
-the two groups, spine or partitions, then gets SLVT BUFx2 cells until its
-mean is nearest the other's. Last, every leaf buffer of the spine whose
-boundary registers are more than half a cell early against the flops of the
-partitions they meet gets a chain of the same cell. A register that meets
-two partitions (an egress register and its near pair, for example) is
-measured against their mean. After routing, the ECO stage repeats all three
-on the extracted parasitics, with the spine measured over all its flops.
+The boundary pairs matter more than the target, so the tree is balanced in
+three places. The first is the partition clock pins. The builder drives all
+four from one buffer. While they shared it, a delay cell could only go
+straight in front of a pin, where it moved the pin by about 30 ps, and two
+partitions were left 10 ps late at SS alone. Each pin therefore gets a
+driver of its own, a copy of that buffer placed at the pin, before the
+branch buffers go in. The pins are brought to the latest of the four with
+SLVT BUFx2 cells in front of their drivers at SS, and each driver then takes
+the threshold flavor (L, R or SL) that brings its pin nearest the four pins'
+mean at SS and FF together. This is done before the shortfalls are measured,
+so that they already hold that delay. In the second place, after the branch
+chains, the earlier of the two groups, spine or partitions, gets SLVT BUFx2
+cells in front of its branch buffer until its mean at SS is nearest the
+other's.
+
+The third place is the spine's leaves, where each boundary register aims at
+the partition register that it meets rather than at 545 ps. Its target at
+each corner is that partner's measured arrival, which is the partition's
+clock pin, plus L_p at that corner, plus the partner's own offset from the
+partition's flop mean. The views stage writes the offsets of the spine ports'
+registers at SS and at FF. For example, the spine register that captures
+``rd_data[340]`` of ``u_group0`` aims at the clock pin of ``u_group0`` plus
+L_p plus the offset of the partition's ``rd_data[340]`` register. A register
+that meets two partitions (an egress register and its near pair, for
+example) takes the mean of its two targets. Every leaf buffer of the spine
+whose boundary registers are early against their targets gets a chain of
+SLVT BUFx2 cells. A cell adds about half as much at FF as at SS (the flow
+counts 0.55), so the chain gets the delay that leaves the larger of the two
+corners' misses smallest, and a leaf for which that delay is under half a
+cell gets none. Leaves balanced at SS alone had put pairs 21 to 24 ps apart
+at FF. Each of these leaves then takes the flavor that brings its registers
+nearest their targets at both corners. A register that is still more than
+15 ps off at either corner, because its leaf also serves registers with
+other targets, moves to the leaf within 40 um whose arrival suits it best,
+if that gains more than 1 ps. That estimate takes the wire to the register
+as unchanged.
+
+The delay cells leave the block's mean flop latency up to half a cell off
+545 ps, so the tree stage ends by centring it with the trunk. The trunk
+buffers swap threshold flavors one at a time, each time taking the swap that
+brings the mean nearest the target, until no swap brings it nearer. The
+trunk is common to every ``clk`` sink, so a swap moves all of them by the
+same few ps and leaves the pairs as they are. The block mean counts the
+spine's flops at their clock pins and each partition's flops as its pin's
+arrival plus L_p, weighted by flop count.
+
+After routing, the ECO stage repeats the balancing on the extracted
+parasitics. It balances the partition pins with cells and flavors, the two
+groups with the spine measured over all its flops, and the spine's leaves
+with cells, flavors and moves. A flavor swap keeps the cell's footprint and
+pins, so only the nets of new cells and moved registers are routed again.
 
 The tree stage works on estimated wires, and routing moves the result. On
 the release 1.0 layouts the routed clock came out about 2 ps later than the
 estimates instead of the 20 ps sooner that the aim then allowed for, and
 every group landed about 28 ps past 545 ps. So the aim carries no allowance,
-and the ECO stage measures the routed block's mean flop latency (the
-spine's flops at their clock pins, and each partition's as its pin's
-arrival plus L_p, weighted by flop count) and centres it on 545 ps through
-the trunk, which every ``clk`` sink shares, so that the interface pairs do
-not move. A trunk buffer is taken out while its delay brings the mean nearer
-the target, and SLVT BUFx2 cells go in front of the trunk while the mean is
-early by more than half a cell.
+and the ECO stage measures the routed block's mean flop latency (the spine's
+flops at their clock pins, and each partition's as its pin's arrival plus
+L_p, weighted by flop count) and centres it on 545 ps through the trunk,
+which every ``clk`` sink shares, so that the interface pairs do not move. A
+trunk buffer is taken out while its delay brings the mean nearer the target,
+and SLVT BUFx2 cells go in front of the trunk while the mean is early by
+more than half a cell. A late mean can only lose a whole trunk buffer, which
+is too coarse, and the base of release 1.5 stayed at a block mean of 560.2
+ps. The trunk's flavors are therefore swapped afterwards as in the tree
+stage. Where the mean is still more than 2.5 ps off, one more SLVT BUFx2 is
+tried in front of the trunk with the flavor swaps after it, and it is kept
+only if the mean ends nearer. On the layouts of 5edca96, with the flow's own
+extraction, the block mean landed within 1 ps of 545 ps, and the worst
+interface pairs were 12.3 ps apart at SS and 16.8 ps at FF.
 
 .. table:: Trunk and branches at the clock-tree stage (SS)
 
@@ -867,6 +916,35 @@ means more OCV in the partition's own hold checks, and the partition's hold
 cells rose from 5.63% to 6.09% of its cell area, mostly on flop-to-flop
 paths (design review R39).
 
+The partition's 28 spare clock gates are kept off the clock while its tree
+is built. Left on it, each gate is a sink that the builder clusters around,
+and in the spare base of release 1.5 that made the tree 14 ps slower and put
+read-data registers up to 14.5 ps off the flop mean. A gate hung below a
+leaf buffer instead would clock its two flops one gate delay late, and on
+one of the latest leaves that delay adds to the partition's skew (design
+review B2). So once the tree is built, each gate takes the input net of a
+leaf buffer, where it stands level with that leaf. The gates first go on
+their nearest leaves, where the gate delay is measured, as the median over
+the 28 at SS. A gate drives only two flops and is faster than a leaf, so
+each gate then moves to the leaf within 30 um whose input arrival plus that
+delay lands nearest the flop mean at SS. A gate with no leaf within reach
+stays on its nearest one.
+
+The partition's leaves are then trimmed by threshold flavor. A leaf buffer
+whose flops sit more than 6 ps from the flop mean at SS or at FF takes
+whichever of the L, R and SL flavors brings its worst flop nearest the mean
+over both corners. The buffers one level up are judged the same way on all
+the flops below them, which catches leaves that are late or early together,
+and then the leaves once more. The flavors share the footprint and the pins,
+so a routed database keeps its wires. The spare flops count in the mean, but
+their gates are not trimmed. The tree stage trims on estimated wires and the
+ECO stage again on the extracted ones, before its repair. Every boundary
+register must arrive within 10 ps of its copy's flop mean at SS and at FF,
+and the clock report checks that rule. On the partition layout of df68e0f,
+without the spare gates in the build, the builder gave a tree of about
+release 1.4's depth, and the trim held the boundary registers within about 7
+ps of the mean at both corners on the flow's extraction.
+
 The divider's clock pin is taken off the tree and hung on the start of the
 trunk, behind a delay chain of its own that is built like the branch
 chains. Its length brings the AXI registers to the aim in ``func``, through
@@ -895,10 +973,15 @@ registers, and ``rd_en`` and ``port_enable`` run the other way. On each side
 of such a pair about 300 ps of clock path lies after the centre split and is
 not shared. The global limits would allow the two ends of a pair to sit
 90 ps apart, and about 1,000 bits per partition would then fail hold. We
-therefore budget skew per interface. The boundary registers of a partition
-stay within 10 ps of that partition's mean arrival, and the spine registers
-they talk to stay within 10 ps of 545 ps, so a pair is at most 20 ps apart.
-The clock report shows each pair per instance.
+therefore budget skew per interface, and the two ends of a pair may be at
+most 20 ps apart at SS and at FF. The boundary registers of a partition stay
+within 10 ps of that partition's flop mean, as above. The spine registers
+they talk to do not aim at 545 ps, because the block mean may sit a few ps
+off it and a partition's mean off the block's. For example, a partition
+register 10 ps late in a copy whose mean is 5 ps late, against a spine
+register 10 ps early, leaves its pair 25 ps apart (design review B1). Each
+spine register aims at its own partner's arrival instead, as described
+above. The clock report shows each pair per instance at both corners.
 
 Spare cells
 ===========
@@ -906,7 +989,7 @@ Spare cells
 A change after tape-out is cheapest when it keeps the base layer masks and
 changes only metal and vias. That needs unused cells of the right kinds near
 the logic that changes, so both levels carry spare cell clusters from
-release 1.5 on. A cluster holds 16 cells of the kit's RVT flavour, about
+release 1.5 on. A cluster holds 16 cells of the kit's RVT flavor, about
 2.1 um\ :sup:`2`.
 
 .. table:: One spare cluster
@@ -929,14 +1012,16 @@ AO22 rather than AOI22 is used because a mux bit needs the true polarity,
 and that leaves the inverters free. The buffers' inputs sit on the cluster's
 tie-high net and every other input on its tie-low net, so both tie cells
 have loads in the base and a change only moves pins between nets. Every data
-output is open. The flops take D from the tie cell, their
-scan input and output in the chains of their level, and their clock from the
-cluster's gate. The gate's enable is on the tie-low net, its test enable is
+output is open. The flops take D from the tie cell, their scan input and
+output in the chains of their level, and their clock from the cluster's
+gate. The gate's enable is on the tie-low net, its test enable is
 ``test_mode`` like every other gate, and its clock input is on the level's
-clock net, so the tree builder clocks it at the aim of that clock's
-registers. No chain ends on a spare flop, since a flop that never clocks in
-``func`` holds an unknown value from power-up and must reach nothing but the
-next scan input.
+clock net. At the top the tree builder clocks the gate at the aim of that
+clock's registers. In the partition the gates are off the clock while the
+tree is built, and each then takes the input of a leaf buffer near it (see
+Clock distribution). No chain ends on a spare flop, since a flop that never
+clocks in ``func`` holds an unknown value from power-up and must reach
+nothing but the next scan input.
 
 The partition holds 28 clusters in the logic between its SRAM columns, more
 of them near the arbiter and the ingress logic. The top holds 16 along the
@@ -1013,6 +1098,14 @@ OCV on cells and nets. The clock uncertainty is 30 ps for setup and 10 ps
 for hold. Hold buffers must stay under 10% of the cell area, and SLVT cells
 may make up at most 35% of the cells. Port budgets count from the mean clock
 arrival at the port registers.
+
+Release 1.6 aims at +5 ps or more of hold slack at FF in both modes, at each
+level and in the flat run. The flat run repairs nothing of its own, and in
+release 1.5 it read 0.1 ps under the top (design review B4). Each level
+therefore repairs hold to +6 ps in its tree, route and ECO stages, and the
+threshold recovery puts back a swap that takes a path's hold slack under 6
+ps. Release 1.5 repaired to 5 ps in the tree and route stages and to 1 ps in
+the ECO stages, which left its top at +1.8 ps and the flat run at +1.7 ps.
 
 .. table:: Block port budgets (func)
 
@@ -1397,4 +1490,9 @@ copy that release 1.5 signed off, and the locked testbench is the patched
 bench. The top is built, signed off and handed over from the sources as one
 configuration, and every spare cluster is free again. Release 1.5, with its
 ECO configuration, patches, gate map and metal-only stage, is made again
-from its release commit, e742de4.
+from its release commit, e742de4. Release 1.6 also takes back the clock and
+hold margins that the 1.5 base gave away. The partition's spare gates stay
+off its tree while it is built, both levels trim their leaves by threshold
+flavor, every spine register aims at its partner at SS and FF, the trunk's
+flavors centre the block, and both levels repair hold to +6 ps (see Clock
+distribution and Timing budgets).
