@@ -93,12 +93,12 @@ SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-
 	signoff-run-xbar_core spare-distance-xbar_group spare-distance-xbar_core own-checks scan-shift-xbar_group \
 	scan-shift-xbar_core xstate xstate-netlist sram-activity power-baseline
 
-# Power of each level by group against release 1.4, from the whole sign-off runs;
+# Power of each level by group against release 1.5, from the whole sign-off runs;
 # doc/power_baseline.rst is a copy. The partition can be run alone with POWER_LEVELS=xbar_group.
 POWER_LEVELS ?= $(LEVELS)
 POWER_RUNS ?= build/signoff
 POWER_DIR ?= build/power
-POWER_BEFORE ?= 1.4=doc/power_1_4.csv
+POWER_BEFORE ?= 1.5=doc/power_1_5.csv
 .PHONY: power-baseline
 power-baseline:
 	mkdir -p $(POWER_DIR)
