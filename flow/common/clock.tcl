@@ -33,12 +33,40 @@ proc leaf_buffers {} {
     return $leaves
 }
 
+# First clock gate above a cell on its clock path, or empty where the path reaches the root
+# through buffers alone
+proc upstream_gate {inst} {
+    while {1} {
+        set input [lindex [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }] 0]
+        if {$input eq ""} {
+            return ""
+        }
+        set driver [lindex [lmap iterm [[$input getNet] getITerms] {
+            expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+        }] 0]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            return ""
+        }
+    }
+}
+
 # Each spare gate takes the input net of a leaf buffer, where it stands level with the leaf
 # buffers of that net. A gate drives two flops and is faster than a leaf, so among the leaves
 # within reach (um) the one whose input arrival plus the gate's measured delay lands nearest the
-# flop mean is taken, and the nearest leaf where none is in reach.
+# flop mean is taken, and the nearest leaf where none is in reach. Only leaves that no clock gate
+# feeds are taken, so that a spare flop runs on the free clock.
 proc spare_gates_on_leaves {gates scene reach} {
-    set leaves [leaf_buffers]
+    set leaves [lmap leaf [leaf_buffers] {expr {[upstream_gate $leaf] eq "" ? $leaf : [continue]}}]
     if {![llength $leaves]} {
         error "the tree has no leaf buffers"
     }
@@ -210,8 +238,10 @@ proc target_distance {sinks targets} {
 
 # Registers that still sit more than limit ps off their targets at some scene, because their leaf
 # serves registers with other targets, move to the leaf within reach (um) whose arrival suits them
-# best. The wire to the register is taken as unchanged. Targets map each scene to a dictionary of
-# clock pin and arrival. Returns the nets whose loads changed.
+# best. Only leaves behind the same clock gate as its own, or behind none where it has none, are
+# taken, since another gate would change what the register stores. The wire to the register is
+# taken as unchanged. Targets map each scene to a dictionary of clock pin and arrival. Returns the
+# nets whose loads changed.
 proc retap_outliers {targets reach limit} {
     set block [ord::get_db_block]
     set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
@@ -223,6 +253,8 @@ proc retap_outliers {targets reach limit} {
         if {$miss <= $limit} continue
         set pin [get_pins $name]
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+        set gate [upstream_gate [$block findInst [get_full_name [get_cells -of_objects $driver]]]]
         set wire {}
         dict for {scene arrivals} $targets {
             dict set wire $scene [expr {[clock_arrival $pin $scene] - [clock_arrival $driver $scene]}]
@@ -235,6 +267,7 @@ proc retap_outliers {targets reach limit} {
         foreach leaf $leaves {
             set box [$leaf getBBox]
             if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) > $reach} continue
+            if {[upstream_gate $leaf] ne $gate} continue
             set output [get_pins [$leaf getName]/Y]
             set leaf_miss 0.0
             dict for {scene arrivals} $targets {
