@@ -292,3 +292,45 @@ proc retap_outliers {targets reach limit} {
     return [dict values $nets]
 }
 
+# Clock buffer sizes by slew
+# The tree builder sizes its buffers for a slew well under the limit, and on the top its larger
+# leaves drew about 0.4 mW more than the same tree in smaller cells. Each buffer of the built tree
+# takes the smallest size of the list, in its own flavor, that keeps the slew at every load within
+# limit ps and moves the latest load's arrival by at most shift ps in the scene, so that the
+# builder's balance holds. Returns the number of buffers made smaller.
+proc downsize_clock_buffers {sizes limit shift scene} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set original [[$inst getMaster] getName]
+        if {![regexp {^BUFx\w+_ASAP7_75t_([A-Z]+)$} $original -> flavor]} continue
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
+        set before [latest_arrival $loads]
+        foreach candidate $sizes {
+            regsub {_ASAP7_75t_[A-Z]+$} $candidate _ASAP7_75t_$flavor candidate
+            if {$candidate eq $original} break
+            $inst swapMaster [$db findMaster $candidate]
+            set slew 0.0
+            foreach load $loads {
+                set slew [expr {max($slew, [get_property $load slew_max])}]
+            }
+            if {$slew <= $limit && [latest_arrival $loads] - $before <= $shift} {
+                incr changed
+                break
+            }
+            $inst swapMaster [$db findMaster $original]
+        }
+    }
+    puts "clock buffers made smaller: $changed"
+    return $changed
+}
+
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max])}]
+    }
+    return $latest
+}

@@ -14,6 +14,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 report_cts -out_file $out/cts.rpt
 read_scene_constraints $timing_modes $repair_corners 1
 estimate_parasitics -placement
+set_mode func_SS
+downsize_clock_buffers $clock_buffers $clock_leaf_slew $clock_downsize_shift func_SS
+detailed_placement
+estimate_parasitics -placement
 
 # Clock pins by group
 set_mode func_SS

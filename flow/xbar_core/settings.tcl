@@ -138,6 +138,8 @@ set clock_max_skew 10
 # builder otherwise aims at 37.5 ps, and at 909 ps it found that room: 345 buffers against 167
 # in release 1.3, and 0.6 mW more clock power in the top's own cells.
 set clock_leaf_slew 50
+# A tree buffer takes a smaller size only where its loads' arrival moves by this much at most (ps).
+set clock_downsize_shift 6
 set trunk_buffer BUFx4_ASAP7_75t_R
 set branch_cell BUFx6f_ASAP7_75t_R
 
