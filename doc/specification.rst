@@ -782,6 +782,16 @@ delay is measured as it is placed. A rounded cell that leaves the chain
 further from its delay than it was is taken out again, because an SLVT BUFx2
 in front of a heavy load can add twice its 15 ps estimate.
 
+Before any delay goes in, each buffer of the builder's tree takes the
+smallest size (BUFx4 to BUFx16f, in its own flavor) that keeps the slew at
+every load within 50 ps at SS and moves the latest load's arrival by at most
+6 ps. The builder sizes its buffers for far less slew than the limit, and on
+the first release 1.6 top its larger leaves drew about 0.4 mW more than the
+release 1.5 tree, which took the top's own cells to 13.22 mW against the
+13.0 mW goal. Sizes by slew alone saved 0.45 mW but spread the leaves so far
+that interface pairs reached 35 ps. With the 6 ps bound the builder's
+balance holds, and the top drew 12.938 mW in a power-only run.
+
 The boundary pairs matter more than the target, so the tree is balanced in
 three places. The first is the partition clock pins. The builder drives all
 four from one buffer. While they shared it, a delay cell could only go
@@ -817,7 +827,10 @@ nearest their targets at both corners. A register that is still more than
 15 ps off at either corner, because its leaf also serves registers with
 other targets, moves to the leaf within 40 um whose arrival suits it best,
 if that gains more than 1 ps. That estimate takes the wire to the register
-as unchanged.
+as unchanged. Only a leaf behind the same clock gate as the register's own
+(or behind none) may take it, because a leaf behind another gate changes
+what the register stores. A trial that moved a register onto a gated leaf
+failed sign-off's equivalence check on that register.
 
 The delay cells leave the block's mean flop latency up to half a cell off
 545 ps, so the tree stage ends by centring it with the trunk. The trunk
@@ -928,7 +941,8 @@ their nearest leaves, where the gate delay is measured, as the median over
 the 28 at SS. A gate drives only two flops and is faster than a leaf, so
 each gate then moves to the leaf within 30 um whose input arrival plus that
 delay lands nearest the flop mean at SS. A gate with no leaf within reach
-stays on its nearest one.
+stays on its nearest one. Only leaves that no register clock gate feeds are
+taken, so that every spare flop runs on the free clock.
 
 The partition's leaves are then trimmed by threshold flavor. A leaf buffer
 whose flops sit more than 6 ps from the flop mean at SS or at FF takes
