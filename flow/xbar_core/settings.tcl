@@ -185,8 +185,11 @@ set recovery_steps {200 100 50 25 0}
 # The register file and the AXI ports keep their sizes and flavours, so that a metal-only change
 # there has the room that release 1.4 left. A first sizing that took them too left the STATUS
 # change 24.9 ps short on a read-data path.
+# The egress valid outputs keep theirs too. Their flat timing against a partition register's
+# clock as the port reference reads about 19 ps less than the top's own, and the RVT twins of
+# their four cells left egr7_valid at +6.6 ps flat in the first run of this flow.
 set recovery_kept_clock axi_clk
-set recovery_kept_ports axi_*
+set recovery_kept_ports {axi_* egr*_valid}
 # The port buffers' own energy is half that of BUFx2.
 set eco_port_buffer_cell HB1xp67_ASAP7_75t_R
 
