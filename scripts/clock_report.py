@@ -164,25 +164,27 @@ def judge_port_distances(scene, sinks, period, check):
     for clock in sorted(found, key=lambda name: name in AXI_CLOCKS):
         mean, groups = found[clock]
         for label in sorted(groups, key=port_group_order):
-            distances = [distance for distance, sink in groups[label]]
-            worst, sink = max(groups[label], key=lambda entry: abs(entry[0]))
-            print(f"{label:<9} {clock:<8} {len(distances):>6} {mean:7.1f} {min(distances):+7.1f} "
-                  f"{max(distances):+7.1f}  {sink['pin']} {worst:+.1f}")
-            check.expect(abs(worst) <= bar,
-                         f"{scene}: {label} port register {sink['pin']} at {sink['arrival']:.1f} ps, "
-                         f"{worst:+.1f} ps from the mean of {mean:.1f} (at most {bar:.2f})")
+            judge_offsets(check, f"{label:<9} {clock:<8} {len(groups[label]):>6} {mean:7.1f}", groups[label], bar,
+                          lambda sink, worst: f"{scene}: {label} port register {sink['pin']} at "
+                                              f"{sink['arrival']:.1f} ps, {worst:+.1f} ps from the mean of "
+                                              f"{mean:.1f} (at most {bar:.2f})")
     for clock, members in sorted(spare_distances(sinks, found).items(), key=lambda item: item[0] in AXI_CLOCKS):
         if clock not in found:
             check.expect(False, f"{scene}: {len(members)} spare flops on {clock}, which has no port registers")
             continue
-        distances = [distance for distance, sink in members]
-        worst, sink = max(members, key=lambda entry: abs(entry[0]))
-        print(f"{'spare':<9} {clock:<8} {len(distances):>6} {found[clock][0]:7.1f} {min(distances):+7.1f} "
-              f"{max(distances):+7.1f}  {sink['pin']} {worst:+.1f}")
-        check.expect(abs(worst) <= bar,
-                     f"{scene}: spare flop {sink['pin']} at {sink['arrival']:.1f} ps, "
-                     f"{worst:+.1f} ps from the mean of {found[clock][0]:.1f} (at most {bar:.2f})")
+        mean = found[clock][0]
+        judge_offsets(check, f"{'spare':<9} {clock:<8} {len(members):>6} {mean:7.1f}", members, bar,
+                      lambda sink, worst: f"{scene}: spare flop {sink['pin']} at {sink['arrival']:.1f} ps, "
+                                          f"{worst:+.1f} ps from the mean of {mean:.1f} (at most {bar:.2f})")
     return found
+
+
+def judge_offsets(check, head, members, bar, message):
+    """Prints a row of offsets (head, range, worst sink) and holds the worst within the bar."""
+    offsets = [offset for offset, sink in members]
+    worst, sink = max(members, key=lambda entry: abs(entry[0]))
+    print(f"{head} {min(offsets):+7.1f} {max(offsets):+7.1f}  {sink['pin']} {worst:+.1f}")
+    check.expect(abs(worst) <= bar, message(sink, worst))
 
 
 def judge_interfaces(scene, sinks, pairs, check):
@@ -212,13 +214,10 @@ def judge_interfaces(scene, sinks, pairs, check):
         if not offsets:
             check.expect(False, f"{scene}: {instance} has no boundary registers")
             continue
-        distances = [offset for offset, sink in offsets]
-        worst, sink = max(offsets, key=lambda entry: abs(entry[0]))
-        print(f"{instance:<9} {len(distances):>6} {mean:7.1f} {min(distances):+7.1f} {max(distances):+7.1f}  "
-              f"{sink['pin']} {worst:+.1f}")
-        check.expect(abs(worst) <= BOUNDARY_PS,
-                     f"{scene}: {instance} boundary register {sink['pin']} at {sink['arrival']:.1f} ps, "
-                     f"{worst:+.1f} ps from the instance's flop mean of {mean:.1f} (at most {BOUNDARY_PS:.0f})")
+        judge_offsets(check, f"{instance:<9} {len(offsets):>6} {mean:7.1f}", offsets, BOUNDARY_PS,
+                      lambda sink, worst: f"{scene}: {instance} boundary register {sink['pin']} at "
+                                          f"{sink['arrival']:.1f} ps, {worst:+.1f} ps from the instance's "
+                                          f"flop mean of {mean:.1f} (at most {BOUNDARY_PS:.0f})")
 
 
 def report_mode(mode, timed, check):
