@@ -65,29 +65,32 @@ period of 909 ps at most, timed at 908 ps from release 1.5) in ``func`` and
 at 100 MHz in ``shift``. The base grade of
 releases 1.0 to 1.3 runs it at 1.0 GHz. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
-50 ps earlier. On the release 1.4 layout the flops land at 547.0 to 553.1 ps
-on average in the spine and the four copies, inside the 495 to 595 ps window
+50 ps earlier. On the release 1.6 layouts, on sign-off's extraction, the
+flops land at 546.5 ps on average in the spine and at 543.4 to 544.2 ps in
+the four copies (544.5 ps over the block), inside the 495 to 595 ps window
 in which the link layers' clocks, balanced to 550 ps, meet the port
 registers.
 
-.. table:: Clock arrival from the clk pin in func, top's final timing of release 1.4 (ps)
+.. table:: Clock arrival from the clk pin in func, top's final timing of release 1.6 (ps)
 
    ========================================= ============== ==============
    Sinks                                     SS             FF
    ========================================= ============== ==============
-   spine flops (mean)                        549.3          305.8
-   spine flops                               536.5 to 563.2 292.6 to 319.6
-   egress port registers                     539.6 to 562.5 297.0 to 319.6
-   partition clock pins                      331.1 to 336.8 175.2 to 180.8
-   AXI registers                             546.5 to 548.7 272.3 to 274.7
+   spine flops (mean)                        546.7          308.6
+   spine flops                               531.0 to 558.5 297.9 to 316.4
+   egress port registers                     532.4 to 555.6 302.8 to 316.4
+   partition clock pins                      332.3 to 333.2 187.4 to 188.6
+   AXI registers                             547.1 to 549.8 270.2 to 274.3
    ========================================= ============== ==============
 
-A partition's ``clk`` pin is half-way up its spine edge. The partition's
-own tree adds about 215 ps on average at SS behind the top's buffers, so
-the mean of its flops lands at 547.1 to 553.1 ps in the four copies, and
-every flop and SRAM clock pin between 485.2 and 564.7 ps. The *Kassel-XBAR clock report* shows every group of
-sinks in each copy, and the *xbar_group budgets* page gives the arrival that
-the top must keep at the partition's pin.
+The table is the top's own final timing on the flow's extraction, with the
+partitions as their timing views. A partition's ``clk`` pin is half-way up
+its spine edge. The partition's own tree adds about 212 ps on average at SS
+behind the top's buffers (126 ps at FF), so the mean of its flops lands at
+543.4 to 544.2 ps in the four copies, and every flop and SRAM clock pin
+between 486.4 and 558.5 ps. The *Kassel-XBAR clock report* shows every
+group of sinks in each copy, and the *xbar_group budgets* page gives the
+arrival that the top must keep at the partition's pin.
 
 The AXI clock is ``clk`` divided by 2 in the spine. It is synchronous with
 ``clk``, and no synchronizer sits between the two domains. The block
@@ -284,6 +287,6 @@ allowances of 1.0 mW per 64x64 and 1.5 mW per 128x64 SRAM, not on a power
 model. The kit's SRAMs have no layout either, so they stay empty cells in
 both GDS files and must be replaced before tape-out.
 
-Release 1.5 is signed off at both levels and with the STATUS change. The
+Release 1.6 is signed off at both levels, with STATUS in the sources. The
 *Kassel-XBAR switch core* overview, section Status, lists what is still
 open.

@@ -871,37 +871,46 @@ interface pairs were 12.3 ps apart at SS and 16.8 ps at FF.
    ================================ =============================================
    Quantity                         Value
    ================================ =============================================
-   A_s, A_p after the branch        412.9 ps, 205.4 ps
+   builder's tree                   387 buffers for 4,234 sinks, 126 of them
+                                    made smaller by slew
+   partition pins                   a driver each; 1 SLVT BUFx2 in front of two
+                                    of them (17.7 and 17.9 ps), then the four
+                                    drivers' flavors, the worst pin 2.5 ps from
+                                    the pins' mean
+   A_s, A_p after the branch        370.4 ps, 204.4 ps
    buffers
-   L_p                              211.3 ps
-   S_s, S_p                         132.1 ps, 128.3 ps
-   trunk                            3 stages of BUFx4, the first 38.1 ps,
-                                    118.6 ps in all
-   spine branch                     1 SLVT BUFx2, 16.1 ps of 13.5 ps
-   partition branch                 1 SLVT BUFx2, 16.2 ps of 9.6 ps
-   partition pins                   within half a cell of each other, no cell
+   L_p                              212.5 ps
+   S_s, S_p                         174.6 ps, 128.1 ps
+   trunk                            3 stages of BUFx4, the first 37.9 ps,
+                                    118.8 ps in all
+   spine branch                     1 HB1, 1 BUFx2 and 1 SLVT BUFx2, 61.2 ps of
+                                    55.8 ps
+   partition branch                 1 SLVT BUFx2, 16.2 ps of 9.3 ps
    pair balance                     within half a cell, no cell
-   spine leaves                     12 of 78 leaf buffers, one or two SLVT
-                                    BUFx2 each
-   result                           spine boundary registers 550.3 ps,
-                                    partitions' flops 551.2 ps
-   divider chain                    3 HB4, 2 HB1 and 1 SLVT BUFx2, 296.2 ps of
-                                    299.2 ps
-   routed (ECO stage)               spine flops 531.6 ps, partitions' flops
-                                    535.7 ps, block mean 534.9 ps, 10.1 ps
-                                    early, so 1 SLVT BUFx2 goes in front of
-                                    the trunk (13.2 ps) for a mean of
-                                    548.1 ps, and 3 more spine leaves
-                                    delayed
+   spine leaves                     29 of 126 leaf buffers, one or two SLVT
+                                    BUFx2 each, then 85 leaf flavors; no
+                                    register moved
+   result                           spine boundary registers 555.4 ps,
+                                    partitions' flops 551.4 ps; one trunk
+                                    stage to LVT takes the block mean from
+                                    551.7 to 540.9 ps
+   divider chain                    3 HB4 and 3 HB1, 308.2 ps of 310.4 ps
+   routed (ECO stage)               spine flops 535.4 ps, partitions' flops
+                                    533.3 ps; 2 more spine leaves delayed and
+                                    10 leaf flavors changed; 1 SLVT BUFx2 in
+                                    front of the trunk takes the block mean
+                                    from 533.7 to 547.8 ps, and a second with
+                                    one trunk stage to SLVT to 545.0 ps, which
+                                    is kept
    ================================ =============================================
 
-The table comes from the clock-tree and ECO stages of the release 1.3 top,
-built from the sources of 15de72c on the partition layout of c1af1bf. The
-partition's SRAM clock gates made its tree about 25 ps deeper than in
-release 1.2 (L_p 187.5 ps), so the trunk has 3 stages instead of 5.
-Routing moved the mean about 17 ps earlier than the tree stage's estimate,
-and the ECO stage's centring took it back. The flat clock report on
-sign-off's extraction gives the figures that count (see the clock report).
+The table comes from the clock-tree and ECO stages of the Release 1.6 run's
+top, built on that run's partition, both from the sources of 49e90eb. The
+block means in it are the flow's own, on its estimates at the tree stage and
+on its own extraction at the ECO stage. The flat clock report on sign-off's
+extraction gives the figures that count (see the clock report). Release 1.3
+had L_p 211.3 ps and a trunk of the same 3 stages, and the release 1.5 base,
+with its partition 14 ps deeper, could not centre its mean (560.2 ps).
 
 On the release 1.3 views a partition's flops sit 211.3 ps on average
 behind its ``clk`` pin, with the 20 ps ramp that the top's buffers give

@@ -78,3 +78,13 @@ status_in_sources,xbar_core,d578f7d,bench,,,,,,,"signoff lock PASS with the patc
 status_in_sources,xbar_core,d578f7d,synthesis,,,,,,,"17,226 cells, 4,197 flops, LVT 4.7%; the release 1.5 sources give 18,081 cells and 4,196 flops on the same synthesis"
 status_in_sources,xbar_core,9dc7a33,bench,,,,,,,"sign-off faults 4 of 4 once sram_one_gate_open expects 398 edges after the window (3 of 4 with 374)"
 status_in_sources,xbar_group,9dc7a33,bench,,,,,,,"bench 15 of 15, faults 2 of 2; lines 155/155, branches 44/44, mutants 29 of 30 and 19 of 20, survivors 5 and 103 as in release 1.5"
+clock_margins,xbar_group,df68e0f,routed,,,,,,,"spare gates off the tree while it is built, then on leaf inputs near the flop mean; two-level leaf flavor trim at SS and FF; hold to +6 ps: tree builder 337 buffers for 4,086 sinks, flop mean 236.6 ps at the tree stage and 225.6 ps final (251.0 in 1.5), views L_p 212.5 ps SS and 126.5 ps FF, boundary registers -5.4 to +5.9 ps SS and -5.4 to +6.8 ps FF (flow extraction)"
+clock_margins,xbar_core,5edca96,routed,,,,,,,"partition pins on drivers of their own, spine leaves aimed at partners at SS and FF, trunk flavor centring, hold to +6 ps: block mean within 1 ps of 545 ps, pairs 12.3 ps SS and 16.8 ps FF (flow extraction)"
+release_1_6_first,xbar_core,0aae022,routed,,,,none,0,,"first release run: 13 of 14 steps; top SIGNOFF FAIL on own_power_mw 13.22 mW against 13.0 (builder's leaves sized far below the slew limit); not the release"
+power_trials,xbar_core,0aae022,routed,,,,,,,"power-only runs at 908 ps, TT: hold margins 5/1/5 ps 13.216 mW (1.46% hold cells), 6/6/6 ps 13.220 mW; no SLVT in pin and leaf trims 13.186 mW (pairs 15.5/9.9 ps); tree buffers sized by slew alone 12.767 mW (pairs 35.1/17.9 ps); slew with a 3 ps bound 12.993 mW (14.3/9.9 ps)"
+power_trials,xbar_core,a54b700,routed,,,,,,,"power-only run at 908 ps, TT: tree buffers sized by slew with a 6 ps arrival bound 12.938 mW, pairs 13.7 ps SS and 10.8 ps FF (flow extraction); kept"
+release_1_6_second,xbar_group,a54b700,routed,36.4,0.0,11.2,none,0,3162.4,"second release run: SIGNOFF PASS, power 77.92 mW; the same layout as the release"
+release_1_6_second,xbar_core,a54b700,routed,25.8,0.0,10.6,none,0,,"second release run: 14 of 14 steps, SIGNOFF PASS, power 324.62 mW, own cells 12.938 mW; flat setup only +6.6 ps at SS on egr7_valid (recovery took its cone to RVT); not the release"
+egress_valid_kept,xbar_core,7b7cbf8,routed,,,,,,,"egress valid cones keep their cells through sizing and recovery: flat setup +26.7 ps (flow extraction), own cells 12.934 mW in a power-only run"
+release_1_6,xbar_group,49e90eb,routed,36.4,0.0,11.2,none,0,3162.4,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS, power 77.92 mW (80.0); mean flop latency 225.6 ps, views L_p 212.5 ps; hold cells 8.60%; release bars PASS"
+release_1_6,xbar_core,49e90eb,routed,30.7,0.0,10.5,none,0,3209.4,"SIGNOFF PASS, power 324.61 mW (330.0), own cells 12.934 mW (13.0); own checks pass; flat setup +29.0 ps, hold +10.5 ps; block mean 544.5 ps, skew 63.7/72.1 ps, pairs 11.7 ps SS and 9.6 ps FF, boundary registers -5.7 to +8.1 ps; 31 spine leaves delayed; hold cells 1.34%; release bars PASS"

@@ -14,101 +14,98 @@ budgets, the clock report and the design review.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
-Release 1.5 is a new base of the 1.1 GHz grade with spare cell clusters
-designed into both levels, and on that base's routed top a STATUS register
-added to the register file by a change of metal and vias alone. One
-`make signoff THREADS=8` from a clean checkout of commit d1c4ffa (the
-Release 1.5 run) rebuilt the partition and the top from the RTL to GDS,
-applied the STATUS change to the routed top, and gave SIGNOFF PASS for
-`xbar_group`, `xbar_core` (the base top) and `xbar_core_eco` (the top with
-the change), with the `period_ns` goal of at most 0.909 and the power goals,
-and every check of the project's own passed. The release bars
-(`signoff run signoff/NAME.toml --release`) then passed on all three. The
-figures below come from that run unless a row says otherwise. A first run
-on b06bd5c failed only the own clock report of both tops, on four interface
-pairs 21.8 to 24.0 ps apart against 20 ps, and d1c4ffa fixed that (run
-record *Release 1.5 run*).
+Release 1.6 holds STATUS in the sources and re-closes the 1.1 GHz base
+with its clock and hold margins restored. One `make signoff THREADS=8` from
+a clean checkout of commit 49e90eb (the Release 1.6 run) rebuilt the
+partition and the top from the RTL to GDS and gave SIGNOFF PASS for
+`xbar_group` and `xbar_core`, with the `period_ns` goal of at most 0.909
+and the power goals, and every check of the project's own passed. The
+release bars (`signoff run signoff/NAME.toml --release`) then passed on
+both. The figures below come from that run unless a row says otherwise. Two
+earlier runs of the same command did not become the release: on 0aae022 the
+top missed its own power goal (13.22 mW against 13.0), and on a54b700 every
+check passed but flat setup was only +6.6 ps against the release's target
+of +20 ps (run record *Release 1.6 run*).
 
-From release 1.6 STATUS is part of the sources. The change of release 1.5,
-with its specification, interface, model, RTL and testbench parts, is
-applied to them as it stood, so STATUS is now ordinary synthesized logic in
-the register file. The top is built, signed off and handed over from the
-sources as one configuration, and `make handoff` hands over that top on the
-base partition. Release 1.5, with its ECO configuration, patches, gate map
+STATUS came into the sources as release 1.5 had added it: its
+specification, interface, model, RTL and testbench changes were applied as
+they stood, so STATUS is ordinary synthesized logic in the register file,
+and the top is built, signed off and handed over from the sources as one
+configuration. Release 1.5, with its ECO configuration, patches, gate map
 and metal-only stage, is built again from its release commit with
 `git checkout e742de4 && make signoff`, and release 1.4 with
 `git checkout 0ded8a9 && make signoff`.
 
 ## Targets and measured results
 
-| target | limit | release 1.4 | release 1.5 |
+| target | limit | release 1.5 | release 1.6 |
 |---|---|---|---|
-| core clock period | at most 1.0 ns (locked), 909 ps at most for this grade | 909 ps (`axi_clk` 1.818 ns), bench clock 910 ps | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps |
-| power at TT on the workload, partition | at most 80.0 mW | 77.768 mW | 78.114 mW |
-| power at TT on the workload, core | at most 330.0 mW | 324.071 mW | 325.430 mW base, 325.372 mW with STATUS |
-| power of the top's own cells | at most 13.0 mW (the base aims at 12.98) | 12.999 mW at 910 ps, 13.028 mW at 908 ps | 12.974 mW base, 12.917 mW with STATUS |
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990; permutation 1.000 | 0.990 (bench run `workload`), 0.991 with STATUS |
-| latency without contention | at most 16 cycles | 15, 12 at best | 15, 12 at best (bench run `latency`) |
-| setup at SS, partition / top, sign-off | met | +64.2 / +37.6 ps | +27.6 / +37.6 ps, +37.0 ps with STATUS |
-| hold at FF, partition / top, sign-off, both modes | met | +8.6 / +9.8 ps | +8.3 / +1.8 ps, +1.8 ps with STATUS |
-| flat timing on the hand-off SPEF, func and shift | met at SS and FF | setup +37.6 ps at SS, hold +8.6 ps at FF | base: setup +22.2 ps at SS, hold +1.7 ps at FF; with STATUS: setup +22.2 ps at SS, hold +1.8 ps at FF |
-| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | flops 533.6 to 564.7 ps, gated SRAM pins 485.2 to 508.1 ps, AXI 541.4 to 543.5 ps | flops 548.3 to 577.7 ps, gated SRAM pins 495.4 to 522.2 ps, AXI 536.9 to 538.2 ps (563.1 to 564.5 ps in shift), spare flops 545.7 to 568.2 ps on `clk` and 538.2 to 538.8 ps on `axi_clk` |
-| block mean insertion (the tree's aim) | 545 +-10 ps | 549.8 ps over every register, 547.0 ps over the spine's | 560.2 ps over every register, 561.3 ps over the spine's: missed, see Status |
-| port registers | 495 to 595 ps, and within 5% of the period of their mean at every corner (45.4 ps at 908 ps) | 536.2 to 561.1 ps, at most 13.4 ps from their mean at SS and 12.3 ps at FF | 549.1 to 570.6 ps, at most 12.6 ps from their mean at SS and 11.9 ps at FF; spare flops at most 12.3 ps |
-| skew within a partition / across the block | 80 ps / 100 ps | 73.5 / 79.5 ps | 79.6 / 82.2 ps |
-| interface pairs (design review R6) | at most 20 ps | 18.7 ps | 17.0 ps |
-| ingress input and credit output delay | 400 ps | met | met at the top, partition budgets 446/456 ps with the top's derates |
-| hold buffers | under 10% of cell area | 6.77% partition, 1.29% top, 5.62% block | 6.78% partition, 1.74% top, 5.73% block (port buffers that are delay cells apart: 230 and 1,932) |
-| LVT / SLVT | SLVT at most 35% of cells; LVT only where setup needs it | LVT 7.84% / 6.82%, SLVT 0.00% / 0.36% | LVT 1.96% / 3.73% after recovery (7.81% / 4.01% before), SLVT 0.00% / 0.12%, SLVT 0.03% of the block |
-| spare cells | 28 clusters in the partition, 16 at the top (4 on `axi_clk`); every register within 30 um of a spare flop of its clock, every logic cell within 30 um of a cluster | none | 448 and 256 cells (58.8 and 33.6 um2); registers 16.5 um / 27.4 um (11.6 um on `axi_clk`), logic 20.2 um / 27.9 um |
-| metal-only ECO (STATUS) | no cell added, removed, resized or moved; M6 to M9 and V5 to V8 unchanged | none | 0 / 0 / 0 / 0 cells, 47 nets rerouted, masks M1 to M5 and V1 to V4 (1,493 shapes added and 176 taken out) |
-| partition outline | about 1.2 tall to 1 wide, 45% to 49% | 120.096 x 144.180 um (1.20), 47.9% | 120.096 x 144.180 um (1.20), 48.2% |
+| core clock period | at most 1.0 ns (locked), 909 ps at most for this grade | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps |
+| power at TT on the workload, partition | at most 80.0 mW | 78.114 mW | 77.920 mW |
+| power at TT on the workload, core | at most 330.0 mW | 325.430 mW base, 325.372 mW with STATUS | 324.613 mW |
+| power of the top's own cells | at most 13.0 mW (the base aims at 12.98) | 12.974 mW base, 12.917 mW with STATUS | 12.934 mW |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 (bench run `workload`), 0.991 with STATUS | 0.991 (bench run `workload`) |
+| latency without contention | at most 16 cycles | 15, 12 at best (bench run `latency`) | 15, 12 at best (bench run `latency`) |
+| setup at SS, partition / top, sign-off | met; at least +20 ps for release 1.6 | +27.6 / +37.6 ps, +37.0 ps with STATUS | +36.4 / +30.7 ps |
+| hold at FF, partition / top, sign-off, both modes | met; at least +5 ps for release 1.6 | +8.3 / +1.8 ps, +1.8 ps with STATUS | +11.2 / +10.5 ps |
+| flat timing on the hand-off SPEF, func and shift | met at SS and FF; setup +20 ps and hold +5 ps for release 1.6 | base: setup +22.2 ps at SS, hold +1.7 ps at FF; with STATUS: setup +22.2 ps at SS, hold +1.8 ps at FF | setup +29.0 ps at SS, hold +10.5 ps at FF |
+| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | flops 548.3 to 577.7 ps, gated SRAM pins 495.4 to 522.2 ps, AXI 536.9 to 538.2 ps (563.1 to 564.5 ps in shift), spare flops 545.7 to 568.2 ps on `clk` and 538.2 to 538.8 ps on `axi_clk` | flops 529.8 to 558.5 ps, gated SRAM pins 486.4 to 502.5 ps, AXI 541.4 to 543.8 ps (543.7 to 546.1 ps in shift), spare flops 523.4 to 555.2 ps on `clk` and 541.4 to 541.9 ps on `axi_clk` |
+| block mean insertion (the tree's aim) | 545 +-10 ps; 545 +-5 ps for release 1.6 | 560.2 ps over every register, 561.3 ps over the spine's: missed, listed in `tb/pending` until release 1.6 | 544.5 ps over every register, 546.4 ps over the spine's |
+| port registers | 495 to 595 ps, and within 5% of the period of their mean at every corner (45.4 ps at 908 ps) | 549.1 to 570.6 ps, at most 12.6 ps from their mean at SS and 11.9 ps at FF; spare flops at most 12.3 ps | 532.0 to 555.6 ps, at most 14.1 ps from their mean at SS and 10.2 ps at FF; spare flops at most 22.6 ps |
+| partition boundary registers (`rd_data`, `buf_wr`, `ing_accept`, `rd_en`, `port_enable`) | within 10 ps of the partition's flop mean, each copy, SS and FF (release 1.6) | read-data registers up to 17 ps after it (run record *Release 1.5 run*) | -5.7 to +6.2 ps at SS, -5.7 to +8.1 ps at FF |
+| skew within a partition / across the block | 80 ps / 100 ps; 76 / 90 ps for release 1.6 | 79.6 / 82.2 ps | 63.7 / 72.1 ps |
+| interface pairs (design review R6) | at most 20 ps | 17.0 ps | 11.7 ps at SS, 9.6 ps at FF, per instance |
+| ingress input and credit output delay | 400 ps | met at the top, partition budgets 446/456 ps with the top's derates | met at the top, partition budgets 446/456 ps with the top's derates |
+| hold buffers | under 10% of cell area | 6.78% partition, 1.74% top, 5.73% block (port buffers that are delay cells apart: 230 and 1,932) | 8.60% partition, 1.34% top, 7.13% block (port buffers that are delay cells apart: 237 and 1,949) |
+| LVT / SLVT | SLVT at most 35% of cells; LVT only where setup needs it | LVT 1.96% / 3.73% after recovery (7.81% / 4.01% before), SLVT 0.00% / 0.12%, SLVT 0.03% of the block | LVT 1.81% / 5.75% after recovery, SLVT 0.17% / 0.49%, SLVT 0.23% of the block |
+| spare cells | 28 clusters in the partition, 16 at the top (4 on `axi_clk`); every register within 30 um of a spare flop of its clock, every logic cell within 30 um of a cluster | 448 and 256 cells (58.8 and 33.6 um2); registers 16.5 um / 27.4 um (11.6 um on `axi_clk`), logic 20.2 um / 27.9 um | 448 and 256 cells, every one unused; registers 16.5 um / 27.6 um (24.8 um on `axi_clk`), logic 20.2 um / 28.4 um |
+| metal-only ECO (STATUS) | no cell added, removed, resized or moved; M6 to M9 and V5 to V8 unchanged | 0 / 0 / 0 / 0 cells, 47 nets rerouted, masks M1 to M5 and V1 to V4 (1,493 shapes added and 176 taken out) | none: STATUS is in the sources |
+| partition outline | about 1.2 tall to 1 wide, 45% to 49% | 120.096 x 144.180 um (1.20), 48.2% | 120.096 x 144.180 um (1.20), 48.7% |
 | channels between partitions | at most 10 um | 2.70 um | 2.70 um |
-| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.326 / 0.903 / 1.229%, VSS 0.374 / 1.061 / 1.436% | VDD 0.412 / 0.851 / 1.263%, VSS 0.395 / 1.066 / 1.461% |
-| partition cells | about 21,000 | 15,800 synthesized, 22,358 placed | 15,753 synthesized, 22,867 placed with spares, taps and hold cells |
-| top cells | about 15,000 | 17,263 synthesized, 22,954 placed | 18,081 synthesized, 24,151 placed |
-| coverage, mutants killed | 90% lines and branches; 85% and 70% | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20, the same with STATUS |
+| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.412 / 0.851 / 1.263%, VSS 0.395 / 1.066 / 1.461% | VDD 0.325 / 0.934 / 1.259%, VSS 0.325 / 1.063 / 1.389% |
+| partition cells | about 21,000 | 15,753 synthesized, 22,867 placed with spares, taps and hold cells | 15,753 synthesized, 24,086 placed with spares, taps and hold cells |
+| top cells | about 15,000 | 18,081 synthesized, 24,151 placed | 17,226 synthesized (STATUS in the sources), 23,423 placed |
+| coverage, mutants killed | 90% lines and branches; 85% and 70% | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20, the same with STATUS | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 |
 
 Timing, IR and power figures rest on the typical-only SRAM view with a 10%
 derate, and IR and power count each SRAM with its Liberty power and the
 specification's allowance, so they are estimates. The run records *Release
-1.5 run*, *Spare cell clusters*, *Metal-only ECO: STATUS register* and
-*Power of the top at 908 ps* in `runs/` hold the verdict lines, the own
-checks, the hand-off checksums and the runs behind each change;
-`runs/runs.csv` lists every run.
+1.6 run*, *Clock and hold margins of release 1.6*, *STATUS in the sources*,
+*Release 1.5 run* and *Spare cell clusters* in `runs/` hold the verdict
+lines, the own checks, the hand-off checksums and the runs behind each
+change; `runs/runs.csv` lists every run.
 
 ## Power
 
 Sign-off's power on the uniform full-load `workload` run at the typical
 corner, on a 908 ps bench clock, split by `scripts/power_breakdown.py`
 (*Kassel-XBAR power baseline*, `doc/power_baseline.rst`, from the Release
-1.5 run, against release 1.4 at a 910 ps bench clock, `doc/power_1_4.csv`):
+1.6 run, against the Release 1.5 run's page, `doc/power_1_5.csv`):
 
-| group | partition 1.4 (mW) | partition 1.5 (mW) | top's own 1.4 (mW) | top's own 1.5 (mW) |
+| group | partition 1.5 (mW) | partition 1.6 (mW) | top's own 1.5 (mW) | top's own 1.6 (mW) |
 |---|---|---|---|---|
-| SRAM clock pins, VOQ and output buffer | 43.4 | 43.4 | | |
-| SRAM data pins, leakage and allowance | 26.0 | 26.0 | | |
-| clock tree and clock gates | 2.2 | 2.4 | 2.124 | 2.312 |
-| registers | 4.0 | 4.1 | 5.085 | 5.098 |
-| hold cells | 0.3 | 0.2 | 0.028 | 0.041 |
-| data path | 1.5 | 1.6 | 3.997 | 3.933 |
-| port buffers, spare cells and the rest | 0.4 | 0.4 | 1.766 | 1.591 |
-| all | 77.8 | 78.1 | 13.000 | 12.974 |
+| SRAM clock pins, VOQ and output buffer | 43.448 | 43.180 | | |
+| SRAM data pins, leakage and allowance | 25.971 | 25.982 | | |
+| clock tree and clock gates | 2.425 | 2.462 | 2.312 | 2.383 |
+| registers | 4.067 | 4.050 | 5.098 | 5.076 |
+| hold cells | 0.219 | 0.336 | 0.041 | 0.023 |
+| data path | 1.558 | 1.488 | 3.933 | 3.876 |
+| port buffers, spare cells and the rest | 0.425 | 0.424 | 1.591 | 1.576 |
+| all | 78.114 | 77.920 | 12.974 | 12.934 |
 
 The core is the four partitions at their own run's figure and the top's own
-cells: 324.071 mW in 1.4 and 325.430 mW in 1.5. At 908 ps the release 1.4
-top's own cells drew 13.028 mW. The spare clusters cost little of their own
-(5.3 uW at the top), but their gates and flops are sinks of the tree, which
-grew by 0.18 mW at the top and 0.26 mW in the partition, and the first
-spare base's top drew 13.310 mW. Sizing the top's port buffers (delay cells
-where slack allows) and data path cells to their smallest size by slack took
-it to 12.947 mW, with the port buffers and the rest 0.18 mW lower than in
-1.4. Threshold recovery at TT saved about 0.002 mW
-at each level, since leakage there is small. The run record *Power of the
-top at 908 ps* gives every attempt, and *Spare cell clusters* the top's
-power at each step.
+cells: 325.430 mW in 1.5 and 324.613 mW in 1.6. The bench with STATUS runs
+the workload 34 cycles longer (5,488 cycles), so each SRAM clock pin rises
+in 0.911 of the cycles instead of 0.917, and the SRAM clocks draw 0.27 mW
+less. The partition's tree has 337 buffers against 228 in 1.5 and draws
+0.04 mW more, and its hold cells, repaired to +6 ps, draw 0.12 mW more. At
+the top, the tree buffers are sized by slew within a 6 ps arrival bound.
+Without that the first release 1.6 top drew 13.22 mW, and sized by slew
+alone it drew 12.77 mW in a power-only run, with the interface pairs 35 ps
+apart. The run record *Clock and hold margins of
+release 1.6* gives every power-only run behind these choices.
 
-## What changed since release 1.5
+## What changed in release 1.6
 
 - STATUS is in the sources. The specification, interface, model, RTL and
   testbench patches of release 1.5 were applied as they stood, so the
@@ -120,6 +117,41 @@ power at each step.
   with its scripts and checks left the main line. `make signoff` signs off the
   partition and the top from their sources, and `make handoff` hands over the
   base top with its own sign-off extraction and no masks report.
+- The partition's spare clock gates come off the clock while its tree is
+  built, so the tree builder sees release 1.4's 4,086 sinks, and go back on
+  the input of a leaf buffer near the flop mean afterwards, where no other
+  clock gate feeds the leaf (design review B2). A two-level threshold-flavor
+  trim of the leaves and the buffers above them holds the boundary
+  registers within 10 ps of the flop mean at SS and FF. The partition's
+  mean flop latency fell from 251.0 to 225.6 ps, and its skew from 79.6 to
+  63.7 ps. The views stage reports the clock and port arrivals at FF as well
+  as SS, each corner in a session of its own.
+- The own clock report holds each partition copy's boundary registers within
+  10 ps of that copy's flop mean, and judges the interface pairs at FF as
+  well as SS (`make test-checks` shows both rules failing on bad inputs).
+- At the top, each partition clock pin gets a driver of its own, balanced
+  at SS and FF; every tree buffer takes the smallest size that keeps its
+  loads' slew within 50 ps and their arrival within 6 ps; the trunk is sized
+  from the partition's measured latency; each spine register aims at its
+  own partner's arrival at SS and FF (design review B1), with leaf delays,
+  leaf flavors and, for an outlier, a move to another leaf behind the same
+  clock gate; and the block mean is centred by the trunk stages' flavors.
+  The block mean came to 544.5 ps, and the `clock-aim` row of `tb/pending`
+  is closed.
+- Both levels repair hold to +6 ps in the tree and ECO stages, and threshold
+  recovery keeps 6 ps, so that flat timing keeps +5 ps (design review B4).
+  The repair was costed by power-only runs of the top at 908 ps first
+  (design review B5). Hold is +11.2 ps at the partition, +10.5 ps at the
+  top and +10.5 ps flat.
+- The cones of the egress valid outputs keep their cells through the top's
+  sizing and threshold recovery, as the register file's do, since flat
+  timing references those ports to a partition register and gave them
+  about 19 ps less than the top's own timing.
+- The floorplan and scan check traces the chains by functions of their own,
+  and a test shows it failing on a chain that ends on a spare flop (design
+  review B7).
+- The design review holds B1 to B8, the findings on the release 1.6 plan,
+  each with the run or test that covers it.
 
 ## What changed in release 1.5
 
@@ -163,33 +195,24 @@ power at each step.
 
 ## Status
 
-`tb/pending` lists one miss, which no check judges but the table above
-gives as a target:
-
-- The block's mean flop insertion is 560.2 ps at SS against the tree's aim
-  of 545 +-10 ps (549.8 ps in 1.4). The spare base's partition tree is
-  14 ps deeper (its flop mean 251.0 ps in its own timing, 236.6 ps in 1.4),
-  and the top's tree stage already lands the spine's boundary registers at
-  561.6 ps and the partitions' flops at 557.9 ps. The ECO stage's centring
-  found no trunk stage whose removal brings the mean nearer, since the
-  finest stage moves it by about 36 ps. The insertion cap, the skews, the
-  port registers and the interface pairs pass.
+Release 1.6 met every target of its plan in the Release 1.6 run, and
+`tb/pending` lists no miss. The `clock-aim` row of release 1.5 (block mean
+560.2 ps against 545 +-10 ps) is closed at 544.5 ps.
 
 Known weaknesses, none of which fails a check:
 
-- Hold at the top is +1.8 ps in sign-off and +1.7 ps flat at FF (+9.8 and
-  +8.6 ps in 1.4), on a scan input between two spine midline registers
-  (`midline_data_q[27]` to `midline_data_q[51]`). The ECO stage now delays
-  14 spine leaf buffers so that each spine register meets its own partition
-  register within the 20 ps of design review R6 (four pairs were 21.8 to
-  23.9 ps apart when the spine aimed at the partition's mean), and its hold
-  repair keeps a margin of 1 ps only.
-- The partition's skew is 79.6 ps against its bar of 80 ps, and its setup
-  +27.6 ps (+64.2 ps in 1.4): the spare placement moved its logic, and
-  threshold recovery uses setup slack down to a margin of 25 ps.
+- The spine has 31 delayed leaves (29 from the tree stage, 2 from the ECO
+  stage) against 14 in release 1.5, since each spine register now aims at
+  its own partner at both corners. Each is an SLVT BUFx2 or two, and more
+  of each pair's clock path is unshared on the spine side.
+- Some of the release's targets are read from the reports and judged by no
+  check: flat setup of +20 ps (the a54b700 run passed every check at
+  +6.6 ps), hold of +5 ps, the block mean of 545 +-5 ps, and skews of 76
+  and 90 ps, where the clock report checks the specification's 80 and
+  100 ps. The clock report does check the 10 ps boundary-register rule and
+  the 20 ps pairs at SS and FF.
 - The sign-off command counts five mutant survivors, the same as in 1.4 and
-  1.5 with STATUS now in the RTL (run record *STATUS in the sources*):
-  partition mutant 5 and top mutant 5 (one VOQ clock gate's test
+  1.5: partition mutant 5 and top mutant 5 (one VOQ clock gate's test
   enable inverted, settled by the per-pin SRAM activity check), top mutant
   23 (one counter gate held open, settled by the spine bench's counter gate
   check), partition mutant 103 and top mutant 94 (settled by the proofs in
@@ -199,14 +222,12 @@ Known weaknesses, none of which fails a check:
   enable, since `test_mode` holds every gate open through a test.
 - The four-state run of the netlists judges `scan_out` only after the run
   has drained, because 18 of the 20 chains end on data registers without a
-  reset. A spare flop at a chain's end would fail that rule, but no such
-  fault was planted.
-- Release 1.5's ECO routes needed no antenna fix, and the kit has no
-  antenna rules, so the layer jump that the metal-only procedure prescribes
-  was never exercised.
-- The budgets and clock report name the partition layout d1c4ffa and
-  the top layout d1c4ffa, the last commits that changed each level's
-  sources.
+  reset. The floorplan and scan check keeps any chain from ending on a spare
+  flop.
+- The kit has no antenna rules, so the layer jump that the metal-only
+  procedure prescribes was never exercised, in release 1.5's ECO or since.
+- The budgets and clock report name the partition layout and the top layout
+  by the last commits that changed each level's sources.
 
 ## Running
 
