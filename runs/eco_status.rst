@@ -63,8 +63,8 @@ line is kept in ``tools/logs/eco_map_equivalence.txt``.
    =============================================== ===================================================
    Map                                             Result
    =============================================== ===================================================
-   ``read_word_low_1_n`` taken from ``_21728_``    tap check FAIL: ``_08738_ differs from ... in 2 of
-   (the decode of word 2)                          16 cases``
+   ``read_word_low_1_n`` taken from ``_21728_``    tap check FAIL: ``_08738_`` differs in 2 of 16
+   (the decode of word 2)                          cases
    the cut at ``_33323_/A`` left out               not equal, first difference at ``axi_bresp[1]``
    ``rdata_0`` reads ``status_next``               not equal, first difference at ``axi_rdata[0]``
    ``status_set`` without ``r_accept``             map FAIL: ``r_accept is never used``
