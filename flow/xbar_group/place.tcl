@@ -42,6 +42,51 @@ set mode_net [[$mode_buffer findITerm Y] getNet]
 puts "test mode tree: [scan_enable_tree $mode_net $scan_enable_fanout $scan_enable_buffer test_mode_tree] buffers by level"
 global_placement -incremental -timing_driven -density $place_density
 
+# SRAM write masks
+# Every write-mask bit is tied high. Repair would give each of the 1,280 pins a tie cell of its
+# own (56 um2), so each SRAM takes one tie cell beside its pins, on a net that repair leaves whole.
+set tie_master [[ord::get_db] findMaster $sram_tie_cell]
+set unused_ties {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set masks [lmap iterm [$inst getITerms] {
+        expr {[string match $sram_tie_pins [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $masks]} continue
+    set tie [odb::dbInst_create $block $tie_master [$inst getName]_mask_tie]
+    set net [odb::dbNet_create $block [$inst getName]_mask_high]
+    [$tie findITerm H] connect $net
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $masks {
+        set old_net [$iterm getNet]
+        foreach driver [$old_net getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set unused_ties [[$driver getInst] getName] $old_net
+            }
+        }
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set box [$inst getBBox]
+    set x [expr {$x_sum / [llength $masks]}]
+    set gap [expr {round($sram_gate_gap * [$block getDbUnitsPerMicron])}]
+    set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $gap : [$box xMax] + $gap}]
+    $tie setLocation $x [expr {$y_sum / [llength $masks]}]
+    $tie setPlacementStatus PLACED
+    set_dont_touch [get_nets [$net getName]]
+}
+dict for {name net} $unused_ties {
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$block findInst $name]
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

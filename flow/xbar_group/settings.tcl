@@ -78,12 +78,16 @@ set m6_strap_offset 0.513
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set place_density 0.58
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set sram_tie_cell TIEHIx1_ASAP7_75t_R
+set sram_tie_pins wmask_in*
 
 # Scan
 set scan_enable_port scan_en
 set test_mode_port test_mode
-# 4,046 SE pins in 256 clusters of at most 16, then 16 buffers in front of them
-set scan_enable_fanout 16
+# The SE pins go in clusters of about 32 (128 of them), then 4 buffers in front. Clusters are
+# halved until they fit, so a limit of exactly 32 would give 256 clusters of 16. The enable is
+# constant in both modes, so its tree is held only to the slew and capacitance limits.
+set scan_enable_fanout 40
 set scan_enable_buffer BUFx4f_ASAP7_75t_R
 set scan_chain_count 4
 set scan_stripe_width 4.0
