@@ -141,7 +141,7 @@ HANDOFF_DEF_xbar_core := build/xbar_core/final/xbar_core.def
 handoff_sources_xbar_group = $(call rtl_files,xbar_group) designs/xbar_group.json \
 	constraints/xbar_group.func.sdc constraints/xbar_group.shift.sdc flow/common flow/flow.mk \
 	$(filter-out flow/xbar_group/views.tcl,$(wildcard flow/xbar_group/*.tcl)) \
-	tools/synth.tcl tools/tools.mk tools/pnr.mk scripts/merge_gds.py
+	tools/synth.tcl tools/tools.mk tools/pnr.mk tools/pnr_hooks.tcl scripts/merge_gds.py
 handoff_sources_xbar_core = $(sort $(handoff_sources_xbar_group) flow/xbar_group/views.tcl \
 	$(call rtl_files,xbar_core) designs/xbar_core.json constraints/xbar_core.func.sdc \
 	constraints/xbar_core.shift.sdc \

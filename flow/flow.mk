@@ -12,7 +12,8 @@ PARTITION_LEVELS ?= xbar_group
 VIEW_CORNERS := SS TT FF
 export FLOW_HOME
 
-flow_common = $(addprefix flow/common/,setup.tcl scan.tcl spares.tcl report.tcl clock.tcl) flow/$(1)/setup.tcl flow/$(1)/settings.tcl
+flow_common = $(addprefix flow/common/,setup.tcl scan.tcl spares.tcl report.tcl clock.tcl) flow/$(1)/setup.tcl flow/$(1)/settings.tcl \
+	$(PNR_HOOKS)
 stage_env = BUILD_DIR=build/$(1) SDC_FILE=constraints/$(1).func.sdc
 modes_env = $(call stage_env,$(1)) SHIFT_SDC_FILE=constraints/$(1).shift.sdc
 

@@ -127,3 +127,13 @@ proc read_scene_constraints {modes corners tree_built} {
         }
     }
 }
+
+# Hold repair to a margin, and no further than each endpoint needs
+proc repair_hold_to {margin setup_margin} {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+}
+
+# The layout tool's own forms of the procs above, where it has them
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}

@@ -120,7 +120,7 @@ repair_timing -setup -setup_margin $setup_margin
 # Hold repair at both corners
 # The delay cells are freed for hold repair alone.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+repair_hold_to $hold_margin $hold_setup_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -32,7 +32,7 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+repair_hold_to $eco_hold_margin $setup_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
