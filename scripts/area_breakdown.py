@@ -85,7 +85,7 @@ def read_def(path):
 
 
 def unit_of(name):
-    """First level of the hierarchy, without generate indexes or copy numbers, or 'partition top'."""
+    """First level of the hierarchy, without generate indexes or copy numbers, or 'top level'."""
     if "." not in name:
         return "top level"
     return re.sub(r"(\[\d+\]|\d+)$", "", name.split(".")[0])
@@ -239,12 +239,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--only-lefs", action="store_true", help="read the --lef files alone, not the kit's")
     parser.add_argument("--label", default=None)
     parser.add_argument("--csv", type=Path)
     arguments = parser.parse_args()
 
     failures = []
-    lefs = [kit_lef_dir() / name for name in KIT_LEFS] + arguments.lef
+    kit_lefs = [] if arguments.only_lefs else [kit_lef_dir() / name for name in KIT_LEFS]
+    lefs = kit_lefs + arguments.lef
     for path in [arguments.def_file] + lefs:
         if not path.is_file():
             failures.append(f"{path} is missing")
@@ -272,7 +274,7 @@ def main():
     cells = sum(area for _, area in classes.values())
     block_area = sum(macros[master][0] * macros[master][1] for master in components.values()
                      if macros[master][2].startswith("BLOCK"))
-    sites = site_sizes([kit_lef_dir() / KIT_LEFS[0]])
+    sites = site_sizes(lefs)
     core = core_area(rows, unit, {site: (0, height) for site, (_, height) in sites.items()})
     label = arguments.label or arguments.def_file.stem
     rows_out = []

@@ -11,6 +11,9 @@ from layout_files import Layout, kit_macros
 ASPECT = (1.15, 1.25)
 UTILIZATION = (45.0, 49.0)
 CHANNEL_LIMIT = 10.0
+# Eight 0.27 um rows and 45 M4 tracks of 0.048 um
+PARTITION_GRID = 2.16
+GRID_TOLERANCE = 0.001
 LEFT_OUT = ("CORE SPACER",)
 TURNED = ("W", "E", "FW", "FE")
 
@@ -104,6 +107,21 @@ def check_channels(layout, macros, partition, failures):
             if strip > CHANNEL_LIMIT:
                 failures.append(f"channel of {strip:.3f} um between {name} and the top's rows "
                                 f"(at most {CHANNEL_LIMIT:.0f})")
+
+    # The two copies of a column share one abstract without a flip in y, so their rows and M4
+    # tracks only line up where the origins stand a whole number of grid steps apart.
+    columns = [((name_a, a), (name_b, b)) for (name_a, a), (name_b, b) in combinations(boxes.items(), 2)
+               if abs(a[0] - b[0]) <= GRID_TOLERANCE and abs(a[2] - b[2]) <= GRID_TOLERANCE]
+    if columns:
+        print(f"\n{'columns':<22} {'offset um':>9}  grid steps of {PARTITION_GRID} um")
+    for (name_a, a), (name_b, b) in columns:
+        offset = abs(b[1] - a[1])
+        steps = offset / PARTITION_GRID
+        pair = f"{name_a} {name_b}"
+        print(f"{pair:<22} {offset:9.3f}  {steps:.3f}")
+        if abs(offset - round(steps) * PARTITION_GRID) > GRID_TOLERANCE:
+            failures.append(f"origins of {name_a} and {name_b} are {offset:.3f} um apart in y, "
+                            f"not a multiple of {PARTITION_GRID} um")
 
 
 def main():
