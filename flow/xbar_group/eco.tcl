@@ -19,6 +19,9 @@ report_clock_arrivals $out/clock_arrivals_before.rpt $scenes $arrival_groups
 trim_leaves {func_SS func_FF} $leaf_trim_limit
 report_clock_arrivals $out/clock_arrivals.rpt $scenes $arrival_groups
 
+# The port budgets count from the mean flop arrival, which the trim moved.
+read_scene_constraints $timing_modes $repair_corners 1
+
 # Repair
 set block [ord::get_db_block]
 set places {}
