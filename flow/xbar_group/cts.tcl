@@ -1,4 +1,4 @@
-# xbar_group clock tree: SRAM clock taps, tree, port budgets on the tree, setup and hold repair
+# xbar_group clock tree: SRAM clock taps, tree, port budgets on the tree, setup repair
 
 source [file join [file dirname [info script]] setup.tcl]
 set out [stage_dir cts]
@@ -126,11 +126,9 @@ report_hold_groups $out/sram_hold_tree.rpt func_FF $sram_groups
 # Setup repair
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold repair at both corners
-# The delay cells are freed for hold repair alone.
-unset_dont_use $hold_cells
-repair_hold_to $hold_margin $hold_setup_margin
-set_dont_use $hold_cells
+# Hold is repaired on the global routes of the next stage and on the routed wires of the ECO.
+# Repaired here on placement estimates, the ports and scan inputs that took a delay cell still
+# had 19 ps and more of hold slack after routing.
 detailed_placement
 check_placement -verbose
 global_connect
