@@ -205,3 +205,121 @@ proc scan_enable_tree {net max_loads buffer_cell name} {
     }
     return $levels
 }
+
+# Chains reordered along the built clock tree. Each chain keeps its flops, its pins and its last
+# register. The others are taken leaf by leaf, the leaf whose flops arrive latest in the scene
+# first, so that a scan input takes its data from a flop of its own leaf or of one that arrives
+# no earlier. Within a leaf the order follows the nearest flop from where the chain stands.
+proc scan_order_by_clock {chain_count scene {first_port 0}} {
+    set block [ord::get_db_block]
+    set launches {}
+    foreach inst [$block getInsts] {
+        set scan_input [$inst findITerm SI]
+        if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+        dict set launches [scan_source [$scan_input getNet]] $inst
+    }
+    set lengths {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [expr {$first_port + $chain}]
+        set current "scan_in\[$port\]"
+        set order {}
+        while {[dict exists $launches $current]} {
+            set inst [dict get $launches $current]
+            lappend order $inst
+            set current [$inst getName]
+        }
+        if {[llength $order] < 2} {
+            error "scan chain $port has [llength $order] flops"
+        }
+        set first_net [[[lindex $order 0] findITerm SI] getNet]
+
+        # Leaves by their flops' mean arrival
+        set leaves {}
+        foreach inst [lrange $order 0 end-1] {
+            dict lappend leaves [scan_clock_driver $inst] $inst
+        }
+        set arrivals {}
+        dict for {leaf members} $leaves {
+            set times [lmap inst $members {clock_arrival [get_pins [$inst getName]/CLK] $scene}]
+            lappend arrivals [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        }
+
+        # Nearest flop next, leaf by leaf
+        set pin_box [[$block findBTerm "scan_in\[$port\]"] getBBox]
+        set here [list [$pin_box xMin] [$pin_box yMin]]
+        set new_order {}
+        foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+            set members [dict get $leaves [lindex $entry 0]]
+            while {[llength $members]} {
+                set best 0
+                set best_distance ""
+                set index 0
+                foreach inst $members {
+                    lassign [$inst getLocation] x y
+                    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                    incr index
+                }
+                set inst [lindex $members $best]
+                set members [lreplace $members $best $best]
+                lappend new_order $inst
+                set here [$inst getLocation]
+            }
+        }
+        lappend new_order [lindex $order end]
+
+        # Stitching
+        set old_nets {}
+        foreach inst $new_order {
+            set scan_input [$inst findITerm SI]
+            dict set old_nets [[$scan_input getNet] getName] [$scan_input getNet]
+            $scan_input disconnect
+        }
+        set net $first_net
+        foreach inst $new_order {
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        dict for {name old} $old_nets {
+            if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
+                set driver [[lindex [$old getITerms] 0] getInst]
+                if {[regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+                    remove_unloaded_net $old
+                }
+            }
+        }
+        lappend lengths [llength $new_order]
+    }
+    return $lengths
+}
+
+# Cell whose output reaches a net through buffers and delay cells, or the net's port
+proc scan_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        if {![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc scan_clock_driver {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}

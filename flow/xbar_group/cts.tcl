@@ -108,6 +108,9 @@ report_clock_arrivals $out/clock_arrivals_builder.rpt $scenes $arrival_groups
 trim_leaves {func_SS func_FF} $leaf_trim_limit
 read_scene_constraints $timing_modes $repair_corners 1
 report_clock_arrivals $out/clock_arrivals_tree.rpt $scenes $arrival_groups
+
+# Scan chains along the tree
+puts "scan chain lengths by clock: [scan_order_by_clock $scan_chain_count shift_FF]"
 report_scene_slack $out/slack_tree.rpt $scenes
 
 # SRAM input hold at FF on the tree, before any repair
