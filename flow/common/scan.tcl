@@ -219,6 +219,7 @@ proc scan_order_by_clock {chain_count scene {first_port 0}} {
         dict set launches [scan_source [$scan_input getNet]] $inst
     }
     set lengths {}
+    set walked 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set port [expr {$first_port + $chain}]
         set current "scan_in\[$port\]"
@@ -286,17 +287,22 @@ proc scan_order_by_clock {chain_count scene {first_port 0}} {
         dict for {name old} $old_nets {
             if {[llength [$old getITerms]] == 1 && ![llength [$old getBTerms]]} {
                 set driver [[lindex [$old getITerms] 0] getInst]
-                if {[regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+                if {[regexp {^(BUF|HB\d|INV)} [[$driver getMaster] getName]]} {
                     remove_unloaded_net $old
                 }
             }
         }
         lappend lengths [llength $new_order]
+        incr walked [llength $new_order]
+    }
+    if {$walked != [dict size $launches]} {
+        error "the chains hold $walked of the [dict size $launches] scan flops"
     }
     return $lengths
 }
 
-# Cell whose output reaches a net through buffers and delay cells, or the net's port
+# Cell whose output reaches a net through buffers, delay cells and inverter pairs, or the
+# net's port
 proc scan_source {net} {
     while {1} {
         set driver ""
@@ -308,7 +314,7 @@ proc scan_source {net} {
         if {$driver eq ""} {
             return [[lindex [$net getBTerms] 0] getName]
         }
-        if {![regexp {^(BUF|HB\d)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|HB\d|INV)} [[$driver getMaster] getName]]} {
             return [$driver getName]
         }
         set net [[$driver findITerm A] getNet]
