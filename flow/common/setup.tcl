@@ -50,10 +50,25 @@ proc set_kit_parasitics {} {
 }
 
 # Parasitics of the routed metal, written to a SPEF and read back for the timer
-proc extract_kit_parasitics {spef} {
+proc extract_kit_parasitics {spef {modes {}} {corners {}}} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
+    if {[llength $modes]} {
+        read_parasitics_with_budgets $spef $modes $corners
+    } else {
+        read_spef $spef
+    }
+}
+
+# The SDC takes the mean flop arrival that the port budgets count from when it is read. Read
+# before the parasitics, it took a reference flop whose extracted arrival was about 3 ps off the
+# mean, and the output ports' hold read 4.3 ps where sign-off's order of reading gives 7.1 ps. So
+# the SDC is read again once the parasitics are in, and they are read again after it, because a
+# load that the SDC sets is timed without them until then.
+proc read_parasitics_with_budgets {spef modes corners} {
+    read_spef $spef
+    read_scene_constraints $modes $corners 1
     read_spef $spef
 }
 

@@ -107,6 +107,7 @@ set arrival_groups [clock_pin_groups $boundary_port_groups]
 report_clock_arrivals $out/clock_arrivals_builder.rpt $scenes $arrival_groups
 trim_leaves {func_SS func_FF} $leaf_trim_limit
 read_scene_constraints $timing_modes $repair_corners 1
+estimate_parasitics -placement
 report_clock_arrivals $out/clock_arrivals_tree.rpt $scenes $arrival_groups
 
 # Scan chains along the tree

@@ -9,7 +9,7 @@ set scenes [read_kit_scenes $timing_modes $repair_corners $macro_masters 1]
 set_kit_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $build_dir/route/$design.spef
+read_parasitics_with_budgets $build_dir/route/$design.spef $timing_modes $repair_corners
 report_scene_slack $out/slack_before.rpt $scenes
 
 # Leaf trim on the extracted clock
@@ -20,7 +20,7 @@ trim_leaves {func_SS func_FF} $leaf_trim_limit
 report_clock_arrivals $out/clock_arrivals.rpt $scenes $arrival_groups
 
 # The port budgets count from the mean flop arrival, which the trim moved.
-read_scene_constraints $timing_modes $repair_corners 1
+read_parasitics_with_budgets $build_dir/route/$design.spef $timing_modes $repair_corners
 
 # Repair
 set block [ord::get_db_block]
@@ -75,6 +75,6 @@ if {$router_violations > 0} {
 write_db $out/$design.odb
 write_def $out/$design.def
 
-extract_kit_parasitics $out/$design.spef
+extract_kit_parasitics $out/$design.spef $timing_modes $repair_corners
 report_scene_slack $out/slack.rpt $scenes
 report_hold_cells $out/hold_cells.rpt $hold_cells $tap_master

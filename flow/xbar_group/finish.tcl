@@ -31,7 +31,7 @@ write_def $out/$design.def
 write_verilog -remove_cells [concat $tap_master $filler_cells] $out/$design.v
 
 # Timing on extracted parasitics
-extract_kit_parasitics $out/$design.spef
+extract_kit_parasitics $out/$design.spef $timing_modes $repair_corners
 check_constrained $out/check_setup.rpt
 report_clock_arrivals $out/clock_arrivals.rpt $scenes [clock_pin_groups $boundary_port_groups]
 report_scene_slack $out/slack.rpt $scenes

@@ -36,7 +36,7 @@ write_db $out/$design.odb
 write_def $out/$design.def
 
 # Timing on extracted parasitics
-extract_kit_parasitics $out/$design.spef
+extract_kit_parasitics $out/$design.spef $timing_modes $repair_corners
 set arrival_groups [clock_pin_groups $boundary_port_groups]
 report_clock_arrivals $out/clock_arrivals.rpt $scenes $arrival_groups
 report_scene_slack $out/slack.rpt $scenes

@@ -8,7 +8,7 @@ read_db $build_dir/eco/$design.odb
 set timing_modes [list func $sdc shift $::env(SHIFT_SDC_FILE)]
 set scenes [read_kit_scenes $timing_modes $repair_corners $macro_masters 1]
 set_kit_parasitics
-read_spef $build_dir/eco/$design.spef
+read_parasitics_with_budgets $build_dir/eco/$design.spef $timing_modes $repair_corners
 report_scene_slack $out/slack_before.rpt $scenes
 file delete $out/thresholds.rpt
 report_thresholds $out/thresholds.rpt before $tap_master
@@ -25,5 +25,5 @@ puts [read_file $out/thresholds.rpt]
 write_db $out/$design.odb
 write_def $out/$design.def
 
-extract_kit_parasitics $out/$design.spef
+extract_kit_parasitics $out/$design.spef $timing_modes $repair_corners
 report_scene_slack $out/slack.rpt $scenes
