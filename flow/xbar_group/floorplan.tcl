@@ -69,13 +69,18 @@ proc micron {dbu} {
 
 # VOQ column at the outer edge, port 0 at the north, pins toward the spine
 set voqs [macros_of $voq_master $voq_index_pattern]
-set voq_slot [expr {($core_top - $core_margin) / [dict size $voqs]}]
+set row_height [micron [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set voq_slot [expr {$voq_slot_rows * $row_height}]
+if {[dict size $voqs] * $voq_slot > $core_top - $core_margin + 1e-6} {
+    error "[dict size $voqs] VOQ slots of $voq_slot_rows rows do not fit the core"
+}
 dict for {port inst} $voqs {
     set master [$inst getMaster]
     set width [micron [$master getWidth]]
     set height [micron [$master getHeight]]
     set x [edge_x $outer_side $voq_outer_gap $width]
-    set y [expr {$core_top - ($port + 1) * $voq_slot + ($voq_slot - $height) / 2.0}]
+    set rows_below [expr {floor(($voq_slot - $height) / 2.0 / $row_height)}]
+    set y [expr {$core_top - ($port + 1) * $voq_slot + $rows_below * $row_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation [facing $master $spine_side]
 }

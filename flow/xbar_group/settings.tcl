@@ -7,8 +7,9 @@ set macro_masters [list $voq_master $buffer_master]
 
 # Floorplan: outline
 # Width is a multiple of 0.432 um (sites and M5 tracks), height a multiple of 0.54 um (two rows).
-set die_width 120.096
-set die_height 144.180
+# 141.48 um is the lowest height: its core of 516 rows holds the four VOQ slots of 129 rows.
+set die_width 118.368
+set die_height 141.480
 set core_margin 1.080
 set site asap7sc7p5t
 set outer_side left
@@ -20,6 +21,9 @@ set buffer_index_pattern {^gen_slice\\?\[(\d+)\\?\]\.}
 # registers next to their pins: gap = core margin + strip + halo.
 set port_strip_width 5.616
 set voq_outer_gap 8.208
+# Each VOQ stands in a slot of a quarter of the core height, on the row grid. Its keep-out is
+# the macro halo, so the 1.23 um between two VOQs in 129-row slots holds no cells.
+set voq_slot_rows 129
 set buffer_spine_gap 2.160
 set buffer_columns 4
 set buffer_back_gap 0.0
