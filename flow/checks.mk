@@ -125,3 +125,25 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Standard-cell area of both levels by class, and the partition's hold slack and scan hops,
+# from the final layouts
+AREA_DIR ?= build/area
+.PHONY: area-breakdown hold-profile
+area-breakdown:
+	mkdir -p $(AREA_DIR)
+	$(PYTHON) scripts/area_breakdown.py build/xbar_group/final/xbar_group.def --label xbar_group \
+	    --csv $(AREA_DIR)/xbar_group.csv > $(AREA_DIR)/xbar_group.txt || { cat $(AREA_DIR)/xbar_group.txt; exit 1; }
+	$(PYTHON) scripts/area_breakdown.py build/xbar_core/final/xbar_core.def --label xbar_core \
+	    --lef build/xbar_group/views/xbar_group.lef --csv $(AREA_DIR)/xbar_core.csv > $(AREA_DIR)/xbar_core.txt \
+	    || { cat $(AREA_DIR)/xbar_core.txt; exit 1; }
+	cat $(AREA_DIR)/xbar_group.txt $(AREA_DIR)/xbar_core.txt
+
+hold-profile:
+	rm -rf $(AREA_DIR)/hold
+	HOLD_PROFILE_DIR=$(AREA_DIR)/hold HOLD_STAGE=final BUILD_DIR=build/xbar_group \
+	    SDC_FILE=constraints/xbar_group.func.sdc SHIFT_SDC_FILE=constraints/xbar_group.shift.sdc \
+	    $(call pnr_stage,flow/checks/hold_profile.tcl,$(AREA_DIR)/hold_profile.log) > /dev/null \
+	    || { tail -5 $(AREA_DIR)/hold_profile.log; exit 1; }
+	$(PYTHON) scripts/hold_profile.py $(AREA_DIR)/hold > $(AREA_DIR)/hold_profile.txt; status=$$?; \
+	    cat $(AREA_DIR)/hold_profile.txt; exit $$status

@@ -7,9 +7,10 @@ set stage $::env(HOLD_STAGE)
 file mkdir $out
 
 read_db $build_dir/$stage/$design.odb
-set scenes [read_kit_scenes [list func $sdc shift $::env(SHIFT_SDC_FILE)] {SS FF} $macro_masters 1]
+set timing_modes [list func $sdc shift $::env(SHIFT_SDC_FILE)]
+set scenes [read_kit_scenes $timing_modes {SS FF} $macro_masters 1]
 set_kit_parasitics
-read_spef $build_dir/$stage/$design.spef
+read_parasitics_with_budgets $build_dir/$stage/$design.spef $timing_modes {SS FF}
 
 # Endpoint slacks
 set channel [open $out/hold_slack.csv w]
