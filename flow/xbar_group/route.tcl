@@ -20,9 +20,6 @@ report_scene_slack $out/slack_global.rpt $scenes
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-# Sizes and buffers that the slack allows back, on the built tree, before hold repair
-repair_timing -recover_power 100 -setup_margin $takeback_setup_margin
 unset_dont_use $hold_cells
 repair_hold_to $hold_margin $hold_setup_margin
 set_dont_use $hold_cells

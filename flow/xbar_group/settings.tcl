@@ -127,9 +127,6 @@ set setup_margin 0
 set hold_margin 6
 # Hold repair leaves this much setup slack for what routing takes.
 set hold_setup_margin 50
-# Cells that repair made larger or added are taken back on the global routes where every path
-# through them keeps this setup slack at SS (ps) and the limits hold.
-set takeback_setup_margin 30
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database
