@@ -90,17 +90,21 @@ set_output_delay {*}$outside -max 439 $spine_outputs
 set_input_delay {*}$outside -max 549 $spine_inputs
 
 # spine interface, hold
+# Every output of this group reaches its spine flop through the top's read mux or enable gate and
+# the wire across the spine edge, at least 33.6 ps at SS and 16.3 ps at FF on the Release 1.6
+# run's top (flow extraction, all 4,176 pins). The output budget counts 30 and 15 ps of that.
 #                                          SS     FF
 #   2 x 5% OCV on 325 ps unshared clock    33     17
 #   pair skew (10 ps each side)            20     20
 #   spine flop hold                         5      5
 #   spine flop clock-to-output, early      65     32
-#   output -min = -(OCV + skew + hold)    -58    -42
+#   least delay from pin to spine flop     30     15
+#   output -min = mux - OCV - skew - hold  -28    -27
 #   input -min = clk-to-Q - OCV - skew     12     -5
 # The 10 ps hold uncertainty is added by set_clock_uncertainty. A session that times one corner
 # takes its own column, and one that times both takes the tighter value of each row.
-set boundary_hold {slow {-58 12} fast {-42 -5}}
-set output_min -58
+set boundary_hold {slow {-28 12} fast {-27 -5}}
+set output_min -28
 set input_min -5
 if {[info exists ::SIGNOFF_ROLE] && [dict exists $boundary_hold $::SIGNOFF_ROLE]} {
     lassign [dict get $boundary_hold $::SIGNOFF_ROLE] output_min input_min

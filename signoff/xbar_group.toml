@@ -41,11 +41,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # spine interface, register to register across the boundary; the minimum budgets carry the
-# hold margin of the clock distribution plan (OCV of the deeper tree, pair skew, the spine flop's hold)
+# hold margin of the clock distribution plan (OCV of the deeper tree, pair skew, the spine flop's
+# hold), less the least delay of the top's read mux and wire at the fast corner
 [[timing.port]]
 name = ["rd_data*", "buf_wr*", "ing_accept*"]
 modes = ["func"]
-output_ns = [-0.042, 0.439]
+output_ns = [-0.027, 0.439]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
