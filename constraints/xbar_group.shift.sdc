@@ -55,9 +55,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # corner's -5 ps at both corners, because the shift budget of every port allows no positive minimum.
 set spine_outputs [get_ports {rd_data* buf_wr* ing_accept*}]
 set spine_inputs [get_ports {rd_en* port_enable*}]
-set output_min -58
+set output_min -28
 if {[info exists ::SIGNOFF_ROLE] && $::SIGNOFF_ROLE eq "fast"} {
-    set output_min -42
+    set output_min -27
 }
 set_output_delay {*}$outside -min $output_min $spine_outputs
 set_input_delay {*}$outside -min -5 $spine_inputs
