@@ -54,15 +54,19 @@ set outside [at_mean_arrival clk]
 # The top's port buffer and up to 10 um of channel wire add 20 ps to the block's 400 ps at
 # inputs, and 30 ps at outputs, whose buffer also drives the block's 10 fF load. The top derates
 # its own clock path to the clk pin by 5%, which this level never sees, and centres the flops
-# on its target to within 10 ps. Both come off every ingress budget:
+# on its target to within 10 ps. Both come off every ingress budget. For hold the port buffer
+# and its wire count too: at least 37.0 ps at SS and 17.6 ps at FF on the Release 1.6 run's top
+# (flow extraction, all 1,104 ingress inputs), of which the minimum budgets take 30 and 15 ps.
+# The minimum stays at 0 where it would come out above, as the block's own is 0.
 #                                          SS     FF
 #   top's clock path to the clk pin       310    190
 #   5% of it                               16     10
 #   centring                               10     10
 #   input -max  = 420 + derate + centring 446    440
 #   output -max = 430 + derate + centring 456    450
-#   input and output -min                 -26    -20
-set ingress_budget {slow {446 456 -26} fast {440 450 -20}}
+#   port buffer and wire, least delay      30     15
+#   input and output -min                   0     -5
+set ingress_budget {slow {446 456 0} fast {440 450 -5}}
 lassign [dict get $ingress_budget slow] input_max output_max ingress_min
 if {[info exists ::SIGNOFF_ROLE] && [dict exists $ingress_budget $::SIGNOFF_ROLE]} {
     lassign [dict get $ingress_budget $::SIGNOFF_ROLE] input_max output_max ingress_min
