@@ -136,21 +136,14 @@ proc spare_flop_arrival {gate scene} {
 # the same way on every flop below them, for leaves that are late or early together, and the
 # leaves once more. A flavor keeps the footprint and the pins, so a routed database keeps its
 # wires. Flops behind spare gates count in the mean only.
-proc trim_leaves {scenes limit {flavors {L R SL}} {offsets {}}} {
+proc trim_leaves {scenes limit {flavors {L R SL}}} {
     set registers [get_cells -of_objects [all_registers -edge_triggered -clock_pins] -filter "is_memory == false"]
     set pins [get_pins -of_objects $registers -filter "is_register_clock == true"]
     set targets {}
     foreach scene $scenes {
         set mean [mean_arrival_of $pins $scene]
         foreach pin $pins {
-            set name [get_full_name $pin]
-            set target $mean
-            foreach {pattern offset} $offsets {
-                if {[string match $pattern $name]} {
-                    set target [expr {$mean + $offset}]
-                }
-            }
-            dict set targets $scene $name $target
+            dict set targets $scene [get_full_name $pin] $mean
         }
     }
     set leaves {}
@@ -174,7 +167,7 @@ proc trim_leaves {scenes limit {flavors {L R SL}} {offsets {}}} {
     incr changed [lindex [flavor_pass $parents $targets $limit $flavors] 0]
     lassign [flavor_pass $leaves $targets $limit $flavors] more - after
     incr changed $more
-    puts [format "leaf trim: %d flavor changes on %d leaves and %d buffers above them, worst flop %.1f ps from its target before, %.1f ps after" \
+    puts [format "leaf trim: %d flavor changes on %d leaves and %d buffers above them, worst flop %.1f ps from the mean before, %.1f ps after" \
         $changed [dict size $leaves] [dict size $parents] $before $after]
     return $changed
 }

@@ -105,7 +105,7 @@ estimate_parasitics -placement
 spare_gates_on_leaves $spare_gates func_SS $spare_gate_reach
 set arrival_groups [clock_pin_groups $boundary_port_groups]
 report_clock_arrivals $out/clock_arrivals_builder.rpt $scenes $arrival_groups
-trim_leaves {func_SS func_FF} $leaf_trim_limit {L R SL} $leaf_trim_offsets
+trim_leaves {func_SS func_FF} $leaf_trim_limit
 read_scene_constraints $timing_modes $repair_corners 1
 estimate_parasitics -placement
 report_clock_arrivals $out/clock_arrivals_tree.rpt $scenes $arrival_groups

@@ -16,7 +16,7 @@ report_scene_slack $out/slack_before.rpt $scenes
 # Flavor swaps keep every wire, so the trimmed leaves count as unchanged for rerouting.
 set arrival_groups [clock_pin_groups $boundary_port_groups]
 report_clock_arrivals $out/clock_arrivals_before.rpt $scenes $arrival_groups
-trim_leaves {func_SS func_FF} $leaf_trim_limit {L R SL} $leaf_trim_offsets
+trim_leaves {func_SS func_FF} $leaf_trim_limit
 report_clock_arrivals $out/clock_arrivals.rpt $scenes $arrival_groups
 
 # The port budgets count from the mean flop arrival, which the trim moved.

@@ -108,10 +108,6 @@ set clock_downsize_shift 4
 # Leaf buffers whose flops sit further than this from the flop mean (ps) at SS or FF take
 # another threshold flavor, to keep the boundary registers within 10 ps of the mean.
 set leaf_trim_limit 6
-# The ingress input registers aim 4 ps ahead of the mean. They stand in the port strip, furthest
-# from the clock pin, and came 10.3 ps after the mean at FF, which took most of the partition's
-# hold cells on their inputs.
-set leaf_trim_offsets {u_ingress*.port_valid_q*/CLK -4 u_ingress*.port_dest_q*/CLK -4 u_ingress*.port_data_q*/CLK -4}
 set spare_gate_reach 30
 set sram_clock_pins {wclk rclk}
 set sram_clock_gate_pattern ICG*
