@@ -608,30 +608,53 @@ narrow strip of rows holds a port buffer on every ingress port.
 Partition size
 --------------
 
-Until synthesis has run we start from an estimate of 3,400 um\ :sup:`2` of
+Until synthesis had run we started from an estimate of 3,400 um\ :sup:`2` of
 standard cells, which counts scan, taps, the clock tree and hold cells.
 Utilization counts cells, taps and macros over the core, as sign-off does.
-The layout uses the outline derived from the first synthesis, 120.096 x
-144.180 um, which the *Layout flow* notes derive in their section Outline.
+Releases 1.0 to 1.6 used the outline derived from the first synthesis,
+120.096 x 144.180 um (17,315 um\ :sup:`2`), which the *Layout flow* notes
+derive in their section Outline. In release 1.6 its cells and taps took
+3,288 um\ :sup:`2`, 48.7% of the core with the SRAMs.
 
-.. table:: Partition outline
+Release 1.7 takes the outline down to 118.368 x 141.480 um. The SRAMs stay
+at 4,869 um\ :sup:`2`, so the outline follows from the cells and taps alone,
+and each um\ :sup:`2` of them is worth about two of outline. We measured
+the area by class first and took it back at its cause (see Area recovery
+below), and then read the utilization on a routed trial of the new outline
+with the tree and the hold cells in.
+
+.. table:: Partition outline of release 1.7
 
    ============================= ===================================== =====================
    Item                          Arithmetic                            Result
    ============================= ===================================== =====================
    VOQ SRAMs                     4 x 8.36 x 33.60 um                   1,124 um\ :sup:`2`
    output buffer SRAMs           16 x 8.36 x 28.00 um                  3,745 um\ :sup:`2`
-   standard cells                first estimate                        3,400 um\ :sup:`2`
-   core at 47% utilization       (1,124 + 3,745 + 3,400) / 0.47        17,594 um\ :sup:`2`
-   outline at 1.2 tall to 1 wide w = sqrt(17,594 / 1.2), h = 1.2 w     121 x 145 um
+   height                        4 VOQ slots of 129 rows, 2 x 1.08 um  141.480 um
+                                 core margin
+   width at 1.2 tall to 1 wide   141.480 / 1.2, on the 0.432 um grid   118.368 um
+   core                          116.208 x 139.320 um                  16,190 um\ :sup:`2`
+   cells and taps at 48%         0.48 x 16,190 - 4,869                 2,902 um\ :sup:`2`
+   routed trial                  2,942 um\ :sup:`2` of cells and taps  48.25%
    ============================= ===================================== =====================
 
-The SRAMs take 28% of the core, so the logic is spread at about 27% over the
-area between them. That is low on purpose, because the crossbar trunk and
-the sixteen write ports need the wiring. The four VOQ SRAMs stacked are
-134.4 um tall, which fits the 145 um height beside the ingress pins. The
-output buffer array is 4 x 28.00 = 112 um tall and 4 x 8.36 = 33.4 um wide
-plus its channels.
+The height cannot come down further. The core of 141.48 um holds 516 rows,
+the four VOQs stand in slots of 129 rows (34.83 um) each, and a VOQ of
+33.60 um placed on the row grid two rows above its slot's floor leaves
+1.23 um to the next one. That gap is inside the VOQs' keep-out, the macro
+halo of 1.512 x 1.080 um, so it holds no cells. The output buffer array is
+4 x 28.00 + 2 x 6 + 12 = 136 um tall and fits the core with 1.66 um to
+spare at each end. At 1.2 to 1 the outline cannot go below about
+16,680 um\ :sup:`2`, and a smaller one would only narrow the partition. The
+1.728 um of width come out of the arbiter's span between the VOQ column and
+the buffer array, which falls from 28.62 to 26.89 um.
+
+The outline is kept although the routed trial reads 48.25% and not the 48%
+that the plan asked of it. The trial carries every hold cell and the whole
+tree, since hold is repaired only on global routes and routed wires, so the
+release build repeats it and keeps 0.75 points under the 49% of the outline
+check. A larger outline at 48% would have to be 119.232 um wide, over the
+specification's 16,800 um\ :sup:`2`. The miss is listed in ``tb/pending``.
 
 Spine and die
 -------------
@@ -648,12 +671,25 @@ Each ingress port passes through a buffer at the top, between its die pin
 and the partition pin, because the partition's ingress budget counts on one
 and no port may meet logic unbuffered. These 1,200 buffers stand in strips
 of rows 2.70 um wide along the west and east die edges, next to their pins.
-The strips put each partition 4.32 um in from its die edge. With the
-derived outline the die is 2 x (4.32 + 120.096) + 60.048 = 308.880 um wide
-and 2.16 + 144.180 + 2.70 + 144.180 + 2.16 = 295.380 um tall. The west pair
-stands at x = 4.320 um and the east pair at x = 184.464 um, and the channel
-between the north and south pairs is 2.70 um, because partition corners go
-on a 2.16 um grid.
+The strips put each partition 4.32 um in from its die edge.
+
+The north and south partitions of a column are one abstract placed twice
+without a flip in y, so the offset between their origins (the partition
+height plus the channel) must be a whole number of rows and of M4 tracks,
+which is a multiple of 2.16 um. Partition corners therefore go on a 2.16 um
+grid, and the channel grows from its least width of 2.16 um to the next grid
+line. With the release 1.7 outline the die is 2 x (4.32 + 118.368) + 60.048
+= 305.424 um wide and 2.16 + 141.480 + 3.24 + 141.480 + 2.16 = 290.520 um
+tall, 88,731 um\ :sup:`2` against the specification's 88,900. The west pair
+stands at x = 4.320 um and the east pair at x = 182.736 um, and the north
+pair at y = 146.880 um, 144.72 um (67 steps) above the south pair. A 2.70 um
+channel with the new height would put the origins 144.18 um apart, a quarter
+of an M4 track off the grid, and the outline check fails it. The die goal
+holds for partition widths up to about 118.64 um.
+
+Release 1.6 had a die of 2 x (4.32 + 120.096) + 60.048 = 308.880 um by
+2.16 + 144.180 + 2.70 + 144.180 + 2.16 = 295.380 um (91,237 um\ :sup:`2`),
+with the origins 146.88 um (68 steps) apart.
 
 Pins
 ----
@@ -689,7 +725,7 @@ and ready outputs sit beside its inputs.
          ``scan_in`` 4, ``scan_out`` 4
    ===== =============================================== ===== ================
 
-On the 145 um edge M4 offers 3,021 tracks and M6 offers 2,265. The outer
+On the 141.5 um edge M4 offers 2,947 tracks and M6 offers 2,210. The outer
 edge's 300 pins come to one pin per 0.48 um. On the spine edge ``rd_data``
 for buffers 0-7 is in the north half and for buffers 8-15 in the south half,
 the control pins and scan pins are in a middle band, and ``clk`` is at
@@ -712,6 +748,60 @@ pin sides face each other across a channel, and the crossbar write registers
 and read-data registers are placed in those two channels. The scripts find
 macros, pins and blockages by query, so one set of scripts serves both
 orientations.
+
+Area recovery
+-------------
+
+Release 1.7 took the partition's standard cells and taps from 3,288 to
+about 2,942 um\ :sup:`2` (11%). ``make area-breakdown`` splits a final
+layout by class (synthesized logic by the unit that it feeds, registers,
+clock gates, clock tree, hold cells by the endpoint that they pad, repair
+and port buffers, the scan enable tree, spares, ties, and taps with end
+caps), and ``make hold-profile`` gives the partition's hold slack by
+endpoint kind against the 6 ps target, with the scan hops behind it. The
+levers are built in flow order, and each was judged on a routed trial of
+its own (run record *Area recovery*).
+
+.. table:: Area levers of the partition, in flow order
+
+   ================================== ===========================================================
+   Lever                              Change
+   ================================== ===========================================================
+   synthesis                          effort max, which spends the spare time of paths off the
+                                      arbiter's occupancy loop and the crossbar's write paths on
+                                      area (the mapped area falls from 7,021.9 to 6,974.6
+                                      um\ :sup:`2`, and the clock is still met)
+   tie cells                          one tie cell beside each SRAM for its 64 write-mask pins,
+                                      in place of one per pin (1,280 cells, 56 um\ :sup:`2`)
+   scan enable tree                   clusters of about 32 SE pins in place of 16; ``scan_en``
+                                      is constant in both modes, so only the slew and
+                                      capacitance limits judge it
+   clock tree                         each buffer takes the smallest size that keeps its loads'
+                                      slew within 50 ps and moves their latest arrival by 4 ps at
+                                      most; the builder had put a BUFx16f behind every clock
+                                      gate, even those that drive one SRAM pin
+   port budgets                       the hold minimums count the top's read mux and port
+                                      buffers (see Timing budgets)
+   scan chains                        reordered along the built tree (below)
+   hold repair                        on global routes and routed wires only, and only where an
+                                      endpoint is under its margin (see Timing budgets)
+   ================================== ===========================================================
+
+Once the tree is built, each scan chain keeps its flops, its pins and its
+last register, but takes the others leaf buffer by leaf buffer, the leaf
+whose flops arrive latest at FF first, and within a leaf the nearest flop
+next. A scan input then takes its data from a flop on its own leaf or on one
+that arrives no earlier, and of about 4,090 scan hops in a partition about
+3,760 stay within one leaf (2,545 in release 1.6). The chains keep their
+lengths, and no chain ends on a spare flop.
+
+Cells that repair made larger or added could not be taken back for area. On
+the routed trial, power recovery with 30 ps of setup slack kept at SS gave
+back 2 um\ :sup:`2`, so that lever was dropped. Aiming the ingress input
+registers 4 ps ahead of the flop mean saved 1.7 um\ :sup:`2` of hold cells
+and cost 4.8 um\ :sup:`2` of repair buffers, and was dropped too. The spare clusters,
+the registers and the port buffers that sign-off asks of every port are
+kept as they are.
 
 Power grid
 ==========
@@ -1130,6 +1220,15 @@ threshold recovery puts back a swap that takes a path's hold slack under 6
 ps. Release 1.5 repaired to 5 ps in the tree and route stages and to 1 ps in
 the ECO stages, which left its top at +1.8 ps and the flat run at +1.7 ps.
 
+From release 1.7 the partition repairs hold only on the global routes of its
+route stage and on the routed wires of its ECO stage, and only the endpoints
+under the margin get cells. Repaired on placement estimates in the tree
+stage, and padded wherever an endpoint met the margin narrowly, the ports and
+scan inputs that took a delay cell still had 19 ps and more of slack after
+routing. The ECO aims at 8 ps on its incremental global routes, because
+detailed routing of its cells took about 2 ps back. The margins themselves
+stay as release 1.6 set them.
+
 .. table:: Block port budgets (func)
 
    ===================================================== ===============================
@@ -1195,16 +1294,30 @@ gives 33 ps and 17 ps. The 10 ps hold uncertainty comes on top in the
 constraints. Both modes take these minimums, because hold does not follow
 the period.
 
+Up to release 1.6 these minimums took the capture flop as if it stood at
+the partition's pin. Every output of the group reaches its spine flop
+through the top's read mux or enable gate and the wire across the spine
+edge, and every ingress input comes through the top's port buffer and its
+strip wire. On the Release 1.6 run's top (flow extraction, every pin) the
+first took at least 33.6 ps at SS and 16.3 ps at FF, and the second at
+least 37.0 ps and 17.6 ps. From release 1.7 the minimum budgets count 30 ps
+at SS and 15 ps at FF of that delay, so the partition no longer pads its
+read-data outputs and ingress registers for delay that the top already has.
+The top times these paths with the partition's real timing view, and the
+flat run times them whole, so neither side loses a margin. An ingress
+minimum that would come out above 0 stays at 0, as the block's own is 0.
+
 .. table:: Partition port budgets (func)
 
    ======================================= ================ ============================================
    Ports                                   Setup (outside)  Hold (minimum delay outside)
    ======================================= ================ ============================================
-   ``ingK_*`` inputs and outputs           446 and 456 ps   -26 ps at SS, -20 ps at FF
-                                           at SS, 440 and
+   ``ingK_*`` inputs and outputs           446 and 456 ps   0 ps at SS, -5 ps at FF (-26 and -20 ps up
+                                           at SS, 440 and   to release 1.6)
                                            450 ps at FF
-   ``rd_data``, ``buf_wr``, ``ing_accept`` 440 ps           -58 ps at SS, -42 ps at FF (output must not
-                                                            change until then after the clock)
+   ``rd_data``, ``buf_wr``, ``ing_accept`` 440 ps           -28 ps at SS, -27 ps at FF (-58 and -42 ps
+                                                            up to release 1.6; output must not change
+                                                            until then after the clock)
    ``rd_en``, ``port_enable``              550 ps           +12 ps at SS, -5 ps at FF (the spine's clock
                                                             to output less OCV and pair skew)
    ======================================= ================ ============================================
