@@ -141,6 +141,7 @@ area-breakdown:
 
 hold-profile:
 	rm -rf $(AREA_DIR)/hold
+	mkdir -p $(AREA_DIR)
 	HOLD_PROFILE_DIR=$(AREA_DIR)/hold HOLD_STAGE=final BUILD_DIR=build/xbar_group \
 	    SDC_FILE=constraints/xbar_group.func.sdc SHIFT_SDC_FILE=constraints/xbar_group.shift.sdc \
 	    $(call pnr_stage,flow/checks/hold_profile.tcl,$(AREA_DIR)/hold_profile.log) > /dev/null \
