@@ -398,3 +398,58 @@ changes. Each fix is in the plan's section on release 1.6 and in the flow.
        about 2% of the partition's placed cells and 256            far inside the cell ceilings.          release run
        about 1% of the top's, not under 1%.
    === ================================================== ======== ====================================== ================================
+
+Area recovery and a smaller outline
+===================================
+
+The plan for release 1.7 recovers the partition's standard-cell area where
+it was spent without need, derives a smaller outline from what is left and
+shrinks the die with it, keeping every target and margin of release 1.6. It
+was read twice against the requirements and the rest of the plan, the second
+time after the first five findings were fixed, hunting faults against the
+budgets and at the limits. Each fix is in the plan's section on release 1.7
+and in the flow.
+
+.. table:: Findings on the release 1.7 plan
+
+   === ================================================== ======== ====================================== ================================
+   ID  Finding                                            Severity Fix                                    Covered by
+   === ================================================== ======== ====================================== ================================
+   A1  The example outline sat at the top of the          serious  The outline is read on a routed trial  outline check on the routed
+       utilization window. Its core of 16,190 um2 held             with the tree and hold cells in, at    trial (48.25%, listed in
+       the planned cells at 48.97%, about 4 um2 under the          48% at most, and a shortfall keeps     ``tb/pending``) and on the
+       49% of the outline check, while the tree and hold           the outline the trial allows or lists  release run; the
+       cells, which go in later, had added 67 um2 between          the miss.                              ``die_area_um2`` goals
+       two bases.
+   A2  The tree lever kept latency, boundary registers    serious  The SRAM lead measured in release 1.6  SRAM clock pins against the flop
+       and skew but not the SRAM clock pins' lead. About           is kept at SS and FF, and the SRAM     mean at SS and FF in the tree
+       1,500 SRAM inputs need about 55 ps of hold at FF,           inputs' hold at FF is read on the      and final reports; sign-off hold
+       which only that lead and the flops' clock to                tree before a change is kept.          at FF on SRAM inputs
+       output meet, so a later SRAM tap moves all of them
+       toward a violation.
+   A3  Buffers were to be taken back on setup slack       serious  A cell goes only where the limits,     sign-off ``electrical`` and
+       alone. In ``func`` the scan enable is constant, so          setup in both modes and hold at SS     ``slack`` at SS and FF in both
+       each of its buffers seems to keep margin, but one           and FF in both modes still pass, and   modes on the release run; the
+       driver for over 2,000 flops fails slew and load in          the scan enable is judged on its       take-back trial in the run
+       ``shift``.                                                  limits.                                record
+   A4  The VOQ column has no row to spare. A 139.32 um    minor    The floor and the height limit are     outline check and sign-off
+       core of 516 rows holds four VOQ slots of 129 rows           stated, and the VOQs are placed in     ``placement`` on the release run
+       and leaves 1.08 um between VOQs, so 141.48 um is            129-row slots on the row grid inside
+       the lowest height and about 16,680 um2 the floor.           their keep-out.
+   A5  The levers were listed in an order that the flow   minor    Levers are built in flow order:        the lever rows of the run record
+       cannot follow. Chain order and hold repair depend           synthesis, tree, sizing, then chain    *Area recovery*; the release run
+       on the leaves and arrivals that the tree lever              order and hold repair on the routed
+       changes, and a new synthesis replaces the netlist.          tree.
+   A6  A 2.70 um channel under a shorter partition puts   serious  The channel follows the 2.16 um rule   outline check with the origin
+       the north pair off the M4 grid. The two partitions          (3.24 um at 141.48 um), which the      rule, seen failing on a 2.70 um
+       of a column are one abstract placed twice without           floorplan check holds.                 channel in its test; sign-off
+       a flip in y, and 141.48 + 2.70 = 144.18 um is a                                                    ``drc`` and ``placement`` on the
+       quarter track off.                                                                                 top
+   A7  The take-back was to be judged before the tree     minor    The take-back runs on the built tree   the take-back trial's row; sign-off
+       that it runs on, and for hold at FF only. A path            with propagated clocks, at SS and FF   timing at SS and FF in both modes
+       kept at +20 ps fails once its capture flop lands            in both modes, before hold repair.
+       20 ps earlier inside the skew aim.
+   A8  The hold share rises as the cell area falls:       minor    The hold share is a gate on the        hold share on the routed trial
+       283 um2 is 9.7% of 2,900 um2.                               routed trial, and the repair aims at   (1.91%) and on the release run
+                                                                   about 250 um2.
+   === ================================================== ======== ====================================== ================================
