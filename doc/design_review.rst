@@ -450,6 +450,6 @@ and in the flow.
        kept at +20 ps fails once its capture flop lands            in both modes, before hold repair.
        20 ps earlier inside the skew aim.
    A8  The hold share rises as the cell area falls:       minor    The hold share is a gate on the        hold share on the routed trial
-       283 um2 is 9.7% of 2,900 um2.                               routed trial, and the repair aims at   (1.91%) and on the release run
-                                                                   about 250 um2.
+       283 um2 is 9.7% of 2,900 um2.                               routed trial, and the repair aims at   (2.0%), shares check on the
+                                                                   about 250 um2.                         release run
    === ================================================== ======== ====================================== ================================
