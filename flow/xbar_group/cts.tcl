@@ -93,14 +93,6 @@ detailed_placement
 read_scene_constraints $timing_modes $repair_corners 1
 estimate_parasitics -placement
 
-# Clock buffer sizes
-# The builder puts its root buffer, a BUFx16f, behind each of the 72 clock gates, even where the
-# gate drives a single SRAM clock pin.
-set_mode func_SS
-downsize_clock_buffers $clock_buffers $clock_leaf_slew $clock_downsize_shift func_SS
-detailed_placement
-estimate_parasitics -placement
-
 # Clock arrivals and slack on the tree
 spare_gates_on_leaves $spare_gates func_SS $spare_gate_reach
 set arrival_groups [clock_pin_groups $boundary_port_groups]

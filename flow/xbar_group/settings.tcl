@@ -101,10 +101,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
     BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
-# After the tree is built, each buffer takes the smallest size that keeps its loads' slew within
-# clock_leaf_slew and moves their latest arrival by at most clock_downsize_shift (ps, at SS).
-set clock_leaf_slew 50
-set clock_downsize_shift 4
 # Leaf buffers whose flops sit further than this from the flop mean (ps) at SS or FF take
 # another threshold flavor, to keep the boundary registers within 10 ps of the mean.
 set leaf_trim_limit 6
