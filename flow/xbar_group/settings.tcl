@@ -102,8 +102,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 20
 # Leaf buffers whose flops sit further than this from the flop mean (ps) at SS or FF take
-# another threshold flavor, to keep the boundary registers within 10 ps of the mean.
-set leaf_trim_limit 6
+# another threshold flavor, to keep the boundary registers within 10 ps of the mean. At 6 ps the
+# 1.7 outline left spine pairs 24.5 ps apart at SS, since a boundary register early at SS and late
+# at FF has no spine partner that follows it at both corners; 3 ps brought them to 20.4 ps.
+set leaf_trim_limit 3
 set spare_gate_reach 30
 set sram_clock_pins {wclk rclk}
 set sram_clock_gate_pattern ICG*
