@@ -129,7 +129,7 @@ set sized [resize_by_slack $changes $recovery_setup_margin $recovery_hold_margin
 
 # Hold repair
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+repair_hold_to $eco_hold_margin $setup_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -21,7 +21,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+repair_hold_to $hold_margin $hold_setup_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

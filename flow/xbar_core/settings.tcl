@@ -171,7 +171,9 @@ set hold_setup_margin 50
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ECO on the routed database
-set eco_hold_margin 6
+# The ECO repairs on incremental global routes, and detailed routing of its cells takes about
+# 2 ps of hold back, so it aims 2 ps past the 6 ps target, as the partition's does.
+set eco_hold_margin 8
 set eco_slew_margin 20
 set eco_cap_margin 20
 
