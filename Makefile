@@ -98,7 +98,7 @@ SIGNOFF_STEPS := final-xbar_group views-xbar_group signoff-run-xbar_group final-
 POWER_LEVELS ?= $(LEVELS)
 POWER_RUNS ?= build/signoff
 POWER_DIR ?= build/power
-POWER_BEFORE ?= 1.5=doc/power_1_5.csv
+POWER_BEFORE ?= 1.6=doc/power_1_6.csv
 .PHONY: power-baseline
 power-baseline:
 	mkdir -p $(POWER_DIR)
