@@ -46,7 +46,7 @@ from another build folder.
                                                                  registers and port registers near their
                                                                  mean at SS and FF
    ``shares``        both DEF files                              hold cells, SLVT cells
-   ``outline-check`` both DEF files, the partition's LEF         outline, utilization, channels
+   ``outline-check`` both DEF files, the partition's LEF         outline, utilization, channels, origin grid
    ``ir-split``      sign-off's ``report.json`` or ``ir/``       drop per level and per rail
                      results of both levels
    ``view-corners``  the partition's Liberty views, SS, TT       clock-to-output times in the order
@@ -239,16 +239,22 @@ Outline and channels
 The partition's outline must be a rectangle between 1.15 and 1.25 times as
 tall as it is wide. Its utilization is the area of its cells with taps and
 of its SRAMs over the extent of its rows, because that is how sign-off's
-placement figure counts the core, and it must lie between 45 and 49%. Note
-that this core is narrower than the die less its margin, since the strips
-beside the VOQ SRAMs and along the spine edge carry no rows. For example,
-the partition of 120.096 x 144.180 um has rows over 106.974 x 142.020 um.
+placement figure counts the core, and it must lie between 45 and 49%. For
+example, the partition of 118.368 x 141.480 um of release 1.7 has rows over
+116.208 x 139.320 um.
 
 In the top, the partitions are found by their master and sized from the
 partition's LEF. For each pair that faces the other across a gap, a gap
 without rows is a plain channel and must be at most 10 um. Where the top's
 rows stand in the gap (the spine), the channels are the strips between each
 partition and the rows, and they are held to the same 10 um.
+
+The two partitions of a column are one abstract placed twice without a flip
+in y, so their rows and M4 tracks line up only where their origins stand a
+whole number of 2.16 um steps apart (eight rows of 0.27 um, 45 tracks of
+0.048 um). The check prints each column's offset and fails where it is off
+the grid by more than 1 nm. Its test places the release 1.7 partition with a
+3.24 um channel, which passes, and with a 2.70 um one, which fails.
 
 IR split
 ========
@@ -466,3 +472,26 @@ base netlist, listed the layers of every net that the change tapped or cut,
 and named the masks whose shapes differed from the base's GDS. They left
 the main line with the change and are built with it from the release commit,
 e742de4.
+
+Area breakdown and hold profile
+===============================
+
+``make area-breakdown`` reads each level's final DEF with the kit's LEFs (and
+the partition's LEF at the top) and gives cells and um2 by class:
+registers, clock gates, synthesized logic, clock tree buffers, hold cells,
+repair buffers, port buffers, the scan enable and test mode trees, spares,
+ties, and taps with end caps. Synthesized gates go to the unit whose
+registers they feed, through any cells that the flow added, and hold cells
+to the endpoint that they pad, through buffers, delay cells and inverters
+(scan input in ``shift``, flop data, SRAM input, clock gate enable, output
+port or logic in ``func``). Fillers and decaps are left out. A cell that
+fits no class, a master without a LEF, a missing file or a DEF without
+components or nets fails it.
+
+``make hold-profile`` times the partition's final layout at SS and FF in
+both modes, with the SDC read again on the parasitics, and counts the
+endpoints of each kind by hold slack against the 6 ps target. It also lists
+every scan hop with its launch and capture leaf buffers and their arrivals
+at FF in ``shift``, and the delay cells between them. A missing report or a
+scene without endpoints fails it. ``tests/checks`` holds both scripts'
+tests on hand-written inputs.

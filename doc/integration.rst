@@ -2,8 +2,8 @@
 Kassel-XBAR integration notes
 =============================
 
-Kassel-XBAR reaches the chip as one hard block, ``xbar_core``, of 308.88 x
-295.38 um. It contains four placed copies of the hardened partition
+Kassel-XBAR reaches the chip as one hard block, ``xbar_core``, of 305.424 x
+290.520 um. It contains four placed copies of the hardened partition
 ``xbar_group`` and the spine between them, and it routes on M1 to M7 with
 its power grid on M8 and M9. The chip sees 16 ingress links, 16 egress links,
 an AXI4-Lite register port, a clock, two resets, the scan ports and two
@@ -65,30 +65,30 @@ period of 909 ps at most, timed at 908 ps from release 1.5) in ``func`` and
 at 100 MHz in ``shift``. The base grade of
 releases 1.0 to 1.3 runs it at 1.0 GHz. Inside the block, the tree aims at
 545 ps at SS from the pin to every flop, with the SRAM clock pins about
-50 ps earlier. On the release 1.6 layouts, on sign-off's extraction, the
-flops land at 546.5 ps on average in the spine and at 543.4 to 544.2 ps in
-the four copies (544.5 ps over the block), inside the 495 to 595 ps window
+50 to 60 ps earlier. On the release 1.7 layouts, on sign-off's extraction,
+the flops land at 547.9 ps on average in the spine and at 541.5 to 544.2 ps
+in the four copies (544.2 ps over the block), inside the 495 to 595 ps window
 in which the link layers' clocks, balanced to 550 ps, meet the port
 registers.
 
-.. table:: Clock arrival from the clk pin in func, top's final timing of release 1.6 (ps)
+.. table:: Clock arrival from the clk pin in func, top's final timing of release 1.7 (ps)
 
    ========================================= ============== ==============
    Sinks                                     SS             FF
    ========================================= ============== ==============
-   spine flops (mean)                        546.7          308.6
-   spine flops                               531.0 to 558.5 297.9 to 316.4
-   egress port registers                     532.4 to 555.6 302.8 to 316.4
-   partition clock pins                      332.3 to 333.2 187.4 to 188.6
-   AXI registers                             547.1 to 549.8 270.2 to 274.3
+   spine flops (mean)                        549.0          310.7
+   spine flops                               519.0 to 558.6 288.7 to 319.4
+   egress port registers                     542.5 to 558.2 304.1 to 317.6
+   partition clock pins                      317.1 to 319.2 174.9 to 179.4
+   AXI registers                             540.1 to 542.1 267.3 to 270.5
    ========================================= ============== ==============
 
 The table is the top's own final timing on the flow's extraction, with the
 partitions as their timing views. A partition's ``clk`` pin is half-way up
-its spine edge. The partition's own tree adds about 212 ps on average at SS
-behind the top's buffers (126 ps at FF), so the mean of its flops lands at
-543.4 to 544.2 ps in the four copies, and every flop and SRAM clock pin
-between 486.4 and 558.5 ps. The *Kassel-XBAR clock report* shows every
+its spine edge. The partition's own tree adds about 224 ps on average at SS
+behind the top's buffers (139 ps at FF), so the mean of its flops lands at
+541.5 to 544.2 ps in the four copies, and every flop and SRAM clock pin
+between 480.0 and 557.8 ps. The *Kassel-XBAR clock report* shows every
 group of sinks in each copy, and the *xbar_group budgets* page gives the
 arrival that the top must keep at the partition's pin.
 
@@ -168,20 +168,20 @@ own grid above the M9 straps comes on top of these.
 Partitions
 ==========
 
-The four copies of ``xbar_group`` stand in the corners of the die, 120.096
-x 144.180 um each, with the spine of about 60 um between the west and east
+The four copies of ``xbar_group`` stand in the corners of the die, 118.368
+x 141.480 um each, with the spine of about 60 um between the west and east
 pairs. The east pair is the west pair mirrored about the vertical axis, so
 each copy has its ingress pins on the block's outer edge.
 
-.. table:: Placement of the partitions (DEF of the release 1.3 top)
+.. table:: Placement of the partitions (DEF of the release 1.7 top)
 
    ========== ========== ==================== =========== =======================
    Instance   Ports      Origin (um)          Orientation Corner
    ========== ========== ==================== =========== =======================
-   u_group0   0 to 3     (4.320, 149.040)     N           north-west
+   u_group0   0 to 3     (4.320, 146.880)     N           north-west
    u_group1   4 to 7     (4.320, 2.160)       N           south-west
-   u_group2   8 to 11    (184.464, 149.040)   FN (MY)     north-east
-   u_group3   12 to 15   (184.464, 2.160)     FN (MY)     south-east
+   u_group2   8 to 11    (182.736, 146.880)   FN (MY)     north-east
+   u_group3   12 to 15   (182.736, 2.160)     FN (MY)     south-east
    ========== ========== ==================== =========== =======================
 
 The chip integrates the block as a whole and does not need the partition's
@@ -287,6 +287,6 @@ allowances of 1.0 mW per 64x64 and 1.5 mW per 128x64 SRAM, not on a power
 model. The kit's SRAMs have no layout either, so they stay empty cells in
 both GDS files and must be replaced before tape-out.
 
-Release 1.6 is signed off at both levels, with STATUS in the sources. The
+Release 1.7 is signed off at both levels, on the smaller outline and die. The
 *Kassel-XBAR switch core* overview, section Status, lists what is still
 open.

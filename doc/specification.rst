@@ -635,7 +635,8 @@ with the tree and the hold cells in.
    width at 1.2 tall to 1 wide   141.480 / 1.2, on the 0.432 um grid   118.368 um
    core                          116.208 x 139.320 um                  16,190 um\ :sup:`2`
    cells and taps at 48%         0.48 x 16,190 - 4,869                 2,902 um\ :sup:`2`
-   routed trial                  2,942 um\ :sup:`2` of cells and taps  48.25%
+   routed trial (508a13d)        2,942 um\ :sup:`2` of cells and taps  48.25%
+   Release 1.7 run               2,944 um\ :sup:`2` of cells and taps  48.26%
    ============================= ===================================== =====================
 
 The height cannot come down further. The core of 141.48 um holds 516 rows,
@@ -776,10 +777,6 @@ its own (run record *Area recovery*).
    scan enable tree                   clusters of about 32 SE pins in place of 16; ``scan_en``
                                       is constant in both modes, so only the slew and
                                       capacitance limits judge it
-   clock tree                         each buffer takes the smallest size that keeps its loads'
-                                      slew within 50 ps and moves their latest arrival by 4 ps at
-                                      most; the builder had put a BUFx16f behind every clock
-                                      gate, even those that drive one SRAM pin
    port budgets                       the hold minimums count the top's read mux and port
                                       buffers (see Timing budgets)
    scan chains                        reordered along the built tree (below)
@@ -795,7 +792,13 @@ that arrives no earlier, and of about 4,090 scan hops in a partition about
 3,760 stay within one leaf (2,545 in release 1.6). The chains keep their
 lengths, and no chain ends on a spare flop.
 
-Cells that repair made larger or added could not be taken back for area. On
+The clock tree keeps the builder's sizes. Taking each buffer down to the
+smallest size that kept its loads' slew within 50 ps and moved their latest
+arrival by 4 ps at most saved 17 um\ :sup:`2` on the old outline and kept
+its latency there. On the new outline it put the flop mean 7 ps later and
+the SRAM pins up to 71.8 ps ahead of it at SS, and the block skew came to
+102.2 ps against 100, so that lever was dropped. Cells that repair made
+larger or added could not be taken back for area either. On
 the routed trial, power recovery with 30 ps of setup slack kept at SS gave
 back 2 um\ :sup:`2`, so that lever was dropped. Aiming the ingress input
 registers 4 ps ahead of the flop mean saved 1.7 um\ :sup:`2` of hold cells
@@ -1044,7 +1047,7 @@ stays on its nearest one. Only leaves that no register clock gate feeds are
 taken, so that every spare flop runs on the free clock.
 
 The partition's leaves are then trimmed by threshold flavor. A leaf buffer
-whose flops sit more than 6 ps from the flop mean at SS or at FF takes
+whose flops sit more than 3 ps from the flop mean at SS or at FF takes
 whichever of the L, R and SL flavors brings its worst flop nearest the mean
 over both corners. The buffers one level up are judged the same way on all
 the flops below them, which catches leaves that are late or early together,
@@ -1057,6 +1060,12 @@ and the clock report checks that rule. On the partition layout of df68e0f,
 without the spare gates in the build, the builder gave a tree of about
 release 1.4's depth, and the trim held the boundary registers within about 7
 ps of the mean at both corners on the flow's extraction.
+
+Release 1.6 trimmed leaves more than 6 ps off. On the 1.7 outline that left
+boundary registers early at one corner and late at the other, which no
+spine partner can follow at both, and the first release run's pairs came to
+25.3 ps at SS. With a 3 ps limit a trial of the top read 20.4 ps at SS and
+13.4 ps at FF on the flow's extraction.
 
 The divider's clock pin is taken off the tree and hung on the start of the
 trunk, behind a delay chain of its own that is built like the branch
@@ -1632,3 +1641,9 @@ off its tree while it is built, both levels trim their leaves by threshold
 flavor, every spine register aims at its partner at SS and FF, the trunk's
 flavors centre the block, and both levels repair hold to +6 ps (see Clock
 distribution and Timing budgets).
+
+Release 1.7 recovers the partition's standard-cell area at its cause and
+shrinks the outline to 118.368 x 141.480 um and the die to 305.424 x
+290.520 um, with every target of release 1.6 kept (see Partition size, Spine
+and die, Area recovery and Timing budgets). No RTL changed. Release 1.6 is
+made again from its release commit, 49e90eb.

@@ -10,7 +10,8 @@ Partition size, and the plan asks for at most 48% on a routed trial of it,
 about 2,902 um2 of cells and taps. We measured the area by class first, took
 it back at its cause lever by lever, and built each lever as a partition
 trial to its final layout. Figures marked *flow* are on the flow's own
-extraction, power is sign-off's ``power`` check alone on each trial.
+extraction, power is sign-off's ``power`` check alone on each trial. The
+trials ran at 4 threads (the last at 6), the release runs at 8.
 
 Where the area was
 ------------------
@@ -24,20 +25,20 @@ THREADS=8``), which gave the same 3,287.6 um2 as the release:
 .. table:: Partition area by class, release 1.6 and release 1.7
 
    ================================ ============= ============= ==============
-   Class                            1.6 (um2)     1.7 (um2)     change
+   Class                            1.6 (um2)     1.7 (um2)     change        
    ================================ ============= ============= ==============
    registers                        1,474.8       1,474.8       0
    clock gates                      18.9          18.9          0
-   synthesized logic                1,054.3       @LOGIC@       @DLOGIC@
-   clock tree buffers               68.1          @TREE@        @DTREE@
-   hold cells                       272.0         @HOLD@        @DHOLD@
-   repair buffers                   35.6          @REPAIR@      @DREPAIR@
-   port buffers                     98.7          @PORT@        @DPORT@
-   scan enable and test mode trees  25.1          @SE@          @DSE@
+   synthesized logic                1,054.3       1,008.7       -45.6
+   clock tree buffers               68.1          53.2          -14.9
+   hold cells                       272.0         39.8          -232.2
+   repair buffers                   35.6          52.7          +17.1
+   port buffers                     98.7          100.6         +1.9
+   scan enable and test mode trees  25.1          13.1          -12.1
    spares                           58.8          58.8          0
-   ties                             56.0          @TIES@        @DTIES@
-   taps and row ends                125.3         @TAPS@        @DTAPS@
-   all                              3,287.6       @ALL@         @DALL@
+   ties                             56.0          0.9           -55.1
+   taps and row ends                125.3         122.7         -2.6
+   all                              3,287.6       2,944.1       -343.5
    ================================ ============= ============= ==============
 
 The 1.7 column is the partition of the Release 1.7 run. In 1.6 the hold
@@ -80,6 +81,8 @@ the outline on the stages read it again on the parasitics, as sign-off does
    out budget (9e85b64)  1,007.6   39.7    64.4    49.0      100.6    1,689.0  2,950.3 25.7    8.0       77.343
    in budget (508a13d)   1,007.6   39.7    56.3    49.0      100.5    1,689.1  2,942.2 28.6    8.3       77.328
    in offset (d3a41d7)   1,005.6   39.7    54.7    53.8      100.5    1,689.1  2,943.4 24.6    8.0       77.328
+   sizing at 0 ps        1,009.6   42.3    44.0    49.0      100.4    1,688.6  2,933.9 26.5    7.6       77.377
+   trim 3 ps (017b01b)   1,008.7   53.2    39.8    52.7      100.6    1,689.1  2,944.1 29.7    8.5       77.538
    ===================== ========= ======= ======= ========= ======== ======== ======= ======= =========
 
 "Others" are registers, clock gates, the scan enable tree, spares, ties and
@@ -123,6 +126,21 @@ taps. Power is in mW at TT on the workload at 908 ps.
 - Aiming the ingress input registers 4 ps ahead of the flop mean saved
   1.7 um2 of hold cells and cost 4.8 um2 of repair buffers. It was dropped
   (0105fd6).
+- The first release run (9a5e5f7) failed the clock report: block skew
+  102.2 ps against 100, and interface pairs up to 25.3 ps at SS against 20.
+  On the new outline the tree sizes had put the flop mean 7 ps later and
+  the SRAM pins up to 71.8 ps ahead of it, so that lever was dropped
+  (59b331f). Its trial (the row "sizing at 0 ps", which still took down the
+  buffers whose loads' arrival did not move at all) read a flop mean of
+  251.2 ps and SRAM pins -60.8 to -47.6 ps from it at SS. A release run
+  begun on 59b331f read a block skew of 85.4 ps on its top, but pairs of
+  24.5 ps at SS (flow), and was stopped.
+- A boundary register that sits early at SS and late at FF, which the leaf
+  trim allowed within its 6 ps, has no spine partner that follows it at
+  both corners. Trimming every leaf that is more than 3 ps off (017b01b)
+  brought a top trial to pairs of 20.4 ps at SS and 13.4 ps at FF and a
+  block skew of 81.9 ps (flow). Flavor swaps keep the footprint, and this
+  row's tree has no sizing step at all, which is what its tree area shows.
 
 Port budgets
 ------------
@@ -164,7 +182,8 @@ over the 48% that the plan asked of the trial (2,902 um2). An outline at 48%
 would be 119.232 um wide, 16,869 um2, over the locked 16,800, so the outline
 was kept and the trial's figure is listed in ``tb/pending``. The trial holds
 the whole tree and every hold cell, so the release build, which repeats it,
-stays under the 49% of the outline check.
+stays under the 49% of the outline check. The Release 1.7 run's partition
+holds 2,944.1 um2 of cells and taps, 48.26% of the core with the SRAMs.
 
 What was not tried
 ------------------

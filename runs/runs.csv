@@ -88,3 +88,21 @@ release_1_6_second,xbar_core,a54b700,routed,25.8,0.0,10.6,none,0,,"second releas
 egress_valid_kept,xbar_core,7b7cbf8,routed,,,,,,,"egress valid cones keep their cells through sizing and recovery: flat setup +26.7 ps (flow extraction), own cells 12.934 mW in a power-only run"
 release_1_6,xbar_group,49e90eb,routed,36.4,0.0,11.2,none,0,3162.4,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS, power 77.92 mW (80.0); mean flop latency 225.6 ps, views L_p 212.5 ps; hold cells 8.60%; release bars PASS"
 release_1_6,xbar_core,49e90eb,routed,30.7,0.0,10.5,none,0,3209.4,"SIGNOFF PASS, power 324.61 mW (330.0), own cells 12.934 mW (13.0); own checks pass; flat setup +29.0 ps, hold +10.5 ps; block mean 544.5 ps, skew 63.7/72.1 ps, pairs 11.7 ps SS and 9.6 ps FF, boundary registers -5.7 to +8.1 ps; 31 spine leaves delayed; hold cells 1.34%; release bars PASS"
+area_breakdown_1_6,xbar_group,64c482b,routed,,,12.0,,,3287.6,"release 1.6 layouts rebuilt (make final-xbar_group THREADS=8): cells and taps 3,287.6 um2 at 48.70%, hold cells 272.0 um2 (1,768 on read-data outputs); flow hold at FF +12.0 ps worst"
+area_synthesis,xbar_group,ad32d2a,routed,26.9,0.0,11.9,none,0,3189.5,"trial: synthesis at effort max, mapped area 7,021.9 to 6,974.6 um2; power 77.675 mW"
+area_ties_scan_enable,xbar_group,7cbd1ee,routed,26.3,0.0,12.2,none,0,3160.0,"trial: one tie cell a SRAM, scan enable clusters of about 32; power 77.875 mW"
+area_hold_missed_only,xbar_group,6fc4a46,routed,25.3,0.0,3.9,none,0,3047.8,"trial: hold repair pads only endpoints under the margin, ECO at 8 ps; hold read with the SDC before parasitics; power 77.807 mW"
+area_tree_sizes,xbar_group,344682d,routed,27.1,0.0,8.0,none,0,3019.4,"trial: clock buffers sized down within 50 ps slew and 4 ps arrival; power 77.547 mW; later dropped (59b331f)"
+area_hold_last,xbar_group,48d7138,routed,21.1,0.0,4.3,none,0,3001.5,"trial: no hold repair in the tree stage; power 77.513 mW"
+area_chain_order,xbar_group,d6e4560,routed,19.9,0.0,3.7,none,0,2976.8,"trial: scan chains along the built tree, 3,760 of 4,088 hops on one leaf; power 77.562 mW"
+area_outline,xbar_group,f459e71,routed,27.6,0.0,7.9,none,0,3007.7,"trial: 118.368 x 141.480 um outline, SDC read again on parasitics; 48.65%; power 77.365 mW"
+area_takeback,xbar_group,07be6f1,routed,27.4,0.0,8.1,none,0,3005.6,"trial: power recovery as take-back before hold repair, 2.1 um2 saved, dropped; power 77.354 mW"
+area_output_budget,xbar_group,9e85b64,routed,25.7,0.0,8.0,none,0,2950.3,"trial: spine output hold budgets count the top's read mux; power 77.343 mW"
+area_ingress_budget,xbar_group,508a13d,routed,28.6,0.0,8.3,none,0,2942.2,"trial: ingress hold budgets count the top's port buffer; 48.25% of the outline, the outline's routed trial; power 77.328 mW"
+area_ingress_offset,xbar_group,d3a41d7,routed,24.6,0.0,8.0,none,0,2943.4,"trial: ingress registers aimed 4 ps early, no gain, dropped; power 77.328 mW"
+release_1_7_first,both,9a5e5f7,routed,,,,none,0,,"make signoff: 13 of 14 steps, SIGNOFF PASS both; clock report failed (block skew 102.2 ps, pairs 25.3 ps at SS)"
+release_1_7_stopped,both,59b331f,routed,,,,none,0,,"make signoff stopped after the top's layout: flow clock report pairs 24.5 ps at SS, block skew 85.4 ps"
+area_trim_3ps,xbar_group,017b01b,routed,29.7,0.0,8.5,none,0,2944.1,"trial (6 threads): leaf trim at 3 ps, top trial pairs 20.4 ps SS and 13.4 ps FF (flow)"
+release_1_7_third,both,017b01b,routed,18.4,0.0,6.9,none,0,,"make signoff: 14 of 14, SIGNOFF PASS both, own checks pass; top setup +18.4 ps and flat +18.6 ps against +20 ps (top hold padding, 3,427 hold cells)"
+release_1_7,xbar_group,323c0e2,routed,41.1,0.0,7.5,none,0,2821.4,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS, power 77.54 mW (80.0); outline 118.368 x 141.480 um = 16,746.7 um2, 48.26%; cells and taps 2,944.1 um2; hold cells 1.41%; views L_p 224.2 ps"
+release_1_7,xbar_core,323c0e2,routed,21.9,0.0,7.3,none,0,3171.3,"SIGNOFF PASS, power 322.81 mW (330.0), own cells 12.656 mW (13.0); die 305.424 x 290.520 um = 88,731.8 um2; own checks pass; flat setup +20.1 ps, hold +7.3 ps; block mean 544.2 ps, skew 71.6/77.8 ps, pairs 17.8 ps SS and 15.7 ps FF; hold cells 1.06%"

@@ -14,64 +14,67 @@ budgets, the clock report and the design review.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
-Release 1.6 holds STATUS in the sources and re-closes the 1.1 GHz base
-with its clock and hold margins restored. One `make signoff THREADS=8` from
-a clean checkout of commit 49e90eb (the Release 1.6 run) rebuilt the
-partition and the top from the RTL to GDS and gave SIGNOFF PASS for
-`xbar_group` and `xbar_core`, with the `period_ns` goal of at most 0.909
-and the power goals, and every check of the project's own passed. The
-release bars (`signoff run signoff/NAME.toml --release`) then passed on
-both. The figures below come from that run unless a row says otherwise. Two
-earlier runs of the same command did not become the release: on 0aae022 the
-top missed its own power goal (13.22 mW against 13.0), and on a54b700 every
-check passed but flat setup was only +6.6 ps against the release's target
-of +20 ps (run record *Release 1.6 run*).
+Release 1.7 recovers the partition's standard-cell area at its cause and
+shrinks the outline and the die with it, on the 1.1 GHz base of release
+1.6. The partition's cells and taps fell from 3,287.6 to 2,944.1 um2, its
+outline from 120.096 x 144.180 um to 118.368 x 141.480 um (16,747 um2) and
+the die from 91,237 to 88,731.8 um2 (305.424 x 290.520 um). One `make
+signoff THREADS=8` from a clean checkout of commit 323c0e2 (the Release 1.7
+run) rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS for
+`xbar_group` and `xbar_core` with every goal, the locked outline and die
+goals among them, and every check of the project's own passed. The release
+bars (`signoff run signoff/NAME.toml --release`) then passed on both. The
+figures below come from that run unless a row says otherwise. Three earlier
+runs did not become the release (run record *Release 1.7 run*): on 9a5e5f7
+the clock report failed (block skew 102.2 ps, pairs 25.3 ps), a run on
+59b331f was stopped when its top read pairs of 24.5 ps, and on 017b01b
+every check passed but top setup was +18.4 ps against the target of +20 ps.
 
-STATUS came into the sources as release 1.5 had added it: its
-specification, interface, model, RTL and testbench changes were applied as
-they stood, so STATUS is ordinary synthesized logic in the register file,
-and the top is built, signed off and handed over from the sources as one
-configuration. Release 1.5, with its ECO configuration, patches, gate map
-and metal-only stage, is built again from its release commit with
-`git checkout e742de4 && make signoff`, and release 1.4 with
+One target of the plan is missed and listed in `tb/pending`: the routed
+trial of the new outline reads 48.25% (the release 48.26%) against the 48%
+asked of it, because the outline was kept at the specification's 16,800 um2
+rather than widened. Release 1.6 is built again from its release commit
+with `git checkout 49e90eb && make signoff`, release 1.5 with
+`git checkout e742de4 && make signoff` and release 1.4 with
 `git checkout 0ded8a9 && make signoff`.
 
 ## Targets and measured results
 
-| target | limit | release 1.5 | release 1.6 |
+| target | limit | release 1.6 | release 1.7 |
 |---|---|---|---|
 | core clock period | at most 1.0 ns (locked), 909 ps at most for this grade | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps |
-| power at TT on the workload, partition | at most 80.0 mW | 78.114 mW | 77.920 mW |
-| power at TT on the workload, core | at most 330.0 mW | 325.430 mW base, 325.372 mW with STATUS | 324.613 mW |
-| power of the top's own cells | at most 13.0 mW (the base aims at 12.98) | 12.974 mW base, 12.917 mW with STATUS | 12.934 mW |
-| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.990 (bench run `workload`), 0.991 with STATUS | 0.991 (bench run `workload`) |
+| power at TT on the workload, partition | at most 80.0 mW | 77.920 mW | 77.538 mW |
+| power at TT on the workload, core | at most 330.0 mW | 324.613 mW | 322.810 mW |
+| power of the top's own cells | at most 13.0 mW (the base aims at 12.98) | 12.934 mW | 12.656 mW |
+| throughput, uniform full load | at least 0.95 cells per port per cycle | 0.991 (bench run `workload`) | 0.991 (bench run `workload`) |
 | latency without contention | at most 16 cycles | 15, 12 at best (bench run `latency`) | 15, 12 at best (bench run `latency`) |
-| setup at SS, partition / top, sign-off | met; at least +20 ps for release 1.6 | +27.6 / +37.6 ps, +37.0 ps with STATUS | +36.4 / +30.7 ps |
-| hold at FF, partition / top, sign-off, both modes | met; at least +5 ps for release 1.6 | +8.3 / +1.8 ps, +1.8 ps with STATUS | +11.2 / +10.5 ps |
-| flat timing on the hand-off SPEF, func and shift | met at SS and FF; setup +20 ps and hold +5 ps for release 1.6 | base: setup +22.2 ps at SS, hold +1.7 ps at FF; with STATUS: setup +22.2 ps at SS, hold +1.8 ps at FF | setup +29.0 ps at SS, hold +10.5 ps at FF |
-| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | flops 548.3 to 577.7 ps, gated SRAM pins 495.4 to 522.2 ps, AXI 536.9 to 538.2 ps (563.1 to 564.5 ps in shift), spare flops 545.7 to 568.2 ps on `clk` and 538.2 to 538.8 ps on `axi_clk` | flops 529.8 to 558.5 ps, gated SRAM pins 486.4 to 502.5 ps, AXI 541.4 to 543.8 ps (543.7 to 546.1 ps in shift), spare flops 523.4 to 555.2 ps on `clk` and 541.4 to 541.9 ps on `axi_clk` |
-| block mean insertion (the tree's aim) | 545 +-10 ps; 545 +-5 ps for release 1.6 | 560.2 ps over every register, 561.3 ps over the spine's: missed, listed in `tb/pending` until release 1.6 | 544.5 ps over every register, 546.4 ps over the spine's |
-| port registers | 495 to 595 ps, and within 5% of the period of their mean at every corner (45.4 ps at 908 ps) | 549.1 to 570.6 ps, at most 12.6 ps from their mean at SS and 11.9 ps at FF; spare flops at most 12.3 ps | 532.0 to 555.6 ps, at most 14.1 ps from their mean at SS and 10.2 ps at FF; spare flops at most 22.6 ps |
-| partition boundary registers (`rd_data`, `buf_wr`, `ing_accept`, `rd_en`, `port_enable`) | within 10 ps of the partition's flop mean, each copy, SS and FF (release 1.6) | read-data registers up to 17 ps after it (run record *Release 1.5 run*) | -5.7 to +6.2 ps at SS, -5.7 to +8.1 ps at FF |
-| skew within a partition / across the block | 80 ps / 100 ps; 76 / 90 ps for release 1.6 | 79.6 / 82.2 ps | 63.7 / 72.1 ps |
-| interface pairs (design review R6) | at most 20 ps | 17.0 ps | 11.7 ps at SS, 9.6 ps at FF, per instance |
-| ingress input and credit output delay | 400 ps | met at the top, partition budgets 446/456 ps with the top's derates | met at the top, partition budgets 446/456 ps with the top's derates |
-| hold buffers | under 10% of cell area | 6.78% partition, 1.74% top, 5.73% block (port buffers that are delay cells apart: 230 and 1,932) | 8.60% partition, 1.34% top, 7.13% block (port buffers that are delay cells apart: 237 and 1,949) |
-| LVT / SLVT | SLVT at most 35% of cells; LVT only where setup needs it | LVT 1.96% / 3.73% after recovery (7.81% / 4.01% before), SLVT 0.00% / 0.12%, SLVT 0.03% of the block | LVT 1.81% / 5.75% after recovery, SLVT 0.17% / 0.49%, SLVT 0.23% of the block |
-| spare cells | 28 clusters in the partition, 16 at the top (4 on `axi_clk`); every register within 30 um of a spare flop of its clock, every logic cell within 30 um of a cluster | 448 and 256 cells (58.8 and 33.6 um2); registers 16.5 um / 27.4 um (11.6 um on `axi_clk`), logic 20.2 um / 27.9 um | 448 and 256 cells, every one unused; registers 16.5 um / 27.6 um (24.8 um on `axi_clk`), logic 20.2 um / 28.4 um |
-| metal-only ECO (STATUS) | no cell added, removed, resized or moved; M6 to M9 and V5 to V8 unchanged | 0 / 0 / 0 / 0 cells, 47 nets rerouted, masks M1 to M5 and V1 to V4 (1,493 shapes added and 176 taken out) | none: STATUS is in the sources |
-| partition outline | about 1.2 tall to 1 wide, 45% to 49% | 120.096 x 144.180 um (1.20), 48.2% | 120.096 x 144.180 um (1.20), 48.7% |
-| channels between partitions | at most 10 um | 2.70 um | 2.70 um |
-| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.412 / 0.851 / 1.263%, VSS 0.395 / 1.066 / 1.461% | VDD 0.325 / 0.934 / 1.259%, VSS 0.325 / 1.063 / 1.389% |
-| partition cells | about 21,000 | 15,753 synthesized, 22,867 placed with spares, taps and hold cells | 15,753 synthesized, 24,086 placed with spares, taps and hold cells |
-| top cells | about 15,000 | 18,081 synthesized, 24,151 placed | 17,226 synthesized (STATUS in the sources), 23,423 placed |
-| coverage, mutants killed | 90% lines and branches; 85% and 70% | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20, the same with STATUS | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 |
+| setup at SS, partition / top, sign-off | met; at least +20 ps from release 1.6 | +36.4 / +30.7 ps | +41.1 / +21.9 ps |
+| hold at FF, partition / top, sign-off, both modes | met; at least +5 ps from release 1.6 | +11.2 / +10.5 ps | +7.5 / +7.3 ps |
+| flat timing on the hand-off SPEF, func and shift | met at SS and FF; setup +20 ps and hold +5 ps from release 1.6 | setup +29.0 ps at SS, hold +10.5 ps at FF | setup +20.1 ps at SS, hold +7.3 ps at FF |
+| insertion, every flop and SRAM clock pin | at most 595 ps (714 ps AXI) | flops 529.8 to 558.5 ps, gated SRAM pins 486.4 to 502.5 ps, AXI 541.4 to 543.8 ps (543.7 to 546.1 ps in shift), spare flops 523.4 to 555.2 ps on `clk` and 541.4 to 541.9 ps on `axi_clk` | partition flops and SRAM pins 480.0 to 554.3 ps, spine flops 518.9 to 557.8 ps, AXI 537.2 to 539.1 ps in func |
+| block mean insertion (the tree's aim) | 545 +-10 ps; 545 +-5 ps from release 1.6 | 544.5 ps over every register, 546.4 ps over the spine's | 544.2 ps over every register, 547.9 ps over the spine's |
+| port registers | 495 to 595 ps, and within 5% of the period of their mean at every corner (45.4 ps at 908 ps) | 532.0 to 555.6 ps, at most 14.1 ps from their mean at SS and 10.2 ps at FF; spare flops at most 22.6 ps | at most 11.9 ps from their mean at SS and 17.0 ps at FF; spare flops at most 26.6 ps |
+| partition boundary registers (`rd_data`, `buf_wr`, `ing_accept`, `rd_en`, `port_enable`) | within 10 ps of the partition's flop mean, each copy, SS and FF (release 1.6) | -5.7 to +6.2 ps at SS, -5.7 to +8.1 ps at FF | -5.4 to +6.9 ps at SS, -5.4 to +4.7 ps at FF |
+| skew within a partition / across the block | 80 ps / 100 ps; 76 / 90 ps from release 1.6 | 63.7 / 72.1 ps | 71.6 / 77.8 ps |
+| interface pairs (design review R6) | at most 20 ps | 11.7 ps at SS, 9.6 ps at FF, per instance | 17.8 ps at SS, 15.7 ps at FF, per instance |
+| ingress input and credit output delay | 400 ps | met at the top, partition budgets 446/456 ps with the top's derates | met at the top, partition budgets 446/456 ps with the top's derates; hold minimums count the top's port buffer |
+| hold buffers | under 10% of cell area | 8.60% partition, 1.34% top, 7.13% block (port buffers that are delay cells apart: 237 and 1,949) | 1.41% partition (39.8 um2), 1.06% top, 1.33% block (port buffers that are delay cells apart: 6 and 1,849) |
+| LVT / SLVT | SLVT at most 35% of cells; LVT only where setup needs it | LVT 1.81% / 5.75% after recovery, SLVT 0.17% / 0.49%, SLVT 0.23% of the block | LVT 3.76% / 6.20% after recovery, SLVT 0.27% / 0.91%, SLVT 0.42% of the block |
+| spare cells | 28 clusters in the partition, 16 at the top (4 on `axi_clk`); every register within 30 um of a spare flop of its clock, every logic cell within 30 um of a cluster | 448 and 256 cells, every one unused; registers 16.5 um / 27.6 um (24.8 um on `axi_clk`), logic 20.2 um / 28.4 um | 448 and 256 cells, every one unused; registers 18.1 um / 27.3 um (18.9 um on `axi_clk`), logic 19.9 um / 28.0 um |
+| partition outline | at most 16,800 um2 (locked), about 1.2 tall to 1 wide, 45% to 49%, at most 48% on a routed trial (release 1.7) | 120.096 x 144.180 um = 17,315 um2 (1.20), 48.7% | 118.368 x 141.480 um = 16,747 um2 (1.195), 48.26%; the routed trial 48.25% against 48% (listed in `tb/pending`) |
+| die | at most 88,900 um2 (locked) | 308.880 x 295.380 um = 91,237 um2 | 305.424 x 290.520 um = 88,731.8 um2 |
+| channels between partitions | at most 10 um | 2.70 um | 3.24 um, each column's origins 144.72 um (67 steps of 2.16 um) apart |
+| static IR drop per rail, partition / top / sum | 1.0% / 2.0% / 3% | VDD 0.325 / 0.934 / 1.259%, VSS 0.325 / 1.063 / 1.389% | VDD 0.393 / 1.112 / 1.506%, VSS 0.410 / 0.997 / 1.408% |
+| partition cells | about 21,000 | 15,753 synthesized, 24,086 placed with spares, taps and hold cells | 15,018 synthesized, 18,363 placed with spares, taps and hold cells; 2,944.1 um2 of cells and taps |
+| top cells | about 15,000 | 17,226 synthesized (STATUS in the sources), 23,423 placed | 16,315 synthesized, 22,901 placed |
+| coverage, mutants killed | 90% lines and branches; 85% and 70% | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 | 100% and 100%; partition 29 of 30 and 19 of 20, top 28 of 30 and 19 of 20 |
 
 Timing, IR and power figures rest on the typical-only SRAM view with a 10%
 derate, and IR and power count each SRAM with its Liberty power and the
 specification's allowance, so they are estimates. The run records *Release
-1.6 run*, *Clock and hold margins of release 1.6*, *STATUS in the sources*,
-*Release 1.5 run* and *Spare cell clusters* in `runs/` hold the verdict
+1.7 run*, *Area recovery of release 1.7*, *Release 1.6 run*, *Clock and
+hold margins of release 1.6*, *Release 1.5 run* and *Spare cell clusters*
+in `runs/` hold the verdict
 lines, the own checks, the hand-off checksums and the runs behind each
 change; `runs/runs.csv` lists every run.
 
@@ -80,30 +83,68 @@ change; `runs/runs.csv` lists every run.
 Sign-off's power on the uniform full-load `workload` run at the typical
 corner, on a 908 ps bench clock, split by `scripts/power_breakdown.py`
 (*Kassel-XBAR power baseline*, `doc/power_baseline.rst`, from the Release
-1.6 run, against the Release 1.5 run's page, `doc/power_1_5.csv`):
+1.7 run, against the Release 1.6 run's page, `doc/power_1_6.csv`):
 
-| group | partition 1.5 (mW) | partition 1.6 (mW) | top's own 1.5 (mW) | top's own 1.6 (mW) |
+| group | partition 1.6 (mW) | partition 1.7 (mW) | top's own 1.6 (mW) | top's own 1.7 (mW) |
 |---|---|---|---|---|
-| SRAM clock pins, VOQ and output buffer | 43.448 | 43.180 | | |
-| SRAM data pins, leakage and allowance | 25.971 | 25.982 | | |
-| clock tree and clock gates | 2.425 | 2.462 | 2.312 | 2.383 |
-| registers | 4.067 | 4.050 | 5.098 | 5.076 |
-| hold cells | 0.219 | 0.336 | 0.041 | 0.023 |
-| data path | 1.558 | 1.488 | 3.933 | 3.876 |
-| port buffers, spare cells and the rest | 0.425 | 0.424 | 1.591 | 1.576 |
-| all | 78.114 | 77.920 | 12.974 | 12.934 |
+| SRAM clock pins, VOQ and output buffer | 43.180 | 43.180 | | |
+| SRAM data pins, leakage and allowance | 25.982 | 25.921 | | |
+| clock tree and clock gates | 2.462 | 2.283 | 2.383 | 2.314 |
+| registers | 4.050 | 4.057 | 5.076 | 5.078 |
+| hold cells | 0.336 | 0.072 | 0.023 | 0.025 |
+| data path | 1.488 | 1.584 | 3.876 | 3.623 |
+| port buffers, spare cells and the rest | 0.424 | 0.443 | 1.576 | 1.616 |
+| all | 77.920 | 77.538 | 12.934 | 12.656 |
 
 The core is the four partitions at their own run's figure and the top's own
-cells: 325.430 mW in 1.5 and 324.613 mW in 1.6. The bench with STATUS runs
-the workload 34 cycles longer (5,488 cycles), so each SRAM clock pin rises
-in 0.911 of the cycles instead of 0.917, and the SRAM clocks draw 0.27 mW
-less. The partition's tree has 337 buffers against 228 in 1.5 and draws
-0.04 mW more, and its hold cells, repaired to +6 ps, draw 0.12 mW more. At
-the top, the tree buffers are sized by slew within a 6 ps arrival bound.
-Without that the first release 1.6 top drew 13.22 mW, and sized by slew
-alone it drew 12.77 mW in a power-only run, with the interface pairs 35 ps
-apart. The run record *Clock and hold margins of
-release 1.6* gives every power-only run behind these choices.
+cells: 324.613 mW in 1.6 and 322.810 mW in 1.7. The partition's hold cells
+fell from about 4,230 to 450 and draw 0.26 mW less, and its tree of 290 buffers
+(337 in 1.6) 0.18 mW less. The run record *Area recovery of release 1.7*
+gives the power of each lever's trial.
+
+## What changed in release 1.7
+
+Release 1.7 is about area. The die follows from the partition's outline,
+which follows from the partition's standard cells and taps, so the work
+took those back at their cause and then shrank the outline and the die
+(specification, *Area recovery* and *Partition size*; run record *Area
+recovery of release 1.7*).
+
+- `make area-breakdown` splits each level's final layout by class, with
+  synthesized logic by the unit that it feeds and hold cells by the
+  endpoint that they pad, and `make hold-profile` gives the partition's
+  hold slack by endpoint kind against the 6 ps target, with its scan hops.
+  `make test-checks` shows both failing on bad inputs.
+- Synthesis runs at its highest effort, which took the partition's mapped
+  area from 7,021.9 to 6,974.6 um2 with the clock met.
+- Each SRAM takes one tie cell for its 64 write-mask pins, in place of one a
+  pin (56 um2 less), and the scan enable clusters hold about 32 flops.
+- The partition's hold repair runs on global routes and routed wires only,
+  and both levels' repair adds cells only where an endpoint is under its
+  margin (`tools/pnr_hooks.tcl`). The ECO stages aim at 8 ps, because
+  detailed routing of their cells takes about 2 ps back. The partition's
+  stages read the SDC again once the parasitics are in, as sign-off does.
+- The partition's scan chains are reordered along the built clock tree, so
+  a scan input takes its data from a flop of its own leaf or of one that
+  arrives no earlier.
+- The partition's hold budgets at the spine interface and the ingress ports
+  count the least delay of the top's read mux and port buffers (15 ps at
+  FF and 30 ps at SS, against 16.3 to 17.6 ps and 33.6 to 37.0 ps
+  measured), so the partition no longer pads for delay that the top has.
+- The partition's leaf trim takes every leaf more than 3 ps off the flop
+  mean, so that the interface pairs hold 20 ps on the new outline.
+- The partition outline is 118.368 x 141.480 um (16,747 um2, four VOQ slots
+  of 129 rows), and the die 305.424 x 290.520 um (88,731 um2), with a
+  3.24 um channel so that each column's two partition origins stand a
+  whole number of 2.16 um steps apart. The outline check holds that rule
+  and its test shows it failing on a 2.70 um channel.
+- The design review holds A1 to A8, the findings on the area plan, each
+  with the run or test that covers it.
+- Tried and dropped: power recovery as a take-back of repair's sizes
+  (2 um2), ingress registers aimed 4 ps early (no gain), and the
+  partition's clock buffers downsized after the tree, which saved 17 um2 on
+  the old outline but on the new one delayed the flop mean and took the
+  block skew to 102.2 ps.
 
 ## What changed in release 1.6
 
@@ -195,26 +236,37 @@ release 1.6* gives every power-only run behind these choices.
 
 ## Status
 
-Release 1.6 met every target of its plan in the Release 1.6 run, and
-`tb/pending` lists no miss. The `clock-aim` row of release 1.5 (block mean
-560.2 ps against 545 +-10 ps) is closed at 544.5 ps.
+Release 1.7 met every target of its plan in the Release 1.7 run but one,
+which `tb/pending` lists (`outline-trial`): the routed trial of the new
+outline reads 48.25% against the 48% asked of it, and the release 48.26%.
+The outline was kept at the specification's 16,800 um2, because an outline
+that met 48% would be 119.232 um wide and over it. The release stays
+0.74 points under the 49% of the outline check, since its partition holds
+the whole tree and every hold cell of the trial.
 
 Known weaknesses, none of which fails a check:
 
-- The spine has 31 delayed leaves (29 from the tree stage, 2 from the ECO
-  stage) against 14 in release 1.5, since each spine register now aims at
-  its own partner at both corners. Each is an SLVT BUFx2 or two, and more
-  of each pair's clock path is unshared on the spine side.
+- The partition's flop mean is 245.7 ps at SS against 225.6 ps in release
+  1.6. The tree builder gave the new outline a deeper tree, and the top
+  takes it up in its trunk and spine delays.
+- The spine has 82 delayed leaves (24 from the tree stage, 58 from the ECO
+  stage) against 31 in release 1.6, and the interface pairs are 17.8 ps at
+  SS and 15.7 ps at FF against 11.7 and 9.6 ps, because the partition's SS
+  and FF latencies now differ by more.
+- Top setup is +21.9 ps and flat setup +20.1 ps, close to the +20 ps target,
+  both on block inputs into a partition (`scan_in[2]` at the top,
+  `ing9_valid` flat).
+- The partition's hold budgets count the least delay of the top's read mux
+  and port buffers measured on the release 1.6 top (16.3 and 17.6 ps at FF
+  against the 15 ps counted). A top that shortened those paths would have
+  to repair the rest, which its own sign-off and the flat run would show.
 - Some of the release's targets are read from the reports and judged by no
-  check: flat setup of +20 ps (the a54b700 run passed every check at
-  +6.6 ps), hold of +5 ps, the block mean of 545 +-5 ps, and skews of 76
-  and 90 ps, where the clock report checks the specification's 80 and
-  100 ps. The clock report does check the 10 ps boundary-register rule and
-  the 20 ps pairs at SS and FF.
-- The sign-off command counts five mutant survivors, the same as in 1.4 and
-  1.5: partition mutant 5 and top mutant 5 (one VOQ clock gate's test
-  enable inverted, settled by the per-pin SRAM activity check), top mutant
-  23 (one counter gate held open, settled by the spine bench's counter gate
+  check: flat setup of +20 ps, hold of +5 ps, the block mean of 545 +-5 ps,
+  and skews of 76 and 90 ps, where the clock report checks the
+  specification's 80 and 100 ps.
+- The sign-off command counts five mutant survivors, the same as in 1.4 to
+  1.6: partition mutant 5 and top mutant 5 (settled by the per-pin SRAM
+  activity check), top mutant 23 (settled by the spine bench's counter gate
   check), partition mutant 103 and top mutant 94 (settled by the proofs in
   `formal/`).
 - The SRAM activity check judges only the workload on RTL, and the counter
@@ -222,10 +274,9 @@ Known weaknesses, none of which fails a check:
   enable, since `test_mode` holds every gate open through a test.
 - The four-state run of the netlists judges `scan_out` only after the run
   has drained, because 18 of the 20 chains end on data registers without a
-  reset. The floorplan and scan check keeps any chain from ending on a spare
-  flop.
+  reset.
 - The kit has no antenna rules, so the layer jump that the metal-only
-  procedure prescribes was never exercised, in release 1.5's ECO or since.
+  procedure prescribes was never exercised.
 - The budgets and clock report name the partition layout and the top layout
   by the last commits that changed each level's sources.
 
@@ -250,6 +301,8 @@ own checks (`make own-checks`: flat timing, clock report, shares, outline,
 IR split, the partition views' corner order; `make spare-distance-xbar_group`, `make spare-distance-xbar_core`,
 `make scan-shift-xbar_group`, `make scan-shift-xbar_core`,
 `make xstate`, `make xstate-netlist`, `make sram-activity`) and the power breakdown (`make power-baseline`).
+`make area-breakdown` splits both final layouts' cells by class and
+`make hold-profile` gives the partition's hold slack by endpoint kind.
 `make hold-paths-xbar_core` sorts the top's hold cells by endpoint, and
 `make path-classes` times both levels flat at SS and gives the worst setup
 path of each class and the spine interface split of each copy.
