@@ -63,11 +63,14 @@ module xbar_clock_reset (
     end
 
     // divide by two
+    // The divider takes a blocking assignment, so that in simulation axi_clk rises before the other
+    // clk registers of the edge update and the AXI registers take their old values, as the
+    // balanced trees give in silicon. Only the clock mux reads divider_q.
     always_ff @(posedge clk) begin
         if (!hold_stage2_q) begin
-            divider_q <= 1'b0;
+            divider_q = 1'b0;
         end else begin
-            divider_q <= !divider_q;
+            divider_q = !divider_q;
         end
     end
 

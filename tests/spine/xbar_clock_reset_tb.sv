@@ -31,6 +31,9 @@ module xbar_clock_reset_tb;
     logic [31:0]       axi_rdata;
     logic [1:0]        axi_rresp;
     logic [15:0][31:0] counters = '0;
+    logic [15:0][31:0] ing_counters;
+    logic [31:0]       cell_count = 32'd5;
+    logic              count_step = 1'b0;
     logic [15:0]       port_enable;
 
     int cycle = 0;
@@ -75,10 +78,22 @@ module xbar_clock_reset_tb;
         .axi_rready     (axi_rready),
         .axi_rdata      (axi_rdata),
         .axi_rresp      (axi_rresp),
-        .ing_cells      (counters),
+        .ing_cells      (ing_counters),
         .egr_cells      (counters),
         .port_enable    (port_enable)
     );
+
+    // one counter on clk, like the spine's, behind ING_CELLS[3]
+    always @(posedge clk) begin
+        if (count_step) begin
+            cell_count <= cell_count + 1'b1;
+        end
+    end
+
+    always_comb begin
+        ing_counters = counters;
+        ing_counters[3] = cell_count;
+    end
 
     task automatic fail(input string what);
         errors++;
@@ -219,6 +234,45 @@ module xbar_clock_reset_tb;
         axi_rready = 1'b0;
     endtask
 
+    // Counter read around its increment
+    // The counter steps at the clk edge `offset` edges from the one that ends the AR handshake. The
+    // register file must return the count held in the cycle of the handshake, so an increment at
+    // that same edge is not in it.
+    task automatic read_at_increment(input int offset);
+        logic [31:0] count_before;
+        logic [31:0] expected;
+        while (axi_arready !== 1'b1 || axi_clk !== 1'b1) begin
+            @(negedge clk);
+        end
+        count_before = cell_count;
+        expected = count_before + (offset < 0 ? 32'd1 : 32'd0);
+        count_step = (offset == -1);
+        @(negedge clk);
+        axi_arvalid = 1'b1;
+        axi_araddr = 12'h10C;
+        count_step = (offset == 0);
+        @(negedge clk);
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b1;
+        count_step = (offset == 1);
+        @(negedge clk);
+        count_step = 1'b0;
+        while (axi_rvalid !== 1'b1) begin
+            @(negedge clk);
+        end
+        if (axi_rdata !== expected) begin
+            fail($sformatf("counter read with its increment %0d edges from the AR handshake: %0d, expected %0d",
+                offset, axi_rdata, expected));
+        end
+        if (cell_count !== count_before + 32'd1) begin
+            fail("counter did not step once");
+        end
+        while (axi_rvalid === 1'b1) begin
+            @(negedge clk);
+        end
+        axi_rready = 1'b0;
+    endtask
+
     // both pins low, then released in the given order
     task automatic joint_reset(input int rst_delay, input int axi_delay, input int phase, input string when);
         #(phase);
@@ -289,6 +343,9 @@ module xbar_clock_reset_tb;
         first_access("after power-up");
         write(12'h000, 32'h0000_1234);
         expect_port_enable(32'h0000_1234, "after a write");
+        read_at_increment(-1);
+        read_at_increment(0);
+        read_at_increment(1);
 
         // core reset alone: AXI clock and port keep running
         @(posedge clk);
