@@ -9,7 +9,6 @@
     "rtl/xbar_ingress.sv",
     "rtl/xbar_buffer_slice.sv",
     "rtl/xbar_group.sv",
-    "rtl/xbar_sync.sv",
     "rtl/xbar_reset_sync.sv",
     "rtl/xbar_reset_flop.sv",
     "rtl/xbar_test_mux.sv",

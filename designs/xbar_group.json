@@ -27,7 +27,6 @@
   "bench": {
     "top": "xbar_core_tb",
     "files": [
-      "rtl/xbar_sync.sv",
       "rtl/xbar_reset_sync.sv",
       "rtl/xbar_reset_flop.sv",
       "rtl/xbar_test_mux.sv",
