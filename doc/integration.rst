@@ -141,8 +141,8 @@ has seen the links come up. Bit p enables port p, and byte lanes 0 and 1
 ports it writes 0x0000FFFF. Ports can also be started one by one as their
 links come up, with each write keeping the bits already set, for example
 0x00000005 for ports 0 and 2 and then 0x00000007 when port 1 follows. A
-write takes effect within 8 ``clk`` cycles after the edge at which
-``axi_bvalid`` rises, and the port's waiting cells then leave in order.
+write takes effect within 8 ``clk`` cycles after the edge at which the
+write executes, and the port's waiting cells then leave in order.
 
 A core reset alone leaves PORT_ENABLE as it was, so firmware does not write
 it again after ``rst_n``. After an AXI reset alone every port is paused

@@ -114,11 +114,13 @@ follows, for a signal at the partition pins in cycle t.
    ================== ====================================================================
    Signal             Timing
    ================== ====================================================================
-   ``ing_accept[K]``  high in cycle t+1 for a cell taken at ``ingK_*`` in cycle t
+   ``ing_accept[K]``  high in cycle t+2 for a cell taken at ``ingK_*`` in cycle t
    ``buf_wr[j]``      high in cycle t, and the cell is in buffer j from the end of cycle t
    ``rd_en[j]``       high in cycle t, and the word is on ``rd_data`` from cycle t+3 until
                       the next read of buffer j
    ``port_enable[K]`` level, used by the arbiter from cycle t+1
+   ``core_rst_n``     ``ingK_ready`` is high from cycle t+1, for the first cycle t in which
+                      ``core_rst_n`` is high
    ================== ====================================================================
 
 The spine reads buffer j only for cells that ``buf_wr[j]`` has announced,
@@ -246,16 +248,19 @@ Writes
 #. AW and W are accepted independently, in either order or together.
    ``axi_awready`` is high while the write address holding register is
    empty, and ``axi_wready`` while the write data holding register is empty.
-#. One cycle after both are held, the write takes effect and
-   ``axi_bvalid`` rises. If the later of the two handshakes is in cycle t,
-   the register has its new value and ``axi_bvalid`` is high from cycle t+2.
-#. ``axi_bvalid`` and ``axi_bresp`` hold until ``axi_bready``. At the B
-   handshake both holding registers empty, and ``axi_awready`` and
-   ``axi_wready`` are high again from the next cycle.
+#. A write executes at the end of the first cycle in which both are held
+   and no earlier response is pending or that response is taken. At that
+   edge the register takes its new value and both holding registers empty,
+   so ``axi_awready`` and ``axi_wready`` are high again from the next cycle,
+   and ``axi_bvalid`` is high from the next cycle with this write's
+   response. If the later handshake is in cycle t and no response is
+   pending, that is cycle t+2.
+#. ``axi_bvalid`` and ``axi_bresp`` hold until ``axi_bready``.
 
-Only one write is in flight at a time. An address or data beat of a second
-write waits with its ready low until the first write's response has been
-taken.
+A second write can be taken while the first write's response waits. It
+executes at the edge of that B handshake, and its response follows in the
+next cycle with ``axi_bvalid`` staying high. A further write waits with its
+readies low until then.
 
 Reads
 -----
@@ -294,7 +299,8 @@ Registers
 The counters cover p = 0 to 15 (0x100 to 0x13C and 0x200 to 0x23C), and all
 other offsets are unmapped. On PORT_ENABLE, ``axi_wstrb[0]`` enables bits 7
 to 0 and ``axi_wstrb[1]`` bits 15 to 8, and the two upper strobes have no
-effect. A write with no strobe set gets OKAY and changes nothing.
+effect. A write to PORT_ENABLE with no strobe set gets OKAY and changes
+nothing.
 
 Bit 0 of STATUS is cleared by a write with ``axi_wstrb[0]`` set and
 ``axi_wdata[0]`` = 1. Writing 0, or writing with ``axi_wstrb[0]`` clear,
@@ -302,17 +308,17 @@ leaves it, and the other bits and strobes have no effect.
 
 A counter includes a cell no later than 4 ``clk`` cycles after the cell was
 at the ingress pins (ING_CELLS) or the egress pins (EGR_CELLS). A read
-returns the count at its AR handshake edge, so a testbench compares counts
-after the traffic has been idle for at least 4 cycles.
+returns the count held in the cycle of its AR handshake, before any
+increment at that edge, so a testbench compares counts after the traffic has
+been idle for at least 4 cycles.
 
 Port enable
 -----------
 
 When bit p of PORT_ENABLE is clear, port p is paused. Its VOQs get no new
 grants and its egress port gets no new picks. A pause takes effect within 8
-``clk`` cycles of the edge at which the register changed, which is the edge
-at which ``axi_bvalid`` rose, and a resume takes effect within the same
-time. No cell is lost, as follows:
+``clk`` cycles of the edge at which the write executes, and a resume takes
+effect within the same time. No cell is lost, as follows:
 
 * A cell already granted completes. It is read from its VOQ, written to its
   output buffer and delivered, and its credit has already been returned.
@@ -344,8 +350,7 @@ ACCESS_ERROR is set at the edge that ends the cycle of a B handshake with
 of STATUS therefore sees the error of an earlier access once that access's
 response has been taken, and a read whose AR handshake comes in the cycle
 of that response handshake or before it still sees the old value. A clear
-takes effect at the edge at which the write's ``axi_bvalid`` rises, as any
-other write does.
+takes effect at the edge at which the write executes.
 
 A response with SLVERR in the cycle in which a clear takes effect leaves
 the bit set. This happens when a refused read's R handshake falls in that
@@ -362,6 +367,9 @@ Resets
 
 The two resets are independent, and a reset of one domain leaves the other
 running. While a domain is in reset, none of its ports accepts a transfer.
+Delays after a reset pin changes count ``clk`` cycles from the cycle in
+which the pin changes, so within N cycles means by cycle t+N for a pin that
+changes in cycle t.
 
 .. table:: Ports during reset
 
@@ -412,8 +420,8 @@ The first transfer after a reset in ``func`` is as follows:
   registers have seen at least two ``axi_clk`` edges in reset. A request
   offered in that first cycle is accepted. A read of PORT_ENABLE or STATUS
   there returns 0, and a write there takes effect as any other write.
-* When both pins were low, ``axi_clk_out`` starts again within 4 ``clk``
-  cycles after the first of them rises, and the AXI domain leaves reset at
+* When both pins were low, ``axi_clk_out`` starts again 5 ``clk`` cycles
+  after the first of them rises, and the AXI domain leaves reset at
   least 4 ``clk`` cycles after the clock restarts. Each domain then behaves
   as above, whether the pins rise together or in either order.
 
@@ -450,10 +458,12 @@ Where requests meet
    SRAM read and write, one address    Never at the same edge. A freed entry is read at least two
                                        cycles before it can be written again.
    AXI read and write, one register    The read returns the value from before the write. A read sees a
-                                       write only if its AR handshake comes after the edge at which
-                                       ``axi_bvalid`` rose.
-   Two AXI writes pending              The second waits with ``axi_awready`` or ``axi_wready`` low
-                                       until the first write's response has been taken.
+                                       write only if its AR handshake comes after the edge at which the
+                                       write executes.
+   Two AXI writes pending              The second is taken while the first's response waits and executes
+                                       at the edge of the first's B handshake, with ``axi_bvalid`` staying
+                                       high for its response. A third waits with its readies low until
+                                       then.
    PORT_ENABLE change, cells in flight Granted and picked cells complete and nothing is lost, as given
                                        under Port enable.
    PORT_ENABLE set, cell arriving      A cell at the pins in the cycle in which its port's bit is set,

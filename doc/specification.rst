@@ -114,8 +114,9 @@ level from registers in cycle 13. Without it, back-to-back picks of one near
 group would lose a word, because the second word would overwrite the first
 in the read-data register before the egress register took it.
 
-A register may be taken out of this path where timing allows it. A register
-must not be added without first changing this table and the latency figures.
+The design follows this table cycle for cycle. A register is taken out of
+or added to this path only after the table and the latency figures are
+changed.
 
 Units
 =====
@@ -271,7 +272,7 @@ The spine contains sixteen output schedulers, one per egress port. A
 scheduler keeps an occupancy mirror for each of the four groups, which
 counts up on the registered ``buf_wr`` bit and down on its picks. It picks
 round-robin among the groups whose mirror is non-zero, starting after the
-group it picked last. It picks only while its bit of PORT_ENABLE (registered
+group it picked last (from group 0 after a core reset). It picks only while its bit of PORT_ENABLE (registered
 in the ``clk`` domain) is set and its egress credit counter is non-zero. The
 credit counter starts at 16, falls at each pick and rises at each registered
 ``egrN_credit`` pulse.
@@ -573,7 +574,10 @@ make the assertion synchronous as well as the release.
 
 The divider stops while both resets are asserted, and its toggle register is
 cleared while it is stopped, so ``axi_clk`` and ``axi_clk_out`` stay low. It
-keeps running when only one domain is in reset. The hold ends when either
+keeps running when only one domain is in reset. It stops and starts again
+with the hold chain's delays, so when both pins are low together for fewer
+than 3 ``clk`` cycles it stops for a few cycles after the first pin has
+risen. The hold ends when either
 pin rises. The AXI chain is four flops longer than the hold chain, so
 whatever the order of the pins, the AXI reset ends at least 4 ``clk`` cycles
 after the hold, which is two ``axi_clk`` edges. The AXI registers thus get
