@@ -295,7 +295,11 @@ The register file runs on ``axi_clk``. It holds PORT_ENABLE and STATUS and
 reads the cell counters across the ``clk`` to ``axi_clk`` boundary. That
 boundary needs no synchronizer because ``axi_clk`` is divided from ``clk`` and each
 ``axi_clk`` edge is a ``clk`` edge, so both directions are timed as ordinary
-paths. The schedulers and partitions use a ``clk``-domain copy of
+paths. At a shared edge an ``axi_clk`` register takes the value that a
+``clk`` register held before that edge. The divider's register therefore
+takes a blocking assignment, which makes ``axi_clk`` rise in simulation
+before the other registers of the edge update, as the balanced trees give in
+silicon. The schedulers and partitions use a ``clk``-domain copy of
 PORT_ENABLE, which is held at its reset value while the AXI reset is
 asserted. The datapath therefore sees the reset value during an AXI reset,
 even while the AXI clock is stopped and the register itself has not been
@@ -1651,3 +1655,9 @@ shrinks the outline to 118.368 x 141.480 um and the die to 305.424 x
 290.520 um, with every target of release 1.6 kept (see Partition size, Spine
 and die, Area recovery and Timing budgets). No RTL changed. Release 1.6 is
 made again from its release commit, 49e90eb.
+
+Release 1.8 changes no layout. In simulation the divider's register updates
+ahead of the other ``clk`` registers of its edge (see Register file), and
+an unused synchronizer module left the design files. Both levels synthesize
+to the netlists of release 1.7 and were signed off again from the sources.
+Release 1.7 is made again from its release commit, 323c0e2.

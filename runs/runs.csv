@@ -106,3 +106,5 @@ area_trim_3ps,xbar_group,017b01b,routed,29.7,0.0,8.5,none,0,2944.1,"trial (6 thr
 release_1_7_third,both,017b01b,routed,18.4,0.0,6.9,none,0,,"make signoff: 14 of 14, SIGNOFF PASS both, own checks pass; top setup +18.4 ps and flat +18.6 ps against +20 ps (top hold padding, 3,427 hold cells)"
 release_1_7,xbar_group,323c0e2,routed,41.1,0.0,7.5,none,0,2821.4,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS, power 77.54 mW (80.0); outline 118.368 x 141.480 um = 16,746.7 um2, 48.26%; cells and taps 2,944.1 um2; hold cells 1.41%; views L_p 224.2 ps"
 release_1_7,xbar_core,323c0e2,routed,21.9,0.0,7.3,none,0,3171.3,"SIGNOFF PASS, power 322.81 mW (330.0), own cells 12.656 mW (13.0); die 305.424 x 290.520 um = 88,731.8 um2; own checks pass; flat setup +20.1 ps, hold +7.3 ps; block mean 544.2 ps, skew 71.6/77.8 ps, pairs 17.8 ps SS and 15.7 ps FF; hold cells 1.06%"
+release_1_8,xbar_group,b653dae,routed,41.1,0.0,7.5,none,0,2821.4,"make signoff from a clean checkout at 908 ps: SIGNOFF PASS; divider with a blocking assignment and xbar_sync gone; synthesized and final netlists equal to release 1.7's, every figure equal to the Release 1.7 run"
+release_1_8,xbar_core,b653dae,routed,21.9,0.0,7.3,none,0,3171.3,"SIGNOFF PASS, power 322.81 mW, own cells 12.656 mW; top synthesis byte-identical to 0a1b674; own checks pass with the Release 1.7 run's figures; mutants 28 of 30 and 19 of 20, the same survivors"

@@ -14,33 +14,33 @@ budgets, the clock report and the design review.
 
 <img src="doc/xbar_core_layout.png" width="300" alt="Routed top level: four partitions around the spine">
 
-Release 1.7 recovers the partition's standard-cell area at its cause and
-shrinks the outline and the die with it, on the 1.1 GHz base of release
-1.6. The partition's cells and taps fell from 3,287.6 to 2,944.1 um2, its
-outline from 120.096 x 144.180 um to 118.368 x 141.480 um (16,747 um2) and
-the die from 91,237 to 88,731.8 um2 (305.424 x 290.520 um). One `make
-signoff THREADS=8` from a clean checkout of commit 323c0e2 (the Release 1.7
-run) rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS for
-`xbar_group` and `xbar_core` with every goal, the locked outline and die
-goals among them, and every check of the project's own passed. The release
-bars (`signoff run signoff/NAME.toml --release`) then passed on both. The
-figures below come from that run unless a row says otherwise. Three earlier
-runs did not become the release (run record *Release 1.7 run*): on 9a5e5f7
-the clock report failed (block skew 102.2 ps, pairs 25.3 ps), a run on
-59b331f was stopped when its top read pairs of 24.5 ps, and on 017b01b
-every check passed but top setup was +18.4 ps against the target of +20 ps.
+Release 1.8 makes the RTL simulation take the edges that `clk` and
+`axi_clk` share as the silicon does, takes an unused module out of the
+design files, and corrects the interface and the specification where they
+disagreed with the design (the AXI write path, two partition timings and the
+reset delays). The synthesized netlists of both levels are those of release
+1.7, so its layouts are too. One `make signoff THREADS=8` from a clean
+checkout of commit b653dae (the Release 1.8 run) rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS for `xbar_group` and `xbar_core` with
+every goal, and every check of the project's own passed. The release bars
+(`signoff run signoff/NAME.toml --release`) then passed on both. The figures
+below come from that run and equal those of the Release 1.7 run on 323c0e2,
+which recovered the partition's standard-cell area at its cause and shrank
+the outline to 118.368 x 141.480 um (16,747 um2) and the die to 305.424 x
+290.520 um (88,731.8 um2).
 
 One target of the plan is missed and listed in `tb/pending`: the routed
-trial of the new outline reads 48.25% (the release 48.26%) against the 48%
+trial of the outline reads 48.25% (the release 48.26%) against the 48%
 asked of it, because the outline was kept at the specification's 16,800 um2
-rather than widened. Release 1.6 is built again from its release commit
-with `git checkout 49e90eb && make signoff`, release 1.5 with
+rather than widened. Release 1.7 is built again from its release commit
+with `git checkout 323c0e2 && make signoff`, release 1.6 with
+`git checkout 49e90eb && make signoff`, release 1.5 with
 `git checkout e742de4 && make signoff` and release 1.4 with
 `git checkout 0ded8a9 && make signoff`.
 
 ## Targets and measured results
 
-| target | limit | release 1.6 | release 1.7 |
+| target | limit | release 1.6 | releases 1.7 and 1.8 |
 |---|---|---|---|
 | core clock period | at most 1.0 ns (locked), 909 ps at most for this grade | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps | 908 ps (`axi_clk` 1.816 ns), bench clock 908 ps |
 | power at TT on the workload, partition | at most 80.0 mW | 77.920 mW | 77.538 mW |
@@ -72,18 +72,19 @@ with `git checkout 49e90eb && make signoff`, release 1.5 with
 Timing, IR and power figures rest on the typical-only SRAM view with a 10%
 derate, and IR and power count each SRAM with its Liberty power and the
 specification's allowance, so they are estimates. The run records *Release
-1.7 run*, *Area recovery of release 1.7*, *Release 1.6 run*, *Clock and
-hold margins of release 1.6*, *Release 1.5 run* and *Spare cell clusters*
-in `runs/` hold the verdict
-lines, the own checks, the hand-off checksums and the runs behind each
-change; `runs/runs.csv` lists every run.
+1.8 run*, *Release 1.7 run*, *Area recovery of release 1.7*, *Release 1.6
+run*, *Clock and hold margins of release 1.6*, *Release 1.5 run* and *Spare
+cell clusters* in `runs/` hold the verdict lines, the own checks, the
+hand-off checksums and the runs behind each change; `runs/runs.csv` lists
+every run.
 
 ## Power
 
 Sign-off's power on the uniform full-load `workload` run at the typical
 corner, on a 908 ps bench clock, split by `scripts/power_breakdown.py`
 (*Kassel-XBAR power baseline*, `doc/power_baseline.rst`, from the Release
-1.7 run, against the Release 1.6 run's page, `doc/power_1_6.csv`):
+1.8 run, whose figures equal the Release 1.7 run's, against the Release 1.6
+run's page, `doc/power_1_6.csv`):
 
 | group | partition 1.6 (mW) | partition 1.7 (mW) | top's own 1.6 (mW) | top's own 1.7 (mW) |
 |---|---|---|---|---|
@@ -101,6 +102,37 @@ cells: 324.613 mW in 1.6 and 322.810 mW in 1.7. The partition's hold cells
 fell from about 4,230 to 450 and draw 0.26 mW less, and its tree of 290 buffers
 (337 in 1.6) 0.18 mW less. The run record *Area recovery of release 1.7*
 gives the power of each lever's trial.
+
+## What changed in release 1.8
+
+- The divide-by-two register that gives `axi_clk` takes a blocking
+  assignment, so in simulation `axi_clk` rises before the other `clk`
+  registers of its edge update, and an `axi_clk` register takes the value
+  that a `clk` register held before the shared edge, as in silicon
+  (specification, *Register file*). Before, every RTL run saw the
+  `clk` registers' new values there: a counter read whose AR handshake
+  ended at an increment edge returned the incremented count, and the AXI
+  chain's release reached the register file one `axi_clk` edge early. The
+  register is the same, so both synthesized netlists are byte for byte
+  those of release 1.7. The unit bench of the reset chains and the register
+  file reads a counter with its increment one edge before, at and one edge
+  after the edge that ends the AR handshake, and fails on the earlier RTL.
+- The unused two-flop synchronizer module left `rtl/` and both design
+  files.
+- The interface and the specification now say what the design does, with
+  no change of the RTL, the model or the testbench:
+  - A write executes at the end of the first cycle in which both holding
+    registers are full and no earlier response is pending or that response
+    is taken, so a second write can be taken while the first response
+    waits.
+  - `ing_accept` pulses in cycle t+2 for a cell taken in cycle t.
+  - The partition's `ingK_ready` is high from the cycle after the first
+    cycle with `core_rst_n` high.
+  - Reset delays count from the cycle in which the pin changes, and
+    `axi_clk_out` starts again 5 `clk` cycles after the first pin rises.
+  - The first pick after a core reset starts from group 0.
+  - A counter read returns the count from before an increment at its AR
+    handshake edge.
 
 ## What changed in release 1.7
 
@@ -236,9 +268,9 @@ recovery of release 1.7*).
 
 ## Status
 
-Release 1.7 met every target of its plan in the Release 1.7 run but one,
-which `tb/pending` lists (`outline-trial`): the routed trial of the new
-outline reads 48.25% against the 48% asked of it, and the release 48.26%.
+Release 1.8 has the layouts of release 1.7, which met every target of its
+plan but one, which `tb/pending` lists (`outline-trial`): the routed trial
+of the new outline reads 48.25% against the 48% asked of it, and the release 48.26%.
 The outline was kept at the specification's 16,800 um2, because an outline
 that met 48% would be 119.232 um wide and over it. The release stays
 0.74 points under the 49% of the outline check, since its partition holds
